@@ -9,6 +9,10 @@ also passes a neighbor's 1,056-bit payload bus through two pipeline stages.
 This note gives everything that can be seen at the ports and registers.
 Timing budgets and the floorplan are in the specification.
 
+While a valid output is low, the data outputs of its interface are zero
+(``dec_``, ``ack_`` and ``cls_`` fields), and ``reg_rdata`` is zero while
+``reg_ack`` is low.
+
 Numbers are unsigned unless stated. PSN arithmetic is modulo 2\ :sup:`32`,
 and "d" below is the difference of two PSNs taken as a signed 32-bit number.
 
