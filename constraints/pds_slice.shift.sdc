@@ -1,0 +1,14 @@
+# CLOCKS
+# Scan shift runs the core clock at 100 MHz.
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# SCAN ENABLE
+# Shift mode holds the shift enable high, so every chain shifts and every clock
+# gate passes its clock.
+set_case_analysis 1 [get_ports scan_en]
+
+set scan_port_delay 4000
+
+source [file join [file dirname [info script]] pds_slice.common.sdc]
