@@ -1,0 +1,160 @@
+Design review
+=============
+
+The architecture plan was reviewed against the statement of work before any
+design work. The review worked concrete cases through the plan (area and pin
+counts against the floorplan, budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards) and reported only faults it
+could show. The plan was corrected for every finding, and no target was eased.
+The table keeps the result, citing the design review of the architecture plan
+by finding number.
+
+Bench runs are named as in tb/ (``test=NAME``), and layout runs are recorded in
+runs/. A result stays open until its run has passed. A later change of the
+architecture is reviewed the same way and adds rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 29 17 5
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R1
+     - At coalescing 1, a six-packet connection (open on the first packet,
+       close on the last) arrives back to back in one slice, or ``ack_ready``
+       is held low for 150 cycles while a context reaches its close PSN. With
+       per-slice credits the slice had none left and marked the acknowledgment
+       pending in the state row that the same write made invalid. The
+       retransmitted last packet then got ``NO_CONTEXT``, which builds no
+       acknowledgment, so the final acknowledgment was lost for good. An
+       acknowledgment request without a credit waited for an event that a
+       waiting sender never sends.
+     - serious
+     - No acknowledgment is ever dropped. The top reserves queue space before
+       it accepts a header or event, and ``hdr_ready`` and ``evt_ready`` fall
+       while the free entries are fewer than the records that can be in
+       flight. Credits and the pending bit are gone, and the state row keeps
+       the source key.
+     - * ``test=short_connections``: the six-packet case at coalescing 1, and
+         single-packet connections at one header per cycle
+       * ``test=ack_backpressure``: ``ack_ready`` low for 150 cycles across a
+         retirement, and an acknowledgment request with the queue full
+     - open
+   * - R2
+     - A hash row holds one entry, so each key has two slots. Under churn with
+       random keys, new keys were refused at 4 to 5% with 64 live contexts, 10
+       to 13% at 96 and 22 to 24% at 127, and the first refusal came at a
+       median of 64 live contexts. The hash is linear, so three keys computed
+       for one slot pair lock the third out with only two contexts live.
+     - serious
+     - A stash of 32 entries in flops is searched beside both ways. The same
+       simulation refused about 2 in 10,000 new keys at 128 live contexts.
+       The specification states the rate from the reference model.
+     - * ``test=table_fill``: one slice filled to 128 contexts with random
+         keys, and with keys computed to share one slot pair
+       * the reference model's churn study of the refusal rate
+     - open
+   * - R3
+     - A one-packet connection (open and close, offset 0, PSN 1000, ordered)
+       is accepted as event k and its duplicate as event k+4. Event k retired
+       the context and deleted its hash entry, so the duplicate's lookup saw
+       the pending delete, missed, created a second context and delivered PSN
+       1000 again, unflagged. With a gap of 1 to 3 cycles it got
+       ``NO_CONTEXT`` instead, and every later retransmission with the open
+       flag repeated the fault.
+     - serious
+     - A retired context is marked closed and keeps its key, close PSN and
+       hash entry, so a late duplicate gets ``DROP_DUP`` and the final
+       acknowledgment. Closed indices are reclaimed, oldest first, only when
+       no free index is left.
+     - * ``test=late_duplicate``: the duplicate at distances of 1 to 8 cycles
+         and 1,000 cycles
+       * ``test=reclaim``: a slice whose free list runs out while closed
+         contexts remain, and the retransmission of the refused open packet
+     - open
+   * - R4
+     - With the forwarding select, the 32-bit PSN offset and the window check
+       inside it, the update loop is about 31 gate levels. At SS in RVT (40 to
+       56 ps a level) it needs about 1,350 ps, against about 960 ps left after
+       clock to output, setup and uncertainty. A register added in the loop
+       stops event k+1 from using event k's result, which breaks one event per
+       cycle on one context.
+     - serious
+     - The bitmap is a ring indexed by PSN modulo the window, the offsets
+       against every forwarding candidate are computed a stage earlier, and
+       the loop is built in SLVT. It may be retimed but never pipelined.
+     - * runs: the loop's path at the first slice synthesis and after the
+         first slice placement, at SS with scan flops, clock gates, OCV and
+         uncertainty
+       * ``test=workload``: same-context bursts at one event per cycle
+     - open
+   * - R5
+     - The macro pins lie on the 33.6 um edge and each macro blocks M1 to M4.
+       With the three top macros upright at the center of a 75 um spine, a
+       cut through them keeps about 1,800 M4 and unreserved M6 tracks for
+       about 1,850 crossing nets, before the spine's own wiring.
+     - serious
+     - The spine is about 85 um (never below about 71 um, which the west-edge
+       pins set), the macros stand against its north border under the
+       north-edge exits, and acknowledgments and closes end at the center.
+       About 1,460 nets then cross a cut of about 2,100 tracks.
+     - run: global-route congestion of the first top placement, and the
+       crossing count against the tracks at the macro cut
+     - open
+   * - R6
+     - A header every cycle to one slice leaves a send event for that slice
+       waiting without bound, and a second such event fills the skid and
+       blocks events to every slice.
+     - minor
+     - An event that has waited 8 cycles takes its slice's slot, and
+       ``hdr_ready`` is low for that one cycle.
+     - ``test=event_wait``: a same-slice header burst with events to that
+       slice and to others, checking the bound and the order
+     - open
+   * - R7
+     - A slice of 146 x 55 um is at 51% on synthesized area, and the routed
+       growth of 8 to 24% takes it to 53.5 to 58%, over the target.
+     - minor
+     - The outline is set from routed area, and a change of area goes into
+       width.
+     - run: routed utilization of the slice by the project's own check
+     - open
+   * - R8
+     - The top's ``clk_core`` flops did not fit the planned chains. The
+       acknowledgment skids alone held 2,048 flops.
+     - minor
+     - Chains of at most about 400 flops within one clock, counted from the
+       first synthesis, with their ports on the south edge.
+     - run: the scan shift simulation through every chain
+     - open
+   * - R9
+     - At about 1.3 to 1.4 W/mm2 over the die, with one source point per bump,
+       the top alone drops about 2.2 to 2.4%, against a share of 1.5%.
+     - minor
+     - The split is 0.5% in each slice and 2.0% at the top, and each bump is
+       given to sign-off as points over its pad.
+     - run: sign-off's static IR check at both levels
+     - open
+   * - R10
+     - With a synchronizer of plain flops, ``rst_core_n`` falling 0.2 ns
+       before an edge with ``hdr_valid`` and ``hdr_ready`` high lets the
+       sender count a header that the reset then clears. The library does
+       have an asynchronous flop (DFFASRHQNx1, not a scan flop).
+     - minor
+     - The reset synchronizers are built from DFFASRHQNx1, kept off the
+       chains, and gate every ready and valid output of their domain.
+     - ``test=resets``: each reset alone in mid-traffic, falling just before
+       an edge, and an access in the first cycle after it ends
+     - open
+   * - R11
+     - The cumulative PSN plus 127 window bits is 159 bits, over the 128-bit
+       acknowledgment record.
+     - minor
+     - The record carries a 32-bit selective field at a 4-bit base in steps of
+       8 PSNs. PSNs beyond it are reported by later acknowledgments.
+     - ``test=selective``: a gap with arrivals more than 32 PSNs past it
+     - open
