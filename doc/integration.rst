@@ -1,0 +1,134 @@
+PDS engine integration notes
+============================
+
+The PDS engine is delivered as one hard block (``pds``) of about 330 x 207 um
+on ASAP7, with four hardened context slices and 27 register files inside. It
+routes signals on M1 to M7 and carries its supplies up to M9. The ports,
+fields, registers and outcomes are specified in the PDS engine interface, and
+the floorplan, clocks and budgets in the PDS engine specification. These notes
+list what a chip team receives and what the block expects around it.
+
+Views
+-----
+
+The Makefile builds every view from a clean checkout. The top and the slice
+are built as two levels, and the slice's views are used inside the top's.
+
+=================== ===========================================================
+View                Contents
+=================== ===========================================================
+GDS                 the routed top with the four slices merged in
+LEF abstract        outline, pins, obstructions on M1 to M7, supply pins on M9,
+                    with the reserved M6 and M7 tracks left free
+Liberty             SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C),
+                    each written in its own session from constraints without a
+                    driving cell
+Netlist             Verilog of the top and of ``pds_slice``, scan stitched
+SPEF                extracted parasitics of each level, the slice's applied to
+                    each of ``u_slice0`` to ``u_slice3``
+SDC                 one set for each mode, ``func`` and ``shift``
+=================== ===========================================================
+
+The register files of the kit have typical views only. Timing through them
+carries a 10% derate each way and is an estimate at SS and FF. The kit ships
+no layout for them, so the GDS holds them as empty cells of the same names.
+
+Clocks and resets
+-----------------
+
+=============== ============= ==============================================
+Port            Frequency     Requirement
+=============== ============= ==============================================
+``clk_core``    850 MHz       south edge, middle
+``clk_mac``     781.25 MHz    west edge, in the spine band
+``clk_reg``     100 MHz       south edge, beside the register port
+``rst_core_n``  asynchronous  low for at least two ``clk_core`` edges with
+                              the clock running
+``rst_reg_n``   asynchronous  low for at least two ``clk_reg`` edges with
+                              the clock running
+=============== ============= ==============================================
+
+The three clocks may be mutually asynchronous, and the block needs no phase
+relation between them. In shift mode all three run at 100 MHz. The resets may
+be asserted and released at any time, since each is synchronized inside in
+its own domain. Each can be applied alone, with the outcomes that the
+interface gives. After ``rst_core_n`` rises the slices initialize for 128
+cycles, and ``hdr_ready`` and ``evt_ready`` stay low until they finish.
+
+Port timing counts from the mean clock arrival at the block's port registers.
+The Liberty view's arcs include the block's clock insertion delay, so the chip
+times the block from its clock pins. Inputs are characterized with a
+BUFx2 driving each port and outputs with a load of 4 fF.
+
+Pins
+----
+
+============ ============================================= ==========
+Edge         Ports                                         Layers
+============ ============================================= ==========
+west         ``pld_in``, ``hdr_*``, ``clk_mac``            M4, M6
+east         ``pld_out``, ``dec_*``                        M4, M6
+north        ``evt_*``, ``ack_*``, ``cls_*``               M5, M7
+south        ``reg_*``, ``scan_*``, ``clk_core``,           M5, M7
+             ``clk_reg``, resets
+============ ============================================= ==========
+
+The west and east pins lie within the spine band, at every second track, and
+the payload bits are in the same order on both edges, so the neighbor's bus
+can enter and leave in straight lines at the same height. No pin sits on a
+reserved track.
+
+Chip routing over the block
+---------------------------
+
+Every fifth M6 and M7 track of the kit's track pattern, over the whole block,
+is reserved for chip-level routing (20% of each layer). No wire, via or
+obstruction of the block lies on these tracks, and the LEF abstract leaves
+them free. The chip may route across the block on them and on nothing else
+below M8.
+
+Power
+-----
+
+The block's supplies are VDD and VSS on M9 straps, joined through M8 to the
+grids below. Supply enters at bump sites 50 um apart for each rail, which the
+chip's bumps must match. The block's static IR drop is signed off with these
+sites as sources, each as points over its pad area, at 1.5 mW per register
+file. The block takes 2.5% of the supply from bump to cell (0.5% in a slice
+and 2.0% at the top), so drop upstream of the bumps is the chip's own.
+
+Scan
+----
+
+``scan_en`` and the chains' ports sit on the south edge. The chains are
+numbered with the four slices' ``clk_core`` chains first, then the top's
+``clk_core``, ``clk_mac`` and ``clk_reg`` chains, and each chain's ports are
+timed on the clock of its flops. Every chain stays within one clock and holds
+at most about 400 flops. The scan flop of the kit has only an inverted output
+in its smallest size, so a chain may invert, and the netlist shows where.
+``scan_en`` high also enables every clock gate. The reset synchronizers are not
+on the chains.
+
+In the RTL ``scan_in`` drives nothing and ``scan_out`` is tied low. The chains
+exist only in the stitched netlist, which is the one to use for test
+patterns.
+
+What the block expects of its neighbors
+---------------------------------------
+
+- ``hdr_valid`` and ``evt_valid`` come from registers of the sender. They may
+  depend on ``hdr_ready`` and ``evt_ready`` only through registers, since
+  ``hdr_ready`` reaches its pin up to 646 ps after the clock while
+  ``hdr_valid`` is needed 530 ps after it.
+- ``ack_ready`` and ``cls_ready`` come from registers of the receiver, within
+  their 650 ps budget.
+- Decisions have no back-pressure. The receiver takes a decision in every
+  cycle in which ``dec_valid`` is high.
+- The register requester keeps the four-phase handshake of the interface, with
+  ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is
+  high.
+- The payload bus is qualified by the neighbor's own valid bit, which passes
+  through like any other bit. The payload stages have no reset, so
+  ``pld_out`` is unknown until two ``clk_mac`` cycles after ``pld_in`` is
+  driven, and the receiving neighbor ignores it until then. No core reset
+  touches the payload bus.
