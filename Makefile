@@ -1,0 +1,156 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS      ?= 4
+CORNERS      := SS TT FF
+PYTHON       ?= python3
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+HASH          = $(PYTHON) flow/util/hash_inputs.py
+
+include tools/tools.mk
+
+# SOURCES
+# Packages first; the memory models in rtl/sim are for simulation only.
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_READ_DIR ?= /opt/signoff
+LEVELS := pds_slice pds
+
+SDC_pds_slice ?= constraints/pds_slice.func.sdc
+SDC_pds       ?= constraints/pds.func.sdc
+
+# CELLS
+# DFFHQx4 has no scan twin, and flops stay RVT so that every one can become
+# an SDFH later. Scan flops and clock gates come from the scan step and the
+# clock-gate wrapper only.
+DONT_USE_SYNTH  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* \
+                  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* \
+                  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
+TYPICAL_ONLY    = fakeregfile_128x64 fakeregfile_64x64
+
+MACRO_LEFS_pds_slice = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LEFS_pds       = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                       $(BUILD)/pds_slice/abstract/pds_slice.lef
+MACRO_LIBS_pds_slice = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+MACRO_LIBS_pds       = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+BLOCK_LIBS_pds_SS    = $(BUILD)/pds_slice/abstract/pds_slice_SS.lib
+BLOCK_LIBS_pds_TT    = $(BUILD)/pds_slice/abstract/pds_slice_TT.lib
+BLOCK_LIBS_pds_FF    = $(BUILD)/pds_slice/abstract/pds_slice_FF.lib
+BLACK_BOXES_pds      = pds_slice
+REPORT_UNITS_pds_slice = update u_update.* update u_ctx_update.* lookup u_lookup.*
+REPORT_UNITS_pds       = dispatch u_dispatch.* hash u_hdr_in.*
+
+# ENVIRONMENT OF A STAGE
+# $(1) level, $(2) stage
+stage_env = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) THREADS=$(THREADS) \
+  SDC_FILE=$(SDC_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
+  MACRO_LIBS_SS="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_SS)" MACRO_LIBS_TT="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_TT)" \
+  MACRO_LIBS_FF="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_FF)" TYPICAL_ONLY_MASTERS="$(TYPICAL_ONLY)"
+
+FLOW_COMMON = flow/common.tcl flow/settings/$(1).tcl
+
+# SYNTHESIS
+define synth_rules
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE
+	@$$(HASH) $$@ $(RTL_FILES) $(SDC_$(1)) tools/synth.tcl $(MACRO_LIBS_$(1)) \
+	  --setting "dont_use=$(DONT_USE_SYNTH)" --setting "black_boxes=$(BLACK_BOXES_$(1))" --setting "effort=$(SYNTH_EFFORT)"
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256 flow/util/cell_stats.py flow/util/synth_report.py
+	@mkdir -p $$(@D)
+	DESIGN_TOP=$(1) STAGE_DIR=$$(@D) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_$(1)) THREADS=$(THREADS) \
+	  BLACK_BOXES="$(BLACK_BOXES_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(DONT_USE_SYNTH)" \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  CELL_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS_$(1))" \
+	  REPORT_UNITS="$(REPORT_UNITS_$(1))" SDC_READ_DIR=$(SDC_READ_DIR) $(SYNTHESIZE) 2>&1 | tee $$(@D)/log.txt
+	$(PYTHON) flow/util/synth_report.py $$(@D) $(1) > $$(@D)/report.txt
+endef
+
+# LAYOUT STAGES
+# $(1) level, $(2) stage, $(3) input stage, $(4) extra inputs
+define layout_rules
+$(BUILD)/$(1)/$(2)/inputs.sha256: $(BUILD)/$(1)/$(3) $(4) FORCE
+	@$$(HASH) $$@ $(BUILD)/$(1)/$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $(SDC_$(1)) \
+	  --setting "dont_use=$(DONT_USE_LAYOUT)"
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
+	@mkdir -p $$(@D)
+	$(call stage_env,$(1),$(2)) $(if $(filter %.v,$(3)),NETLIST=$(BUILD)/$(1)/$(3),INPUT_DB=$(BUILD)/$(1)/$(3)) \
+	  $(LAYOUT) flow/$(2).tcl 2>&1 | tee $$(@D)/log.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),floorplan,synth/$(level).v,flow/floorplan_procs.tcl $(if $(filter pds,$(level)),$(BUILD)/pds_slice/abstract/pds_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/pds_slice/abstract/pds_slice_$(corner).lib)))))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),pdn,floorplan/$(level).odb,)))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),scan,pdn/$(level).odb,flow/scan_procs.tcl)))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),gplace,scan/$(level).odb,flow/scan_procs.tcl)))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,gplace/$(level).odb,)))
+
+# SLICE VIEWS FOR THE TOP
+# LEF abstract once, and one timing model per corner, each in a session of its
+# own so that no corner's delays leak into another's view.
+$(BUILD)/pds_slice/abstract/inputs.sha256: $(BUILD)/pds_slice/place/pds_slice.odb FORCE
+	@$(HASH) $@ $< flow/abstract.tcl $(call FLOW_COMMON,pds_slice) $(SDC_pds_slice) constraints/pds_slice.common.sdc
+
+$(BUILD)/pds_slice/abstract/pds_slice.lef: $(BUILD)/pds_slice/abstract/inputs.sha256
+	@mkdir -p $(@D)
+	$(call stage_env,pds_slice,abstract) INPUT_DB=$(BUILD)/pds_slice/place/pds_slice.odb VIEW=lef \
+	  $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(@D)/log_lef.txt
+
+$(BUILD)/pds_slice/abstract/pds_slice_%.lib: $(BUILD)/pds_slice/abstract/inputs.sha256
+	@mkdir -p $(@D)
+	$(call stage_env,pds_slice,abstract) INPUT_DB=$(BUILD)/pds_slice/place/pds_slice.odb VIEW=$* \
+	  $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(@D)/log_$*.txt
+
+# EQUIVALENCE
+# The netlist after global placement and scan stitching against the RTL, with
+# scan held off and the scan outputs taken off both sides.
+CELL_LIBS_SS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+$(BUILD)/pds_slice/equiv/inputs.sha256: $(BUILD)/pds_slice/gplace/pds_slice.odb FORCE
+	@$(HASH) $@ $(BUILD)/pds_slice/gplace/pds_slice.v $(RTL_FILES) tools/equiv.py
+
+$(BUILD)/pds_slice/equiv/passed: $(BUILD)/pds_slice/equiv/inputs.sha256
+	rm -f $@
+	$(EQUIVALENCE) --top pds_slice --netlist $(BUILD)/pds_slice/gplace/pds_slice.v --stages $(BUILD)/pds_slice/synth/stages \
+	  --work $(BUILD)/pds_slice/equiv/run $(addprefix --lib ,$(CELL_LIBS_SS) $(MACRO_LIBS_pds_slice)) --clock clk_core \
+	  --constant scan_en=0 --remove-port scan_out --ignore-cell TAPCELL_ASAP7_75t_R --threads $(THREADS) $(RTL_FILES) \
+	  2>&1 | tee $(BUILD)/pds_slice/equiv/log.txt
+	touch $@
+
+# CI SUBSET
+# Synthesis to global placement of the slice, then its checks: no unconstrained
+# endpoint, no constraint that matches nothing, legal macros and connected
+# supplies (the stages stop on the last two), and equivalence with the RTL.
+ci-place: $(BUILD)/pds_slice/gplace/pds_slice.odb $(BUILD)/pds_slice/equiv/passed
+	@if [ -s $(BUILD)/pds_slice/gplace/check_setup.txt ]; then \
+	  cat $(BUILD)/pds_slice/gplace/check_setup.txt; echo "constraint check failed"; exit 1; fi
+	$(PYTHON) tools/check_log.py $(foreach stage,synth floorplan pdn scan gplace,$(BUILD)/pds_slice/$(stage)/log.txt)
+	@echo "ci-place passed"
+
+# TARGETS
+.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice abstract-slice \
+        synth-top floorplan-top pdn-top scan-top gplace-top place-top equiv-slice ci-place clean FORCE
+
+synth-slice:     $(BUILD)/pds_slice/synth/pds_slice.v
+floorplan-slice: $(BUILD)/pds_slice/floorplan/pds_slice.odb
+pdn-slice:       $(BUILD)/pds_slice/pdn/pds_slice.odb
+scan-slice:      $(BUILD)/pds_slice/scan/pds_slice.odb
+gplace-slice:    $(BUILD)/pds_slice/gplace/pds_slice.odb
+place-slice:     $(BUILD)/pds_slice/place/pds_slice.odb
+abstract-slice:  $(BUILD)/pds_slice/abstract/pds_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/pds_slice/abstract/pds_slice_$(corner).lib)
+equiv-slice:     $(BUILD)/pds_slice/equiv/passed
+
+synth-top:       $(BUILD)/pds/synth/pds.v
+floorplan-top:   $(BUILD)/pds/floorplan/pds.odb
+pdn-top:         $(BUILD)/pds/pdn/pds.odb
+scan-top:        $(BUILD)/pds/scan/pds.odb
+gplace-top:      $(BUILD)/pds/gplace/pds.odb
+place-top:       $(BUILD)/pds/place/pds.odb
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)/pds_slice $(BUILD)/pds

@@ -1,0 +1,188 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir $::env(PLATFORM_DIR)
+set design_top $::env(DESIGN_TOP)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+source $flow_dir/settings/$design_top.tcl
+
+# GEOMETRY HELPERS
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu_value} {
+  return [expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Origin and step (dbu) of a layer's tracks across its preferred direction.
+proc track_pattern {layer_name} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    error "no tracks on $layer_name"
+  }
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  return [list $origin $step $count]
+}
+
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y != 0} {
+    set t [expr {$x % $y}]
+    set x $y
+    set y $t
+  }
+  return [expr {$a / $x * $b}]
+}
+
+# TECHNOLOGY AND CELLS
+proc read_technology {} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+# Cell views of one corner (SS, TT or FF). Macro and block views follow the
+# cells, since the first library read sets the units.
+proc read_corner {corner} {
+  global platform_dir
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      # FF has a second, later SIMPLE RVT view; the first keeps the corners alike.
+      read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+    }
+  }
+  foreach lib $::env(MACRO_LIBS_$corner) {
+    read_liberty $lib
+  }
+}
+
+proc load_design {{corner SS}} {
+  global design_top
+  read_technology
+  read_corner $corner
+  if {[info exists ::env(INPUT_DB)]} {
+    read_db $::env(INPUT_DB)
+  } else {
+    read_verilog $::env(NETLIST)
+    link_design $design_top
+  }
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Sign-off judges setup with 5% derates on cells and wires, and 10% on the
+# macros that have a typical view only, so every timing report here does too.
+proc apply_derates {} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  set_timing_derate -early -net_delay 0.95
+  set_timing_derate -late -net_delay 1.05
+  foreach master $::env(TYPICAL_ONLY_MASTERS) {
+    set cells [get_lib_cells -quiet */$master]
+    if {[llength $cells] > 0} {
+      set_timing_derate -early -cell_delay 0.90 $cells
+      set_timing_derate -late -cell_delay 1.10 $cells
+    }
+  }
+}
+
+# PADDING
+# One site each side of every core master with five or more signal pins. The
+# list comes from the libraries as read, and must be set again before every
+# legalization because the placer keeps it only for the session.
+proc padded_masters {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} {
+        continue
+      }
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+          incr signal_pins
+        }
+      }
+      if {$signal_pins >= 5} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  return $masters
+}
+
+proc apply_padding {} {
+  set masters [padded_masters]
+  if {[llength $masters] == 0} {
+    error "no master with five or more signal pins: the padding list is empty"
+  }
+  set_placement_padding -masters $masters -left 1 -right 1
+  return [llength $masters]
+}
+
+# SUPPLIES
+# Every supply pin of every instance must be on a net. New cells of a stage
+# join the global connections first.
+proc check_supplies {} {
+  global_connect
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+        if {$unconnected <= 10} {
+          puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    error "$unconnected supply pins are unconnected"
+  }
+  puts "supplies connected"
+}
+
+# RESULTS
+proc save_stage {name} {
+  global stage_dir design_top
+  write_db $stage_dir/$design_top.odb
+  write_def $stage_dir/$design_top.def
+  puts "saved stage $name in $stage_dir"
+}
+
+proc report_line {handle label value} {
+  puts $handle [format "%-44s %s" $label $value]
+}
+
+proc core_area_um2 {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  return [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+}
+
+proc instance_area_um2 {kinds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set kind [expr {[$master isBlock] ? "macro" : ([$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER} ? "physical" : "cell")}]
+    if {$kind in $kinds} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return $area
+}

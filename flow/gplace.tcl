@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan_procs.tcl
+load_design
+apply_derates
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+apply_padding
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# Chains stay within one clock, so flops are grouped by the port at the root
+# of their clock first.
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[is_scan_flop [[$inst getMaster] getName]]} {
+    dict lappend domains [clock_root [iterm_net $inst CLK]] $inst
+  }
+}
+if {[dict exists $domains unknown]} {
+  error "[llength [dict get $domains unknown]] scan flops have no clock from a port"
+}
+set counts {}
+foreach domain [lsort [dict keys $domains]] {
+  lappend counts $domain [llength [dict get $domains $domain]]
+}
+set ports 0
+while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} {
+  incr ports
+}
+set chain_counts [allocate_chains $counts $ports $max_chain_length]
+
+set index 0
+set handle [open $stage_dir/scan_chains.txt w]
+puts $handle "# Each SDFH passes QN to the next SI, so every stage inverts the shifted data."
+foreach {domain count} $counts {
+  foreach order [order_chains [dict get $domains $domain] [dict get $chain_counts $domain] [dbu $chain_band]] {
+    # A chain must not end on a synchronizer's first stage.
+    for {set k [expr {[llength $order] - 1}]} {$k > 0 && [is_sync_first_stage [lindex $order end] $domain]} {incr k -1} {
+      set order [linsert [lrange $order 0 end-1] [expr {$k - 1}] [lindex $order end]]
+    }
+    stitch_chain $order $index $scan_out_buffer
+    puts $handle "chain $index clock $domain length [llength $order] from scan_in\[$index\] to scan_out\[$index\]"
+    foreach inst $order {
+      puts $handle "  [$inst getName]"
+    }
+    incr index
+  }
+}
+close $handle
+
+# SCAN ENABLE TREE
+buffer_tree scan_en $scan_enable_fanout $scan_enable_buffer
+check_supplies
+
+# RESULTS
+write_verilog $stage_dir/$design_top.v
+set handle [open $stage_dir/report.txt w]
+foreach {domain count} $counts {
+  report_line $handle "scan flops on $domain" "$count in [dict get $chain_counts $domain] chains"
+}
+close $handle
+check_setup -verbose > $stage_dir/check_setup.txt
+report_checks -unconstrained -path_delay max -format end -group_path_count 1 > $stage_dir/unconstrained.txt
+report_worst_slack -max > $stage_dir/worst_slack.txt
+save_stage gplace

@@ -1,0 +1,327 @@
+# FLOPS
+proc is_plain_flop {master_name} {
+  return [regexp {^DFFHQNx\d+_ASAP7_75t_(R|L|SL)$} $master_name]
+}
+
+proc is_scan_flop {master_name} {
+  return [regexp {^SDFHx\d+_ASAP7_75t_(R|L|SL)$} $master_name]
+}
+
+proc iterm_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+# Follows a clock net back through clock gates, buffers and inverters to the
+# port that drives it.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return unknown
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [iterm_net $inst CLK]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [iterm_net $inst A]
+    } else {
+      return unknown
+    }
+  }
+  return unknown
+}
+
+# A synchronizer's first stage takes its data from another clock or straight
+# from an input port.
+proc is_sync_first_stage {inst domain} {
+  set net [iterm_net $inst D]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[is_plain_flop $master] || [is_scan_flop $master] || [string match DFFASR* $master]} {
+      if {[clock_root [iterm_net $driver CLK]] ne $domain} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# SWAP
+# SDFH has the pins of DFFHQN and SE and SI besides, so the instance is made
+# again under its own name and its nets are joined once more.
+proc swap_to_scan {inst scan_enable} {
+  set block [ord::get_db_block]
+  regexp {^DFFHQNx(\d+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt
+  set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+  if {$master eq "NULL"} {
+    error "no scan flop SDFHx${size}_ASAP7_75t_$vt for [$inst getName]"
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $master $name]
+  foreach {pin net} $connections {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  return $scan_inst
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# CHAINS
+# Chains per clock: at least enough for max_length flops each, and the ports
+# that are left go to the clocks with the longest chains.
+proc allocate_chains {counts ports max_length} {
+  set chains {}
+  set used 0
+  foreach {domain count} $counts {
+    set needed [expr {int(ceil(double($count) / $max_length))}]
+    dict set chains $domain $needed
+    incr used $needed
+  }
+  if {$used > $ports} {
+    error "the flops need $used chains of at most $max_length, and the design has $ports scan ports"
+  }
+  for {} {$used < $ports} {incr used} {
+    set longest {}
+    set longest_length 0
+    foreach {domain count} $counts {
+      set length [expr {double($count) / [dict get $chains $domain]}]
+      if {$length > $longest_length} {
+        set longest $domain
+        set longest_length $length
+      }
+    }
+    dict incr chains $longest
+  }
+  return $chains
+}
+
+# Orders one clock's flops into chains: vertical stripes of equal count, each
+# run up its west half and down its east half in bands, so that every chain
+# starts and ends near the south edge where the scan ports are.
+proc order_chains {flops chain_count band} {
+  set placed {}
+  foreach inst $flops {
+    lassign [inst_centre $inst] x y
+    lappend placed [list $inst $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set per_chain [expr {int(ceil(double([llength $placed]) / $chain_count))}]
+  set chains {}
+  for {set c 0} {$c < $chain_count} {incr c} {
+    set stripe [lrange $placed [expr {$c * $per_chain}] [expr {($c + 1) * $per_chain - 1}]]
+    if {[llength $stripe] == 0} {
+      continue
+    }
+    set half [expr {[llength $stripe] / 2}]
+    set west [lrange $stripe 0 [expr {$half - 1}]]
+    set east [lrange $stripe $half end]
+    set order {}
+    foreach {part direction} [list $west increasing $east decreasing] {
+      set rows [dict create]
+      foreach item $part {
+        dict lappend rows [expr {[lindex $item 2] / $band}] $item
+      }
+      set keys [lsort -integer [dict keys $rows]]
+      if {$direction eq "decreasing"} {
+        set keys [lreverse $keys]
+      }
+      set flip 0
+      foreach key $keys {
+        set row [lsort -integer -index 1 [dict get $rows $key]]
+        if {$flip} {
+          set row [lreverse $row]
+        }
+        set flip [expr {!$flip}]
+        foreach item $row {
+          lappend order [lindex $item 0]
+        }
+      }
+    }
+    lappend chains $order
+  }
+  return $chains
+}
+
+# Joins a chain: scan_in to the first SI, each QN to the next SI, and the last
+# QN through a buffer to scan_out, whose tie cell from the RTL goes.
+proc stitch_chain {order index buffer_master} {
+  set block [ord::get_db_block]
+  set previous [port_net "scan_in\[$index\]"]
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [iterm_net $inst QN]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  if {$bterm eq "NULL"} {
+    error "no port scan_out\[$index\]"
+  }
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    set drivers {}
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+      foreach driver $drivers {
+        if {[string match TIE* [[$driver getMaster] getName]] && [llength [$driver getITerms]] > 0} {
+          set used 0
+          foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $old} {
+              set used 1
+            }
+          }
+          if {!$used} {
+            odb::dbInst_destroy $driver
+          }
+        }
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
+  $bterm connect $out_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  lassign [inst_centre [lindex $order end]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# SCAN ENABLE TREE
+# Splits pins by the longer side of their bounding box until each group has
+# at most max_loads.
+proc cluster_pins {pins max_loads} {
+  if {[llength $pins] <= $max_loads} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach item $pins {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -integer -index $index $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster_pins [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+                 [cluster_pins [lrange $sorted $half end] $max_loads]]
+}
+
+# Buffers a port's loads level by level, in clusters by place. The buffers and
+# nets are marked dont_touch once built, because scan_en is held constant in
+# functional mode and repair would else take them out.
+proc buffer_tree {port max_loads buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set created {}
+  set level 0
+  while {1} {
+    set net [port_net $port]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [inst_centre [$iterm getInst]] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $max_loads} {
+      break
+    }
+    incr level
+    set group 0
+    foreach cluster [cluster_pins $loads $max_loads] {
+      set name "${port}_tree_${level}_$group"
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block $name]
+      set sx 0
+      set sy 0
+      foreach item $cluster {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $branch
+        incr sx [lindex $item 1]
+        incr sy [lindex $item 2]
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation [expr {$sx / [llength $cluster]}] [expr {$sy / [llength $cluster]}]
+      $buffer setPlacementStatus PLACED
+      lappend created $buffer $branch
+      incr group
+    }
+    puts "$port tree level $level: $group buffers"
+  }
+  foreach object $created {
+    $object setDoNotTouch 1
+  }
+}
