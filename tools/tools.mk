@@ -1,0 +1,14 @@
+# Commands of the synthesis, layout and equivalence tools. The Makefile names
+# only these variables, so a change of tools stays in this folder.
+
+SYNTHESIZE   = gatesyn tools/synth.tcl
+LAYOUT       = laypnr -no_init -no_splash -threads $(THREADS) -exit
+EQUIVALENCE  = $(PYTHON) tools/equiv.py
+SYNTH_EFFORT ?= medium
+
+# Version lines for the run records.
+TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
+
+.PHONY: tool-versions
+tool-versions:
+	@$(TOOL_VERSIONS)
