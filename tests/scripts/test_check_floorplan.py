@@ -1,0 +1,61 @@
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases" / "check_floorplan"
+SCRIPT = ROOT / "scripts" / "check_floorplan.py"
+
+
+def run(level, layout, settings=None):
+    settings = settings or ("settings_slice.tcl" if level == "pds_slice" else "settings_top.tcl")
+    command = [sys.executable, str(SCRIPT), level, "--def", str(CASES / layout), "--settings", str(CASES / settings),
+               "--package", str(CASES / "package.sv"), "--lef", str(CASES / "cells.lef"),
+               "--netlist", str(CASES / "synth_slice.v")]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout
+
+
+@pytest.mark.parametrize("level, layout", [("pds_slice", "good_slice.def"), ("pds", "good_top.def")])
+def test_good_layout_passes(level, layout):
+    code, output = run(level, layout)
+    assert code == 0, output
+    assert "FAIL" not in output
+    assert output.splitlines()[-1].startswith(f"FLOORPLAN PASS {level}")
+
+
+@pytest.mark.parametrize("level, layout, check", [
+    ("pds_slice", "bad_utilization.def", "utilization"),
+    ("pds_slice", "bad_keep_out.def", "macros/keep_out"),
+    ("pds_slice", "bad_orientation.def", "macros/orientation"),
+    ("pds_slice", "bad_pin_side.def", "pins/sides"),
+    ("pds_slice", "bad_clock_pin.def", "pins/clock"),
+    ("pds_slice", "bad_layers.def", "layers/signals"),
+    ("pds_slice", "bad_chain_long.def", "chains/length"),
+    ("pds_slice", "bad_chain_count.def", "chains/count"),
+    ("pds_slice", "bad_chain_end.def", "chains/synchronizers"),
+    ("pds_slice", "bad_unstitched.def", "chains/stitched"),
+    ("pds", "bad_top_orientation.def", "macros/orientation"),
+    ("pds", "bad_top_channel.def", "channels"),
+    ("pds", "bad_top_pins.def", "pins/sides"),
+    ("pds", "bad_top_chain_clock.def", "chains/clocks"),
+])
+def test_bad_layout_fails(level, layout, check):
+    code, output = run(level, layout)
+    assert code == 1, output
+    assert f"FAIL  {check}:" in output
+    assert output.splitlines()[-1].startswith(f"FLOORPLAN FAIL {level}")
+
+
+def test_bad_settings_fail():
+    code, output = run("pds_slice", "good_slice.def", "bad_settings_clock_layers.tcl")
+    assert code == 1, output
+    assert "FAIL  settings/clock_layers:" in output
+
+
+def test_missing_layout_cannot_pass():
+    code, output = run("pds_slice", "no_such_layout.def")
+    assert code == 2, output
+    assert "FAIL  run:" in output
