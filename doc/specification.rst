@@ -81,8 +81,30 @@ A hash row holds one entry (key 48, context index 7, valid 1, so 56 of its 64
 bits), which gives every key exactly two slots. Beside the two ways each slice
 has a stash of 32 entries in flops, searched in the same cycle. A new key is
 inserted into way 0 if its slot there is empty, else into way 1, else into the
-lowest free stash entry. Without the stash a slice refuses about a fifth of
-new keys near 128 live contexts.
+lowest free stash entry.
+
+The refusal rate of new keys comes from the reference model's churn study of
+one slice, which keeps a number of contexts live, closes one at random for
+each new key, and reclaims as the slice does. Closed contexts keep their
+slots until an index is needed, so the table holds about 127 keys whatever
+the number of live contexts, and the rate hardly depends on that number.
+
+============= ========= ============================ ============================
+Live contexts Keys held Refused per 10,000, stash 32 Refused per 10,000, no stash
+============= ========= ============================ ============================
+64            127.0     1.39 (1.21 to 1.57)          2,401 (2,388 to 2,414)
+96            127.0     1.35 (1.19 to 1.51)          2,400 (2,386 to 2,413)
+120           127.0     1.36 (1.17 to 1.55)          2,398 (2,387 to 2,410)
+128           127.0     1.30 (1.15 to 1.46)          2,401 (2,390 to 2,413)
+============= ========= ============================ ============================
+
+Keys held counts the keys in the ways and stash, open and closed, when the
+new key is tried. The ranges are 95% intervals over the trials. The figures
+were made by ``python3 model/hash_study.py`` (seed 1, 32 trials a cell, each
+counting 200,000 new keys with the stash or 20,000 without, after 2,000
+warm-up keys), in 35 s on four workers. With the stash about 1.3 in
+10,000 new keys are refused at 128 live contexts, against the aim of 1 in
+1,000. Without it almost a quarter are refused.
 
 The hash is linear, so keys can be computed to share one slot pair. Such a
 set holds at most 34 contexts at once (two slots and the whole stash), and the
@@ -170,10 +192,11 @@ We keep the loop short as follows.
   clearing passed bits need no shifter.
 - The offset of the incoming PSN against each older candidate (the read data
   and the two delayed copies) is computed in the read stage. For the newest
-  candidate (event k) the new cumulative PSN is not known then, but it is
-  either k's old one or ``psn_k - 1 + run_k``. The offset against the second
-  form is ``(psn_k+1 - psn_k) - run_k``, and the PSN difference comes from the
-  pipeline registers. The loop only subtracts the run length (at most W) and
+  candidate (event k, as seen by k+1) the new cumulative PSN is not known
+  then, but it is either k's old one or ``psn(k) - 1 + run(k)``. The offset
+  against the second form is ``psn(k+1) - psn(k) - run(k)``, and the PSN
+  difference comes from the pipeline registers. Every possible old value of
+  k is one of k+1's older candidates, so its offset is ready too. The loop only subtracts the run length (at most W) and
   checks the window on the low bits, with a precomputed flag for offsets far
   outside it.
 - When d = 0 the run of received PSNs starts at ``psn mod W``, which is known
@@ -197,10 +220,10 @@ Lookup path
 The input register drives both hash macros' read addresses, which they
 capture at edge 3. The stash compares (32 entries of 48 bits, from flops) and
 the compares against pending inserts and reclaims run beside the macro read.
-In the lookup stage the ways' data arrive 240 ps after the
-clock (derated), are compared with the key, and are merged with the stash and
-pending results into hit, way, context index and, for a miss with the open
-flag, the allocation (place and lowest free index). The lookup register feeds
+In the lookup stage the ways' data arrive 240 ps after the clock (derated),
+are compared with the key, and are merged with the stash and pending results
+into hit, way, context index and, for a miss with the open flag, the
+allocation (place and lowest free index). The lookup register feeds
 the state and bitmap read addresses directly, so the stage from edge 4 to
 edge 5 holds only wire and the macro setup of 50 ps.
 
@@ -229,11 +252,11 @@ edge, with the forwarding above. A ``TABLE_FULL`` for lack of a slot frees
 nothing.
 
 For one refusal the timing is as follows. The refusal is known at edge 4 of
-the refused header and ``reclaim_req`` is high from edge 5. The top gives the
-slice a cycle without an event within 8 cycles (see Dispatch), so the reclaim
-enters the slice pipeline by about edge 15, and every event that enters the
-slice after it sees the index free. A header accepted at edge 14 or later
-enters after it. The interface promises 24 cycles, which covers this with
+the refused header and ``reclaim_req`` is high from edge 5. The top holds
+``in_valid`` low for the slice in some cycle within 8 cycles of that (see
+Dispatch), so the reclaim takes the slot of input edge 14 at the latest. A
+header accepted at edge 13 or later enters the slice after the reclaim and
+sees the index free. The interface promises 24 cycles, which covers this with
 margin.
 
 Memories
@@ -290,10 +313,9 @@ needs standard-cell rows at least 14 um wide there.
 The Liberty views are typical only. Every arc through them carries a 10%
 derate each way, and timing through them is marked as an estimate. Read data
 come 218 ps after the clock (240 ps derated), and setup is 50 ps. The view's
-hold constraint is 13 ps, but the macro clock pins hang on the register tree
-(see Clock trees), and in practice each macro input needs about 50 ps of hold
-at every corner. We leave room for about five hold buffers an input beside
-the pin edge.
+hold constraint is 13 ps. With clock skew and the hold uncertainty we expect
+each macro input to need about 50 ps of hold at every corner, and leave room
+for about five hold buffers an input beside the pin edge.
 
 Acknowledgment and close paths
 ------------------------------
@@ -332,9 +354,9 @@ so the first rule never holds, and the readies fall for this reason only when
 the slices produce, since a merge buffer was last empty, more than four
 records more than the cycles that have passed. Headers alone produce at most
 one record a cycle, so a merge buffer grows only while send events add records
-in the same cycles. The cases of the
-design review (a six-packet connection at coalescing 1, and ``ack_ready`` held
-low across a retirement) are covered by the first rule.
+in the same cycles. The cases of the design review (a six-packet connection at
+coalescing 1, and ``ack_ready`` held low across a retirement) are covered by
+the first rule.
 
 Dispatch
 --------
@@ -343,8 +365,9 @@ Dispatch
 bus.
 
 - A header goes to its slice in the cycle after acceptance.
-- At most one send event goes a cycle: the oldest waiting event whose slice
-  takes no header that cycle, else the incoming one if its slice is free.
+- At most one send event goes a cycle. It is the oldest waiting event whose
+  slice takes no header that cycle, else the incoming one if its slice is
+  free.
   Events that cannot go wait in a skid of two entries, and ``evt_ready`` is
   low while the skid is full. Events of one slice keep their order.
 - A slice with ``reclaim_req`` high uses any cycle in which it receives no
@@ -356,8 +379,8 @@ bus.
   one a cycle, and ``hdr_ready`` is lowered early enough that none waits more
   than 8 cycles.
 
-The bound is therefore: a send event enters its slice at most 8 cycles later
-than it would without contention, so it is processed after every header
+We state the bound as follows. A send event enters its slice at most 8 cycles
+later than it would without contention, so it is processed after every header
 accepted with or before it and before every header accepted more than 8
 cycles after it. A reclaim gets its cycle within 8 cycles of ``reclaim_req``.
 
@@ -427,8 +450,8 @@ while the clock runs. The payload stages have no reset.
 - ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port. Its
   request flop falls. A request that has already reached the core is
   completed there once, and its acknowledge is dropped when it returns. After
-  release the port raises no new
-  request until the returning acknowledge is low.
+  release the port raises no new request until the returning acknowledge is
+  low.
 
 The outcomes at the ports, including a register access during initialization
 and a request in the first cycle after a reset, are given in the interface,
@@ -437,7 +460,8 @@ section Resets.
 Scan
 ----
 
-Every functional flop is a scan flop of the SDFH family. SDFHx1 has only an
+Every flop outside the reset synchronizers is an RVT scan flop of the SDFH
+family. SDFHx1 has only an
 inverted output, so a chain inverts at some stages, and the shift simulation
 allows for it. Chains stay within one clock and hold at most about 400 flops
 each. They are stitched by location after the first global placement. The
@@ -482,8 +506,9 @@ outline is set from routed area, not from the netlist.
 - The six macros take 1,685 um2.
 - The core is then (2,783 + 1,685) / 0.53 = 8,430 um2.
 
-With the die at 1.6:1 and the spine below, this comes to a slice of about
-153 x 55 um. The flow holds the slice height at 54 um and puts any change of
+A slice of w x h um gives a die of 2w + 24 by 2h + 97 um (6 um margins, the
+12 um channel and an 85 um spine). At 1.6:1 and wh = 8,430 um2 this is a
+slice of about 153 x 55 um. The flow holds the slice height at 54 um and puts any change of
 area into width. The die keeps 1.6:1, so the extra height goes to the spine,
 which only gains tracks.
 
@@ -518,8 +543,8 @@ The spine height follows from two counts.
   ones, 6.25, so 16.7 per um. The spine is never below 1,190 / 16.7 = 71 um.
 - **Crossing nets.** A vertical cut at the center crosses the payload bus
   (1,056), the input buses of the two east slices (2 x 125), the decisions of
-  the two west slices (2 x 27) and the status and counter nets of the far
-  slices, about 1,460 nets. Acknowledgments and closes end at the center and
+  the two west slices (2 x 27) and about a hundred status, configuration and
+  counter nets of the far slices, about 1,460 nets. Acknowledgments and closes end at the center and
   do not cross. M4 gives 20.8 tracks per um and the unreserved M6 12.5, about
   33 per um. The cut through a macro loses M4 over the macro's 33.6 um, so an
   85 um spine keeps 85 x 33.3 - 33.6 x 20.8 = 2,130 tracks, about 2,100 for
@@ -671,19 +696,30 @@ What the models check
 ---------------------
 
 The protocol and the slice pipeline are model-checked in Murphi before the
-slice RTL, and a Python reference model states every outcome at the ports.
+slice RTL, and a Python reference model gives every outcome at the ports, one
+event at a time, for the benches.
 
-- The message-level model takes one source key against one slice through a
-  fabric that loses, duplicates and reorders packets and acknowledgments. It
-  checks that one connection yields exactly one context, that the cumulative
-  PSN and bitmap equal a sequential reference, that a complete connection is
-  delivered exactly once, that no acknowledgment covers a PSN not accepted,
-  and that the connection always makes progress.
-- The pipeline model runs the slice cycle by cycle with its tables and only
-  the forwarding stated above, at the smallest size at which requests
-  collide, and checks it against a sequential slice.
-- The Python reference model (``model/pds_model.py``) is the benches'
-  reference, and a churn study on it gives the refusal rate of new keys at 128
-  live contexts (the aim is below 1 in 1,000).
+The message-level model takes one source key against one slice. The source
+sends a connection of three PSNs through a fabric that loses, duplicates and
+reorders packets and acknowledgments within a bounded number in flight, with
+a window of two. It checks that a connection gets exactly one context, that
+the cumulative PSN and bitmap equal a sequential reference, that a complete
+connection is delivered exactly once, that no acknowledgment covers a PSN not
+accepted, and that the connection always makes progress. It leaves out more
+than one key, PSN wrap, the width of the selective field and queue
+back-pressure (no record is dropped inside the block, so only fabric loss is
+modeled).
+
+The pipeline model runs the slice cycle by cycle from the input register to
+the second delayed copy, with three keys, two contexts, two sets a way, one
+stash entry and a window of two. Each event is also handed at the input
+register to a reference that processes it alone. The decision and new state
+row must equal the reference's at the update register, the tables must be
+equal whenever the pipeline is empty, and a key never has two contexts. It
+leaves out acknowledgments, close records, the coalescing count, the output
+stages, initialization and reset, and sends close requests as its only send
+events. Both models carry deliberate faults behind a constant (for example
+no forwarding from the second delayed copy, or a lookup that ignores pending
+reclaims), each of which must produce a counterexample.
 
 ``make model`` runs the Murphi models outside CI.
