@@ -63,8 +63,8 @@ Delivery decisions (east edge, ``clk_core``)
 
 Every accepted header gets exactly one decision, in acceptance order, on the
 11th rising edge after its acceptance edge (``dec_valid`` is high in the
-cycle that follows edge 11). There is no back-pressure. The bound in the
-requirements is 14 cycles.
+cycle that follows edge 11). There is no back-pressure. The statement of
+work bounds this latency at 14 cycles.
 
 ============= ===== ====== ====================================================
 Port          Dir   Width  Description
