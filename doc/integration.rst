@@ -1,9 +1,10 @@
 PDS engine integration notes
 ============================
 
-The PDS engine is delivered as one hard block (``pds``) of about 330 x 207 um
-on ASAP7, with four hardened context slices and 27 register files inside. It
-routes signals on M1 to M7 and carries its supplies up to M9. The ports,
+The PDS engine is delivered as one hard block (``pds``) on ASAP7, estimated
+at about 330 x 207 um (the LEF abstract gives the built outline), with four
+hardened context slices and 27 register files inside. It routes signals on M1
+to M7 and carries its supplies up to M9. The ports,
 fields, registers and outcomes are specified in the PDS engine interface, and
 the floorplan, clocks and budgets in the PDS engine specification. These notes
 list what a chip team receives and what the block expects around it.

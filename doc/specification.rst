@@ -259,6 +259,14 @@ header accepted at edge 13 or later enters the slice after the reclaim and
 sees the index free. The interface promises 24 cycles, which covers this with
 margin.
 
+A reclaim forgets the context. A late duplicate of its open packet that
+arrives after the reclaim finds no context and, with its open flag, creates a
+new one like any new key. A connection is therefore safe only if its closed
+context outlives every packet of it still in the fabric. The block gives no
+time bound for this. It reclaims only when no index is free, and oldest
+first, so the margin is the time in which the slice's other contexts are
+created and closed. The message-level model states the same assumption.
+
 Memories
 --------
 
