@@ -59,7 +59,7 @@ def run_trial(job):
     held = 0
     while counted < attempts:
         if len(live) >= live_target:
-            position = chooser.randrange(len(live))
+            position = int(chooser.random() * len(live))
             live[position], live[-1] = live[-1], live[position]
             table.close(live.pop())
             continue
@@ -113,7 +113,7 @@ def main():
     parser = argparse.ArgumentParser(description="Refusal rate of new keys in one slice")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--trials", type=int, default=32)
-    parser.add_argument("--attempts", type=int, default=200000,
+    parser.add_argument("--attempts", type=int, default=150000,
                         help="counted new keys per trial with the stash, a tenth without")
     parser.add_argument("--warmup", type=int, default=2000,
                         help="attempts per trial before counting starts")
@@ -150,7 +150,8 @@ def main():
     print()
     print("live: open contexts once the new key is in; held: keys in the ways and stash")
     print("(open and closed) when the new key is tried, mean over counted keys, stash 32")
-    print(f"run time {time.monotonic() - start:.0f} s with {arguments.workers} workers")
+    print(f"run time {time.monotonic() - start:.0f} s with {arguments.workers} workers",
+          file=sys.stderr)
 
 
 if __name__ == "__main__":
