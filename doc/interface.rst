@@ -138,8 +138,8 @@ ever dropped.
 ====== ============= =========================================================
 Reason Name          When
 ====== ============= =========================================================
-0      ``COALESCE``  The context's count of delivered PSNs reaches
-                     ``CTRL.ACK_COALESCE``
+0      ``COALESCE``  The context's count of delivered PSNs reaches or
+                     passes ``CTRL.ACK_COALESCE``
 1      ``GAP``       A PSN delivered with d > 0 (it opens or extends a gap),
                      or a ``DROP_ORDER`` or ``DROP_WINDOW`` decision
 2      ``DUPLICATE`` A ``DROP_DUP`` or ``DELIVER_DUP`` on an open context
@@ -286,8 +286,8 @@ left, exactly as if the slice handled one event at a time. Then:
    ============== ========================= ==================================
    Mode           Condition                 Decision
    ============== ========================= ==================================
-   any            d < 0, or bit set         ``DROP_DUP`` (idempotent:
-                                            ``DELIVER_DUP``)
+   any            d < 0, or 0 <= d < W      ``DROP_DUP`` (idempotent:
+                  with the bit set          ``DELIVER_DUP``)
    ordered        d = 0                     ``DELIVER``
    ordered        d > 0                     ``DROP_ORDER``
    unordered,     0 <= d < W, bit clear     ``DELIVER``
@@ -324,13 +324,16 @@ Reclaim
 ~~~~~~~
 
 Closed contexts are kept until an index is needed. When an open packet gets
-``TABLE_FULL`` because no index is free and some context is closed, the slice
+``TABLE_FULL`` because no index is free (whatever the slots) and some
+context is closed, the slice
 reclaims the oldest closed context (in retirement order): its hash slot or
 stash entry is emptied, its row made invalid and its index freed. Each such
-refusal asks for one reclaim. A reclaim takes a cycle in which the slice
+refusal asks for one reclaim, which takes the context that is oldest closed
+when it is served, or nothing if none is closed. A reclaim takes a cycle in which the slice
 receives no event, and the top gives it one within 8 cycles. A header with
 the same key accepted 24 or more cycles after the refused one finds the
-freed index. A ``TABLE_FULL`` caused by full slots frees nothing.
+freed index, unless an earlier open packet of that slice has taken it. A
+``TABLE_FULL`` with a free index and full slots frees nothing.
 
 Where requests meet
 -------------------
