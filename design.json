@@ -1,0 +1,108 @@
+{
+  "top": "pds",
+  "files": [
+    "rtl/pds_pkg.sv",
+    "rtl/pds_clock_gate.sv",
+    "rtl/pds_sram_128x64.sv",
+    "rtl/pds_slice_in.sv",
+    "rtl/pds_lookup.sv",
+    "rtl/pds_free_list.sv",
+    "rtl/pds_ctx_update.sv",
+    "rtl/pds_ack_build.sv",
+    "rtl/pds_slice_out.sv",
+    "rtl/pds_slice_init.sv",
+    "rtl/pds_slice_counters.sv",
+    "rtl/pds_slice.sv",
+    "rtl/pds_sram_64x64.sv",
+    "rtl/pds_sync.sv",
+    "rtl/pds_reset_sync.sv",
+    "rtl/pds_hdr_in.sv",
+    "rtl/pds_evt_in.sv",
+    "rtl/pds_dispatch.sv",
+    "rtl/pds_merge_skid.sv",
+    "rtl/pds_queue_output.sv",
+    "rtl/pds_ack_merge.sv",
+    "rtl/pds_ack_queue.sv",
+    "rtl/pds_close_queue.sv",
+    "rtl/pds_dec_merge.sv",
+    "rtl/pds_payload_pipe.sv",
+    "rtl/pds_reg_port.sv",
+    "rtl/pds_regs.sv",
+    "rtl/pds.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_mac",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pds_tb",
+    "files": [
+      "tb/pds_tb_pkg.sv",
+      "tb/pds_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=ack_space",
+      "+test=table",
+      "+test=duplicate",
+      "+test=forward",
+      "+test=event_wait",
+      "+test=selective",
+      "+test=registers",
+      "+test=mixed"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pds_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "pds_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/pds.tcl",
+    "sdc": [
+      "constraints/pds.func.sdc",
+      "constraints/pds.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_header_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
