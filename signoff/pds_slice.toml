@@ -1,0 +1,59 @@
+include = "signoff/pds_slice.limits.toml"
+design = "designs/pds_slice.json"
+
+[files]
+synth = "build/pds_slice/synth/pds_slice.v"
+def = "build/pds_slice/final/pds_slice.def"
+gds = "build/pds_slice/final/pds_slice.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pds_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pds_slice.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+# The top's close queue stands in the bench around the slice.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, so in the RTL scan_in drives nothing and scan_out is tied low"
+
+# PORT BUDGETS
+# The top has no locked budgets for the slice pins. These are the split of one
+# core period between the top and the slice, as the specification derives it.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["rst_core_n"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
