@@ -92,17 +92,17 @@ the number of live contexts, and the rate hardly depends on that number.
 ============= ========= ============================ ============================
 Live contexts Keys held Refused per 10,000, stash 32 Refused per 10,000, no stash
 ============= ========= ============================ ============================
-64            127.0     1.39 (1.21 to 1.57)          2,401 (2,388 to 2,414)
-96            127.0     1.35 (1.19 to 1.51)          2,400 (2,386 to 2,413)
-120           127.0     1.36 (1.17 to 1.55)          2,398 (2,387 to 2,410)
-128           127.0     1.30 (1.15 to 1.46)          2,401 (2,390 to 2,413)
+64            127.0     1.42 (1.23 to 1.61)          2,400 (2,385 to 2,414)
+96            127.0     1.31 (1.14 to 1.49)          2,405 (2,392 to 2,418)
+120           127.0     1.36 (1.16 to 1.57)          2,399 (2,388 to 2,411)
+128           127.0     1.37 (1.18 to 1.56)          2,397 (2,385 to 2,410)
 ============= ========= ============================ ============================
 
 Keys held counts the keys in the ways and stash, open and closed, when the
 new key is tried. The ranges are 95% intervals over the trials. The figures
 were made by ``python3 model/hash_study.py`` (seed 1, 32 trials a cell, each
-counting 200,000 new keys with the stash or 20,000 without, after 2,000
-warm-up keys), in 35 s on four workers. With the stash about 1.3 in
+counting 150,000 new keys with the stash or 15,000 without, after 2,000
+warm-up keys), in 31 s on four workers. With the stash about 1.4 in
 10,000 new keys are refused at 128 live contexts, against the aim of 1 in
 1,000. Without it almost a quarter are refused.
 
@@ -244,11 +244,12 @@ because later lookups compare against a reclaim's place in the lookup stage,
 before any state could be read.
 
 An open packet that finds no free index while closed contexts exist gets
-``TABLE_FULL`` and asks for one reclaim. ``reclaim_req`` is high while any
-reclaim is owed. In a cycle in which the slice receives no event, it reclaims
-the oldest closed context: the index is freed at its lookup edge, and the hash
-row or stash entry is emptied and the state row made invalid at its write
-edge, with the forwarding above. A ``TABLE_FULL`` for lack of a slot frees
+``TABLE_FULL`` and asks for one reclaim, whatever its slots. ``reclaim_req``
+is high while any reclaim is owed. In a cycle in which the slice receives no
+event, it reclaims the context that is then oldest closed, or does nothing if
+none is. The index is freed at the reclaim's lookup edge, and the hash row or
+stash entry is emptied and the state row made invalid at its write edge, with
+the forwarding above. A ``TABLE_FULL`` with a free index and full slots frees
 nothing.
 
 For one refusal the timing is as follows. The refusal is known at edge 4 of
@@ -416,16 +417,20 @@ The core clock follows from the packet rate above. ``clk_mac`` is the MAC's
 clock, 800 Gb/s over 1,024 data bits. The three clocks are mutually
 asynchronous.
 
-The only crossing is the register port. ``pds_reg_port`` (``clk_reg``) holds
-address, data and direction stable while the request is high, and passes the
-request into ``clk_core`` through a two-flop synchronizer (``pds_sync``).
+The only crossing is the register port. ``pds_reg_port`` (``clk_reg``)
+passes the request into ``clk_core`` through a two-flop synchronizer
+(``pds_sync``). The requester holds direction, address and write data stable
+from before the request rises, so they go from their ports straight to
+capture registers on ``clk_core``, which the synchronized request enables.
 ``pds_regs`` performs the access, holds the read data, and raises an
 acknowledge that returns through another ``pds_sync``. The held words cross
 without synchronizers, since they are stable for at least two cycles of the
-receiving clock before the synchronized request or acknowledge uses them. In
-the constraints every crossing path is bounded by one core period (1,176 ps)
-without clock latency and has no hold check. The reset inputs are bounded the
-same way.
+receiving clock before the synchronized request or acknowledge uses them.
+
+In the constraints every path between the two clocks is bounded by one core
+period (1,176 ps) without clock latency and has no hold check. The held words
+from the ports are bounded by their port budget plus one core period
+(6,176 ps), and the reset inputs by one core period.
 
 In shift mode all three clocks run at 100 MHz and ``scan_en`` is held at 1 by
 case analysis, in functional mode at 0. Each mode has its own constraints at
