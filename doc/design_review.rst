@@ -39,10 +39,10 @@ architecture is reviewed the same way and adds rows here.
        while the free entries are fewer than the records that can be in
        flight. Credits and the pending bit are gone, and the state row keeps
        the source key.
-     - * ``test=short_connections``: the six-packet case at coalescing 1, and
-         single-packet connections at one header per cycle
-       * ``test=ack_backpressure``: ``ack_ready`` low for 150 cycles across a
-         retirement, and an acknowledgment request with the queue full
+     - ``test=ack_space``: the six-packet case at coalescing 1,
+       ``ack_ready`` low for 150 cycles across a retirement, single-packet
+       connections at one header per cycle, an acknowledgment request while
+       the queue is full, and the close queue full
      - open
    * - R2
      - A hash row holds one entry, so each key has two slots. Under churn with
@@ -54,9 +54,10 @@ architecture is reviewed the same way and adds rows here.
      - A stash of 32 entries in flops is searched beside both ways. The same
        simulation refused about 2 in 10,000 new keys at 128 live contexts.
        The specification states the rate from the reference model.
-     - * ``test=table_fill``: one slice filled to 128 contexts with random
-         keys, and with keys computed to share one slot pair
-       * the reference model's churn study of the refusal rate
+     - * ``test=table``: keys computed to share one slot pair (two ways, the
+         stash, then a refusal), and random keys up to 128 live contexts
+       * the reference model's churn study of the refusal rate, whose table
+         is in the specification
      - open
    * - R3
      - A one-packet connection (open and close, offset 0, PSN 1000, ordered)
@@ -71,10 +72,9 @@ architecture is reviewed the same way and adds rows here.
        hash entry, so a late duplicate gets ``DROP_DUP`` and the final
        acknowledgment. Closed indices are reclaimed, oldest first, only when
        no free index is left.
-     - * ``test=late_duplicate``: the duplicate at distances of 1 to 8 cycles
-         and 1,000 cycles
-       * ``test=reclaim``: a slice whose free list runs out while closed
-         contexts remain, and the retransmission of the refused open packet
+     - ``test=duplicate``: the duplicate at distances of 1 to 8 cycles and
+       1,000 cycles, two first packets with one key, and a slice that runs
+       out of indices while closed contexts remain
      - open
    * - R4
      - With the forwarding select, the 32-bit PSN offset and the window check
@@ -90,7 +90,8 @@ architecture is reviewed the same way and adds rows here.
      - * runs: the loop's path at the first slice synthesis and after the
          first slice placement, at SS with scan flops, clock gates, OCV and
          uncertainty
-       * ``test=workload``: same-context bursts at one event per cycle
+       * ``test=forward``: back-to-back updates of one context in every mode
+       * ``test=workload``: one header per cycle with same-context bursts
      - open
    * - R5
      - The macro pins lie on the 33.6 um edge and each macro blocks M1 to M4.
@@ -147,8 +148,9 @@ architecture is reviewed the same way and adds rows here.
      - minor
      - The reset synchronizers are built from DFFASRHQNx1, kept off the
        chains, and gate every ready and valid output of their domain.
-     - ``test=resets``: each reset alone in mid-traffic, falling just before
-       an edge, and an access in the first cycle after it ends
+     - ``test=reset_core`` and ``test=reset_reg``: each reset alone in
+       mid-traffic, falling just before an edge, and an access in the first
+       cycle after it ends
      - open
    * - R11
      - The cumulative PSN plus 127 window bits is 159 bits, over the 128-bit
