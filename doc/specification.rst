@@ -539,12 +539,17 @@ The die is about 330 x 207 um (1.6:1). The slices sit at the four corners,
 east slices. The north slices are placed R0 and the south slices MX, so every
 slice faces the spine with the same pin order.
 
-From west to east the spine holds the header port registers, hash and
-dispatch, and payload stage 1; then the acknowledgment and close merges, the
-registers and the three top macros at the center, upright against the spine's
-north border under the north-edge exits, pins facing their logic; then the
-decision merge, the decision output registers and payload stage 2 at the east
-end. The top's own cells (15,000, about 1,900 um2 grown) and its macros fill
+The spine is laid out from west to east in three groups.
+
+- At the west end stand the header port registers, hash and dispatch, and
+  payload stage 1.
+- At the center stand the acknowledgment and close merges, the registers and
+  the three top macros, upright against the spine's north border under the
+  north-edge exits, with their pins facing their logic.
+- At the east end stand the decision merge, the decision output registers and
+  payload stage 2.
+
+The top's own cells (15,000, about 1,900 um2 grown) and its macros fill
 under a tenth of the spine, which is sized by horizontal routing, not by
 logic.
 
