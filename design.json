@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/settings/pds.tcl",
     "sdc": [
-      "constraints/pds.func.sdc",
-      "constraints/pds.shift.sdc"
+      "constraints/pds.func.sdc"
     ]
   },
   "goal": {

@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/settings/pds_slice.tcl",
     "sdc": [
-      "constraints/pds_slice.func.sdc",
-      "constraints/pds_slice.shift.sdc"
+      "constraints/pds_slice.func.sdc"
     ]
   },
   "goal": {

@@ -1,6 +1,10 @@
 include = "signoff/pds.limits.toml"
 design = "design.json"
 
+# The slice's views, from its own build; -D slice_views=... points at others.
+[vars]
+slice_views = "build/pds_slice/abstract"
+
 [files]
 synth = "build/pds/synth/pds.v"
 def = "build/pds/final/pds.def"
@@ -26,9 +30,9 @@ model = ["rtl/sim/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "pds_slice"
-lef = "build/pds_slice/abstract/pds_slice.lef"
+lef = "$slice_views/pds_slice.lef"
 gds = "build/pds_slice/final/pds_slice.gds"
-lib = { slow = "build/pds_slice/abstract/pds_slice_SS.lib", typical = "build/pds_slice/abstract/pds_slice_TT.lib", fast = "build/pds_slice/abstract/pds_slice_FF.lib" }
+lib = { slow = "$slice_views/pds_slice_SS.lib", typical = "$slice_views/pds_slice_TT.lib", fast = "$slice_views/pds_slice_FF.lib" }
 
 # SCAN
 [[inserted]]
