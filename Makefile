@@ -11,6 +11,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 HASH          = $(PYTHON) flow/util/hash_inputs.py
 
 include tools/tools.mk
+.DEFAULT_GOAL := place-top
 
 # SOURCES
 # Packages first; the memory models in rtl/sim are for simulation only.
@@ -63,7 +64,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256 flow/util/cell_sta
 	DESIGN_TOP=$(1) STAGE_DIR=$$(@D) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_$(1)) THREADS=$(THREADS) \
 	  BLACK_BOXES="$(BLACK_BOXES_$(1))" MACRO_LIBS="$(MACRO_LIBS_$(1))" DONT_USE_CELLS="$(DONT_USE_SYNTH)" \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	  CELL_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS_$(1))" \
+	  CELL_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(filter-out $(BUILD)/%,$(MACRO_LEFS_$(1)))" \
 	  REPORT_UNITS="$(REPORT_UNITS_$(1))" SDC_READ_DIR=$(SDC_READ_DIR) $(SYNTHESIZE) 2>&1 | tee $$(@D)/log.txt
 	$(PYTHON) flow/util/synth_report.py $$(@D) $(1) > $$(@D)/report.txt
 endef
@@ -79,6 +80,7 @@ $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	@mkdir -p $$(@D)
 	$(call stage_env,$(1),$(2)) $(if $(filter %.v,$(3)),NETLIST=$(BUILD)/$(1)/$(3),INPUT_DB=$(BUILD)/$(1)/$(3)) \
 	  $(LAYOUT) flow/$(2).tcl 2>&1 | tee $$(@D)/log.txt
+	$(if $(filter place,$(2)),$(PYTHON) flow/util/place_report.py $$(@D) $(1) | tee $$(@D)/report.txt)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
@@ -86,7 +88,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),floorplan,synth/$(
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),pdn,floorplan/$(level).odb,)))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),scan,pdn/$(level).odb,flow/scan_procs.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),gplace,scan/$(level).odb,flow/scan_procs.tcl)))
-$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,gplace/$(level).odb,)))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,gplace/$(level).odb,flow/util/place_report.py flow/util/cell_stats.py flow/util/path_summary.py)))
 
 # SLICE VIEWS FOR THE TOP
 # LEF abstract once, and one timing model per corner, each in a session of its

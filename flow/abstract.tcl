@@ -2,11 +2,58 @@ source [file join [file dirname [info script]] common.tcl]
 set view $::env(VIEW)
 
 # LEF ABSTRACT
-# Every layer that the slice uses is closed over its whole area but at its
-# pins. The slice routes on M1 to M5, so M6 and M7 stay free for the top.
+# The slice routes and carries its supplies on M1 to M5, so M6 and M7 stay
+# free for the top.
 if {$view eq "lef"} {
   load_design
-  write_abstract_lef -bloat_occupied_layers $stage_dir/$design_top.lef
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+
+  # Before routing, the layers below the strap layer are closed over the
+  # whole die in this session. On the strap layer the gaps between straps
+  # are closed above the signal pins, so the straps stay open for the top's
+  # via stacks and the pins for its wires. The supply wires go from the
+  # session first, since their shapes would else close the strap pins too.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+    }
+  }
+  set pin_layer [$tech findLayer $pdn_strap_layer]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < [$pin_layer getRoutingLevel]} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+  }
+  set spacing [$pin_layer getSpacing]
+  set pin_top 0
+  set straps {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        } else {
+          set pin_top [expr {max($pin_top, [$box yMax])}]
+        }
+      }
+    }
+  }
+  set left [$die xMin]
+  foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap x0 x1
+    if {$x0 - $spacing > $left} {
+      odb::dbObstruction_create $block $pin_layer $left [expr {$pin_top + $spacing}] [expr {$x0 - $spacing}] [$die yMax]
+    }
+    set left [expr {$x1 + $spacing}]
+  }
+  if {$left < [$die xMax]} {
+    odb::dbObstruction_create $block $pin_layer $left [expr {$pin_top + $spacing}] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_factor 0 $stage_dir/$design_top.lef
   exit
 }
 

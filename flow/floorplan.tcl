@@ -16,11 +16,11 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # MEASURED AREA
 set cell_area [instance_area_um2 cell]
 set macro_area [instance_area_um2 macro]
-set macros [find_macros]
-puts [format "synthesized cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
+puts [format "synthesized cells %.1f um2, macros and blocks %.1f um2" $cell_area $macro_area]
 
 # OUTLINE
 if {$level_kind eq "slice"} {
+  set macros [find_macros]
   set outline [slice_outline $cell_area $macro_area $macros]
 } else {
   set outline [top_outline $cell_area]
@@ -48,7 +48,6 @@ if {$level_kind eq "slice"} {
   place_slice_pins
 } else {
   place_top_pins
-  reserve_tracks
 }
 
 # CHECKS

@@ -206,7 +206,8 @@ proc place_slice_pins {} {
 
 # CHECKS
 # A macro must lie inside the core, on the site and row grid, with an allowed
-# orientation, apart from every other macro, and with its pins on tracks.
+# orientation, apart from every other macro, and with its pins on tracks. A
+# slice at the top keeps to the row grid and to the grid of block_grid_x.
 proc check_macros_legal {} {
   global site_width row_height
   set block [ord::get_db_block]
@@ -227,7 +228,13 @@ proc check_macros_legal {} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend faults "$name lies outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % [dbu $site_width] != 0 || ([$box yMin] - [$core yMin]) % [dbu $row_height] != 0} {
+    set partition [expr {[info exists ::block_master] && [$master getName] eq $::block_master}]
+    if {$partition} {
+      set x_grid_fault [expr {[$box xMin] % [block_grid_x] != 0}]
+    } else {
+      set x_grid_fault [expr {([$box xMin] - [$core xMin]) % [dbu $site_width] != 0}]
+    }
+    if {$x_grid_fault || ([$box yMin] - [$core yMin]) % [dbu $row_height] != 0} {
       lappend faults "$name is off the placement grid"
     }
     if {[$inst getOrient] ni {R0 MY MX R180}} {
@@ -241,7 +248,7 @@ proc check_macros_legal {} {
     }
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      if {$partition || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
         continue
       }
       foreach mpin [[$iterm getMTerm] getMPins] {
@@ -267,4 +274,259 @@ proc check_macros_legal {} {
     error "[llength $faults] macro placement faults"
   }
   puts "macro placement legal: [llength $boxes] macros"
+}
+
+# TOP OUTLINE
+# Grid for the slice origins in x: the M5 pitch and the period of the
+# reserved M7 tracks, so slice pins land on M5 tracks and slice straps keep
+# their place between reserved tracks.
+proc block_grid_x {} {
+  global reserved_every
+  set tech [[ord::get_db] getTech]
+  set m5 [[$tech findLayer M5] getPitch]
+  set m7 [[$tech findLayer M7] getPitch]
+  return [lcm $m5 [expr {$reserved_every * $m7}]]
+}
+
+# The core is the slices' bounding box. The strips between the slices and the
+# die edge hold pins only, so they get no rows and no grid, and the grid
+# builder finds no narrow channel there to repair with straps of its own.
+proc top_outline {cell_area} {
+  global block_master slice_edge_gap channel_width spine_height core_margin row_height
+  set master [[ord::get_db] findMaster $block_master]
+  if {$master eq "NULL"} {
+    error "no view of $block_master"
+  }
+  set slice_width [microns [$master getWidth]]
+  set slice_height [microns [$master getHeight]]
+  set grid [microns [block_grid_x]]
+
+  set x_west [expr {ceil($slice_edge_gap / $grid) * $grid}]
+  set x_east [expr {$x_west + floor(($slice_width + $channel_width) / $grid) * $grid}]
+  set die_width [expr {$x_east + $slice_width + $x_west}]
+  set y_south [expr {$core_margin + ceil(($slice_edge_gap - $core_margin) / $row_height) * $row_height}]
+  set y_north [expr {$core_margin + ceil(($y_south + $slice_height + $spine_height - $core_margin) / $row_height) * $row_height}]
+  set die_height [expr {$y_north + $slice_height + $y_south}]
+  set ::block_origins [dict create west $x_west east $x_east south $y_south north $y_north]
+  set ::spine_band [list [expr {$y_south + $slice_height}] $y_north]
+  puts [format "top outline %.3f x %.3f, slices %.3f x %.3f, channel %.3f, spine %.3f" \
+    $die_width $die_height $slice_width $slice_height [expr {$x_east - $x_west - $slice_width}] [expr {$y_north - $y_south - $slice_height}]]
+  set core_left [expr {floor($x_west / $::site_width) * $::site_width}]
+  set core_right [expr {ceil(($x_east + $slice_width) / $::site_width) * $::site_width}]
+  set core_box [list $core_left $y_south $core_right [expr {$y_north + $slice_height}]]
+  return [list $die_width $die_height $core_box]
+}
+
+# North slices stand R0 and south slices MX, so every slice turns its pin edge
+# to the spine.
+proc place_top_blocks {} {
+  global block_places
+  set block [ord::get_db_block]
+  foreach {name row column} $block_places {
+    if {[$block findInst $name] eq "NULL"} {
+      error "no slice instance $name"
+    }
+    set x [dict get $::block_origins $column]
+    set y [dict get $::block_origins $row]
+    set orient [expr {$row eq "north" ? "R0" : "MX"}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+}
+
+# Origin below a given top edge, on the row grid, with the M4 pins on tracks.
+proc macro_origin_below {master top_edge} {
+  global row_height
+  set core_y [[[ord::get_db_block] getCoreArea] yMin]
+  lassign [track_pattern M4] m4_origin m4_step
+  set pin_offset [first_pin_offset $master]
+  set y [expr {$core_y + int(floor(double([dbu $top_edge] - [$master getHeight] - $core_y) / [dbu $row_height])) * [dbu $row_height]}]
+  while {($y + $pin_offset - $m4_origin) % $m4_step != 0} {
+    set y [expr {$y - [dbu $row_height]}]
+  }
+  return [microns $y]
+}
+
+proc place_top_macros {} {
+  global macro_masters macro_halo block_halo min_channel_width site_width
+  set block [ord::get_db_block]
+  set macros {}
+  foreach master_name $macro_masters {
+    set names {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $master_name} {
+        lappend names [$inst getName]
+      }
+    }
+    lappend macros {*}[lsort -dictionary $names]
+  }
+  if {[llength $macros] != 3} {
+    error "expected three top macros, found [llength $macros]: $macros"
+  }
+  set core_x [[$block getCoreArea] xMin]
+  set die [$block getDieArea]
+  set centre [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+  set top_edge [expr {[lindex $::spine_band 1] - $block_halo}]
+
+  set orients {R0 MY MY}
+  set first_master [[$block findInst [lindex $macros 0]] getMaster]
+  set step [expr {ceil([microns [$first_master getWidth]] / $site_width) * $site_width}]
+  set x [expr {$centre - $step}]
+  set positions [list $x [expr {$x + $step}]]
+  set second_width [microns [[[$block findInst [lindex $macros 1]] getMaster] getWidth]]
+  lappend positions [expr {$x + $step + $second_width + $min_channel_width + 2 * $macro_halo}]
+  foreach name $macros orient $orients x $positions {
+    set master [[$block findInst $name] getMaster]
+    set x [expr {[microns $core_x] + ceil(($x - [microns $core_x]) / $site_width) * $site_width}]
+    set y [macro_origin_below $master $top_edge]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+}
+
+# TOP PINS
+# Every second track of the given layers along one edge, between two
+# positions, leaving out reserved tracks. Sorted by position.
+proc edge_slots {layers low high} {
+  global reserved_layers reserved_every
+  set slots {}
+  foreach layer $layers {
+    lassign [track_pattern $layer] origin step count
+    for {set track 0} {$track < $count} {incr track 2} {
+      if {$layer in $reserved_layers && $track % $reserved_every == 0} {
+        continue
+      }
+      set position [expr {$origin + $track * $step}]
+      if {$position >= $low && $position <= $high} {
+        lappend slots [list $position $layer]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $slots]
+}
+
+proc place_at_slot {port edge slot} {
+  lassign $slot position layer
+  set die [[ord::get_db_block] getDieArea]
+  switch $edge {
+    bottom { set location [list [microns $position] [microns [$die yMin]]] }
+    top    { set location [list [microns $position] [microns [$die yMax]]] }
+    left   { set location [list [microns [$die xMin]] [microns $position]] }
+    right  { set location [list [microns [$die xMax]] [microns $position]] }
+  }
+  place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+}
+
+proc place_top_pins {} {
+  global spine_pin_layers edge_pin_layers west_groups east_groups north_groups
+  global south_west_groups south_east_groups clock_port pin_corner_keepout
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set ports [signal_ports]
+  set placed {}
+
+  # West and east, in the spine band. Slots run north to south.
+  lassign $::spine_band low high
+  set slots [lreverse [edge_slots $spine_pin_layers [dbu [expr {$low + 1.0}]] [dbu [expr {$high - 1.0}]]]]
+  set west [port_order [lsearch -all -inline -regexp $ports [join $west_groups |]] $west_groups]
+  set east [port_order [lsearch -all -inline -regexp $ports [join $east_groups |]] $east_groups]
+  set west_payload [lsearch -all -inline -regexp $west {^pld_}]
+  set east_payload [lsearch -all -inline -regexp $east {^pld_}]
+  set west_head [lsearch -all -inline -not -regexp $west {^pld_}]
+  set east_head [lsearch -all -inline -not -regexp $east {^pld_}]
+  if {[llength $west_payload] != [llength $east_payload]} {
+    error "payload widths differ: [llength $west_payload] in, [llength $east_payload] out"
+  }
+  set offset [expr {max([llength $west_head], [llength $east_head]) + 4}]
+  set used [expr {$offset + [llength $west_payload]}]
+  if {$used > [llength $slots]} {
+    error "the spine band has [llength $slots] pin slots on each side for $used pins"
+  }
+  set start [expr {([llength $slots] - $used) / 2}]
+  foreach {side head payload} [list left $west_head $west_payload right $east_head $east_payload] {
+    set k $start
+    foreach port $head {
+      place_at_slot $port $side [lindex $slots $k]
+      incr k
+    }
+    set k [expr {$start + $offset}]
+    foreach port $payload {
+      place_at_slot $port $side [lindex $slots $k]
+      incr k
+    }
+    lappend placed {*}$head {*}$payload
+  }
+
+  # North, centred on the die.
+  set keepout [dbu $pin_corner_keepout]
+  set slots [edge_slots $edge_pin_layers [expr {[$die xMin] + $keepout}] [expr {[$die xMax] - $keepout}]]
+  set north [port_order [lsearch -all -inline -regexp $ports [join $north_groups |]] $north_groups]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set middle [lsearch -index 0 -integer -sorted -bisect $slots $centre]
+  set k [expr {$middle - [llength $north] / 2}]
+  if {$k < 0 || $k + [llength $north] > [llength $slots]} {
+    error "the north edge has too few pin slots"
+  }
+  foreach port $north {
+    place_at_slot $port top [lindex $slots $k]
+    incr k
+  }
+  lappend placed {*}$north
+
+  # South: the register port west of the clock, resets and scan east of it.
+  set south_west [port_order [lsearch -all -inline -regexp $ports [join $south_west_groups |]] $south_west_groups]
+  set south_east [port_order [lsearch -all -inline -regexp $ports [join $south_east_groups |]] $south_east_groups]
+  place_at_slot $clock_port bottom [lindex $slots $middle]
+  set k [expr {$middle - 1}]
+  foreach port [lreverse $south_west] {
+    place_at_slot $port bottom [lindex $slots $k]
+    incr k -1
+  }
+  set k [expr {$middle + 1}]
+  foreach port $south_east {
+    place_at_slot $port bottom [lindex $slots $k]
+    incr k
+  }
+  if {$k >= [llength $slots]} {
+    error "the south edge has too few pin slots"
+  }
+  lappend placed $clock_port {*}$south_west {*}$south_east
+
+  set missing {}
+  foreach port $ports {
+    if {$port ni $placed} {
+      lappend missing $port
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "ports in no pin group: [lrange $missing 0 9]"
+  }
+}
+
+# RESERVED TRACKS
+# Every fifth track of the reserved layers, counted from the first track of
+# the kit's pattern as read from the database, is blocked to the router over
+# the whole die.
+proc reserve_tracks {} {
+  global reserved_layers reserved_every
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tech [[ord::get_db] getTech]
+  set total 0
+  foreach layer_name $reserved_layers {
+    set layer [$tech findLayer $layer_name]
+    lassign [track_pattern $layer_name] origin step count
+    set half [expr {[$layer getWidth] / 2}]
+    for {set track 0} {$track < $count} {incr track $reserved_every} {
+      set position [expr {$origin + $track * $step}]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        odb::dbObstruction_create $block $layer [$die xMin] [expr {$position - $half}] [$die xMax] [expr {$position + $half}]
+      } else {
+        odb::dbObstruction_create $block $layer [expr {$position - $half}] [$die yMin] [expr {$position + $half}] [$die yMax]
+      }
+      incr total
+    }
+  }
+  puts "reserved $total tracks on $reserved_layers"
+  return $total
 }

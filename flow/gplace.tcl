@@ -22,16 +22,15 @@ if {[dict exists $domains unknown]} {
   error "[llength [dict get $domains unknown]] scan flops have no clock from a port"
 }
 set counts {}
-foreach domain [lsort [dict keys $domains]] {
-  lappend counts $domain [llength [dict get $domains $domain]]
+foreach domain [concat $scan_clock_order [lsort [dict keys $domains]]] {
+  if {[dict exists $domains $domain] && $domain ni $counts} {
+    lappend counts $domain [llength [dict get $domains $domain]]
+  }
 }
-set ports 0
-while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} {
-  incr ports
-}
-set chain_counts [allocate_chains $counts $ports $max_chain_length]
+set free_ports [free_scan_ports]
+set chain_counts [allocate_chains $counts [llength $free_ports] $max_chain_length]
 
-set index 0
+set chain 0
 set handle [open $stage_dir/scan_chains.txt w]
 puts $handle "# Each SDFH passes QN to the next SI, so every stage inverts the shifted data."
 foreach {domain count} $counts {
@@ -40,12 +39,13 @@ foreach {domain count} $counts {
     for {set k [expr {[llength $order] - 1}]} {$k > 0 && [is_sync_first_stage [lindex $order end] $domain]} {incr k -1} {
       set order [linsert [lrange $order 0 end-1] [expr {$k - 1}] [lindex $order end]]
     }
+    set index [lindex $free_ports $chain]
     stitch_chain $order $index $scan_out_buffer
     puts $handle "chain $index clock $domain length [llength $order] from scan_in\[$index\] to scan_out\[$index\]"
     foreach inst $order {
       puts $handle "  [$inst getName]"
     }
-    incr index
+    incr chain
   }
 }
 close $handle

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/floorplan_procs.tcl
 
 load_design
 set block [ord::get_db_block]
@@ -9,16 +10,90 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap offset that centres each strap between two reserved M7 tracks of the
-# top level. The reserved tracks are every fifth M7 track from the origin.
+# Strap offset that centres each strap on the M7 track midway between two
+# reserved M7 tracks of the top level, which are every fifth from the origin.
 proc strap_offset {} {
   global reserved_every
   lassign [track_pattern M7] origin step
   set period [expr {$reserved_every * $step}]
-  set centre [expr {$origin + $period / 2}]
+  set centre [expr {$origin + ($reserved_every / 2) * $step}]
   set core_x [[[ord::get_db_block] getCoreArea] xMin]
   set offset [expr {($centre - $core_x) % $period}]
   return [microns $offset]
+}
+
+# Supply shapes on M6 or M7, vias included, that cover a reserved track, as
+# {net sbox} pairs.
+proc reserved_track_faults {} {
+  global reserved_layers reserved_every
+  set block [ord::get_db_block]
+  set faults {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        set shapes [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}]
+        foreach shape $shapes {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ni $reserved_layers} {
+            continue
+          }
+          lassign [track_pattern [$layer getName]] origin step
+          set period [expr {$reserved_every * $step}]
+          set half [expr {[$layer getWidth] / 2}]
+          if {[$layer getDirection] eq "HORIZONTAL"} {
+            set low [$shape yMin]
+            set high [$shape yMax]
+          } else {
+            set low [$shape xMin]
+            set high [$shape xMax]
+          }
+          set first [expr {int(ceil(double($low - $half - $origin) / $period))}]
+          if {$origin + $first * $period - $half < $high} {
+            lappend faults $swire $sbox
+            break
+          }
+        }
+      }
+    }
+  }
+  return $faults
+}
+
+# The grid builder's own channel straps near the core edge do not follow the
+# strap plan, and their via stacks can land on a reserved track. Those stacks
+# and their fill patches are taken out whole; the grid check afterwards shows
+# that nothing is cut off.
+proc clear_reserved_tracks {} {
+  set removed 0
+  foreach {swire sbox} [reserved_track_faults] {
+    if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} {
+      error "a supply wire runs on a reserved track: [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]"
+    }
+    set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+    lappend stacks($swire) [list $x $y]
+  }
+  foreach swire [array names stacks] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach place $stacks($swire) {
+        if {abs($x - [lindex $place 0]) <= 1 && abs($y - [lindex $place 1]) <= 1} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+  set left [llength [reserved_track_faults]]
+  if {$left > 0} {
+    error "$left supply shapes still cover reserved tracks"
+  }
+  puts "supply shapes keep off the reserved tracks ($removed vias of channel straps taken out)"
 }
 
 # STANDARD-CELL GRID
@@ -32,6 +107,33 @@ add_pdn_stripe -grid core -layer $pdn_strap_layer -width $pdn_strap_width -spaci
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $pdn_strap_layer]
 
+# UPPER GRID
+# The top feeds the spine's M5 and the slices' M5 straps from M8 and M9. The
+# stacks from M5 to M8 are one cut row high with M6 and M7 pads of minimum
+# width, on the track midway between two reserved tracks, so they keep off
+# the reserved tracks. The cut pitches keep the V6 and V8 arrays within the
+# kit's spacing rules.
+if {$level_kind eq "top"} {
+  lassign [track_pattern M6] m6_origin m6_step
+  set period [expr {$reserved_every * $m6_step}]
+  set core_y [[$block getCoreArea] yMin]
+  set upper_offset [microns [expr {($m6_origin + ($reserved_every / 2) * $m6_step - $core_y) % $period}]]
+  set upper_spacing [expr {$pdn_upper_pitch / 2 - $pdn_upper_width}]
+  add_pdn_stripe -grid core -layer M8 -width $pdn_upper_width -spacing $upper_spacing \
+    -pitch $pdn_upper_pitch -offset [expr {$upper_offset + 2 * [microns $period]}]
+  add_pdn_stripe -grid core -layer M9 -width $pdn_upper_width -spacing $upper_spacing \
+    -pitch $pdn_upper_pitch -offset [expr {$pdn_upper_pitch / 4}]
+  add_pdn_connect -grid core -layers [list $pdn_strap_layer M8] -max_rows 1 -cut_pitch 0.078 \
+    -min_width_layers {M6 M7}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # The slices' M5 strap pins are joined to the M8 straps that cross them.
+  define_pdn_grid -name slices -voltage_domains CORE -macro -cells $block_master -halo {0 0 0 0}
+  add_pdn_connect -grid slices -layers [list $pdn_strap_layer M8] -max_rows 1 -cut_pitch 0.078 \
+    -min_width_layers {M6 M7}
+
+}
+
 # MACRO GRIDS
 # The register files carry their supplies on M4 across the whole footprint.
 # The M5 straps cross them and are joined at every crossing.
@@ -40,6 +142,14 @@ define_pdn_grid -name register_files -voltage_domains CORE -macro -cells $pdn_ma
 add_pdn_connect -grid register_files -layers {M4 M5}
 
 pdngen
+
+# RESERVED TRACKS
+# Laid after the grid, whose shapes keep off them by construction: the grid
+# builder would take them for blockages of its via stacks.
+if {$level_kind eq "top"} {
+  clear_reserved_tracks
+  reserve_tracks
+}
 
 # CHECKS
 check_supplies

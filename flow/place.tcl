@@ -22,7 +22,7 @@ check_supplies
 
 # REPORTS
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 1 > $stage_dir/worst_paths.txt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {fanout} -digits 1 > $stage_dir/worst_paths.txt
 foreach {label pattern} $report_units {
   set cells [get_cells -quiet $pattern]
   if {[llength $cells] == 0} {

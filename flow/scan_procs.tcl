@@ -119,8 +119,9 @@ proc inst_centre {inst} {
 }
 
 # CHAINS
-# Chains per clock: at least enough for max_length flops each, and the ports
-# that are left go to the clocks with the longest chains.
+# Chains per clock: enough for max_length flops each, in the order of the
+# clocks given, and ports to spare go to the first clock. The constraints
+# number the chain ports in the same way.
 proc allocate_chains {counts ports max_length} {
   set chains {}
   set used 0
@@ -130,21 +131,24 @@ proc allocate_chains {counts ports max_length} {
     incr used $needed
   }
   if {$used > $ports} {
-    error "the flops need $used chains of at most $max_length, and the design has $ports scan ports"
+    error "the flops need $used chains of at most $max_length, and the design has $ports free scan ports"
   }
-  for {} {$used < $ports} {incr used} {
-    set longest {}
-    set longest_length 0
-    foreach {domain count} $counts {
-      set length [expr {double($count) / [dict get $chains $domain]}]
-      if {$length > $longest_length} {
-        set longest $domain
-        set longest_length $length
-      }
-    }
-    dict incr chains $longest
-  }
+  dict incr chains [lindex $counts 0] [expr {$ports - $used}]
   return $chains
+}
+
+# Scan ports that the RTL leaves free: scan_in bits that drive nothing. At the
+# top, the bits that feed the slices are taken already.
+proc free_scan_ports {} {
+  set block [ord::get_db_block]
+  set free {}
+  for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend free $index
+    }
+  }
+  return $free
 }
 
 # Orders one clock's flops into chains: vertical stripes of equal count, each

@@ -29,8 +29,10 @@ set clock_port clk_core
 set pin_groups {
   {^scan_in}
   {^rst_}
-  {^(hdr|in|dsp)_}
-  {^evt_}
+  {^in_}
+  {^cfg_}
+  {^cnt_}
+  {^(init_done|reclaim_req)$}
   {^ack_}
   {^cls_}
   {^dec_}
@@ -56,6 +58,7 @@ set place_density 0.60
 
 # SCAN
 set max_chain_length 400
+set scan_clock_order {clk_core}
 set chain_band 5.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4f_ASAP7_75t_R

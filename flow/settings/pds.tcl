@@ -1,0 +1,74 @@
+set level_kind top
+set tap_master TAPCELL_ASAP7_75t_R
+
+# OUTLINE
+# Four slices at the corners around a horizontal spine. The die follows the
+# slice views: two slices, the channel and the edge gaps across, two slices
+# and the spine up. Slice origins sit on the M5 and reserved-M7 pitch, so
+# the slices' pins and straps fall on the top's tracks.
+set block_master pds_slice
+set block_places {
+  u_slice0 north west
+  u_slice1 north east
+  u_slice2 south west
+  u_slice3 south east
+}
+set slice_edge_gap 6.0
+set channel_width 12.0
+set spine_height 85.0
+set core_margin 1.08
+set tap_distance 25
+set routed_growth 1.15
+
+# MACROS
+# The acknowledgment queue halves stand back to back at the centre, the
+# close queue east of them, all upright against the spine's north border
+# under the north-edge exits.
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set macro_halo 2.0
+set block_halo 2.0
+set min_channel_width 14.0
+
+# PINS
+# West and east carry the same slot plan, so each payload bit crosses the
+# spine straight. North and south pins are centred on the die.
+set spine_pin_layers {M4 M6}
+set edge_pin_layers {M5 M7}
+set west_groups {{^hdr_} {^clk_mac$} {^pld_in}}
+set east_groups {{^dec_} {^pld_out}}
+set north_groups {{^evt_} {^ack_} {^cls_}}
+set south_west_groups {{^reg_} {^clk_reg$} {^rst_reg_n$}}
+set south_east_groups {{^rst_core_n$} {^scan_en$} {^scan_(in|out)}}
+set clock_port clk_core
+set pin_corner_keepout 2.0
+
+# RESERVED TRACKS
+set reserved_layers {M6 M7}
+set reserved_every 5
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M6-M7
+
+# POWER
+set pdn_strap_layer M5
+set pdn_strap_width 0.12
+set pdn_strap_pitch 2.56
+set pdn_pin_layers M9
+set pdn_macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set pdn_upper_width 1.6
+set pdn_upper_pitch 25.6
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+set max_chain_length 400
+set scan_clock_order {clk_core clk_mac clk_reg}
+set chain_band 5.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# REPORTS
+set report_units {dispatch u_dispatch.* hash u_hdr_in.*}
