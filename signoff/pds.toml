@@ -96,3 +96,70 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# POWER
+# Bump sites of the plan over the M9 straps of the grid, as written by
+# scripts/power_sources.py from the top's grid.
+[power.sources]
+# VDD: 28 bumps
+VDD = [
+  ["M9", 25.896, 8.201], ["M9", 25.896, 14.201], ["M9", 25.896, 20.201],
+  ["M9", 25.896, 58.201], ["M9", 25.896, 64.201], ["M9", 25.896, 70.201],
+  ["M9", 25.896, 108.201], ["M9", 25.896, 114.201], ["M9", 25.896, 120.201],
+  ["M9", 25.896, 158.201], ["M9", 25.896, 164.201], ["M9", 25.896, 170.201],
+  ["M9", 77.096, 8.201], ["M9", 77.096, 14.201], ["M9", 77.096, 20.201],
+  ["M9", 77.096, 58.201], ["M9", 77.096, 64.201], ["M9", 77.096, 70.201],
+  ["M9", 77.096, 108.201], ["M9", 77.096, 114.201], ["M9", 77.096, 120.201],
+  ["M9", 77.096, 158.201], ["M9", 77.096, 164.201], ["M9", 77.096, 170.201],
+  ["M9", 128.296, 8.201], ["M9", 128.296, 14.201], ["M9", 128.296, 20.201],
+  ["M9", 128.296, 58.201], ["M9", 128.296, 64.201], ["M9", 128.296, 70.201],
+  ["M9", 128.296, 108.201], ["M9", 128.296, 114.201], ["M9", 128.296, 120.201],
+  ["M9", 128.296, 158.201], ["M9", 128.296, 164.201], ["M9", 128.296, 170.201],
+  ["M9", 179.496, 8.201], ["M9", 179.496, 14.201], ["M9", 179.496, 20.201],
+  ["M9", 179.496, 58.201], ["M9", 179.496, 64.201], ["M9", 179.496, 70.201],
+  ["M9", 179.496, 108.201], ["M9", 179.496, 114.201], ["M9", 179.496, 120.201],
+  ["M9", 179.496, 158.201], ["M9", 179.496, 164.201], ["M9", 179.496, 170.201],
+  ["M9", 230.696, 8.201], ["M9", 230.696, 14.201], ["M9", 230.696, 20.201],
+  ["M9", 230.696, 58.201], ["M9", 230.696, 64.201], ["M9", 230.696, 70.201],
+  ["M9", 230.696, 108.201], ["M9", 230.696, 114.201], ["M9", 230.696, 120.201],
+  ["M9", 230.696, 158.201], ["M9", 230.696, 164.201], ["M9", 230.696, 170.201],
+  ["M9", 281.896, 8.201], ["M9", 281.896, 14.201], ["M9", 281.896, 20.201],
+  ["M9", 281.896, 58.201], ["M9", 281.896, 64.201], ["M9", 281.896, 70.201],
+  ["M9", 281.896, 108.201], ["M9", 281.896, 114.201], ["M9", 281.896, 120.201],
+  ["M9", 281.896, 158.201], ["M9", 281.896, 164.201], ["M9", 281.896, 170.201],
+  ["M9", 333.096, 8.201], ["M9", 333.096, 14.201], ["M9", 333.096, 20.201],
+  ["M9", 333.096, 58.201], ["M9", 333.096, 64.201], ["M9", 333.096, 70.201],
+  ["M9", 333.096, 108.201], ["M9", 333.096, 114.201], ["M9", 333.096, 120.201],
+  ["M9", 333.096, 158.201], ["M9", 333.096, 164.201], ["M9", 333.096, 170.201],
+]
+# VSS: 28 bumps
+VSS = [
+  ["M9", 13.096, 33.064], ["M9", 13.096, 39.064], ["M9", 13.096, 45.064],
+  ["M9", 13.096, 83.064], ["M9", 13.096, 89.064], ["M9", 13.096, 95.064],
+  ["M9", 13.096, 133.064], ["M9", 13.096, 139.064], ["M9", 13.096, 145.064],
+  ["M9", 13.096, 183.064], ["M9", 13.096, 189.064], ["M9", 13.096, 195.064],
+  ["M9", 64.296, 33.064], ["M9", 64.296, 39.064], ["M9", 64.296, 45.064],
+  ["M9", 64.296, 83.064], ["M9", 64.296, 89.064], ["M9", 64.296, 95.064],
+  ["M9", 64.296, 133.064], ["M9", 64.296, 139.064], ["M9", 64.296, 145.064],
+  ["M9", 64.296, 183.064], ["M9", 64.296, 189.064], ["M9", 64.296, 195.064],
+  ["M9", 115.496, 33.064], ["M9", 115.496, 39.064], ["M9", 115.496, 45.064],
+  ["M9", 115.496, 83.064], ["M9", 115.496, 89.064], ["M9", 115.496, 95.064],
+  ["M9", 115.496, 133.064], ["M9", 115.496, 139.064], ["M9", 115.496, 145.064],
+  ["M9", 115.496, 183.064], ["M9", 115.496, 189.064], ["M9", 115.496, 195.064],
+  ["M9", 166.696, 33.064], ["M9", 166.696, 39.064], ["M9", 166.696, 45.064],
+  ["M9", 166.696, 83.064], ["M9", 166.696, 89.064], ["M9", 166.696, 95.064],
+  ["M9", 166.696, 133.064], ["M9", 166.696, 139.064], ["M9", 166.696, 145.064],
+  ["M9", 166.696, 183.064], ["M9", 166.696, 189.064], ["M9", 166.696, 195.064],
+  ["M9", 217.896, 33.064], ["M9", 217.896, 39.064], ["M9", 217.896, 45.064],
+  ["M9", 217.896, 83.064], ["M9", 217.896, 89.064], ["M9", 217.896, 95.064],
+  ["M9", 217.896, 133.064], ["M9", 217.896, 139.064], ["M9", 217.896, 145.064],
+  ["M9", 217.896, 183.064], ["M9", 217.896, 189.064], ["M9", 217.896, 195.064],
+  ["M9", 269.096, 33.064], ["M9", 269.096, 39.064], ["M9", 269.096, 45.064],
+  ["M9", 269.096, 83.064], ["M9", 269.096, 89.064], ["M9", 269.096, 95.064],
+  ["M9", 269.096, 133.064], ["M9", 269.096, 139.064], ["M9", 269.096, 145.064],
+  ["M9", 269.096, 183.064], ["M9", 269.096, 189.064], ["M9", 269.096, 195.064],
+  ["M9", 320.296, 33.064], ["M9", 320.296, 39.064], ["M9", 320.296, 45.064],
+  ["M9", 320.296, 83.064], ["M9", 320.296, 89.064], ["M9", 320.296, 95.064],
+  ["M9", 320.296, 133.064], ["M9", 320.296, 139.064], ["M9", 320.296, 145.064],
+  ["M9", 320.296, 183.064], ["M9", 320.296, 189.064], ["M9", 320.296, 195.064],
+]
