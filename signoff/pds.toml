@@ -41,6 +41,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, so in the RTL scan_in drives nothing and scan_out is tied low"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+reason = "outside pins, asserted at once and released through a pds_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.acknowledge"]
+reason = "the register port's request and acknowledge levels, each through a pds_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_write", "reg_addr", "reg_wdata", "u_regs.access_rdata"]
+reason = "words held stable while the request or acknowledge is high, and taken under a clock gate or enable that follows the synchronized level"
+
 # PORT BUDGETS
 # Shift mode keeps the functional budgets on the functional ports. Scan ports
 # get 300 ps in functional mode, where the last flop of a chain still drives
