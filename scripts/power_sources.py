@@ -31,24 +31,33 @@ def straps(def_text, net, units):
     return sorted(found)
 
 
+def columns(net_straps):
+    """Bump columns 50 um apart, started where the worst column lies nearest a strap of the rail."""
+    centres = [strap[0] for strap in net_straps]
+
+    def worst(start):
+        count = int((centres[-1] - start) // PITCH_UM) + 1
+        return max(min(abs(centre - (start + PITCH_UM * index)) for centre in centres) for index in range(count))
+
+    starts = [centres[0] + step / 10 for step in range(-int(PITCH_UM * 5), int(PITCH_UM * 5) + 1)]
+    start = min((one for one in starts if one >= centres[0] - PAD_UM / 2), key=worst)
+    if worst(start) > PAD_UM / 2:
+        sys.exit(f"no column origin puts a {LAYER} strap under every pad: the strap pitch does not serve the bump plan")
+    return [start + PITCH_UM * index for index in range(int((centres[-1] - start) // PITCH_UM) + 1)]
+
+
 def sources(net_straps, first_row):
     """Points on the straps under each bump of one rail."""
-    x_first = net_straps[0][0]
     y_low = max(strap[1] for strap in net_straps) + PAD_UM / 2
     y_high = min(strap[2] for strap in net_straps) - PAD_UM / 2
-    x_last = net_straps[-1][0] + PAD_UM / 2
     points, bumps = [], 0
-    column = x_first
-    while column <= x_last:
+    for column in columns(net_straps):
         row = y_low + first_row
         while row <= y_high:
             under = [strap[0] for strap in net_straps if abs(strap[0] - column) <= PAD_UM / 2]
-            if not under:
-                sys.exit(f"no {LAYER} strap crosses the pad at ({column:.1f}, {row:.1f}): the grid does not serve the bump plan")
             points += [[LAYER, round(x, 3), round(row + offset, 3)] for x in under for offset in POINT_OFFSETS_UM]
             bumps += 1
             row += PITCH_UM
-        column += PITCH_UM
     return points, bumps
 
 

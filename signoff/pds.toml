@@ -117,7 +117,7 @@ load_ff = 4.0
 # Bump sites of the plan over the M9 straps of the grid, as written by
 # scripts/power_sources.py from the top's grid.
 [power.sources]
-# VDD: 28 bumps
+# VDD: 36 bumps
 VDD = [
   ["M9", 25.896, 8.201], ["M9", 25.896, 14.201], ["M9", 25.896, 20.201],
   ["M9", 25.896, 58.201], ["M9", 25.896, 64.201], ["M9", 25.896, 70.201],
@@ -147,8 +147,16 @@ VDD = [
   ["M9", 333.096, 58.201], ["M9", 333.096, 64.201], ["M9", 333.096, 70.201],
   ["M9", 333.096, 108.201], ["M9", 333.096, 114.201], ["M9", 333.096, 120.201],
   ["M9", 333.096, 158.201], ["M9", 333.096, 164.201], ["M9", 333.096, 170.201],
+  ["M9", 384.296, 8.201], ["M9", 384.296, 14.201], ["M9", 384.296, 20.201],
+  ["M9", 384.296, 58.201], ["M9", 384.296, 64.201], ["M9", 384.296, 70.201],
+  ["M9", 384.296, 108.201], ["M9", 384.296, 114.201], ["M9", 384.296, 120.201],
+  ["M9", 384.296, 158.201], ["M9", 384.296, 164.201], ["M9", 384.296, 170.201],
+  ["M9", 435.496, 8.201], ["M9", 435.496, 14.201], ["M9", 435.496, 20.201],
+  ["M9", 435.496, 58.201], ["M9", 435.496, 64.201], ["M9", 435.496, 70.201],
+  ["M9", 435.496, 108.201], ["M9", 435.496, 114.201], ["M9", 435.496, 120.201],
+  ["M9", 435.496, 158.201], ["M9", 435.496, 164.201], ["M9", 435.496, 170.201],
 ]
-# VSS: 28 bumps
+# VSS: 36 bumps
 VSS = [
   ["M9", 13.096, 33.064], ["M9", 13.096, 39.064], ["M9", 13.096, 45.064],
   ["M9", 13.096, 83.064], ["M9", 13.096, 89.064], ["M9", 13.096, 95.064],
@@ -178,4 +186,12 @@ VSS = [
   ["M9", 320.296, 83.064], ["M9", 320.296, 89.064], ["M9", 320.296, 95.064],
   ["M9", 320.296, 133.064], ["M9", 320.296, 139.064], ["M9", 320.296, 145.064],
   ["M9", 320.296, 183.064], ["M9", 320.296, 189.064], ["M9", 320.296, 195.064],
+  ["M9", 371.496, 33.064], ["M9", 371.496, 39.064], ["M9", 371.496, 45.064],
+  ["M9", 371.496, 83.064], ["M9", 371.496, 89.064], ["M9", 371.496, 95.064],
+  ["M9", 371.496, 133.064], ["M9", 371.496, 139.064], ["M9", 371.496, 145.064],
+  ["M9", 371.496, 183.064], ["M9", 371.496, 189.064], ["M9", 371.496, 195.064],
+  ["M9", 422.696, 33.064], ["M9", 422.696, 39.064], ["M9", 422.696, 45.064],
+  ["M9", 422.696, 83.064], ["M9", 422.696, 89.064], ["M9", 422.696, 95.064],
+  ["M9", 422.696, 133.064], ["M9", 422.696, 139.064], ["M9", 422.696, 145.064],
+  ["M9", 422.696, 183.064], ["M9", 422.696, 189.064], ["M9", 422.696, 195.064],
 ]
