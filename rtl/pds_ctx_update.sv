@@ -113,6 +113,7 @@ module pds_ctx_update
     logic [6:0]    index;
     logic [31:0]   psn;
     logic [31:LW]  psn_high_next;
+    logic [W-1:0]  at_or_above;                          // ring positions at or above this PSN's
     logic          close;
     logic [15:0]   tag;
     logic          op;
@@ -316,6 +317,7 @@ module pds_ctx_update
     read_d.index = address_q.index;
     read_d.psn = address_q.psn;
     read_d.psn_high_next = address_q.psn[31:LW] + 1'b1;
+    read_d.at_or_above = prefix_or(decode(address_q.psn[LW-1:0]));
     read_d.close = address_q.close;
     read_d.tag = address_q.tag;
     read_d.op = address_q.op;
@@ -423,9 +425,9 @@ module pds_ctx_update
 
   always_comb begin
     position = read_q.psn[LW-1:0];
-    position_mark = decode(position);
-    at_or_above = prefix_or(position_mark);
-    above = at_or_above & ~position_mark;
+    at_or_above = read_q.at_or_above;
+    above = {at_or_above[W-2:0], 1'b0};
+    position_mark = at_or_above & ~above;
 
     if (read_q.from_update) begin
       base = update_q.state;
