@@ -55,8 +55,9 @@ Port                Dir   Width  Description
 =================== ===== ====== ==============================================
 
 The source key is ``{hdr_src_addr, hdr_src_pdc}`` (48 bits, address in the
-upper bits). ``hdr_ready`` is a function of registered state only, so a
-sender may drive ``hdr_valid`` from ``hdr_ready`` of the same cycle.
+upper bits). ``hdr_ready`` comes from a register, gated only by the reset.
+The sender's ``hdr_valid`` may depend on ``hdr_ready`` only through its own
+registers, since the port budgets leave no time for a path through both.
 
 Delivery decisions (east edge, ``clk_core``)
 --------------------------------------------
@@ -360,8 +361,8 @@ Acknowledgment or close queue full The queue is never overrun. ``hdr_ready``
                                    and ``evt_ready`` fall while the free
                                    entries are fewer than the records that
                                    can be in flight. With ``ack_ready`` and
-                                   ``cls_ready`` high and fewer than one record
-                                   per cycle on average, they do not fall for
+                                   ``cls_ready`` high, headers alone (at most
+                                   one record each) never make them fall for
                                    this reason.
 Send event waiting on its slice    It waits at most 8 cycles. It then takes
                                    the slice's slot, and ``hdr_ready`` is low
