@@ -14,8 +14,10 @@ include tools/tools.mk
 .DEFAULT_GOAL := place-top
 
 # SOURCES
-# Packages first; the memory models in rtl/sim are for simulation only.
-RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The design description lists the sources in order. The memory models in
+# rtl/sim are for simulation only.
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(RTL_FILES)
 SDC_READ_DIR ?= /opt/signoff
 LEVELS := pds_slice pds
 
@@ -41,7 +43,7 @@ BLOCK_LIBS_pds_SS    = $(BUILD)/pds_slice/abstract/pds_slice_SS.lib
 BLOCK_LIBS_pds_TT    = $(BUILD)/pds_slice/abstract/pds_slice_TT.lib
 BLOCK_LIBS_pds_FF    = $(BUILD)/pds_slice/abstract/pds_slice_FF.lib
 BLACK_BOXES_pds      = pds_slice
-REPORT_UNITS_pds_slice = update u_update.* update u_ctx_update.* lookup u_lookup.*
+REPORT_UNITS_pds_slice = update u_ctx_update.* lookup u_lookup.*
 REPORT_UNITS_pds       = dispatch u_dispatch.* hash u_hdr_in.*
 
 # ENVIRONMENT OF A STAGE
@@ -118,7 +120,8 @@ $(BUILD)/pds_slice/equiv/passed: $(BUILD)/pds_slice/equiv/inputs.sha256
 	rm -f $@
 	$(EQUIVALENCE) --top pds_slice --netlist $(BUILD)/pds_slice/gplace/pds_slice.v --stages $(BUILD)/pds_slice/synth/stages \
 	  --work $(BUILD)/pds_slice/equiv/run $(addprefix --lib ,$(CELL_LIBS_SS) $(MACRO_LIBS_pds_slice)) --clock clk_core \
-	  --constant scan_en=0 --remove-port scan_out --ignore-cell TAPCELL_ASAP7_75t_R --threads $(THREADS) $(RTL_FILES) \
+	  --mode replace --reset rst_core_n=0 --constant scan_en=0 --remove-port scan_out --ignore-cell TAPCELL_ASAP7_75t_R \
+	  --threads $(THREADS) $(RTL_FILES) \
 	  2>&1 | tee $(BUILD)/pds_slice/equiv/log.txt
 	touch $@
 

@@ -79,6 +79,9 @@ proc load_design {{corner SS}} {
   }
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::signal_wire_layers]} {
+    set_wire_rc -signal -layers $::signal_wire_layers
+  }
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
 apply_padding
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_resize_overflow
 
 # SCAN CHAINS
 # Chains stay within one clock, so flops are grouped by the port at the root
@@ -40,7 +40,7 @@ foreach {domain count} $counts {
       set order [linsert [lrange $order 0 end-1] [expr {$k - 1}] [lindex $order end]]
     }
     set index [lindex $free_ports $chain]
-    stitch_chain $order $index $scan_out_buffer
+    stitch_chain $order $index
     puts $handle "chain $index clock $domain length [llength $order] from scan_in\[$index\] to scan_out\[$index\]"
     foreach inst $order {
       puts $handle "  [$inst getName]"

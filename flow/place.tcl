@@ -5,6 +5,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # DESIGN RULES
+# Every port that switches gets a buffer of its own beside its pin, RVT so
+# that the many spine ports do not spend the SLVT share.
+buffer_ports -buffer_cell $port_buffer
 apply_padding
 repair_design
 apply_padding

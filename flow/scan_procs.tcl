@@ -199,8 +199,9 @@ proc order_chains {flops chain_count band} {
 }
 
 # Joins a chain: scan_in to the first SI, each QN to the next SI, and the last
-# QN through a buffer to scan_out, whose tie cell from the RTL goes.
-proc stitch_chain {order index buffer_master} {
+# QN to scan_out, whose tie cell from the RTL goes. The port buffer comes with
+# the others at placement.
+proc stitch_chain {order index} {
   set block [ord::get_db_block]
   set previous [port_net "scan_in\[$index\]"]
   foreach inst $order {
@@ -223,40 +224,25 @@ proc stitch_chain {order index buffer_master} {
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    set drivers {}
-    set loads 0
-    foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
-      foreach driver $drivers {
-        if {[string match TIE* [[$driver getMaster] getName]] && [llength [$driver getITerms]] > 0} {
-          set used 0
-          foreach iterm [$driver getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $old} {
-              set used 1
-            }
-          }
-          if {!$used} {
-            odb::dbInst_destroy $driver
-          }
+    if {[llength [$old getBTerms]] == 0} {
+      set loads 0
+      set ties {}
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          lappend ties [$iterm getInst]
+        } elseif {![$iterm isOutputSignal]} {
+          incr loads
         }
       }
-      odb::dbNet_destroy $old
+      if {$loads == 0} {
+        foreach tie $ties {
+          odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $old
+      }
     }
   }
-  set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
-  $bterm connect $out_net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
-  lassign [inst_centre [lindex $order end]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $bterm connect $previous
 }
 
 # SCAN ENABLE TREE

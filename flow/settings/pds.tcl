@@ -47,8 +47,11 @@ set reserved_layers {M6 M7}
 set reserved_every 5
 
 # ROUTING
+# Most top nets cross the spine or reach a slice pin, so they are estimated
+# on the layers that carry them rather than on the kit's mean of all layers.
 set signal_layers M2-M7
 set clock_layers M6-M7
+set signal_wire_layers {M4 M5 M6 M7}
 
 # POWER
 set pdn_strap_layer M5
@@ -60,14 +63,18 @@ set pdn_upper_width 1.6
 set pdn_upper_pitch 25.6
 
 # PLACEMENT
+# Timing-driven placement weights nets only and leaves the netlist to the
+# repair that follows it: its own buffering laid about ten repeaters on each
+# payload bit across the spine.
 set place_density 0.60
+set place_resize_overflow 0
 
 # SCAN
 set max_chain_length 400
 set scan_clock_order {clk_core clk_mac clk_reg}
 set chain_band 5.0
-set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set port_buffer BUFx3_ASAP7_75t_R
 set scan_enable_fanout 24
 
 # REPORTS

@@ -55,13 +55,14 @@ set reserved_every 5
 
 # PLACEMENT
 set place_density 0.60
+set place_resize_overflow 1
 
 # SCAN
 set max_chain_length 400
 set scan_clock_order {clk_core}
 set chain_band 5.0
-set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set port_buffer BUFx3_ASAP7_75t_R
 set scan_enable_fanout 24
 
 # REPORTS
