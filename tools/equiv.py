@@ -45,6 +45,9 @@ def main():
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--threads", default="4")
     parser.add_argument("--wall", default="3600")
+    parser.add_argument("--mode", default="strict", help="strict pairs registers by name, as synthesis keeps them")
+    parser.add_argument("--reset", action="append", default=[], help="NAME=LEVEL, for modes with free registers")
+    parser.add_argument("--reset-cycles", default="2")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -82,7 +85,7 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
-        "mode: replace",
+        f"mode: {args.mode}",
         "golden_x: free",
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{clock}'" for clock in args.clock) + "]",
@@ -94,6 +97,9 @@ def main():
     ]
     if constants:
         job.append("constants: {" + constants + "}")
+    if args.reset:
+        job.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.reset)) + "}")
+        job.append(f"reset_cycles: {args.reset_cycles}")
     if args.ignore_cell:
         job.append("ignored_cells: [" + ", ".join(f"'{cell}'" for cell in args.ignore_cell) + "]")
     if len(args.clock) > 1:
