@@ -54,8 +54,23 @@ reason = "the register port's request and acknowledge levels, each through a pds
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_write", "reg_addr", "reg_wdata", "u_regs.access_rdata"]
-reason = "words held stable while the request or acknowledge is high, and taken under a clock gate or enable that follows the synchronized level"
+from = ["u_regs.access_rdata"]
+reason = "read data held in the core until the request falls, and taken on clk_reg under an enable that follows the synchronized acknowledge"
+
+# The requester holds direction, address and data from before the request
+# rises. They go from the ports straight to clk_core registers under a clock
+# gate that the synchronized request opens, which the structure search does
+# not trace back from an outside pin.
+[[crossing]]
+scheme = "other"
+from = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held by the requester while the request is high, and taken under a clock gate that follows the synchronized request"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hdr_dst_pdc", "reg_addr[0]", "reg_addr[1]"]
+reason = "the destination PDC is not used by the block, and accesses are whole words"
 
 # PORT BUDGETS
 # Shift mode keeps the functional budgets on the functional ports. Scan ports
