@@ -40,12 +40,30 @@ class CannotRun(Exception):
 
 
 class Report:
-    def __init__(self):
-        self.failures = 0
+    """Items of one level; a failed item that the pending list names is open instead."""
+
+    def __init__(self, level, pending):
+        self.level, self.pending = level, pending
+        self.failures, self.open, self.failed_names = 0, 0, set()
 
     def item(self, name, passed, text):
-        print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}")
-        self.failures += not passed
+        listed = f"check_floorplan/{self.level}/{name}" in self.pending
+        print(f"{'PASS' if passed else 'OPEN' if listed else 'FAIL'}  {name}: {text}")
+        if not passed:
+            self.failed_names.add(name)
+            self.open += listed
+            self.failures += not listed
+
+    def stale_rows(self):
+        prefix = f"check_floorplan/{self.level}/"
+        stale = [key for key in self.pending if key.startswith(prefix) and key[len(prefix):] not in self.failed_names]
+        self.item("pending", not stale, f"{len(stale)} pending rows under which nothing fails" + (f": {some(stale)}" if stale else ""))
+
+
+def read_pending(path):
+    if not Path(path).is_file():
+        return set()
+    return {line.split()[0] for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")}
 
 
 def some(names, count=4):
@@ -578,11 +596,12 @@ def main():
     parser.add_argument("--package", default="rtl/pds_pkg.sv")
     parser.add_argument("--lef", action="append", help="replaces the kit's LEFs; give once a file")
     parser.add_argument("--first-stage", default=r"first_stage", help="pattern of a synchronizer's first stage")
+    parser.add_argument("--pending", default="signoff/pending", help="rows check_floorplan/LEVEL/ITEM leave an item open")
     args = parser.parse_args()
     def_file = args.def_file or f"build/{args.level}/place/{args.level}.def"
     settings_file = args.settings or f"flow/settings/{args.level}.tcl"
 
-    report = Report()
+    report = Report(args.level, read_pending(args.pending))
     try:
         for path in (def_file, settings_file, args.package):
             if not Path(path).is_file():
@@ -606,13 +625,14 @@ def main():
         check_pins(report, args.level, layout)
         check_layers(report, args.level, layout)
         check_chains(report, args.level, layout, masters, package, args.first_stage)
+        report.stale_rows()
     except (CannotRun, OSError, KeyError, ValueError, TypeError, AttributeError) as error:
         print(f"FAIL  run: {type(error).__name__ if not isinstance(error, CannotRun) else 'cannot run'}: {error}")
         print(f"FLOORPLAN FAIL {args.level}")
         return 2
-    verdict = "PASS" if report.failures == 0 else "FAIL"
-    print(f"FLOORPLAN {verdict} {args.level}: {report.failures} failed")
-    return 0 if verdict == "PASS" else 1
+    verdict = "FAIL" if report.failures else "OPEN" if report.open else "PASS"
+    print(f"FLOORPLAN {verdict} {args.level}: {report.failures} failed, {report.open} open")
+    return 1 if report.failures else 0
 
 
 if __name__ == "__main__":
