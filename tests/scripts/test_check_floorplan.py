@@ -9,11 +9,11 @@ CASES = ROOT / "tests" / "cases" / "check_floorplan"
 SCRIPT = ROOT / "scripts" / "check_floorplan.py"
 
 
-def run(level, layout, settings=None):
+def run(level, layout, settings=None, pending="no_pending"):
     settings = settings or ("settings_slice.tcl" if level == "pds_slice" else "settings_top.tcl")
     command = [sys.executable, str(SCRIPT), level, "--def", str(CASES / layout), "--settings", str(CASES / settings),
                "--package", str(CASES / "package.sv"), "--lef", str(CASES / "cells.lef"),
-               "--netlist", str(CASES / "synth_slice.v")]
+               "--netlist", str(CASES / "synth_slice.v"), "--pending", str(CASES / pending)]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout
 
@@ -59,3 +59,16 @@ def test_missing_layout_cannot_pass():
     code, output = run("pds_slice", "no_such_layout.def")
     assert code == 2, output
     assert "FAIL  run:" in output
+
+
+def test_pending_row_leaves_item_open():
+    code, output = run("pds", "bad_top_channel.def", pending="pending_channels")
+    assert code == 0, output
+    assert "OPEN  channels:" in output
+    assert output.splitlines()[-1].startswith("FLOORPLAN OPEN pds")
+
+
+def test_pending_row_without_failure_fails():
+    code, output = run("pds", "good_top.def", pending="pending_channels")
+    assert code == 1, output
+    assert "FAIL  pending:" in output
