@@ -1,0 +1,69 @@
+// Header port register and the hash of its source key.
+module pds_hdr_in
+  import pds_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  // PORT
+  input  logic        hdr_valid,
+  input  logic        hdr_ready,
+  input  logic [31:0] hdr_src_addr,
+  input  logic [15:0] hdr_src_pdc,
+  input  logic [31:0] hdr_psn,
+  input  logic [7:0]  hdr_psn_offset,
+  input  logic [1:0]  hdr_mode,
+  input  logic        hdr_open,
+  input  logic        hdr_close,
+  input  logic [15:0] hdr_tag,
+
+  // HASH STAGE
+  output logic        stage_valid,
+  output logic [31:0] stage_src_addr,
+  output logic [15:0] stage_src_pdc,
+  output logic [31:0] stage_psn,
+  output logic [7:0]  stage_psn_offset,
+  output logic [1:0]  stage_mode,
+  output logic        stage_open,
+  output logic        stage_close,
+  output logic [15:0] stage_tag,
+  output logic [15:0] stage_hash
+);
+
+  logic accept;
+  logic data_clk;
+
+  assign accept = hdr_valid & hdr_ready;
+
+  // PORT REGISTER
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= accept;
+    end
+  end
+
+  pds_clock_gate u_data_gate (
+    .clk         (clk_core),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    stage_src_addr <= hdr_src_addr;
+    stage_src_pdc <= hdr_src_pdc;
+    stage_psn <= hdr_psn;
+    stage_psn_offset <= hdr_psn_offset;
+    stage_mode <= hdr_mode;
+    stage_open <= hdr_open;
+    stage_close <= hdr_close;
+    stage_tag <= hdr_tag;
+  end
+
+  // HASH
+  assign stage_hash = key_hash({stage_src_addr, stage_src_pdc});
+
+endmodule
