@@ -1,0 +1,1822 @@
+`timescale 1ns / 1ps
+// Self-checking top-level testbench of the PDS engine.
+module pds_tb;
+  import pds_tb_pkg::*;
+
+  localparam real SAMPLE_LEAD = 0.1;     // outputs are judged this long before a rising edge
+  localparam real DRIVE_DELAY = 0.1;     // inputs change this long after a rising edge
+  localparam int PAYLOAD_BITS = 1056;
+  localparam int ACK_QUEUE = 128;
+  localparam int CLOSE_QUEUE = 64;
+  localparam int SETTLED_AGE = 40;       // cycles after which a record is surely in its queue
+
+  // CLOCKS AND RESETS
+  real period_ns = 1.176;
+  real mac_period_ns = 1.28;
+  real reg_period_ns = 10.0;
+  logic clk_core = 1'b0;
+  logic clk_mac = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+
+  // PORTS
+  logic hdr_valid;
+  wire hdr_ready;
+  logic [31:0] hdr_src_addr;
+  logic [15:0] hdr_src_pdc;
+  logic [15:0] hdr_dst_pdc;
+  logic [31:0] hdr_psn;
+  logic [7:0] hdr_psn_offset;
+  logic [1:0] hdr_mode;
+  logic hdr_open;
+  logic hdr_close;
+  logic [15:0] hdr_tag;
+  wire dec_valid;
+  wire [15:0] dec_tag;
+  wire [2:0] dec_code;
+  wire [8:0] dec_pdc;
+  logic evt_valid;
+  wire evt_ready;
+  logic [31:0] evt_src_addr;
+  logic [15:0] evt_src_pdc;
+  logic evt_op;
+  wire ack_valid;
+  logic ack_ready;
+  wire [31:0] ack_src_addr;
+  wire [15:0] ack_src_pdc;
+  wire [8:0] ack_pdc;
+  wire [31:0] ack_psn;
+  wire [2:0] ack_reason;
+  wire [3:0] ack_sack_base;
+  wire [31:0] ack_sack;
+  wire cls_valid;
+  logic cls_ready;
+  wire [31:0] cls_src_addr;
+  wire [15:0] cls_src_pdc;
+  wire [8:0] cls_pdc;
+  wire cls_reason;
+  logic reg_req;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic [PAYLOAD_BITS-1:0] pld_in;
+  wire [PAYLOAD_BITS-1:0] pld_out;
+
+  pds dut (
+    .clk_core       (clk_core),
+    .clk_mac        (clk_mac),
+    .clk_reg        (clk_reg),
+    .rst_core_n     (rst_core_n),
+    .rst_reg_n      (rst_reg_n),
+    .hdr_valid      (hdr_valid),
+    .hdr_ready      (hdr_ready),
+    .hdr_src_addr   (hdr_src_addr),
+    .hdr_src_pdc    (hdr_src_pdc),
+    .hdr_dst_pdc    (hdr_dst_pdc),
+    .hdr_psn        (hdr_psn),
+    .hdr_psn_offset (hdr_psn_offset),
+    .hdr_mode       (hdr_mode),
+    .hdr_open       (hdr_open),
+    .hdr_close      (hdr_close),
+    .hdr_tag        (hdr_tag),
+    .dec_valid      (dec_valid),
+    .dec_tag        (dec_tag),
+    .dec_code       (dec_code),
+    .dec_pdc        (dec_pdc),
+    .evt_valid      (evt_valid),
+    .evt_ready      (evt_ready),
+    .evt_src_addr   (evt_src_addr),
+    .evt_src_pdc    (evt_src_pdc),
+    .evt_op         (evt_op),
+    .ack_valid      (ack_valid),
+    .ack_ready      (ack_ready),
+    .ack_src_addr   (ack_src_addr),
+    .ack_src_pdc    (ack_src_pdc),
+    .ack_pdc        (ack_pdc),
+    .ack_psn        (ack_psn),
+    .ack_reason     (ack_reason),
+    .ack_sack_base  (ack_sack_base),
+    .ack_sack       (ack_sack),
+    .cls_valid      (cls_valid),
+    .cls_ready      (cls_ready),
+    .cls_src_addr   (cls_src_addr),
+    .cls_src_pdc    (cls_src_pdc),
+    .cls_pdc        (cls_pdc),
+    .cls_reason     (cls_reason),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .pld_in         (pld_in),
+    .pld_out        (pld_out),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       ()
+  );
+
+  // BENCH STATE
+  string test_name = "workload";
+  bit keep_going = 0;
+  int errors = 0;
+  int checks = 0;
+  random_source rng;
+  pds_model model;
+  record_matcher ack_match;
+  record_matcher cls_match;
+  event core_tick;
+
+  int cycle_count = 0;                   // index of the coming clk_core edge
+  bit core_in_reset = 0;
+  bit reset_judged = 0;                  // outputs are judged during this reset from its first sample
+  int reset_edges = 0;
+  int init_edges = 0;
+  bit core_ready_seen = 0;               // hdr_ready has risen since the last reset
+  int first_ready_cycle = 0;
+
+  header_t hdr_plan[$];
+  event_t evt_plan[$];
+  header_t hdr_now;
+  event_t evt_now;
+  bit hdr_now_planned = 0;
+  bit evt_now_planned = 0;
+  int ack_ready_percent = 100;
+  int cls_ready_percent = 100;
+  int ack_low_run = 0;
+  int cls_low_run = 0;
+  int ack_high_run = 0;
+  int cls_high_run = 0;
+
+  typedef struct {
+    int visible;
+    int accepted;
+    bit [15:0] tag;
+    decision_t decision;
+  } dec_expect_t;
+  dec_expect_t dec_queue[$];
+
+  // observed counts, mirrored in the global counters
+  bit [31:0] hdr_count = 0;
+  bit [31:0] evt_count = 0;
+  bit [31:0] ack_count = 0;
+  bit [31:0] cls_count = 0;
+  bit [31:0] stall_count = 0;
+  int last_hdr_cycle = 0;
+  int last_evt_cycle = 0;
+  int max_latency = 0;
+  int hdr_low_cycles[$];                 // cycles whose sample showed hdr_ready low after initialization
+  int event_cycles[$];                   // acceptance edges of send events
+  int event_slices[$];
+  bit evt_ready_seen = 0;
+  int first_evt_ready_cycle = 0;
+
+  // traffic generator
+  int generator = 0;                     // 0 plan only, 1 workload, 2 mixed
+  bit generator_new = 1;                 // open new connections
+  int hdr_idle_percent = 0;
+  int evt_percent = 0;
+  int evt_same_slice_percent = 0;
+  int active_target = 12;
+  int long_percent = 50;
+  connection active[$];
+  connection finished[$];
+  connection burst_connection;
+  int burst_left = 0;
+
+  // MISMATCHES
+  function automatic void mismatch(string text);
+    errors++;
+    if (keep_going) begin
+      $display("MISMATCH edge %0d: %s", cycle_count, text);
+      return;
+    end
+    $display("MISMATCH edge %0d: %s", cycle_count, text);
+    $display("BENCH FAIL");
+    $error("edge %0d: %s", cycle_count, text);
+    $finish;
+  endfunction
+
+  function automatic void expect_equal(string what, longint unsigned seen, longint unsigned expected);
+    checks++;
+    if (seen != expected) mismatch($sformatf("%s is %0h, expected %0h", what, seen, expected));
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(mac_period_ns / 2.0);
+      clk_mac = ~clk_mac;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(reg_period_ns / 2.0);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  // CORE-SIDE SAMPLING AND CHECKING
+  function automatic bit [127:0] ack_seen();
+    ack_t record;
+    record.src_addr = ack_src_addr;
+    record.src_pdc = ack_src_pdc;
+    record.pdc = ack_pdc;
+    record.psn = ack_psn;
+    record.reason = ack_reason;
+    record.sack_base = ack_sack_base;
+    record.sack = ack_sack;
+    return 128'(record);
+  endfunction
+
+  function automatic bit [127:0] cls_seen();
+    cls_t record;
+    record.src_addr = cls_src_addr;
+    record.src_pdc = cls_src_pdc;
+    record.pdc = cls_pdc;
+    record.reason = cls_reason;
+    return 128'(record);
+  endfunction
+
+  function automatic int settled(record_matcher matcher);
+    int total = 0;
+    foreach (matcher.headers[i]) if (matcher.headers[i].cycle + SETTLED_AGE < cycle_count) total++;
+    foreach (matcher.events[i]) if (matcher.events[i].cycle + SETTLED_AGE < cycle_count) total++;
+    return total;
+  endfunction
+
+  function automatic void flush_core_expectations();
+    dec_queue.delete();
+    ack_match.clear();
+    cls_match.clear();
+    model.reset();
+    hdr_count = 0;
+    evt_count = 0;
+    ack_count = 0;
+    cls_count = 0;
+    stall_count = 0;
+    hdr_low_cycles.delete();
+  endfunction
+
+  function automatic void check_data_zero();
+    if (!dec_valid) begin
+      expect_equal("dec_tag while dec_valid is low", dec_tag, 0);
+      expect_equal("dec_code while dec_valid is low", dec_code, 0);
+      expect_equal("dec_pdc while dec_valid is low", dec_pdc, 0);
+    end
+    checks++;
+    if (!ack_valid && ack_seen() != 0) mismatch($sformatf("ack fields %s while ack_valid is low", ack_text(ack_t'(ack_seen()))));
+    if (!cls_valid && cls_seen() != 0) mismatch($sformatf("cls fields %s while cls_valid is low", cls_text(cls_t'(cls_seen()))));
+  endfunction
+
+  function automatic void core_sample(output bit hdr_take, output bit evt_take);
+    bit ack_take;
+    bit cls_take;
+    string expected;
+    hdr_take = 0;
+    evt_take = 0;
+
+    // reset
+    if (!rst_core_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1;
+        reset_edges = 0;
+        flush_core_expectations();
+      end
+      if (reset_judged || reset_edges >= 1) begin
+        expect_equal("hdr_ready during reset", hdr_ready, 0);
+        expect_equal("evt_ready during reset", evt_ready, 0);
+        expect_equal("dec_valid during reset", dec_valid, 0);
+        expect_equal("ack_valid during reset", ack_valid, 0);
+        expect_equal("cls_valid during reset", cls_valid, 0);
+      end
+      if (reset_edges >= 1) check_data_zero();
+      reset_edges++;
+      return;
+    end
+    if (core_in_reset) begin
+      core_in_reset = 0;
+      reset_judged = 1;
+      init_edges = 0;
+      core_ready_seen = 0;
+      evt_ready_seen = 0;
+    end
+    init_edges++;
+    if (!evt_ready_seen && evt_ready) begin
+      evt_ready_seen = 1;
+      first_evt_ready_cycle = cycle_count;
+    end
+
+    // initialization
+    if (!core_ready_seen) begin
+      if (init_edges <= 128) begin
+        expect_equal($sformatf("hdr_ready %0d cycles after reset", init_edges), hdr_ready, 0);
+        expect_equal($sformatf("evt_ready %0d cycles after reset", init_edges), evt_ready, 0);
+      end
+      if (hdr_ready) begin
+        core_ready_seen = 1;
+        first_ready_cycle = cycle_count;
+      end else if (init_edges > 400) begin
+        mismatch("hdr_ready has not risen 400 cycles after reset");
+      end
+    end
+    if (core_ready_seen && !hdr_ready) begin
+      stall_count++;
+      hdr_low_cycles.push_back(cycle_count);
+    end
+
+    // queue space
+    if (settled(ack_match) >= ACK_QUEUE && ack_low_run > SETTLED_AGE) begin
+      expect_equal("hdr_ready with the acknowledgment queue full", hdr_ready, 0);
+      expect_equal("evt_ready with the acknowledgment queue full", evt_ready, 0);
+    end
+    if (settled(cls_match) >= CLOSE_QUEUE && cls_low_run > SETTLED_AGE) begin
+      expect_equal("hdr_ready with the close queue full", hdr_ready, 0);
+      expect_equal("evt_ready with the close queue full", evt_ready, 0);
+    end
+
+    // decisions
+    check_data_zero();
+    if (dec_queue.size() != 0 && dec_queue[0].visible == cycle_count) begin
+      dec_expect_t entry = dec_queue.pop_front();
+      checks++;
+      if (!dec_valid) begin
+        mismatch($sformatf("no decision for the header of edge %0d (tag %04h, expected %s pdc %03h)",
+                           entry.accepted, entry.tag, code_name(entry.decision.code), entry.decision.pdc));
+      end else if (dec_tag != entry.tag || dec_code != entry.decision.code || dec_pdc != entry.decision.pdc) begin
+        mismatch($sformatf("decision for the header of edge %0d is tag %04h %s pdc %03h, expected tag %04h %s pdc %03h",
+                           entry.accepted, dec_tag, code_name(dec_code), dec_pdc, entry.tag,
+                           code_name(entry.decision.code), entry.decision.pdc));
+      end
+      if (cycle_count - 1 - entry.accepted > max_latency) max_latency = cycle_count - 1 - entry.accepted;
+    end else if (dec_valid) begin
+      mismatch($sformatf("decision tag %04h %s pdc %03h with none expected", dec_tag, code_name(dec_code), dec_pdc));
+    end
+
+    // acknowledgments
+    ack_take = ack_valid && ack_ready;
+    if (ack_valid && ack_match.pending() == 0) begin
+      mismatch($sformatf("acknowledgment %s with none expected", ack_text(ack_t'(ack_seen()))));
+    end
+    if (ack_take) begin
+      checks++;
+      if (!ack_match.take(ack_seen(), expected)) begin
+        bit found;
+        bit [127:0] first = ack_match.first_expected(found);
+        mismatch($sformatf("acknowledgment %s, expected %s: %s", ack_text(ack_t'(ack_seen())), expected,
+                           found ? ack_text(ack_t'(first)) : "none"));
+      end
+      ack_count++;
+    end
+
+    // close records
+    cls_take = cls_valid && cls_ready;
+    if (cls_valid && cls_match.pending() == 0) begin
+      mismatch($sformatf("close record %s with none expected", cls_text(cls_t'(cls_seen()))));
+    end
+    if (cls_take) begin
+      checks++;
+      if (!cls_match.take(cls_seen(), expected)) begin
+        bit found;
+        bit [127:0] first = cls_match.first_expected(found);
+        mismatch($sformatf("close record %s, expected %s: %s", cls_text(cls_t'(cls_seen())), expected,
+                           found ? cls_text(cls_t'(first)) : "none"));
+      end
+      cls_count++;
+    end
+
+    // records that never leave
+    if (ack_high_run > 400 && ack_match.pending() != 0 && ack_match.oldest_cycle() + 400 < cycle_count) begin
+      mismatch($sformatf("acknowledgment of edge %0d never left", ack_match.oldest_cycle()));
+    end
+    if (cls_high_run > 400 && cls_match.pending() != 0 && cls_match.oldest_cycle() + 400 < cycle_count) begin
+      mismatch($sformatf("close record of edge %0d never left", cls_match.oldest_cycle()));
+    end
+
+    // transfers in
+    hdr_take = hdr_now.valid && hdr_ready;
+    evt_take = evt_now.valid && evt_ready;
+    model.apply_reclaims(cycle_count);
+    if (hdr_take) begin
+      dec_expect_t entry;
+      entry.decision = model.process_header(hdr_now, cycle_count);
+      entry.visible = cycle_count + 12;
+      entry.accepted = cycle_count;
+      entry.tag = hdr_now.tag;
+      dec_queue.push_back(entry);
+      hdr_count++;
+      last_hdr_cycle = cycle_count;
+    end
+    if (evt_take) begin
+      model.process_event(evt_now, cycle_count);
+      event_cycles.push_back(cycle_count);
+      event_slices.push_back(key_slice({evt_now.src_addr, evt_now.src_pdc}));
+      evt_count++;
+      last_evt_cycle = cycle_count;
+    end
+    while (model.new_acks.size() != 0) ack_match.push(model.new_acks.pop_front());
+    while (model.new_closes.size() != 0) cls_match.push(model.new_closes.pop_front());
+    while (model.plan_errors.size() != 0) mismatch({"test plan: ", model.plan_errors.pop_front()});
+  endfunction
+
+  // CORE-SIDE DRIVING
+  function automatic header_t idle_header(bit noisy);
+    header_t h = '{default: '0};
+    if (noisy) begin
+      h.src_addr = rng.word();
+      h.src_pdc = 16'(rng.word());
+      h.psn = rng.word();
+      h.open_flag = 1'(rng.word());
+      h.close_flag = 1'(rng.word());
+      h.tag = 16'(rng.word());
+    end
+    h.valid = 0;
+    return h;
+  endfunction
+
+  function automatic void core_drive(bit hdr_take, bit evt_take);
+    if (hdr_now_planned && (hdr_take || !hdr_now.valid) && hdr_plan.size() != 0) void'(hdr_plan.pop_front());
+    if (evt_now_planned && (evt_take || !evt_now.valid) && evt_plan.size() != 0) void'(evt_plan.pop_front());
+    if (generator != 0 && !core_in_reset) begin
+      generate_headers();
+      generate_events();
+    end
+    hdr_now_planned = hdr_plan.size() != 0;
+    evt_now_planned = evt_plan.size() != 0;
+    hdr_now = hdr_now_planned ? hdr_plan[0] : idle_header(generator == 2);
+    evt_now = evt_now_planned ? evt_plan[0] : '{default: '0};
+    hdr_valid = hdr_now.valid;
+    hdr_src_addr = hdr_now.src_addr;
+    hdr_src_pdc = hdr_now.src_pdc;
+    hdr_dst_pdc = hdr_now.dst_pdc;
+    hdr_psn = hdr_now.psn;
+    hdr_psn_offset = hdr_now.psn_offset;
+    hdr_mode = hdr_now.mode;
+    hdr_open = hdr_now.open_flag;
+    hdr_close = hdr_now.close_flag;
+    hdr_tag = hdr_now.tag;
+    evt_valid = evt_now.valid;
+    evt_src_addr = evt_now.src_addr;
+    evt_src_pdc = evt_now.src_pdc;
+    evt_op = evt_now.op;
+    ack_ready = ack_ready_percent >= 100 ? 1'b1 : rng.chance(ack_ready_percent);
+    cls_ready = cls_ready_percent >= 100 ? 1'b1 : rng.chance(cls_ready_percent);
+    ack_low_run = ack_ready ? 0 : ack_low_run + 1;
+    cls_low_run = cls_ready ? 0 : cls_low_run + 1;
+    ack_high_run = ack_ready ? ack_high_run + 1 : 0;
+    cls_high_run = cls_ready ? cls_high_run + 1 : 0;
+  endfunction
+
+  initial begin : core_loop
+    bit hdr_take;
+    bit evt_take;
+    hdr_now = '{default: '0};
+    evt_now = '{default: '0};
+    hdr_valid = 0;
+    evt_valid = 0;
+    {hdr_src_addr, hdr_src_pdc, hdr_dst_pdc, hdr_psn, hdr_psn_offset, hdr_mode, hdr_open, hdr_close, hdr_tag} = '0;
+    {evt_src_addr, evt_src_pdc, evt_op} = '0;
+    ack_ready = 1;
+    cls_ready = 1;
+    wait (model != null);
+    forever begin
+      @(negedge clk_core);
+      #(period_ns / 2.0 - SAMPLE_LEAD);
+      core_sample(hdr_take, evt_take);
+      @(posedge clk_core);
+      #(DRIVE_DELAY);
+      cycle_count++;
+      core_drive(hdr_take, evt_take);
+      ->core_tick;
+    end
+  end
+
+  // TRAFFIC GENERATION
+  function automatic bit key_busy(bit [47:0] key, int accept_cycle);
+    if (model.key_locked(key, accept_cycle)) return 1;
+    if (evt_now.valid && {evt_now.src_addr, evt_now.src_pdc} == key) return 1;
+    foreach (evt_plan[i]) if (evt_plan[i].valid && {evt_plan[i].src_addr, evt_plan[i].src_pdc} == key) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit key_planned(bit [47:0] key);
+    foreach (hdr_plan[i]) if (hdr_plan[i].valid && {hdr_plan[i].src_addr, hdr_plan[i].src_pdc} == key) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit [47:0] random_key(int slice);
+    bit [47:0] key;
+    for (int tries = 0; tries < 64; tries++) begin
+      key = {rng.word(), 16'(rng.word())};
+      if (slice < 0 || key_slice(key) == slice) return key;
+    end
+    return key;
+  endfunction
+
+  function automatic void open_connection();
+    int per_slice [4];
+    for (int s = 0; s < 4; s++) per_slice[s] = model.live_contexts(s);
+    foreach (active[i]) per_slice[active[i].slice]++;
+    for (int tries = 0; tries < 8; tries++) begin
+      bit [47:0] key = random_key(-1);
+      int slice = key_slice(key);
+      if (per_slice[slice] < 112) begin
+        connection fresh = new(rng, key, long_percent);
+        active.push_back(fresh);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void retire_connection(int index);
+    finished.push_back(active[index]);
+    if (finished.size() > 24) void'(finished.pop_front());
+    if (burst_connection == active[index]) burst_left = 0;
+    active.delete(index);
+  endfunction
+
+  function automatic bit next_generated(int accept_cycle, output header_t h);
+    for (int tries = 0; tries < 12; tries++) begin
+      int pick;
+      connection chosen;
+      while (generator_new && active.size() < active_target) begin
+        int earlier = active.size();
+        open_connection();
+        if (active.size() == earlier) break;
+      end
+      if (active.size() == 0) return 0;
+      chosen = null;
+      if (burst_left > 0 && burst_connection != null) begin
+        if (!burst_connection.done && !key_busy(burst_connection.key, accept_cycle)) chosen = burst_connection;
+      end
+      if (chosen != null) begin
+        burst_left--;
+      end else begin
+        burst_left = 0;
+        pick = rng.below(active.size());
+        chosen = active[pick];
+        if (key_busy(chosen.key, accept_cycle)) continue;
+        if (rng.chance(25)) begin
+          burst_connection = chosen;
+          burst_left = rng.range(1, 7);
+        end
+      end
+      if (chosen.next_header(model, rng, !key_planned(chosen.key), h)) return 1;
+      foreach (active[i]) begin
+        if (active[i] == chosen) begin
+          retire_connection(i);
+          break;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void generate_headers();
+    while (hdr_plan.size() < 3) begin
+      header_t h;
+      int accept_cycle = cycle_count + hdr_plan.size();
+      if (generator == 2 && rng.chance(hdr_idle_percent)) begin
+        hdr_plan.push_back(idle_header(1));
+        continue;
+      end
+      if (!next_generated(accept_cycle, h)) begin
+        h = '{default: '0};
+        h.valid = 1;
+        {h.src_addr, h.src_pdc} = random_key(-1);
+        h.psn = rng.word();
+        h.mode = 2'(rng.word());
+        h.tag = 16'(rng.word());
+      end
+      hdr_plan.push_back(h);
+    end
+  endfunction
+
+  function automatic void generate_events();
+    bit avoid [4];
+    event_t e;
+    int kind;
+    if (evt_plan.size() != 0 || !rng.chance(evt_percent)) return;
+    for (int s = 0; s < 4; s++) avoid[s] = 0;
+    if (!rng.chance(evt_same_slice_percent)) begin
+      foreach (hdr_plan[i]) if (hdr_plan[i].valid) avoid[key_slice({hdr_plan[i].src_addr, hdr_plan[i].src_pdc})] = 1;
+    end
+    e = '{default: '0};
+    e.valid = 1;
+    kind = rng.below(100);
+    if (kind < 70 && active.size() != 0) begin
+      connection chosen = active[rng.below(active.size())];
+      if (avoid[chosen.slice] || key_planned(chosen.key) || chosen == burst_connection) return;
+      {e.src_addr, e.src_pdc} = chosen.key;
+      e.op = rng.chance(15);
+      if (e.op) begin
+        chosen.order.delete();
+        chosen.rounds = chosen.length + 4 - chosen.late_left;
+      end
+    end else if (kind < 85 && finished.size() != 0) begin
+      connection chosen = finished[rng.below(finished.size())];
+      if (avoid[chosen.slice] || key_planned(chosen.key)) return;
+      {e.src_addr, e.src_pdc} = chosen.key;
+      e.op = 1'(rng.word());
+    end else begin
+      int slice = rng.below(4);
+      if (avoid[slice]) return;
+      {e.src_addr, e.src_pdc} = random_key(slice);
+      e.op = 1'(rng.word());
+    end
+    evt_plan.push_back(e);
+  endfunction
+
+  // PAYLOAD BUS
+  initial begin : payload_loop
+    logic [PAYLOAD_BITS-1:0] driven [$];
+    logic [PAYLOAD_BITS-1:0] expected;
+    pld_in = '0;
+    wait (rng != null);
+    forever begin
+      @(negedge clk_mac);
+      #(mac_period_ns / 2.0 - SAMPLE_LEAD);
+      if (driven.size() == 3) begin
+        expected = driven.pop_front();
+        checks++;
+        if (pld_out !== expected) mismatch("pld_out differs from pld_in of two clk_mac cycles earlier");
+      end
+      @(posedge clk_mac);
+      #(DRIVE_DELAY);
+      for (int w = 0; w < PAYLOAD_BITS / 32; w++) pld_in[32 * w +: 32] = rng.word();
+      driven.push_back(pld_in);
+    end
+  end
+
+  // REGISTER PORT
+  bit reg_judged = 0;
+  bit reg_ack_before = 0;
+
+  initial begin : register_monitor
+    forever begin
+      @(negedge clk_reg);
+      #(reg_period_ns / 2.0 - 0.5);
+      if (!rst_reg_n) begin
+        if (reg_judged) begin
+          expect_equal("reg_ack during rst_reg_n", reg_ack, 0);
+          expect_equal("reg_rdata during rst_reg_n", reg_rdata, 0);
+        end
+      end else if (reg_judged) begin
+        if (!reg_ack) expect_equal("reg_rdata while reg_ack is low", reg_rdata, 0);
+        if (reg_ack && !reg_ack_before && !reg_req) mismatch("reg_ack rose without a request");
+        if (!rst_core_n && reg_ack && !reg_ack_before) mismatch("reg_ack rose while rst_core_n is low");
+      end
+      reg_ack_before = reg_ack;
+    end
+  end
+
+  // One four-phase access. Returns 0 when rst_reg_n dropped it.
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit done, input bit quick = 0);
+    int waited = 0;
+    done = 0;
+    rdata = '0;
+    if (!quick) begin
+      @(negedge clk_reg);
+      #1;
+    end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    @(posedge clk_reg);
+    #1;
+    reg_req = 1;
+    forever begin
+      @(negedge clk_reg);
+      #(reg_period_ns / 2.0 - 0.5);
+      if (!rst_reg_n) begin
+        @(posedge clk_reg);
+        #1;
+        reg_req = 0;
+        return;
+      end
+      if (reg_ack) break;
+      waited++;
+      if (waited > 2000) begin
+        mismatch($sformatf("no reg_ack for the access to %02h", address));
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    if (write) expect_equal($sformatf("reg_rdata of the write to %02h", address), rdata, 0);
+    @(posedge clk_reg);
+    #1;
+    reg_req = 0;
+    waited = 0;
+    forever begin
+      @(negedge clk_reg);
+      #(reg_period_ns / 2.0 - 0.5);
+      if (!reg_ack || !rst_reg_n) break;
+      waited++;
+      if (waited > 200) begin
+        mismatch($sformatf("reg_ack stays high after the access to %02h", address));
+        return;
+      end
+    end
+    done = 1;
+  endtask
+
+  task automatic reg_read(input bit [7:0] address, output bit [31:0] value);
+    bit done;
+    reg_access(0, address, 0, value, done);
+    if (!done) mismatch($sformatf("read of %02h dropped", address));
+  endtask
+
+  task automatic reg_write_word(input bit [7:0] address, input bit [31:0] value);
+    bit [31:0] ignored;
+    bit done;
+    reg_access(1, address, value, ignored, done);
+    if (!done) mismatch($sformatf("write of %02h dropped", address));
+  endtask
+
+  task automatic reg_expect(input bit [7:0] address, input bit [31:0] expected, input bit [31:0] mask = '1);
+    bit [31:0] value;
+    reg_read(address, value);
+    expect_equal($sformatf("register %02h", address), value & mask, expected & mask);
+  endtask
+
+  task automatic set_coalesce(input bit [7:0] value);
+    reg_write_word(A_CTRL, {24'h0, value});
+    model.coalesce = value;
+  endtask
+
+  function automatic bit [7:0] slice_counter_address(int slice, int n);
+    return 8'(8'h40 + 8'h20 * slice + 4 * n);
+  endfunction
+
+  // TEST HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(core_tick);
+  endtask
+
+  function automatic bit [47:0] new_key(int slice);
+    bit [47:0] key;
+    int s;
+    int i;
+    for (int tries = 0; tries < 100; tries++) begin
+      key = random_key(slice);
+      if (!model.context_of(key, s, i)) return key;
+    end
+    return key;
+  endfunction
+
+  function automatic void send(bit [47:0] key, bit [31:0] psn, bit [7:0] offset = 0, bit [1:0] mode = 0,
+                               bit open_flag = 0, bit close_flag = 0);
+    header_t h;
+    h.valid = 1;
+    {h.src_addr, h.src_pdc} = key;
+    h.dst_pdc = 16'(rng.word());
+    h.psn = psn;
+    h.psn_offset = offset;
+    h.mode = mode;
+    h.open_flag = open_flag;
+    h.close_flag = close_flag;
+    h.tag = 16'(rng.word());
+    hdr_plan.push_back(h);
+  endfunction
+
+  function automatic void pause(int count);
+    repeat (count) hdr_plan.push_back(idle_header(0));
+  endfunction
+
+  function automatic void request(bit [47:0] key, bit op);
+    event_t e;
+    e.valid = 1;
+    {e.src_addr, e.src_pdc} = key;
+    e.op = op;
+    evt_plan.push_back(e);
+  endfunction
+
+  function automatic void event_pause(int count);
+    repeat (count) evt_plan.push_back('{default: '0});
+  endfunction
+
+  task automatic drain_plans();
+    int waited = 0;
+    while (hdr_plan.size() != 0 || evt_plan.size() != 0) begin
+      @(core_tick);
+      waited++;
+      if (waited > 20000) begin
+        mismatch("stimulus not taken");
+        return;
+      end
+    end
+  endtask
+
+  // Waits until every expected decision and record has left, with both readies high.
+  task automatic settle();
+    int waited = 0;
+    generator = 0;
+    drain_plans();
+    ack_ready_percent = 100;
+    cls_ready_percent = 100;
+    while (dec_queue.size() != 0 || ack_match.pending() != 0 || cls_match.pending() != 0) begin
+      @(core_tick);
+      waited++;
+      if (waited > 2000) begin
+        mismatch($sformatf("%0d decisions, %0d acknowledgments and %0d close records never came",
+                           dec_queue.size(), ack_match.pending(), cls_match.pending()));
+        return;
+      end
+    end
+    cycles(40);
+  endtask
+
+  task automatic await_core_ready();
+    int waited = 0;
+    while (!core_ready_seen) begin
+      @(core_tick);
+      waited++;
+      if (waited > 1000) begin
+        mismatch("initialization never ended");
+        return;
+      end
+    end
+  endtask
+
+  // Applies both resets, reads PARAMS during initialization and waits until the block takes headers.
+  task automatic reset_all();
+    bit [31:0] value;
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    repeat (3) @(posedge clk_reg);
+    reg_judged = 1;
+    @(negedge clk_reg);
+    rst_reg_n = 1;
+    @(negedge clk_core);
+    rst_core_n = 1;
+    reg_read(A_PARAMS, value);
+    if (value[7:0] != 64 && value[7:0] != 128) mismatch($sformatf("PARAMS.BITMAP_WINDOW is %0d", value[7:0]));
+    else model.window = value[7:0];
+    expect_equal("PARAMS contexts per slice", value[15:8], 128);
+    expect_equal("PARAMS stash entries", value[23:16], 32);
+    reg_read(A_STATUS, value);
+    if (!core_ready_seen) expect_equal("STATUS.INIT_DONE during initialization", value[0], 0);
+    await_core_ready();
+  endtask
+
+  // Reads every counter and the status at rest and compares them with the bench's own count.
+  task automatic check_registers(bit slices = 1);
+    bit [31:0] value;
+    reg_expect(A_ID, ID_VALUE);
+    reg_expect(A_CTRL, {24'h0, model.coalesce}, 32'hff);
+    reg_read(A_STATUS, value);
+    expect_equal("STATUS.INIT_DONE", value[0], 1);
+    expect_equal("STATUS acknowledgment entries used", value[15:8], ack_match.pending());
+    expect_equal("STATUS close entries used", value[23:16], cls_match.pending());
+    reg_expect(A_HDR_COUNT, hdr_count);
+    reg_expect(A_EVT_COUNT, evt_count);
+    reg_expect(A_ACK_COUNT, ack_count);
+    reg_expect(A_CLS_COUNT, cls_count);
+    reg_expect(A_STALL_COUNT, stall_count);
+    if (slices) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int n = 0; n < 8; n++) begin
+          reg_read(slice_counter_address(s, n), value);
+          expect_equal($sformatf("slice %0d counter %0d", s, n), value, model.counters[s][n]);
+        end
+      end
+    end
+  endtask
+
+  // Drops rst_core_n the given time before a clk_core edge.
+  task automatic core_reset_pulse(real lead_ns, int low_cycles);
+    @(negedge clk_core);
+    #(period_ns / 2.0 - lead_ns);
+    rst_core_n = 0;
+    repeat (low_cycles) @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1;
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int window_start;
+    int window_cycles;
+    bit [31:0] accepted;
+    real mpps;
+    reset_all();
+    generator = 1;
+    evt_percent = 5;
+    evt_same_slice_percent = 0;
+    active_target = 12;
+    long_percent = 60;
+    cycles(100);
+    window_start = cycle_count;
+    accepted = hdr_count;
+    cycles(3000);
+    window_cycles = cycle_count - window_start;
+    accepted = hdr_count - accepted;
+    mpps = real'(accepted) * 1000.0 / (real'(window_cycles) * period_ns);
+    settle();
+    $display("FIGURE header_mpps %0.1f", mpps);
+    $display("FIGURE decision_latency_cycles %0d", max_latency);
+    $display("workload: %0d headers in %0d cycles, %0d events, %0d acknowledgments, %0d close records, %0d stall cycles",
+             accepted, window_cycles, evt_count, ack_count, cls_count, stall_count);
+    check_registers();
+  endtask
+
+  // CORE RESET IN MID-TRAFFIC
+  task automatic test_reset_core();
+    bit [31:0] value;
+    bit [47:0] key;
+    int ready_cycle;
+    reset_all();
+    set_coalesce(2);
+    generator = 1;
+    evt_percent = 8;
+    ack_ready_percent = 70;
+    cls_ready_percent = 70;
+    cycles(300);
+
+    // fall 0.2 ns before an edge with traffic in flight
+    @(negedge clk_core);
+    #(period_ns / 2.0 - 0.2);
+    rst_core_n = 0;
+    @(core_tick);
+    generator = 0;
+    hdr_plan.delete();
+    evt_plan.delete();
+    active.delete();
+    finished.delete();
+    burst_left = 0;
+    key = new_key(2);
+    send(key, 32'h0000_0100, 0, 2'd1, 1, 0);
+    request(key, 0);
+
+    // a register read raised during reset is served after it
+    fork
+      begin
+        reg_read(A_CTRL, value);
+        expect_equal("CTRL read across the core reset", value, CTRL_RESET);
+        reg_read(A_HDR_COUNT, value);
+        if (!core_ready_seen) expect_equal("HDR_COUNT during initialization", value, 0);
+        reg_read(A_STATUS, value);
+        if (!core_ready_seen) expect_equal("STATUS.INIT_DONE during initialization", value[0], 0);
+      end
+      begin
+        cycles(30);
+        @(negedge clk_core);
+        rst_core_n = 1;
+      end
+    join
+    await_core_ready();
+    ready_cycle = first_ready_cycle;
+    cycles(4);
+    expect_equal("edge of the first header after reset", last_hdr_cycle, ready_cycle);
+    expect_equal("edge of the first event after reset", last_evt_cycle, first_evt_ready_cycle);
+    settle();
+    check_registers(0);
+
+    // reset again during initialization
+    generator = 1;
+    cycles(200);
+    core_reset_pulse(0.2, 10);
+    generator = 0;
+    cycles(40);
+    hdr_plan.delete();
+    evt_plan.delete();
+    active.delete();
+    finished.delete();
+    core_reset_pulse(0.3, 5);
+    key = new_key(1);
+    send(key, 32'h0000_0200, 0, 2'd0, 1, 1);
+    await_core_ready();
+    cycles(4);
+    expect_equal("edge of the first header after the second reset", last_hdr_cycle, first_ready_cycle);
+    generator = 1;
+    cycles(300);
+    settle();
+    check_registers();
+  endtask
+
+  // REGISTER PORT RESET IN MID-TRAFFIC
+  task automatic test_reset_reg();
+    bit [31:0] value;
+    bit [31:0] ignored;
+    bit done;
+    bit [7:0] address;
+    reset_all();
+    set_coalesce(3);
+    generator = 1;
+    evt_percent = 6;
+    ack_ready_percent = 80;
+    cycles(100);
+
+    // a write dropped before its acknowledge
+    address = slice_counter_address(3, N_RECLAIMED);
+    fork
+      begin
+        reg_access(1, address, 32'ha5a5_0001, ignored, done);
+        if (done) mismatch("write completed across rst_reg_n");
+      end
+      begin
+        wait (reg_req == 1'b1);
+        @(negedge clk_reg);
+        #(reg_period_ns / 2.0 - 0.2);
+        rst_reg_n = 0;
+        #0.1;
+        expect_equal("reg_ack just after rst_reg_n falls", reg_ack, 0);
+        repeat (3) @(posedge clk_reg);
+        @(negedge clk_reg);
+        rst_reg_n = 1;
+      end
+    join
+
+    // a request raised in the first cycle after the reset ends
+    reg_access(0, address, 0, value, done, 1);
+    if (!done) mismatch("read after rst_reg_n dropped");
+    if (value != 0 && value != 32'ha5a5_0001) mismatch($sformatf("interrupted write left %08h", value));
+    model.counters[3][N_RECLAIMED] = value;
+    reg_write_word(address, 32'ha5a5_0002);
+    model.counters[3][N_RECLAIMED] = 32'ha5a5_0002;
+    reg_expect(address, 32'ha5a5_0002);
+
+    // a read dropped while its acknowledge is high
+    fork
+      begin
+        reg_access(0, A_ID, 0, value, done);
+        if (done) expect_equal("ID read as rst_reg_n falls", value, ID_VALUE);
+      end
+      begin
+        wait (reg_req == 1'b1);
+        wait (reg_ack == 1'b1);
+        @(negedge clk_reg);
+        #(reg_period_ns / 2.0 - 0.2);
+        rst_reg_n = 0;
+        #0.1;
+        expect_equal("reg_ack just after rst_reg_n falls with the acknowledge high", reg_ack, 0);
+        repeat (2) @(posedge clk_reg);
+        @(negedge clk_reg);
+        rst_reg_n = 1;
+      end
+    join
+    reg_access(0, A_CTRL, 0, value, done, 1);
+    if (!done) mismatch("read of CTRL after rst_reg_n dropped");
+    expect_equal("CTRL across rst_reg_n", value, 3);
+    cycles(200);
+    settle();
+    check_registers();
+  endtask
+
+  // R1: ACKNOWLEDGMENT SPACE
+  function automatic void one_packet_connections(int count, int slice);
+    for (int i = 0; i < count; i++) begin
+      send(new_key(slice), rng.word(), 0, 2'(rng.word()), 1, 1);
+    end
+  endfunction
+
+  // Waits until headers have stopped being taken for a while with more of them offered.
+  task automatic wait_stalled();
+    int waited = 0;
+    int start = cycle_count;
+    while (hdr_plan.size() == 0 || last_hdr_cycle <= start || cycle_count - last_hdr_cycle <= SETTLED_AGE) begin
+      @(core_tick);
+      waited++;
+      if (waited > 4000) begin
+        mismatch("headers never stopped with the record queues held back");
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_ack_space();
+    bit [47:0] keys[4];
+    bit [47:0] key;
+    bit [47:0] held_key;
+    bit [31:0] value;
+    bit [31:0] events_before;
+    reset_all();
+    set_coalesce(1);
+
+    // six-packet connections back to back into one slice
+    for (int k = 0; k < 4; k++) keys[k] = new_key(2);
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < 6; p++) send(keys[k], 32'h10 * k + p, 8'(p), 2'd0, p == 0, p == 5);
+    end
+    pause(6);
+    for (int k = 0; k < 4; k++) begin
+      send(keys[k], 32'h10 * k + 5, 5, 2'd0, 0, 1);
+      send(keys[k], 32'h10 * k, 0, 2'd0, 1, 0);
+    end
+    settle();
+
+    // acknowledgments held back for 150 cycles across a retirement
+    ack_ready_percent = 0;
+    key = new_key(0);
+    for (int p = 0; p < 10; p++) begin
+      send(key, 32'h1000 + p, 8'(p), 2'd0, p == 0, p == 9);
+      one_packet_connections(1, 1 + p % 3);
+    end
+    drain_plans();
+    cycles(50);
+    reg_read(A_STATUS, value);
+    expect_equal("STATUS acknowledgment entries with ack_ready low", value[15:8], ack_match.pending());
+    expect_equal("STATUS close entries with ack_ready low", value[23:16], cls_match.pending());
+    while (ack_low_run < 150) @(core_tick);
+    send(key, 32'h1009, 9, 2'd0, 0, 1);
+    settle();
+
+    // single-packet connections at one header per cycle
+    one_packet_connections(150, -1);
+    settle();
+
+    // an acknowledgment request while the queue is full
+    held_key = new_key(1);
+    send(held_key, 32'h500, 0, 2'd1, 1, 0);
+    settle();
+    ack_ready_percent = 0;
+    one_packet_connections(160, -1);
+    wait_stalled();
+    request(held_key, 0);
+    events_before = evt_count;
+    cycles(60);
+    expect_equal("events accepted with the acknowledgment queue full", evt_count, events_before);
+    reg_read(A_STATUS, value);
+    expect_equal("STATUS acknowledgment entries when full", value[15:8],
+                 ack_match.pending() > ACK_QUEUE ? ACK_QUEUE : ack_match.pending());
+    ack_ready_percent = 100;
+    settle();
+
+    // the close queue full
+    cls_ready_percent = 0;
+    one_packet_connections(90, -1);
+    wait_stalled();
+    reg_read(A_STATUS, value);
+    expect_equal("STATUS close entries when full", value[23:16],
+                 cls_match.pending() > CLOSE_QUEUE ? CLOSE_QUEUE : cls_match.pending());
+    cls_ready_percent = 100;
+    settle();
+
+    // coalescing 0 acts as 1, then 3
+    set_coalesce(0);
+    key = new_key(3);
+    for (int p = 0; p < 4; p++) send(key, 32'h2000 + p, 8'(p), 2'd3, p == 0, 0);
+    settle();
+    set_coalesce(3);
+    key = new_key(0);
+    for (int p = 0; p < 8; p++) send(key, 32'h3000 + p, 8'(p), 2'd1, p == 0, p == 7);
+    settle();
+    check_registers();
+  endtask
+
+  // R2: TABLE CAPACITY
+  function automatic void colliding_keys(bit [47:0] base, int count, output bit [47:0] keys[$]);
+    bit [47:0] vectors[$];
+    null_space(vectors);
+    keys.delete();
+    for (int j = 0; j < count; j++) begin
+      bit [47:0] key = base;
+      for (int b = 0; b < 16; b++) if (j[b]) key ^= vectors[b];
+      keys.push_back(key);
+    end
+  endfunction
+
+  function automatic void shuffle_keys(ref bit [47:0] keys[$]);
+    for (int i = keys.size() - 1; i > 0; i--) begin
+      int j = rng.below(i + 1);
+      bit [47:0] held = keys[i];
+      keys[i] = keys[j];
+      keys[j] = held;
+    end
+  endfunction
+
+  function automatic bit [31:0] next_psn(bit [47:0] key);
+    int s;
+    int i;
+    void'(model.context_of(key, s, i));
+    return model.contexts[s][i].cumulative + 1;
+  endfunction
+
+  function automatic void live_keys(int slice, output bit [47:0] keys[$]);
+    keys.delete();
+    for (int i = 0; i < 128; i++) begin
+      if (model.contexts[slice][i].valid && !model.contexts[slice][i].closed) keys.push_back(model.contexts[slice][i].key);
+    end
+  endfunction
+
+  task automatic test_table();
+    bit [47:0] same[$];
+    bit [47:0] keys[$];
+    bit [47:0] base;
+    int s;
+    int i;
+    reset_all();
+    base = new_key(0);
+    colliding_keys(base, 40, same);
+    foreach (same[j]) begin
+      if (key_hash(same[j]) != key_hash(base)) mismatch("bench: colliding keys do not share their hash");
+    end
+
+    // keys that share one slot pair: two ways, the stash, then a refusal
+    for (int j = 0; j < 35; j++) send(same[j], 32'h1000, 0, 2'd1, 1, 0);
+    pause(2);
+    keys = same[0:33];
+    shuffle_keys(keys);
+    foreach (keys[j]) send(keys[j], 32'h1001, 0, 2'd1, 0, 0);
+    send(same[34], 32'h1001, 0, 2'd1, 0, 0);
+    settle();
+
+    // random keys up to 128 live contexts, with other slices in between
+    while (model.live_contexts(0) < 128) begin
+      int missing = 128 - model.live_contexts(0);
+      for (int j = 0; j < missing; j++) begin
+        send(new_key(0), rng.word(), 8'(rng.below(4)), 2'(rng.word()), 1, 0);
+        if (rng.chance(25)) send(new_key(1 + rng.below(3)), rng.word(), 0, 2'd1, 1, 0);
+      end
+      settle();
+    end
+    send(new_key(0), 32'h77, 0, 2'd0, 1, 0);
+    live_keys(0, keys);
+    shuffle_keys(keys);
+    foreach (keys[j]) begin
+      void'(model.context_of(keys[j], s, i));
+      send(keys[j], model.contexts[s][i].cumulative + 1, 0, 2'd1, 0, 0);
+    end
+    settle();
+
+    // retire a stash key, then a way-0 key; refusals reclaim them oldest first
+    request(same[5], 1);
+    event_pause(12);
+    request(same[0], 0);
+    drain_plans();
+    cycles(12);
+    send(same[0], next_psn(same[0]), 0, 2'd1, 0, 1);
+    settle();
+    send(same[35], 32'h4000, 0, 2'd1, 1, 0);
+    pause(5);
+    send(new_key(2), 32'h1, 0, 2'd1, 1, 0);
+    pause(20);
+    send(same[35], 32'h4000, 0, 2'd1, 1, 0);
+    send(same[36], 32'h5000, 0, 2'd1, 1, 0);
+    pause(30);
+    send(same[36], 32'h5000, 0, 2'd1, 1, 0);
+    pause(30);
+    send(same[5], 32'h1001, 0, 2'd1, 0, 0);
+    send(same[0], 32'h1001, 0, 2'd1, 1, 0);
+    pause(30);
+    send(same[35], 32'h4001, 0, 2'd1, 0, 0);
+    send(same[36], 32'h5001, 0, 2'd1, 0, 0);
+    send(same[1], 32'h1002, 0, 2'd1, 0, 0);
+    settle();
+    check_registers();
+  endtask
+
+  // R3: LATE DUPLICATES AND RECLAIM
+  task automatic test_duplicate();
+    bit [47:0] key;
+    bit [47:0] other;
+    bit [47:0] victim;
+    bit [47:0] refused;
+    reset_all();
+
+    // a one-packet connection and its duplicate 1 to 8 cycles later
+    for (int d = 1; d <= 8; d++) begin
+      key = new_key(-1);
+      send(key, 32'd1000, 0, 2'd0, 1, 1);
+      pause(d - 1);
+      send(key, 32'd1000, 0, 2'd0, 1, 1);
+      pause(3);
+      key = new_key(-1);
+      send(key, 32'd1000, 0, 2'd0, 1, 1);
+      other = new_key(key_slice(key));
+      for (int g = 1; g < d; g++) send(g == 1 ? other : new_key(-1), 32'd7, 0, 2'd1, g == 1, 0);
+      send(key, 32'd1000, 0, 2'd0, 0, 0);
+      pause(3);
+    end
+    settle();
+
+    // and 1,000 cycles later
+    key = new_key(-1);
+    send(key, 32'd1000, 0, 2'd0, 1, 1);
+    pause(999);
+    send(key, 32'd1000, 0, 2'd0, 1, 1);
+    settle();
+
+    // two first packets with one key
+    for (int d = 1; d <= 6; d++) begin
+      key = new_key(-1);
+      send(key, 32'd2000, 0, 2'd1, 1, 0);
+      pause(d - 1);
+      send(key, 32'd2000, 0, 2'd1, 1, 0);
+      key = new_key(-1);
+      send(key, 32'd3000, 0, 2'd0, 1, 0);
+      pause(d - 1);
+      send(key, 32'd3001, 1, 2'd0, 1, 0);
+      pause(2);
+    end
+    settle();
+
+    // slice 1 runs out of indices while closed contexts remain
+    while (model.live_contexts(1) < 100) begin
+      one_packet_connections(100 - model.live_contexts(1), 1);
+      settle();
+    end
+    while (model.live_contexts(1) < 128) begin
+      for (int j = model.live_contexts(1); j < 128; j++) send(new_key(1), rng.word(), 0, 2'd1, 1, 0);
+      settle();
+    end
+    victim = model.closed_order[1][0];
+    refused = new_key(1);
+    send(refused, 32'h9000, 0, 2'd0, 1, 1);
+    pause(23);
+    send(refused, 32'h9000, 0, 2'd0, 1, 1);
+    pause(2);
+    refused = new_key(1);
+    send(refused, 32'ha000, 0, 2'd1, 1, 0);
+    for (int g = 0; g < 30; g++) send(new_key(0), 32'h1, 0, 2'd1, 0, 0);
+    send(refused, 32'ha000, 0, 2'd1, 1, 0);
+    pause(2);
+    send(victim, 32'h1, 0, 2'd0, 0, 0);
+    send(victim, 32'h1, 0, 2'd0, 1, 1);
+    pause(30);
+    send(victim, 32'h1, 0, 2'd0, 1, 1);
+    settle();
+    check_registers();
+  endtask
+
+  // R4: BACK-TO-BACK UPDATES OF ONE CONTEXT
+  bit [47:0] filler_keys[4][2];
+  bit [31:0] filler_psn[4][2];
+
+  function automatic void filler(int kind, int slice);
+    int target;
+    int pick = rng.below(2);
+    case (kind)
+      0: pause(1);
+      1: target = slice;
+      default: target = (slice + 1 + rng.below(3)) % 4;
+    endcase
+    if (kind == 0) return;
+    filler_psn[target][pick]++;
+    send(filler_keys[target][pick], filler_psn[target][pick], 0, 2'd1, 0, 0);
+  endfunction
+
+  function automatic void spaced(int gap, int kind, int slice);
+    for (int g = 0; g < gap; g++) filler(kind, slice);
+  endfunction
+
+  task automatic test_forward();
+    bit [47:0] key;
+    bit [47:0] second;
+    bit [47:0] pair[$];
+    bit [31:0] p;
+    int slice;
+    int window;
+    reset_all();
+    window = model.window;
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 2; j++) begin
+        filler_keys[s][j] = new_key(s);
+        filler_psn[s][j] = rng.word();
+        send(filler_keys[s][j], filler_psn[s][j], 0, 2'd1, 1, 0);
+      end
+    end
+    settle();
+
+    for (int gap = 0; gap <= 4; gap++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        slice = rng.below(4);
+
+        // in order, ordered mode, with retirement
+        key = new_key(slice);
+        p = rng.word();
+        for (int n = 0; n < 4; n++) begin
+          send(key, p + n, 8'(n), 2'd0, n == 0, n == 3);
+          spaced(gap, kind, slice);
+        end
+        send(key, p + 3, 3, 2'd0, 0, 0);
+        spaced(gap, kind, slice);
+        send(key, p + 4, 4, 2'd0, 0, 0);
+
+        // reverse order in unordered mode
+        key = new_key(slice);
+        p = rng.word();
+        send(key, p + 3, 3, 2'd1, 1, 0);
+        for (int n = 2; n >= 0; n--) begin
+          spaced(gap, kind, slice);
+          send(key, p + n, 8'(n), 2'd1, 0, 0);
+        end
+
+        // duplicates, dropped and delivered
+        for (int mode = 1; mode <= 2; mode++) begin
+          key = new_key(slice);
+          p = rng.word();
+          send(key, p, 0, 2'(mode), 1, 0);
+          spaced(gap, kind, slice);
+          send(key, p, 0, 2'(mode), 0, 0);
+          spaced(gap, kind, slice);
+          send(key, p + 2, 0, 2'(mode), 0, 0);
+          spaced(gap, kind, slice);
+          send(key, p + 2, 0, 2'(mode), 0, 0);
+          spaced(gap, kind, slice);
+          send(key, p + 1, 0, 2'(mode), 0, 1);
+        end
+
+        // gaps in ordered mode and the window edge in unordered mode
+        key = new_key(slice);
+        p = rng.word();
+        send(key, p, 0, 2'd3, 1, 0);
+        spaced(gap, kind, slice);
+        send(key, p + 2, 0, 2'd3, 0, 0);
+        spaced(gap, kind, slice);
+        send(key, p + 1, 0, 2'd3, 0, 0);
+        spaced(gap, kind, slice);
+        send(key, p + 2, 0, 2'd3, 0, 0);
+        key = new_key(slice);
+        p = rng.word();
+        send(key, p, 0, 2'd1, 1, 0);
+        spaced(gap, kind, slice);
+        send(key, p + window + 1, 0, 2'd1, 0, 0);
+        spaced(gap, kind, slice);
+        send(key, p + window, 0, 2'd1, 0, 0);
+        spaced(gap, kind, slice);
+        send(key, p + 1, 0, 2'd1, 0, 0);
+        spaced(gap, kind, slice);
+        send(key, p + window + 1, 0, 2'd1, 0, 0);
+
+        // coalescing count across back-to-back deliveries
+        key = new_key(slice);
+        p = rng.word();
+        for (int n = 0; n < 9; n++) begin
+          send(key, p + n, 8'(n), 2'd1, n < 2, 0);
+          spaced(gap, kind, slice);
+        end
+
+        // two contexts of one slice interleaved
+        key = new_key(slice);
+        second = new_key(slice);
+        p = rng.word();
+        for (int n = 0; n < 5; n++) begin
+          send(key, p + n, 8'(n), 2'd0, n == 0, 0);
+          if (kind != 0) spaced(gap, kind, slice);
+          send(second, p + n, 8'(n), 2'd0, n == 0, n == 4);
+          spaced(gap, kind, slice);
+        end
+
+        // two new keys for one slot pair
+        colliding_keys(new_key(slice), 3, pair);
+        send(pair[1], 32'h10, 0, 2'd1, 1, 0);
+        spaced(gap, kind, slice);
+        send(pair[2], 32'h20, 0, 2'd1, 1, 0);
+        spaced(gap, kind, slice);
+        send(pair[1], 32'h11, 0, 2'd1, 0, 0);
+        send(pair[2], 32'h21, 0, 2'd1, 0, 1);
+        drain_plans();
+
+        // events after headers, and after each other
+        key = new_key(slice);
+        p = rng.word();
+        send(key, p + 1, 1, 2'd1, 1, 0);
+        event_pause(gap + 1);
+        request(key, 0);
+        event_pause(gap);
+        request(key, 0);
+        event_pause(gap);
+        request(key, 1);
+        event_pause(gap);
+        request(key, 0);
+        drain_plans();
+        cycles(10);
+        send(key, p, 0, 2'd1, 1, 0);
+        settle();
+      end
+    end
+    check_registers();
+  endtask
+
+  // R6: EVENTS WAITING ON A BUSY SLICE
+  task automatic test_event_wait();
+    bit [47:0] busy[8];
+    bit [47:0] waiting[3];
+    bit [47:0] elsewhere[4];
+    bit [31:0] psn[8];
+    int burst_start;
+    int burst_end;
+    int bubbles[$];
+    int expected_events;
+    reset_all();
+    for (int j = 0; j < 8; j++) begin
+      busy[j] = new_key(0);
+      psn[j] = rng.word();
+      send(busy[j], psn[j], 0, 2'd1, 1, 0);
+    end
+    for (int j = 0; j < 3; j++) begin
+      waiting[j] = new_key(0);
+      send(waiting[j], 32'h100, 0, 2'd1, 1, 0);
+    end
+    for (int s = 1; s < 4; s++) begin
+      elsewhere[s] = new_key(s);
+      send(elsewhere[s], 32'h200, 0, 2'd1, 1, 0);
+    end
+    settle();
+
+    // one header per cycle into slice 0, with events to it and to the others
+    event_cycles.delete();
+    event_slices.delete();
+    burst_start = cycle_count + 1;
+    for (int n = 0; n < 160; n++) begin
+      psn[n % 8]++;
+      send(busy[n % 8], psn[n % 8], 0, 2'd1, 0, 0);
+    end
+    event_pause(10);
+    request(waiting[0], 0);
+    event_pause(20);
+    request(elsewhere[1], 0);
+    event_pause(20);
+    request(waiting[1], 0);
+    request(waiting[2], 1);
+    event_pause(20);
+    request(elsewhere[2], 1);
+    request(waiting[0], 0);
+    event_pause(20);
+    request(elsewhere[3], 0);
+    request(elsewhere[1], 0);
+    request(waiting[2], 0);
+    drain_plans();
+    burst_end = last_hdr_cycle;
+
+    // each event to slice 0 gets one bubble within 8 cycles of waiting, and nothing else stalls
+    foreach (hdr_low_cycles[i]) begin
+      if (hdr_low_cycles[i] >= burst_start && hdr_low_cycles[i] <= burst_end) bubbles.push_back(hdr_low_cycles[i]);
+    end
+    expected_events = 0;
+    foreach (event_cycles[i]) begin
+      if (event_slices[i] == 0 && event_cycles[i] < burst_end - EVENT_WAIT - 1) begin
+        int match = -1;
+        expected_events++;
+        foreach (bubbles[b]) begin
+          if (bubbles[b] > event_cycles[i] && bubbles[b] <= event_cycles[i] + EVENT_WAIT + 1) begin
+            match = b;
+            break;
+          end
+        end
+        if (match < 0) mismatch($sformatf("event of edge %0d to the busy slice got no bubble within %0d cycles",
+                                          event_cycles[i], EVENT_WAIT + 1));
+        else bubbles.delete(match);
+      end
+    end
+    expect_equal("events to the busy slice", expected_events, 5);
+    foreach (bubbles[b]) mismatch($sformatf("hdr_ready low at edge %0d with no event waiting", bubbles[b]));
+    settle();
+    check_registers();
+  endtask
+
+  // R11: SELECTIVE FIELD AND BASE
+  task automatic test_selective();
+    bit [47:0] key;
+    bit [31:0] p;
+    int window;
+    int far [$];
+    reset_all();
+    window = model.window;
+
+    // a gap with arrivals well past it
+    key = new_key(1);
+    p = rng.word();
+    send(key, p, 0, 2'd1, 1, 0);
+    far = '{2, 35, 40, 41, 100, 64, window, window + 1, 33, 34};
+    foreach (far[j]) if (far[j] <= window + 1) send(key, p + far[j], 0, 2'd1, 0, 0);
+    send(key, p + 1, 0, 2'd1, 0, 0);
+    event_pause(14);
+    request(key, 0);
+    drain_plans();
+    cycles(10);
+    for (int n = 3; n <= 32; n++) send(key, p + n, 0, 2'd1, 0, 0);
+    send(key, p + 40, 0, 2'd1, 0, 0);
+    settle();
+
+    // arrivals beyond 32 only, and beyond the last base
+    for (int shift = 0; shift < 3; shift++) begin
+      key = new_key(-1);
+      p = 32'hffff_fff0 + 32'(rng.below(32));
+      send(key, p, 0, 2'(1 + shift % 2), 1, 0);
+      case (shift)
+        0: far = '{40, 50, 90, 45};
+        1: far = '{window - 1, window - 9, window - 33, window - 1};
+        default: far = '{33, 65, window - 8, 9, 17};
+      endcase
+      foreach (far[j]) if (far[j] > 0 && far[j] <= window) send(key, p + far[j], 0, 2'd1, 0, 0);
+      send(key, p + 1, 0, 2'd1, 0, 0);
+      send(key, p + 2, 0, 2'd1, 0, 1);
+    end
+    settle();
+
+    // ordered mode reports its gaps with an empty field
+    key = new_key(3);
+    p = rng.word();
+    send(key, p, 0, 2'd0, 1, 0);
+    send(key, p + 5, 0, 2'd0, 0, 0);
+    send(key, p + 1, 0, 2'd0, 0, 1);
+    settle();
+
+    // a context filled by random arrivals
+    for (int c = 0; c < 4; c++) begin
+      key = new_key(c);
+      p = rng.word();
+      send(key, p, 0, 2'd1 + 2'(c % 2), 1, 0);
+      for (int n = 0; n < 60; n++) send(key, p + 1 + rng.below(window + 1), 0, 2'd1, 0, 0);
+    end
+    settle();
+    check_registers();
+  endtask
+
+  // REGISTER MAP
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] earlier;
+    bit [31:0] after;
+    bit [31:0] total;
+    bit [47:0] key;
+    bit [7:0] unmapped[$];
+    reset_all();
+
+    // reset values and read-only registers
+    reg_expect(A_ID, ID_VALUE);
+    reg_expect(A_CTRL, CTRL_RESET);
+    reg_expect(A_HDR_COUNT, 0);
+    reg_expect(A_STALL_COUNT, 0);
+    reg_write_word(A_ID, 32'h0);
+    reg_expect(A_ID, ID_VALUE);
+    reg_write_word(A_STATUS, 32'hffff_ffff);
+    reg_expect(A_STATUS, 32'h1, 32'h00ff_ff01);
+    reg_read(A_PARAMS, earlier);
+    reg_write_word(A_PARAMS, ~earlier);
+    reg_expect(A_PARAMS, earlier);
+    for (int s = 0; s < 4; s++) for (int n = 0; n < 8; n++) reg_expect(slice_counter_address(s, n), 0);
+
+    // read-write registers
+    reg_write_word(A_CTRL, 32'h11);
+    reg_expect(A_CTRL, 32'h11, 32'hff);
+    reg_write_word(A_CTRL, 32'h4);
+    for (int a = A_HDR_COUNT; a <= A_STALL_COUNT; a += 4) begin
+      reg_write_word(8'(a), 32'ha5a5_a5a5 ^ a);
+      reg_expect(8'(a), 32'ha5a5_a5a5 ^ a);
+      reg_write_word(8'(a), 32'h5a5a_5a5a);
+      reg_expect(8'(a), 32'h5a5a_5a5a);
+      reg_write_word(8'(a), 0);
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int n = 0; n < 8; n++) begin
+        value = 32'hc0de_0000 | (s << 8) | n;
+        reg_write_word(slice_counter_address(s, n), value);
+        model.counters[s][n] = value;
+      end
+    end
+    for (int s = 0; s < 4; s++) for (int n = 0; n < 8; n++) reg_expect(slice_counter_address(s, n), model.counters[s][n]);
+
+    // unmapped addresses and the ignored low address bits
+    unmapped = '{8'h24, 8'h28, 8'h30, 8'h3c, 8'hc0, 8'hd4, 8'hfc};
+    foreach (unmapped[i]) begin
+      reg_write_word(unmapped[i], 32'hffff_ffff);
+      reg_expect(unmapped[i], 0);
+    end
+    reg_expect(8'h07, CTRL_RESET);
+    reg_write_word(8'h13, 32'h7);
+    reg_expect(A_HDR_COUNT, 32'h7);
+    reg_expect(8'h12, 32'h7);
+    hdr_count = 32'h7;
+
+    // counters wrap
+    reg_write_word(A_HDR_COUNT, 32'hffff_fffe);
+    hdr_count = 32'hffff_fffe;
+    key = new_key(2);
+    reg_write_word(slice_counter_address(2, N_NO_CONTEXT), 32'hffff_ffff);
+    model.counters[2][N_NO_CONTEXT] = 32'hffff_ffff;
+    for (int j = 0; j < 3; j++) send(key, 32'h1 + j, 0, 2'd0, 0, 0);
+    settle();
+    reg_expect(A_HDR_COUNT, 32'h1);
+    check_registers();
+
+    // a write against an increment
+    generator = 1;
+    evt_percent = 0;
+    cycles(50);
+    earlier = hdr_count;
+    reg_write_word(A_HDR_COUNT, 32'h1000_0000);
+    after = hdr_count;
+    cycles(50);
+    generator = 0;
+    settle();
+    total = hdr_count;
+    reg_read(A_HDR_COUNT, value);
+    if (value < 32'h1000_0000 + (total - after) || value > 32'h1000_0000 + (total - earlier)) begin
+      mismatch($sformatf("HDR_COUNT after a write during traffic is %08h, expected %08h to %08h", value,
+                         32'h1000_0000 + (total - after), 32'h1000_0000 + (total - earlier)));
+    end
+    hdr_count = value;
+
+    // counting with coalescing 0
+    set_coalesce(0);
+    key = new_key(1);
+    for (int p = 0; p < 5; p++) send(key, 32'h300 + p, 8'(p), 2'd0, p == 0, p == 4);
+    settle();
+    check_registers();
+    model_cases();
+  endtask
+
+  // MIXED TRAFFIC WITH BACK-PRESSURE
+  task automatic test_mixed();
+    bit [7:0] phases[3] = '{8'd2, 8'd1, 8'd6};
+    reset_all();
+    foreach (phases[k]) begin
+      set_coalesce(phases[k]);
+      active.delete();
+      burst_left = 0;
+      generator = 2;
+      hdr_idle_percent = 15;
+      evt_percent = 12;
+      evt_same_slice_percent = 50;
+      long_percent = 40;
+      ack_ready_percent = 55 + 15 * k;
+      cls_ready_percent = 70 - 15 * k;
+      cycles(700);
+      settle();
+    end
+    check_registers();
+  endtask
+
+  // COUNTEREXAMPLES OF THE PROTOCOL AND PIPELINE MODELS
+  task automatic model_cases();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "ack_space": test_ack_space();
+      "table": test_table();
+      "duplicate": test_duplicate();
+      "forward": test_forward();
+      "event_wait": test_event_wait();
+      "selective": test_selective();
+      "registers": test_registers();
+      "mixed": test_mixed();
+      default: mismatch($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
+  // RUN SELECTION
+  initial begin : watchdog
+    real limit_us = 200.0;
+    if ($value$plusargs("limit_us=%f", limit_us)) begin
+    end
+    #(limit_us * 1000.0);
+    mismatch($sformatf("watchdog: run %s still going after %0.0f us", test_name, limit_us));
+  end
+
+  initial begin : main
+    int seed = 1;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($test$plusargs("keep_going")) keep_going = 1;
+    rng = new(64'(seed) * 64'h1000_0001 + 64'h5eed);
+    model = new(128);
+    ack_match = new("acknowledgment");
+    cls_match = new("close");
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    #0.1;
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    run_test(test_name);
+    if (errors == 0 && checks == 0) mismatch("no check was made");
+    if (errors == 0) begin
+      $display("run %s: %0d checks, %0d clk_core cycles", test_name, checks, cycle_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("run %s: %0d mismatches", test_name, errors);
+      $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
+    end
+    $finish;
+  end
+
+endmodule
