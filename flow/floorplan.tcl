@@ -48,6 +48,7 @@ if {$level_kind eq "slice"} {
   place_slice_pins
 } else {
   place_top_pins
+  check_pins_off_reserved
 }
 
 # CHECKS

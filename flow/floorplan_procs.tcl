@@ -504,6 +504,45 @@ proc place_top_pins {} {
 }
 
 # RESERVED TRACKS
+# Whether a span across a reserved layer's tracks (dbu) touches one of its
+# reserved tracks.
+proc on_reserved_track {layer_name low high} {
+  global reserved_every
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  lassign [track_pattern $layer_name] origin step
+  set period [expr {$reserved_every * $step}]
+  set half [expr {[$layer getWidth] / 2}]
+  set first [expr {int(ceil(double($low - $half - $origin) / $period))}]
+  return [expr {$origin + $first * $period - $half < $high}]
+}
+
+proc check_pins_off_reserved {} {
+  global reserved_layers
+  set faults {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] ni $reserved_layers} {
+          continue
+        }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set span [list [$box yMin] [$box yMax]]
+        } else {
+          set span [list [$box xMin] [$box xMax]]
+        }
+        if {[on_reserved_track [$layer getName] {*}$span]} {
+          lappend faults [$bterm getName]
+        }
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] pins on reserved tracks: [lrange $faults 0 9]"
+  }
+  puts "no pin on a reserved track"
+}
+
 # Every fifth track of the reserved layers, counted from the first track of
 # the kit's pattern as read from the database, is blocked to the router over
 # the whole die.

@@ -37,18 +37,12 @@ proc reserved_track_faults {} {
           if {$layer eq "NULL" || [$layer getName] ni $reserved_layers} {
             continue
           }
-          lassign [track_pattern [$layer getName]] origin step
-          set period [expr {$reserved_every * $step}]
-          set half [expr {[$layer getWidth] / 2}]
           if {[$layer getDirection] eq "HORIZONTAL"} {
-            set low [$shape yMin]
-            set high [$shape yMax]
+            set span [list [$shape yMin] [$shape yMax]]
           } else {
-            set low [$shape xMin]
-            set high [$shape xMax]
+            set span [list [$shape xMin] [$shape xMax]]
           }
-          set first [expr {int(ceil(double($low - $half - $origin) / $period))}]
-          if {$origin + $first * $period - $half < $high} {
+          if {[on_reserved_track [$layer getName] {*}$span]} {
             lappend faults $swire $sbox
             break
           }
