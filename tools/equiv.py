@@ -70,6 +70,14 @@ def main():
     print(" ".join(command), flush=True)
     subprocess.run(command, check=True)
 
+    # Where the reference holds x (a read past an end, an undriven net, a
+    # full or parallel case), an x of the golden may take any value.
+    findings = open(os.path.join(inputs, "findings.txt")).read().splitlines()
+    open_values = [line for line in findings if line.split(" ", 1)[0] in ("x", "undriven", "full_case", "parallel_case")]
+    golden_x = "dont_care" if open_values else "free"
+    for line in open_values:
+        print(f"reference finding: {line}")
+
     text = open(args.netlist).read()
     for port in args.remove_port:
         text = remove_output_port(text, port)
@@ -86,7 +94,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
         f"mode: {args.mode}",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{clock}'" for clock in args.clock) + "]",
         "hints: ['in/stages']",
