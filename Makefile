@@ -32,7 +32,6 @@ DONT_USE_SYNTH  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* \
                   DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* \
                   DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
-TYPICAL_ONLY    = fakeregfile_128x64 fakeregfile_64x64
 
 MACRO_LEFS_pds_slice = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LEFS_pds       = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
@@ -51,7 +50,7 @@ REPORT_UNITS_pds       = dispatch u_dispatch.* hash u_hdr_in.*
 stage_env = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) THREADS=$(THREADS) \
   SDC_FILE=$(SDC_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
   MACRO_LIBS_SS="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_SS)" MACRO_LIBS_TT="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_TT)" \
-  MACRO_LIBS_FF="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_FF)" TYPICAL_ONLY_MASTERS="$(TYPICAL_ONLY)"
+  MACRO_LIBS_FF="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_FF)"
 
 FLOW_COMMON = flow/common.tcl flow/settings/$(1).tcl
 

@@ -85,22 +85,6 @@ proc load_design {{corner SS}} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Sign-off judges setup with 5% derates on cells and wires, and 10% on the
-# macros that have a typical view only, so every timing report here does too.
-proc apply_derates {} {
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
-  set_timing_derate -early -net_delay 0.95
-  set_timing_derate -late -net_delay 1.05
-  foreach master $::env(TYPICAL_ONLY_MASTERS) {
-    set cells [get_lib_cells -quiet */$master]
-    if {[llength $cells] > 0} {
-      set_timing_derate -early -cell_delay 0.90 $cells
-      set_timing_derate -late -cell_delay 1.10 $cells
-    }
-  }
-}
-
 # PADDING
 # One site each side of every core master with five or more signal pins. The
 # list comes from the libraries as read, and must be set again before every

@@ -4,10 +4,11 @@ source $flow_dir/floorplan_procs.tcl
 load_design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site [lindex [[lindex [[ord::get_db] getLibs] 0] getSites] 0]
 foreach lib [[ord::get_db] getLibs] {
   foreach candidate [$lib getSites] {
-    if {[$candidate getName] eq "asap7sc7p5t"} { set site $candidate }
+    if {[$candidate getName] eq $site_name} {
+      set site $candidate
+    }
   }
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
@@ -26,7 +27,7 @@ if {$level_kind eq "slice"} {
   set outline [top_outline $cell_area]
 }
 lassign $outline die_width die_height core_box
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site [$site getName]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
 # MACROS

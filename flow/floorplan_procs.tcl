@@ -47,13 +47,13 @@ proc first_pin_offset {master} {
 # edges are flush with it to within a row and no row fits above them. The
 # tracks are read from a first, provisional floorplan.
 proc slice_outline {cell_area macro_area macros} {
-  global core_margin target_die_height target_utilization routed_growth tap_distance site_width row_height macro_master
+  global site_name core_margin target_die_height target_utilization routed_growth tap_distance site_width row_height macro_master
   set master [[ord::get_db] findMaster $macro_master]
   set macro_height [microns [$master getHeight]]
 
   initialize_floorplan -die_area [list 0 0 100 [expr {$target_die_height}]] \
     -core_area [list $core_margin $core_margin [expr {100 - $core_margin}] [expr {$target_die_height - $core_margin}]] \
-    -site asap7sc7p5t
+    -site $site_name
   source $::platform_dir/openRoad/make_tracks.tcl
   lassign [track_pattern M4] m4_origin m4_step
   set pin_offset [first_pin_offset $master]

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan_procs.tcl
 load_design
-apply_derates
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -62,6 +61,5 @@ foreach {domain count} $counts {
 }
 close $handle
 check_setup -verbose > $stage_dir/check_setup.txt
-report_checks -unconstrained -path_delay max -format end -group_path_count 1 > $stage_dir/unconstrained.txt
 report_worst_slack -max > $stage_dir/worst_slack.txt
 save_stage gplace

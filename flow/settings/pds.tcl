@@ -1,5 +1,6 @@
 set level_kind top
 set tap_master TAPCELL_ASAP7_75t_R
+set site_name asap7sc7p5t
 
 # OUTLINE
 # Four slices at the corners around a horizontal spine. The die follows the

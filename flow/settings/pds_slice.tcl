@@ -1,5 +1,6 @@
 set level_kind slice
 set tap_master TAPCELL_ASAP7_75t_R
+set site_name asap7sc7p5t
 
 # OUTLINE
 # Core for 53% on routed area: the synthesized cells and taps grown by 15% for
