@@ -24,6 +24,9 @@ LEVELS := pds_slice pds
 SDC_pds_slice ?= constraints/pds_slice.func.sdc
 SDC_pds       ?= constraints/pds.func.sdc
 
+# The functional constraints source a common file of their level.
+sdc_inputs = $(sort $(SDC_$(1)) $(wildcard $(dir $(SDC_$(1)))$(1).common.sdc))
+
 # CELLS
 # DFFHQx4 has no scan twin, and flops stay RVT so that every one can become
 # an SDFH later. Scan flops and clock gates come from the scan step and the
@@ -57,7 +60,7 @@ FLOW_COMMON = flow/common.tcl flow/settings/$(1).tcl
 # SYNTHESIS
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE
-	@$$(HASH) $$@ $(RTL_FILES) $(SDC_$(1)) tools/synth.tcl $(MACRO_LIBS_$(1)) \
+	@$$(HASH) $$@ $(RTL_FILES) $(call sdc_inputs,$(1)) tools/synth.tcl $(MACRO_LIBS_$(1)) \
 	  --setting "dont_use=$(DONT_USE_SYNTH)" --setting "black_boxes=$(BLACK_BOXES_$(1))" --setting "effort=$(SYNTH_EFFORT)"
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256 flow/util/cell_stats.py flow/util/synth_report.py
@@ -74,7 +77,7 @@ endef
 # $(1) level, $(2) stage, $(3) input stage, $(4) extra inputs
 define layout_rules
 $(BUILD)/$(1)/$(2)/inputs.sha256: $(BUILD)/$(1)/$(3) $(4) FORCE
-	@$$(HASH) $$@ $(BUILD)/$(1)/$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $(SDC_$(1)) \
+	@$$(HASH) $$@ $(BUILD)/$(1)/$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $(call sdc_inputs,$(1)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)"
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
@@ -86,7 +89,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),floorplan,synth/$(level).v,flow/floorplan_procs.tcl $(if $(filter pds,$(level)),$(BUILD)/pds_slice/abstract/pds_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/pds_slice/abstract/pds_slice_$(corner).lib)))))
-$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),pdn,floorplan/$(level).odb,)))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),pdn,floorplan/$(level).odb,flow/floorplan_procs.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),scan,pdn/$(level).odb,flow/scan_procs.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),gplace,scan/$(level).odb,flow/scan_procs.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,gplace/$(level).odb,flow/util/place_report.py flow/util/cell_stats.py flow/util/path_summary.py)))
@@ -95,7 +98,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,gplace/$(lev
 # LEF abstract once, and one timing model per corner, each in a session of its
 # own so that no corner's delays leak into another's view.
 $(BUILD)/pds_slice/abstract/inputs.sha256: $(BUILD)/pds_slice/place/pds_slice.odb FORCE
-	@$(HASH) $@ $< flow/abstract.tcl $(call FLOW_COMMON,pds_slice) $(SDC_pds_slice) constraints/pds_slice.common.sdc
+	@$(HASH) $@ $< flow/abstract.tcl $(call FLOW_COMMON,pds_slice) $(call sdc_inputs,pds_slice)
 
 $(BUILD)/pds_slice/abstract/pds_slice.lef: $(BUILD)/pds_slice/abstract/inputs.sha256
 	@mkdir -p $(@D)
