@@ -42,10 +42,13 @@ read_sdc -read_dir $env(SDC_READ_DIR) $env(SYNTH_SDC)
 synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # RESULTS
+# The path reports leave wide nets unbuffered, as layout will buffer them; the
+# estimate counts those buffers.
 write_netlist $out_dir/$top.v
 report_results                     > $out_dir/results.txt
 report_cell_usage -flat            > $out_dir/cells.txt
 report_checks -path_count 5        > $out_dir/worst_paths.txt
+report_estimate                    > $out_dir/estimate.txt
 foreach {label pattern} $env(REPORT_UNITS) {
   set cells [get_cells -quiet $pattern]
   if {[llength $cells] == 0} {
