@@ -37,7 +37,8 @@ def main():
         label = os.path.basename(label_file)[:-4].replace("path_", "")
         print(format_summary(label, summarize(open(label_file).read())))
     print()
-    print(f"Full paths: {stage_dir}/worst_paths.txt and path_*.txt")
+    print(f"Full paths: {stage_dir}/worst_paths.txt and path_*.txt. Wide nets stand there unbuffered;")
+    print(f"{stage_dir}/estimate.txt times them with the buffers that layout adds.")
     if stats.returncode != 0:
         print(stats.stderr.rstrip())
         return stats.returncode
