@@ -161,3 +161,5 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD)/pds_slice $(BUILD)/pds
+
+include ci.mk

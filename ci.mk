@@ -1,0 +1,31 @@
+# CONTINUOUS INTEGRATION
+# Run by .ci/run on every landing. Each sign-off run gets its own folder,
+# since a run empties its folder first.
+SIGNOFF  ?= signoff
+CI_OUT   := $(BUILD)/signoff_ci
+
+.PHONY: ci ci-function ci-tests ci-floorplan ci-early model model-mutant
+
+ci: ci-function ci-tests ci-place ci-floorplan ci-early
+	@echo "ci: all steps passed"
+
+# Testbench and mutants at both levels; the slice is tested where it stands.
+ci-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/pds_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/pds_slice.function
+	$(SIGNOFF) run signoff/pds.toml --only lock,design,bench,mutants --out $(CI_OUT)/pds.function
+
+ci-tests:
+	$(PYTHON) scripts/run_tests.py tests
+
+ci-floorplan: $(BUILD)/pds_slice/place/pds_slice.odb
+	$(PYTHON) scripts/check_floorplan.py pds_slice --stage placed
+
+# Constraints and taps before routing: the placed slice, and the top's netlist.
+ci-early: $(BUILD)/pds_slice/place/pds_slice.odb $(BUILD)/pds/synth/pds.v
+	$(SIGNOFF) run signoff/pds_slice.toml --early $(BUILD)/pds_slice/place/pds_slice.def --out $(CI_OUT)/pds_slice.early
+	$(SIGNOFF) run signoff/pds.toml --early $(BUILD)/pds/synth/pds.v --out $(CI_OUT)/pds.early
+
+# PROTOCOL AND PIPELINE MODELS
+# Outside CI: they take about ten minutes.
+include model/murphi/model.mk
