@@ -45,14 +45,29 @@ proc first_pin_offset {master} {
 # The macros' origin lies on the row grid and puts their M4 pins on M4 tracks.
 # The core ends at the first row boundary above the macros, so their top
 # edges are flush with it to within a row and no row fits above them. The
-# tracks are read from a first, provisional floorplan.
+# tracks are read from a first, provisional floorplan. Of the heights that
+# this allows, the one whose top die comes nearest the aspect target is
+# taken, and the width follows from the area.
+proc slice_core_width {cell_area macro_area core_height} {
+  global target_utilization routed_growth tap_distance site_width row_height
+  set core_width 100.0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set rows [expr {int($core_height / $row_height)}]
+    set tap_area [expr {$rows * (ceil($core_width / $tap_distance) + 2) * 0.108 * $row_height}]
+    set core_width [expr {($routed_growth * ($cell_area + $tap_area) + $macro_area) / $target_utilization / $core_height}]
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  }
+  return $core_width
+}
+
 proc slice_outline {cell_area macro_area macros} {
-  global site_name core_margin target_die_height target_utilization routed_growth tap_distance site_width row_height macro_master
+  global site_name core_margin row_height macro_master
+  global top_aspect top_added_width top_added_height
   set master [[ord::get_db] findMaster $macro_master]
   set macro_height [microns [$master getHeight]]
 
-  initialize_floorplan -die_area [list 0 0 100 [expr {$target_die_height}]] \
-    -core_area [list $core_margin $core_margin [expr {100 - $core_margin}] [expr {$target_die_height - $core_margin}]] \
+  initialize_floorplan -die_area {0 0 100 100} \
+    -core_area [list $core_margin $core_margin [expr {100 - $core_margin}] [expr {100 - $core_margin}]] \
     -site $site_name
   source $::platform_dir/openRoad/make_tracks.tcl
   lassign [track_pattern M4] m4_origin m4_step
@@ -66,24 +81,20 @@ proc slice_outline {cell_area macro_area macros} {
     }
     set core_rows [expr {int(ceil(([microns $y0] + $macro_height - $core_margin) / $row_height - 1e-6))}]
     set die_height [expr {2 * $core_margin + $core_rows * $row_height}]
-    if {$best eq "" || abs($die_height - $target_die_height) < abs([lindex $best 1] - $target_die_height)} {
-      set best [list $y0 $die_height]
+    set core_width [slice_core_width $cell_area $macro_area [expr {$die_height - 2 * $core_margin}]]
+    set die_width [expr {$core_width + 2 * $core_margin}]
+    set aspect [expr {(2 * $die_width + $top_added_width) / (2 * $die_height + $top_added_height)}]
+    if {$best eq "" || abs($aspect - $top_aspect) < abs([lindex $best 3] - $top_aspect)} {
+      set best [list $y0 $die_height $core_width $aspect]
     }
   }
-  lassign $best macro_y die_height
+  lassign $best macro_y die_height core_width aspect
   set ::macro_y [microns $macro_y]
   set core_height [expr {$die_height - 2 * $core_margin}]
-
-  set core_width 100.0
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set rows [expr {int($core_height / $row_height)}]
-    set tap_area [expr {$rows * (ceil($core_width / $tap_distance) + 2) * 0.108 * $row_height}]
-    set core_width [expr {($routed_growth * ($cell_area + $tap_area) + $macro_area) / $target_utilization / $core_height}]
-    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-  }
   set die_width [expr {$core_width + 2 * $core_margin}]
   set core_box [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$die_height - $core_margin}]]
-  puts [format "slice outline %.3f x %.3f, core %.3f x %.3f, macros at y %.3f" $die_width $die_height $core_width $core_height $::macro_y]
+  puts [format "slice outline %.3f x %.3f, core %.3f x %.3f, macros at y %.3f, top die about %.2f:1" \
+    $die_width $die_height $core_width $core_height $::macro_y $aspect]
   return [list $die_width $die_height $core_box]
 }
 

@@ -290,9 +290,8 @@ proc buffer_tree {port max_loads buffer_master} {
     incr level
     set group 0
     foreach cluster [cluster_pins $loads $max_loads] {
-      set name "${port}_tree_${level}_$group"
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $master "${port}_buffer_${level}_$group"]
+      set branch [odb::dbNet_create $block "${port}_tree_${level}_$group"]
       set sx 0
       set sy 0
       foreach item $cluster {

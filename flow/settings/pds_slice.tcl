@@ -3,12 +3,18 @@ set tap_master TAPCELL_ASAP7_75t_R
 set site_name asap7sc7p5t
 
 # OUTLINE
-# Core for 53% on routed area: the synthesized cells and taps grown by 15% for
-# scan, clock tree, hold buffers and repair, plus the macros. Height is held
-# near the plan's 54 um, so a change of area goes into width.
+# Core for 53% on routed area. The synthesized cells grew 19% to placement
+# (scan, port buffers, repair), and the clock tree and hold buffers add about
+# 8% more, so the outline counts 1.19 x 1.08 = 1.28 times the synthesized
+# cells and taps, plus the macros. The top die is two slices wide plus two
+# 6 um edge gaps and the 12 um channel, and two slices high plus two edge
+# gaps and the 85 um spine: the slice height is chosen so that this die
+# comes nearest 1.6:1, and the width follows from the area.
 set target_utilization 0.53
-set routed_growth 1.15
-set target_die_height 54.0
+set routed_growth 1.28
+set top_aspect 1.6
+set top_added_width 24.0
+set top_added_height 97.0
 set core_margin 1.08
 set tap_distance 25
 
