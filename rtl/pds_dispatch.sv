@@ -266,8 +266,10 @@ module pds_dispatch
     return (age >= 4'(EVENT_AGE_LIMIT)) ? age : age + 4'd1;
   endfunction
 
+  // An event at its limit always leaves in that cycle, so only the cycle before it holds
+  // headers back.
   function automatic logic aged(input logic [3:0] age);
-    return age >= 4'(EVENT_AGE_LIMIT - 1);
+    return age == 4'(EVENT_AGE_LIMIT - 1);
   endfunction
 
   always_comb begin
@@ -348,20 +350,53 @@ module pds_dispatch
   assign queue_room = ack_demand <= 9'(ACK_ENTRIES + SKID_DEPTH)
                       && close_demand <= 9'(CLOSE_ENTRIES + SKID_DEPTH);
 
+  // RECLAIM HOLD
+  // An urgent reclaim is served once a hash stage without a header leaves its slice empty.
+  // Headers are held for one cycle unless this stage already does so, or the next stage
+  // has no header and no event at its limit that could take the slot.
+  logic [1:0]        next_head_slice;
+  logic              next_head_must_go;
+  logic [SLICES-1:0] reclaim_hold;
+  logic              hdr_ready_q;
+
+  always_comb begin
+    if (entry0_from_port) begin
+      next_head_slice = evt_stage_hash[1:0];
+    end else if (entry0_from_entry1) begin
+      next_head_slice = skid_hash[1][1:0];
+    end else begin
+      next_head_slice = skid_hash[0][1:0];
+    end
+  end
+
+  assign next_head_must_go = skid_count_next != 2'd0 && age0_next >= 4'(EVENT_AGE_LIMIT);
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_reclaim_hold
+    logic secured_now;
+    logic secured_next;
+
+    assign secured_now = reclaim_urgent[s] && !bundle_load[s];
+    assign secured_next = !hdr_ready_q && !(next_head_must_go && next_head_slice == 2'(s));
+    assign reclaim_hold[s] = reclaim_urgent_next[s] && !secured_now && !secured_next;
+  end
+
   // READY FLAGS
-  // Headers are held for one cycle ahead of an event that reaches its limit, and while a
-  // reclaim is urgent, because the slice of the next header is only known after its hash.
+  // Headers are held back for one cycle ahead of an event that reaches its limit, and for
+  // a reclaim, because the slice of the next header is only known after its hash.
+  logic slices_ready;
   logic event_accept;
   logic event_hold_next;
   logic reclaim_hold_next;
-  logic hdr_ready_q;
   logic evt_ready_q;
   logic init_done_q;
 
+  // Initialization ends for the status register and the ready flags at the same edge, so
+  // that no stall is counted before the first ready.
+  assign slices_ready = &init_done;
   assign event_accept = evt_valid & evt_ready;
   assign event_hold_next = (skid_count_next != 2'd0 && aged(age0_next))
                            || (skid_count_next == 2'd2 && aged(age1_next));
-  assign reclaim_hold_next = |reclaim_urgent_next;
+  assign reclaim_hold_next = |reclaim_hold;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -369,9 +404,9 @@ module pds_dispatch
       hdr_ready_q <= 1'b0;
       evt_ready_q <= 1'b0;
     end else begin
-      init_done_q <= &init_done;
-      hdr_ready_q <= init_done_q && queue_room && !event_hold_next && !reclaim_hold_next;
-      evt_ready_q <= init_done_q && queue_room && (2'(skid_count_next) + 2'(event_accept) <= 2'd1);
+      init_done_q <= slices_ready;
+      hdr_ready_q <= slices_ready && queue_room && !event_hold_next && !reclaim_hold_next;
+      evt_ready_q <= slices_ready && queue_room && (2'(skid_count_next) + 2'(event_accept) <= 2'd1);
     end
   end
 
