@@ -461,7 +461,7 @@ module pds
   logic         ack_skid_valid;
   logic [127:0] ack_skid_record;
   logic         ack_skid_pop;
-  logic [7:0]   ack_held;
+  logic [7:0]   ack_entries;
   logic         ack_taken;
 
   pds_ack_merge #(
@@ -502,12 +502,12 @@ module pds
     .ack_sack_base (ack_sack_base),
     .ack_sack      (ack_sack),
     .used          (ack_used),
-    .held          (ack_held),
+    .entries       (ack_entries),
     .taken         (ack_taken)
   );
 
   // CLOSE RECORDS
-  logic [7:0] close_held;
+  logic [7:0] close_entries;
   logic       close_taken;
 
   pds_close_queue #(
@@ -529,7 +529,7 @@ module pds
     .cls_reason     (cls_reason),
     .used           (close_used),
     .skid_used      (close_skid_used),
-    .held           (close_held),
+    .entries        (close_entries),
     .taken          (close_taken)
   );
 
@@ -576,8 +576,8 @@ module pds
     .close_taken     (close_taken),
     .header_stall    (header_stall),
     .all_init_done   (all_init_done),
-    .ack_held        (ack_held),
-    .close_held      (close_held),
+    .ack_entries     (ack_entries),
+    .close_entries   (close_entries),
     .ack_coalesce    (ack_coalesce),
     .cnt_sel         (cnt_sel),
     .cnt_write       (cnt_write),

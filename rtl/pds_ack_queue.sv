@@ -23,7 +23,7 @@ module pds_ack_queue (
 
   // OCCUPANCY
   output logic [7:0]   used,                // skid and macro entries, for the space reservation
-  output logic [7:0]   held,                // every record not yet taken at the port
+  output logic [7:0]   entries,             // records not yet taken, at most the queue's size
   output logic         taken
 );
 
@@ -97,7 +97,10 @@ module pds_ack_queue (
 
   // OCCUPANCY
   assign used = 8'(skid_used) + macro_used;
-  assign held = used + 8'(out_held);
+  logic [8:0] waiting;
+
+  assign waiting = 9'(used) + 9'(out_held);
+  assign entries = waiting > 9'd128 ? 8'd128 : waiting[7:0];
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin

@@ -26,7 +26,7 @@ module pds_close_queue
   // OCCUPANCY
   output logic [7:0]              used,          // skid and macro entries, for the space reservation
   output logic [3:0]              skid_used,
-  output logic [7:0]              held,          // every record not yet taken at the port
+  output logic [7:0]              entries,       // records not yet taken, at most the queue's size
   output logic                    taken
 );
 
@@ -124,7 +124,10 @@ module pds_close_queue
 
   // OCCUPANCY
   assign used = 8'(skid_used) + 8'(macro_used);
-  assign held = used + 8'(out_held);
+  logic [7:0] waiting;
+
+  assign waiting = used + 8'(out_held);
+  assign entries = waiting > 8'd64 ? 8'd64 : waiting;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin

@@ -17,7 +17,7 @@ module pds_queue_output #(
   input  logic             out_ready,
 
   // OCCUPANCY
-  output logic [1:0]       held
+  output logic [1:0]       held                   // records read from the macro and not yet taken
 );
 
   logic             read_pending;

@@ -22,8 +22,8 @@ module pds_regs
 
   // STATUS
   input  logic                    all_init_done,
-  input  logic [7:0]              ack_held,
-  input  logic [7:0]              close_held,
+  input  logic [7:0]              ack_entries,
+  input  logic [7:0]              close_entries,
 
   // CONFIGURATION
   output logic [7:0]              ack_coalesce,
@@ -114,7 +114,7 @@ module pds_regs
       case (word)
         WORD_ID: read_value = BLOCK_ID;
         WORD_CTRL: read_value = {24'd0, ack_coalesce};
-        WORD_STATUS: read_value = {8'd0, close_held, ack_held, 7'd0, all_init_done};
+        WORD_STATUS: read_value = {8'd0, close_entries, ack_entries, 7'd0, all_init_done};
         WORD_PARAMS: read_value = {8'd0, 8'(STASH_ENTRIES), 8'(CONTEXTS), 8'(BITMAP_WINDOW)};
         WORD_HDR_COUNT: read_value = counter[0];
         WORD_EVT_COUNT: read_value = counter[1];
