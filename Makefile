@@ -84,7 +84,7 @@ $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	@mkdir -p $$(@D)
 	$(call stage_env,$(1),$(2)) $(if $(filter %.v,$(3)),NETLIST=$(BUILD)/$(1)/$(3),INPUT_DB=$(BUILD)/$(1)/$(3)) \
 	  $(LAYOUT) flow/$(2).tcl 2>&1 | tee $$(@D)/log.txt
-	$(if $(filter place,$(2)),$(PYTHON) flow/util/place_report.py $$(@D) $(1) | tee $$(@D)/report.txt)
+	$(if $(filter place cts route finish,$(2)),$(PYTHON) flow/util/stage_report.py $$(@D) $(1) | tee $$(@D)/report.txt)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
@@ -92,7 +92,9 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),floorplan,synth/$(
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),pdn,floorplan/$(level).odb,flow/floorplan_procs.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),scan,pdn/$(level).odb,flow/scan_procs.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),gplace,scan/$(level).odb,flow/scan_procs.tcl)))
-$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,gplace/$(level).odb,flow/util/place_report.py flow/util/cell_stats.py flow/util/path_summary.py)))
+STAGE_REPORT = flow/util/stage_report.py flow/util/cell_stats.py flow/util/path_summary.py
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,gplace/$(level).odb,$(STAGE_REPORT))))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),cts,place/$(level).odb,flow/clock_procs.tcl $(STAGE_REPORT))))
 
 # SLICE VIEWS FOR THE TOP
 # LEF abstract once, and one timing model per corner, each in a session of its
@@ -138,8 +140,8 @@ ci-place: $(BUILD)/pds_slice/gplace/pds_slice.odb $(BUILD)/pds_slice/equiv/passe
 	@echo "ci-place passed"
 
 # TARGETS
-.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice abstract-slice \
-        synth-top floorplan-top pdn-top scan-top gplace-top place-top equiv-slice ci-place clean FORCE
+.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice cts-slice abstract-slice \
+        synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top equiv-slice ci-place clean FORCE
 
 synth-slice:     $(BUILD)/pds_slice/synth/pds_slice.v
 floorplan-slice: $(BUILD)/pds_slice/floorplan/pds_slice.odb
@@ -147,6 +149,7 @@ pdn-slice:       $(BUILD)/pds_slice/pdn/pds_slice.odb
 scan-slice:      $(BUILD)/pds_slice/scan/pds_slice.odb
 gplace-slice:    $(BUILD)/pds_slice/gplace/pds_slice.odb
 place-slice:     $(BUILD)/pds_slice/place/pds_slice.odb
+cts-slice:       $(BUILD)/pds_slice/cts/pds_slice.odb
 abstract-slice:  $(BUILD)/pds_slice/abstract/pds_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/pds_slice/abstract/pds_slice_$(corner).lib)
 equiv-slice:     $(BUILD)/pds_slice/equiv/passed
 
@@ -156,6 +159,7 @@ pdn-top:         $(BUILD)/pds/pdn/pds.odb
 scan-top:        $(BUILD)/pds/scan/pds.odb
 gplace-top:      $(BUILD)/pds/gplace/pds.odb
 place-top:       $(BUILD)/pds/place/pds.odb
+cts-top:         $(BUILD)/pds/cts/pds.odb
 
 FORCE:
 

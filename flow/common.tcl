@@ -53,24 +53,33 @@ proc read_technology {} {
 }
 
 # Cell views of one corner (SS, TT or FF). Macro and block views follow the
-# cells, since the first library read sets the units.
-proc read_corner {corner} {
+# cells, since the first library read sets the units. With several corners in
+# the session, each file is read for its own corner.
+proc read_corner {corner {several 0}} {
   global platform_dir
+  set scope [expr {$several ? [list -corner $corner] : {}}]
   foreach vt {RVT LVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
       # FF has a second, later SIMPLE RVT view; the first keeps the corners alike.
-      read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+      read_liberty {*}$scope [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
     }
   }
   foreach lib $::env(MACRO_LIBS_$corner) {
-    read_liberty $lib
+    read_liberty {*}$scope $lib
   }
 }
 
-proc load_design {{corner SS}} {
+proc load_design {{corners SS}} {
   global design_top
   read_technology
-  read_corner $corner
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_corner $corner 1
+    }
+  } else {
+    read_corner $corners
+  }
   if {[info exists ::env(INPUT_DB)]} {
     read_db $::env(INPUT_DB)
   } else {
@@ -172,4 +181,50 @@ proc instance_area_um2 {kinds} {
     }
   }
   return $area
+}
+
+# TIMING REPORTS
+# Worst paths, the named units' paths, slack, design rules, clocks and area
+# of a stage, for the stage report.
+proc write_timing_reports {{clocks_built 0}} {
+  global stage_dir report_units
+  report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {fanout} -digits 1 > $stage_dir/worst_paths.txt
+  foreach {label pattern} $report_units {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+      puts "Warning: no cells match $pattern for $label"
+      continue
+    }
+    report_checks -path_delay max -through $cells -fields {fanout} -digits 1 > $stage_dir/path_$label.txt
+  }
+  report_worst_slack -max -digits 1 > $stage_dir/worst_slack.txt
+  report_tns -digits 1 > $stage_dir/tns.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/design_rules.txt
+  if {$clocks_built} {
+    report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 > $stage_dir/worst_hold_paths.txt
+    report_worst_slack -min -digits 1 > $stage_dir/worst_hold_slack.txt
+    report_tns -min -digits 1 > $stage_dir/hold_tns.txt
+    set handle [open $stage_dir/clock_reports.txt w]
+    foreach scene [sta::scenes] {
+      set name [$scene name]
+      puts $handle "CORNER $name"
+      foreach command [list [list report_clock_latency -scenes $name -digits 1] \
+                           [list report_clock_skew -scenes $name -digits 1] \
+                           [list report_clock_skew -hold -scenes $name -digits 1]] {
+        with_output_to_variable text $command
+        puts $handle $text
+      }
+    }
+    close $handle
+    write_clock_figures $stage_dir/clocks.txt $::clock_ports
+  }
+
+  set cell_area [instance_area_um2 {cell physical}]
+  set macro_area [instance_area_um2 macro]
+  set handle [open $stage_dir/utilization.txt w]
+  report_line $handle "core area (um2)" [format "%.1f" [core_area_um2]]
+  report_line $handle "standard cells and taps (um2)" [format "%.1f" $cell_area]
+  report_line $handle "macros (um2)" [format "%.1f" $macro_area]
+  report_line $handle "utilization" [format "%.1f%%" [expr {100.0 * ($cell_area + $macro_area) / [core_area_um2]}]]
+  close $handle
 }

@@ -70,6 +70,19 @@ set pdn_upper_pitch 25.6
 set place_density 0.60
 set place_resize_overflow 0
 
+# CLOCK TREE
+# Trunks run on M6 and M7 and are estimated on M6. Hold keeps the same
+# margin as the slices.
+set clock_ports {clk_core clk_mac clk_reg}
+set clock_wire_layer M6
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+set register_file_clock_buffer BUFx12f_ASAP7_75t_L
+set register_file_buffer_delay 45
+set setup_margin 5
+set hold_margin 10
+
 # SCAN
 set max_chain_length 400
 set scan_clock_order {clk_core clk_mac clk_reg}

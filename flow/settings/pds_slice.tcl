@@ -64,6 +64,19 @@ set reserved_every 5
 set place_density 0.60
 set place_resize_overflow 1
 
+# CLOCK TREE
+# The trunk is estimated on M5 (19 ohm/um) rather than the kit's mean for
+# clock wires (51).
+set clock_ports {clk_core}
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+set register_file_clock_buffer BUFx12f_ASAP7_75t_L
+set register_file_buffer_delay 45
+set setup_margin 5
+set hold_margin 10
+
 # SCAN
 set max_chain_length 400
 set scan_clock_order {clk_core}

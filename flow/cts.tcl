@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clock_procs.tcl
+load_design {SS FF}
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# REGISTER FILE CLOCKS
+# The tree builder would give the register files a macro tree of their own,
+# clocked well before the flops. Their clock pins come off the net here and
+# go onto the register tree once it stands.
+set detached {}
+foreach iterm [register_file_clock_pins] {
+  set net [$iterm getNet]
+  set port {}
+  foreach bterm [$net getBTerms] {
+    set port [$bterm getName]
+  }
+  if {$port eq ""} {
+    error "[[$iterm getInst] getName] is clocked from no port"
+  }
+  $iterm disconnect
+  lappend detached $iterm $port
+}
+puts "register file clock pins detached: [expr {[llength $detached] / 2}]"
+
+# TREE
+# Clock wires are estimated on the trunk layer, which carries most of them.
+set_wire_rc -clock -layer $clock_wire_layer
+apply_padding
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -apply_ndr full
+estimate_parasitics -placement
+set hung [hang_on_register_tree $detached $register_file_clock_buffer $register_file_buffer_delay]
+puts "register files hung on the register tree: $hung"
+
+# Every net from the root to the last buffer level keeps to the trunk layers.
+set trunk {}
+foreach port $clock_ports {
+  lappend trunk {*}[trunk_nets $port]
+}
+set_net_routing -layers $clock_layers [lmap net $trunk {$net getName}]
+puts "trunk nets held to $clock_layers: [llength $trunk]"
+
+# CONSTRAINTS AGAIN
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The register-file buffers and the real port budgets change the loads and
+# paths the tree was built for, so it is evened out once more.
+estimate_parasitics -placement
+repair_clock_tree -max_skew $clock_max_skew
+
+# TIMING REPAIR
+# Setup at SS and hold at both corners. The hold margin covers the few ps by
+# which extracted and flat timing across the hierarchy read worse. Scan
+# flops' shift inputs have their hold checks in functional mode too, so the
+# chains are repaired here as well.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+apply_padding
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+write_timing_reports 1
+save_stage cts
