@@ -8,6 +8,7 @@ module pds_dispatch
 ) (
   input  logic                    clk_core,
   input  logic                    reset_n,
+  input  logic                    port_reset_n,      // synchronizer output, falls at once with the reset
   input  logic                    scan_en,
 
   // PORTS
@@ -66,7 +67,7 @@ module pds_dispatch
 
   localparam int EVENT_AGE_LIMIT = 8;            // cycles a send event may wait
   localparam int RECLAIM_WAIT_LIMIT = 3;
-  localparam int FLIGHT_STAGES = 9;              // dispatch register to slice output register
+  localparam int FLIGHT_STAGES = 10;             // dispatch register to the merge registers
   localparam int ACCEPT_MARGIN = 4;              // two records at each of the next two edges
 
   // Two records of one cycle enter a merge skid that drains one per cycle. A cycle that
@@ -84,20 +85,18 @@ module pds_dispatch
 
   // HEAD EVENT
   logic        head_from_skid;
-  logic        head_valid;
   logic [47:0] head_key;
   logic        head_op;
-  logic [15:0] head_hash;
+  logic [15:2] head_sets;
   logic [1:0]  head_slice;
   logic        head_must_go;
   logic [1:0]  hdr_slice;
 
   assign head_from_skid = skid_count != 2'd0;
-  assign head_valid = head_from_skid | evt_stage_valid;
   assign head_key = head_from_skid ? skid_key[0] : {evt_stage_src_addr, evt_stage_src_pdc};
   assign head_op = head_from_skid ? skid_op[0] : evt_stage_op;
-  assign head_hash = head_from_skid ? skid_hash[0] : evt_stage_hash;
-  assign head_slice = head_hash[1:0];
+  assign head_sets = head_from_skid ? skid_hash[0][15:2] : evt_stage_hash[15:2];
+  assign head_slice = head_from_skid ? skid_hash[0][1:0] : evt_stage_hash[1:0];
   assign head_must_go = head_from_skid & (skid_age[0] >= 4'(EVENT_AGE_LIMIT));
   assign hdr_slice = hdr_stage_hash[1:0];
 
@@ -165,12 +164,23 @@ module pds_dispatch
   // EVENT CHOICE
   // A header always takes its slice. The head event goes beside it to another slice, alone
   // in a cycle without a header, and never into a slice that owes a reclaim its empty
-  // cycle unless it has waited its limit.
-  logic slice_free;
-  logic event_go;
+  // cycle unless it has waited its limit. The choice is formed apart for a skid head and a
+  // port head, each from its own registers, so that no wide head select lies before it.
+  logic [1:0] skid_slice;
+  logic [1:0] port_slice;
+  logic       skid_head_goes;
+  logic       port_head_goes;
+  logic       event_go;
 
-  assign slice_free = !hdr_stage_valid || (head_slice != hdr_slice && pair_ok);
-  assign event_go = head_valid && slice_free && (!reclaim_urgent[head_slice] || head_must_go);
+  assign skid_slice = skid_hash[0][1:0];
+  assign port_slice = evt_stage_hash[1:0];
+  assign skid_head_goes = head_from_skid
+                          && (!hdr_stage_valid || (skid_slice != hdr_slice && pair_ok))
+                          && (!reclaim_urgent[skid_slice] || head_must_go);
+  assign port_head_goes = !head_from_skid && evt_stage_valid
+                          && (!hdr_stage_valid || (port_slice != hdr_slice && pair_ok))
+                          && !reclaim_urgent[port_slice];
+  assign event_go = skid_head_goes | port_head_goes;
 
   // DISPATCH REGISTER
   logic [SLICES-1:0] header_to;
@@ -215,8 +225,8 @@ module pds_dispatch
       event_q <= !header_to[s];
       src_addr_q <= header_to[s] ? hdr_stage_src_addr : head_key[47:16];
       src_pdc_q <= header_to[s] ? hdr_stage_src_pdc : head_key[15:0];
-      set0_q <= header_to[s] ? hdr_stage_hash[8:2] : head_hash[8:2];
-      set1_q <= header_to[s] ? hdr_stage_hash[15:9] : head_hash[15:9];
+      set0_q <= header_to[s] ? hdr_stage_hash[8:2] : head_sets[8:2];
+      set1_q <= header_to[s] ? hdr_stage_hash[15:9] : head_sets[15:9];
       psn_q <= hdr_stage_psn;
       psn_offset_q <= hdr_stage_psn_offset;
       mode_q <= hdr_stage_mode;
@@ -252,8 +262,8 @@ module pds_dispatch
   logic [3:0] age0_next;
   logic [3:0] age1_next;
 
-  assign head_leaves = event_go & head_from_skid;
-  assign port_waits = evt_stage_valid & !(event_go & !head_from_skid);
+  assign head_leaves = skid_head_goes;
+  assign port_waits = evt_stage_valid & !port_head_goes;
   assign skid_count_next = skid_count - 2'(head_leaves) + 2'(port_waits);
 
   assign entry0_from_port = port_waits && (skid_count == 2'd0 || (skid_count == 2'd1 && head_leaves));
@@ -266,11 +276,6 @@ module pds_dispatch
     return (age >= 4'(EVENT_AGE_LIMIT)) ? age : age + 4'd1;
   endfunction
 
-  // An event at its limit always leaves in that cycle, so only the cycle before it holds
-  // headers back.
-  function automatic logic aged(input logic [3:0] age);
-    return age == 4'(EVENT_AGE_LIMIT - 1);
-  endfunction
 
   always_comb begin
     if (entry0_from_port) begin
@@ -359,17 +364,11 @@ module pds_dispatch
   logic [SLICES-1:0] reclaim_hold;
   logic              hdr_ready_q;
 
-  always_comb begin
-    if (entry0_from_port) begin
-      next_head_slice = evt_stage_hash[1:0];
-    end else if (entry0_from_entry1) begin
-      next_head_slice = skid_hash[1][1:0];
-    end else begin
-      next_head_slice = skid_hash[0][1:0];
-    end
-  end
-
-  assign next_head_must_go = skid_count_next != 2'd0 && age0_next >= 4'(EVENT_AGE_LIMIT);
+  // Both are formed from the current ages, with the event choice coming in last. An event
+  // from the port starts at age one, so it is never at its limit in the next cycle.
+  assign next_head_slice = entry0_from_entry1 ? skid_hash[1][1:0] : skid_hash[0][1:0];
+  assign next_head_must_go = (skid_count != 2'd0 && !head_leaves && skid_age[0] == 4'(EVENT_AGE_LIMIT - 1))
+                             || (entry0_from_entry1 && skid_age[1] == 4'(EVENT_AGE_LIMIT - 1));
 
   for (genvar s = 0; s < SLICES; s++) begin : g_reclaim_hold
     logic secured_now;
@@ -394,8 +393,10 @@ module pds_dispatch
   // that no stall is counted before the first ready.
   assign slices_ready = &init_done;
   assign event_accept = evt_valid & evt_ready;
-  assign event_hold_next = (skid_count_next != 2'd0 && aged(age0_next))
-                           || (skid_count_next == 2'd2 && aged(age1_next));
+  // An event at its limit always leaves in that cycle, so only the cycle before holds
+  // headers back: an event that stays in the skid and turns seven.
+  assign event_hold_next = (skid_count != 2'd0 && !head_leaves && skid_age[0] == 4'(EVENT_AGE_LIMIT - 2))
+                           || (skid_count == 2'd2 && skid_age[1] == 4'(EVENT_AGE_LIMIT - 2));
   assign reclaim_hold_next = |reclaim_hold;
 
   always_ff @(posedge clk_core) begin
@@ -410,8 +411,8 @@ module pds_dispatch
     end
   end
 
-  assign hdr_ready = reset_n & hdr_ready_q;
-  assign evt_ready = reset_n & evt_ready_q;
+  assign hdr_ready = port_reset_n & hdr_ready_q;
+  assign evt_ready = port_reset_n & evt_ready_q;
   assign all_init_done = init_done_q;
   assign header_stall = init_done_q & !hdr_ready_q;
 

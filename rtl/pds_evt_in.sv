@@ -21,6 +21,9 @@ module pds_evt_in
   output logic [15:0] stage_hash
 );
 
+  logic [15:0] port_hash;
+  logic [1:0]  stage_slice;
+
   logic accept;
   logic data_clk;
 
@@ -43,12 +46,23 @@ module pds_evt_in
   );
 
   always_ff @(posedge data_clk) begin
+    stage_slice <= port_hash[1:0];
     stage_src_addr <= evt_src_addr;
     stage_src_pdc <= evt_src_pdc;
     stage_op <= evt_op;
   end
 
   // HASH
-  assign stage_hash = key_hash({stage_src_addr, stage_src_pdc});
+  // The slice bits are hashed before the port register, where the port budget leaves room,
+  // because the dispatch choice that follows them is the longest path of the top. The set
+  // bits are hashed in the stage after.
+  logic [15:0] stage_key_hash;
+
+  logic        unused_hash_bits;
+
+  assign port_hash = key_hash({evt_src_addr, evt_src_pdc});
+  assign stage_key_hash = key_hash({stage_src_addr, stage_src_pdc});
+  assign stage_hash = {stage_key_hash[15:2], stage_slice};
+  assign unused_hash_bits = ^{port_hash[15:2], stage_key_hash[1:0]};
 
 endmodule
