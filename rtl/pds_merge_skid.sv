@@ -1,4 +1,4 @@
-// Skid that takes up to two slice records a cycle, lower slice first, and gives one a cycle.
+// Merge register and skid for up to two slice records a cycle, lower slice first.
 module pds_merge_skid
   import pds_pkg::*;
 #(
@@ -23,18 +23,22 @@ module pds_merge_skid
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = POINTER_BITS + 1;
 
-  // ORDER BY SLICE
+  // MERGE REGISTER
+  // The slices' output registers are far away, so only the order by slice lies between
+  // them and this register: the lower slice's record goes first.
   logic [SLICES-1:0] first_select;
   logic [SLICES-1:0] second_select;
   logic [WIDTH-1:0]  first_record;
   logic [WIDTH-1:0]  second_record;
   logic              first_valid;
   logic              second_valid;
+  logic [WIDTH-1:0]  first_q;
+  logic [WIDTH-1:0]  second_q;
+  logic              first_clk;
+  logic              second_clk;
 
   assign first_select = record_valid & ~(record_valid - SLICES'(1));
   assign second_select = record_valid & ~first_select;
-  assign first_valid = |record_valid;
-  assign second_valid = |second_select;
 
   always_comb begin
     first_record = '0;
@@ -43,6 +47,38 @@ module pds_merge_skid
       first_record = first_record | (record[s] & {WIDTH{first_select[s]}});
       second_record = second_record | (record[s] & {WIDTH{second_select[s]}});
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      first_valid <= |record_valid;
+      second_valid <= |second_select;
+    end
+  end
+
+  pds_clock_gate u_first_gate (
+    .clk         (clk_core),
+    .enable      (|record_valid),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  pds_clock_gate u_second_gate (
+    .clk         (clk_core),
+    .enable      (|second_select),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_q <= first_record;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_q <= second_record;
   end
 
   // POINTERS
@@ -72,8 +108,9 @@ module pds_merge_skid
   logic [DEPTH-1:0] entry_clk;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic write_first;
-    logic write_second;
+    logic             write_first;
+    logic             write_second;
+    logic [WIDTH-1:0] data;
 
     assign write_first = first_valid && write_pointer == POINTER_BITS'(e);
     assign write_second = second_valid && write_pointer + POINTER_BITS'(1) == POINTER_BITS'(e);
@@ -85,10 +122,8 @@ module pds_merge_skid
       .gated_clk   (entry_clk[e])
     );
 
-    logic [WIDTH-1:0] data;
-
     always_ff @(posedge entry_clk[e]) begin
-      data <= write_first ? first_record : second_record;
+      data <= write_first ? first_q : second_q;
     end
 
     assign entry[e] = data;
