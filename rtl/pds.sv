@@ -87,6 +87,15 @@ module pds
     .reset_out_n (core_reset_n)
   );
 
+  // The synchronizer output gates the ready and valid outputs alone. The registers and the
+  // slices take their synchronous reset from a registered copy, so that the large reset net
+  // does not sit on the short port paths.
+  logic core_register_reset_n;
+
+  always_ff @(posedge clk_core) begin
+    core_register_reset_n <= core_reset_n;
+  end
+
   pds_reset_sync u_reg_reset_sync (
     .clk         (clk_reg),
     .reset_in_n  (rst_reg_n),
@@ -107,7 +116,7 @@ module pds
 
   pds_hdr_in u_hdr_in (
     .clk_core         (clk_core),
-    .reset_n          (core_reset_n),
+    .reset_n          (core_register_reset_n),
     .scan_en          (scan_en),
     .hdr_valid        (hdr_valid),
     .hdr_ready        (hdr_ready),
@@ -145,7 +154,7 @@ module pds
 
   pds_evt_in u_evt_in (
     .clk_core       (clk_core),
-    .reset_n        (core_reset_n),
+    .reset_n        (core_register_reset_n),
     .scan_en        (scan_en),
     .evt_valid      (evt_valid),
     .evt_ready      (evt_ready),
@@ -188,7 +197,8 @@ module pds
     .CLOSE_ENTRIES (CLOSE_ENTRIES)
   ) u_dispatch (
     .clk_core             (clk_core),
-    .reset_n              (core_reset_n),
+    .reset_n              (core_register_reset_n),
+    .port_reset_n         (core_reset_n),
     .scan_en              (scan_en),
     .evt_valid            (evt_valid),
     .hdr_ready            (hdr_ready),
@@ -257,7 +267,7 @@ module pds
 
   pds_slice u_slice0 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_reset_n),
+    .rst_core_n       (core_register_reset_n),
     .scan_en          (scan_en),
     .scan_in          (scan_in[0 +: SLICE_SCAN_CHAINS]),
     .scan_out         (scan_out[0 +: SLICE_SCAN_CHAINS]),
@@ -302,7 +312,7 @@ module pds
 
   pds_slice u_slice1 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_reset_n),
+    .rst_core_n       (core_register_reset_n),
     .scan_en          (scan_en),
     .scan_in          (scan_in[SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out         (scan_out[SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
@@ -347,7 +357,7 @@ module pds
 
   pds_slice u_slice2 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_reset_n),
+    .rst_core_n       (core_register_reset_n),
     .scan_en          (scan_en),
     .scan_in          (scan_in[2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out         (scan_out[2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
@@ -392,7 +402,7 @@ module pds
 
   pds_slice u_slice3 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_reset_n),
+    .rst_core_n       (core_register_reset_n),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .scan_out         (scan_out[3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
@@ -444,17 +454,18 @@ module pds
 
   // DECISIONS
   pds_dec_merge u_dec_merge (
-    .clk_core    (clk_core),
-    .reset_n     (core_reset_n),
-    .scan_en     (scan_en),
-    .slice_valid (slice_dec_valid),
-    .slice_tag   (slice_dec_tag),
-    .slice_code  (slice_dec_code),
-    .slice_index (slice_dec_index),
-    .dec_valid   (dec_valid),
-    .dec_tag     (dec_tag),
-    .dec_code    (dec_code),
-    .dec_pdc     (dec_pdc)
+    .clk_core     (clk_core),
+    .reset_n      (core_register_reset_n),
+    .port_reset_n (core_reset_n),
+    .scan_en      (scan_en),
+    .slice_valid  (slice_dec_valid),
+    .slice_tag    (slice_dec_tag),
+    .slice_code   (slice_dec_code),
+    .slice_index  (slice_dec_index),
+    .dec_valid    (dec_valid),
+    .dec_tag      (dec_tag),
+    .dec_code     (dec_code),
+    .dec_pdc      (dec_pdc)
   );
 
   // ACKNOWLEDGMENTS
@@ -468,7 +479,7 @@ module pds
     .SKID_DEPTH (SKID_DEPTH)
   ) u_ack_merge (
     .clk_core      (clk_core),
-    .reset_n       (core_reset_n),
+    .reset_n       (core_register_reset_n),
     .scan_en       (scan_en),
     .ack_valid     (slice_ack_valid),
     .ack_src_addr  (slice_ack_src_addr),
@@ -486,7 +497,8 @@ module pds
 
   pds_ack_queue u_ack_queue (
     .clk_core      (clk_core),
-    .reset_n       (core_reset_n),
+    .reset_n       (core_register_reset_n),
+    .port_reset_n  (core_reset_n),
     .scan_en       (scan_en),
     .skid_valid    (ack_skid_valid),
     .skid_record   (ack_skid_record),
@@ -514,7 +526,8 @@ module pds
     .SKID_DEPTH (SKID_DEPTH)
   ) u_close_queue (
     .clk_core       (clk_core),
-    .reset_n        (core_reset_n),
+    .reset_n        (core_register_reset_n),
+    .port_reset_n   (core_reset_n),
     .scan_en        (scan_en),
     .slice_valid    (slice_cls_valid),
     .slice_src_addr (slice_cls_src_addr),
@@ -551,7 +564,7 @@ module pds
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .clk_core     (clk_core),
-    .core_reset_n (core_reset_n),
+    .core_reset_n (core_register_reset_n),
     .scan_en      (scan_en),
     .access_start (access_start),
     .access_write (access_write),
@@ -563,7 +576,7 @@ module pds
 
   pds_regs u_regs (
     .clk_core        (clk_core),
-    .reset_n         (core_reset_n),
+    .reset_n         (core_register_reset_n),
     .access_start    (access_start),
     .access_write    (access_write),
     .access_word     (access_word),

@@ -2,6 +2,7 @@
 module pds_ack_queue (
   input  logic         clk_core,
   input  logic         reset_n,
+  input  logic         port_reset_n,        // synchronizer output, falls at once with the reset
   input  logic         scan_en,
 
   // SKID HEAD
@@ -34,6 +35,13 @@ module pds_ack_queue (
   logic       macro_full;
   logic       read_issue;
 
+  // The steps are formed from the registers alone, since the read issue follows the port's
+  // ready late in the cycle.
+  logic [7:0] write_pointer_step;
+  logic [7:0] read_pointer_step;
+
+  assign write_pointer_step = write_pointer + 8'd1;
+  assign read_pointer_step = read_pointer + 8'd1;
   assign macro_used = write_pointer - read_pointer;
   assign macro_full = macro_used[7];
   assign skid_pop = skid_valid & !macro_full;
@@ -43,8 +51,12 @@ module pds_ack_queue (
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
     end else begin
-      write_pointer <= write_pointer + 8'(skid_pop);
-      read_pointer <= read_pointer + 8'(read_issue);
+      if (skid_pop) begin
+        write_pointer <= write_pointer_step;
+      end
+      if (read_issue) begin
+        read_pointer <= read_pointer_step;
+      end
     end
   end
 
@@ -81,6 +93,7 @@ module pds_ack_queue (
   ) u_output (
     .clk_core     (clk_core),
     .reset_n      (reset_n),
+    .port_reset_n (port_reset_n),
     .scan_en      (scan_en),
     .queue_filled (macro_used != 8'd0),
     .read_issue   (read_issue),
@@ -91,9 +104,8 @@ module pds_ack_queue (
     .held         (out_held)
   );
 
-  // The fields read zero while no record is shown, also from the moment a reset falls.
-  assign ack_valid = reset_n & out_valid;
-  assign {ack_src_addr, ack_src_pdc, ack_pdc, ack_psn, ack_reason, ack_sack_base, ack_sack} = out_record & {128{ack_valid}};
+  assign ack_valid = port_reset_n & out_valid;
+  assign {ack_src_addr, ack_src_pdc, ack_pdc, ack_psn, ack_reason, ack_sack_base, ack_sack} = out_record;
 
   // OCCUPANCY
   assign used = 8'(skid_used) + macro_used;

@@ -6,6 +6,7 @@ module pds_close_queue
 ) (
   input  logic                    clk_core,
   input  logic                    reset_n,
+  input  logic                    port_reset_n,  // synchronizer output, falls at once with the reset
   input  logic                    scan_en,
 
   // SLICE CLOSE RECORDS
@@ -66,6 +67,13 @@ module pds_close_queue
   logic       macro_full;
   logic       read_issue;
 
+  // The steps are formed from the registers alone, since the read issue follows the port's
+  // ready late in the cycle.
+  logic [6:0] write_pointer_step;
+  logic [6:0] read_pointer_step;
+
+  assign write_pointer_step = write_pointer + 7'd1;
+  assign read_pointer_step = read_pointer + 7'd1;
   assign macro_used = write_pointer - read_pointer;
   assign macro_full = macro_used[6];
   assign skid_pop = skid_valid & !macro_full;
@@ -75,8 +83,12 @@ module pds_close_queue
       write_pointer <= 7'd0;
       read_pointer <= 7'd0;
     end else begin
-      write_pointer <= write_pointer + 7'(skid_pop);
-      read_pointer <= read_pointer + 7'(read_issue);
+      if (skid_pop) begin
+        write_pointer <= write_pointer_step;
+      end
+      if (read_issue) begin
+        read_pointer <= read_pointer_step;
+      end
     end
   end
 
@@ -103,6 +115,7 @@ module pds_close_queue
   ) u_output (
     .clk_core     (clk_core),
     .reset_n      (reset_n),
+    .port_reset_n (port_reset_n),
     .scan_en      (scan_en),
     .queue_filled (macro_used != 7'd0),
     .read_issue   (read_issue),
@@ -118,9 +131,8 @@ module pds_close_queue
 
   assign unused_spare = ^read_word[63:RECORD_BITS];
 
-  // The fields read zero while no record is shown, also from the moment a reset falls.
-  assign cls_valid = reset_n & out_valid;
-  assign {cls_src_addr, cls_src_pdc, cls_pdc, cls_reason} = out_record & {RECORD_BITS{cls_valid}};
+  assign cls_valid = port_reset_n & out_valid;
+  assign {cls_src_addr, cls_src_pdc, cls_pdc, cls_reason} = out_record;
 
   // OCCUPANCY
   assign used = 8'(skid_used) + 8'(macro_used);

@@ -4,6 +4,7 @@ module pds_dec_merge
 (
   input  logic                    clk_core,
   input  logic                    reset_n,
+  input  logic                    port_reset_n,  // synchronizer output, falls at once with the reset
   input  logic                    scan_en,
 
   // SLICE DECISIONS
@@ -73,11 +74,11 @@ module pds_dec_merge
   end
 
   // OUTPUT REGISTER
-  logic        out_valid;
-  logic [15:0] out_tag;
-  logic [2:0]  out_code;
-  logic [8:0]  out_pdc;
-  logic        out_clk;
+  // The fields are cleared in a cycle without a decision, and from the first edge of a
+  // reset, so the port's fields need no gate of their own.
+  logic out_valid;
+  logic out_change;
+  logic out_clk;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -87,24 +88,28 @@ module pds_dec_merge
     end
   end
 
+  assign out_change = merge_valid | out_valid | !port_reset_n;
+
   pds_clock_gate u_out_gate (
     .clk         (clk_core),
-    .enable      (merge_valid),
+    .enable      (out_change),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_tag <= merge_tag;
-    out_code <= merge_code;
-    out_pdc <= merge_pdc;
+    if (merge_valid && port_reset_n) begin
+      dec_tag <= merge_tag;
+      dec_code <= merge_code;
+      dec_pdc <= merge_pdc;
+    end else begin
+      dec_tag <= 16'd0;
+      dec_code <= 3'd0;
+      dec_pdc <= 9'd0;
+    end
   end
 
-  // The fields read zero while no decision is shown, also from the moment a reset falls.
-  assign dec_valid = reset_n & out_valid;
-  assign dec_tag = out_tag & {16{dec_valid}};
-  assign dec_code = out_code & {3{dec_valid}};
-  assign dec_pdc = out_pdc & {9{dec_valid}};
+  assign dec_valid = port_reset_n & out_valid;
 
   // CHECKS
   one_decision : assert property (@(posedge clk_core) disable iff (!reset_n)

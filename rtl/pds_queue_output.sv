@@ -4,6 +4,7 @@ module pds_queue_output #(
 ) (
   input  logic             clk_core,
   input  logic             reset_n,
+  input  logic             port_reset_n,          // synchronizer output, falls at once with the reset
   input  logic             scan_en,
 
   // MACRO READ
@@ -23,6 +24,7 @@ module pds_queue_output #(
   logic             read_pending;
   logic             prefetch_valid;
   logic [WIDTH-1:0] prefetch_record;
+  logic [WIDTH-1:0] out_data;
   logic             take;
   logic             out_free;
   logic             out_load;
@@ -47,10 +49,18 @@ module pds_queue_output #(
     if (!reset_n) begin
       read_pending <= 1'b0;
       prefetch_valid <= 1'b0;
-      out_valid <= 1'b0;
     end else begin
       read_pending <= read_issue;
       prefetch_valid <= prefetch_load | (prefetch_valid & !out_free);
+    end
+  end
+
+  // The output valid also clears at the first edge of a reset, as it masks the record at
+  // the port.
+  always_ff @(posedge clk_core) begin
+    if (!reset_n || !port_reset_n) begin
+      out_valid <= 1'b0;
+    end else begin
       out_valid <= out_load | (out_valid & !take);
     end
   end
@@ -75,8 +85,11 @@ module pds_queue_output #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_record <= prefetch_valid ? prefetch_record : read_data;
+    out_data <= prefetch_valid ? prefetch_record : read_data;
   end
+
+  // The fields read zero while no record is shown.
+  assign out_record = out_data & {WIDTH{out_valid}};
 
   // CHECKS
   prefetch_not_overwritten : assert property (@(posedge clk_core) disable iff (!reset_n)

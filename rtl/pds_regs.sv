@@ -79,15 +79,18 @@ module pds_regs
   assign counter_step = {header_stall, close_taken, ack_taken, event_accepted, header_accepted};
 
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    logic [31:0] counter_plus_one;
+
     assign counter_write[c] = write_strobe && word == WORD_HDR_COUNT + 6'(c);
+    assign counter_plus_one = counter[c] + 32'd1;
 
     always_ff @(posedge clk_core) begin
       if (!reset_n) begin
         counter[c] <= 32'd0;
       end else if (counter_write[c]) begin
         counter[c] <= access_wdata;
-      end else begin
-        counter[c] <= counter[c] + 32'(counter_step[c]);
+      end else if (counter_step[c]) begin
+        counter[c] <= counter_plus_one;
       end
     end
   end
