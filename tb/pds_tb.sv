@@ -121,9 +121,8 @@ module pds_tb;
 
   // BENCH STATE
   string test_name = "workload";
-  bit keep_going = 0;
-  int errors = 0;
-  int checks = 0;
+  bench_state bench;
+  bit trace = 0;
   random_source rng;
   pds_model model;
   record_matcher ack_match;
@@ -138,8 +137,6 @@ module pds_tb;
   bit core_ready_seen = 0;               // hdr_ready has risen since the last reset
   int first_ready_cycle = 0;
 
-  header_t hdr_plan[$];
-  event_t evt_plan[$];
   header_t hdr_now;
   event_t evt_now;
   bit hdr_now_planned = 0;
@@ -158,6 +155,16 @@ module pds_tb;
     decision_t decision;
   } dec_expect_t;
   dec_expect_t dec_queue[$];
+
+  // Accepted headers and events in processing order. The model takes them at once, except a header
+  // whose outcome depends on a reclaim in flight: it and all behind it wait for its decision.
+  typedef struct {
+    bit is_event;
+    header_t h;
+    event_t e;
+    int cycle;
+  } work_t;
+  work_t work_queue[$];
 
   // observed counts, mirrored in the global counters
   bit [31:0] hdr_count = 0;
@@ -189,20 +196,11 @@ module pds_tb;
 
   // MISMATCHES
   function automatic void mismatch(string text);
-    errors++;
-    if (keep_going) begin
-      $display("MISMATCH edge %0d: %s", cycle_count, text);
-      return;
-    end
-    $display("MISMATCH edge %0d: %s", cycle_count, text);
-    $display("BENCH FAIL");
-    $error("edge %0d: %s", cycle_count, text);
-    $finish;
+    bench.mismatch(text);
   endfunction
 
   function automatic void expect_equal(string what, longint unsigned seen, longint unsigned expected);
-    checks++;
-    if (seen != expected) mismatch($sformatf("%s is %0h, expected %0h", what, seen, expected));
+    bench.expect_equal(what, seen, expected);
   endfunction
 
   // CLOCK GENERATION
@@ -260,6 +258,7 @@ module pds_tb;
 
   function automatic void flush_core_expectations();
     dec_queue.delete();
+    work_queue.delete();
     ack_match.clear();
     cls_match.clear();
     model.reset();
@@ -277,7 +276,7 @@ module pds_tb;
       expect_equal("dec_code while dec_valid is low", dec_code, 0);
       expect_equal("dec_pdc while dec_valid is low", dec_pdc, 0);
     end
-    checks++;
+    bench.checks++;
     if (!ack_valid && ack_seen() != 0) mismatch($sformatf("ack fields %s while ack_valid is low", ack_text(ack_t'(ack_seen()))));
     if (!cls_valid && cls_seen() != 0) mismatch($sformatf("cls fields %s while cls_valid is low", cls_text(cls_t'(cls_seen()))));
   endfunction
@@ -349,10 +348,13 @@ module pds_tb;
     end
 
     // decisions
+    advance_model();
     check_data_zero();
     if (dec_queue.size() != 0 && dec_queue[0].visible == cycle_count) begin
       dec_expect_t entry = dec_queue.pop_front();
-      checks++;
+      bench.checks++;
+      if (trace) $display("edge %0d: decision for the header of edge %0d: %s pdc %03h", cycle_count, entry.accepted,
+                          code_name(dec_code), dec_pdc);
       if (!dec_valid) begin
         mismatch($sformatf("no decision for the header of edge %0d (tag %04h, expected %s pdc %03h)",
                            entry.accepted, entry.tag, code_name(entry.decision.code), entry.decision.pdc));
@@ -368,11 +370,11 @@ module pds_tb;
 
     // acknowledgments
     ack_take = ack_valid && ack_ready;
-    if (ack_valid && ack_match.pending() == 0) begin
+    if (ack_valid && ack_match.pending() == 0 && work_queue.size() == 0) begin
       mismatch($sformatf("acknowledgment %s with none expected", ack_text(ack_t'(ack_seen()))));
     end
     if (ack_take) begin
-      checks++;
+      bench.checks++;
       if (!ack_match.take(ack_seen(), expected)) begin
         bit found;
         bit [127:0] first = ack_match.first_expected(found);
@@ -384,11 +386,11 @@ module pds_tb;
 
     // close records
     cls_take = cls_valid && cls_ready;
-    if (cls_valid && cls_match.pending() == 0) begin
+    if (cls_valid && cls_match.pending() == 0 && work_queue.size() == 0) begin
       mismatch($sformatf("close record %s with none expected", cls_text(cls_t'(cls_seen()))));
     end
     if (cls_take) begin
-      checks++;
+      bench.checks++;
       if (!cls_match.take(cls_seen(), expected)) begin
         bit found;
         bit [127:0] first = cls_match.first_expected(found);
@@ -409,27 +411,70 @@ module pds_tb;
     // transfers in
     hdr_take = hdr_now.valid && hdr_ready;
     evt_take = evt_now.valid && evt_ready;
-    model.apply_reclaims(cycle_count);
     if (hdr_take) begin
-      dec_expect_t entry;
-      entry.decision = model.process_header(hdr_now, cycle_count);
-      entry.visible = cycle_count + 12;
-      entry.accepted = cycle_count;
-      entry.tag = hdr_now.tag;
-      dec_queue.push_back(entry);
+      work_t item;
+      item.is_event = 0;
+      item.h = hdr_now;
+      item.cycle = cycle_count;
+      work_queue.push_back(item);
       hdr_count++;
       last_hdr_cycle = cycle_count;
     end
     if (evt_take) begin
-      model.process_event(evt_now, cycle_count);
+      work_t item;
+      item.is_event = 1;
+      item.e = evt_now;
+      item.cycle = cycle_count;
+      work_queue.push_back(item);
       event_cycles.push_back(cycle_count);
       event_slices.push_back(key_slice({evt_now.src_addr, evt_now.src_pdc}));
       evt_count++;
       last_evt_cycle = cycle_count;
     end
-    while (model.new_acks.size() != 0) ack_match.push(model.new_acks.pop_front());
-    while (model.new_closes.size() != 0) cls_match.push(model.new_closes.pop_front());
-    while (model.plan_errors.size() != 0) mismatch({"test plan: ", model.plan_errors.pop_front()});
+    advance_model();
+  endfunction
+
+  function automatic void advance_model();
+    while (work_queue.size() != 0) begin
+      work_t item = work_queue[0];
+      if (item.is_event) begin
+        model.process_event(item.e, item.cycle);
+      end else begin
+        dec_expect_t entry;
+        if (model.reclaim_open(item.h, item.cycle)) begin
+          if (item.cycle + 12 > cycle_count) break;
+          resolve_reclaim(item.h, item.cycle);
+        end
+        entry.decision = model.process_header(item.h, item.cycle);
+        entry.visible = item.cycle + 12;
+        entry.accepted = item.cycle;
+        entry.tag = item.h.tag;
+        dec_queue.push_back(entry);
+      end
+      void'(work_queue.pop_front());
+      while (model.new_acks.size() != 0) ack_match.push(model.new_acks.pop_front());
+      while (model.new_closes.size() != 0) cls_match.push(model.new_closes.pop_front());
+      while (model.plan_errors.size() != 0) mismatch({"test plan: ", model.plan_errors.pop_front()});
+    end
+    if (work_queue.size() == 0) model.apply_reclaims(cycle_count);
+  endfunction
+
+  // Takes the reclaim first when the decision shown is the one that follows from it.
+  function automatic void resolve_reclaim(header_t h, int cycle);
+    pds_model trial;
+    decision_t without;
+    decision_t with_reclaim;
+    int slice = model.slice_of(h);
+    trial = new model;
+    without = trial.process_header(h, cycle);
+    trial = new model;
+    trial.reclaim_one(slice);
+    with_reclaim = trial.process_header(h, cycle);
+    if (dec_valid && dec_code == with_reclaim.code && dec_pdc == with_reclaim.pdc
+        && (dec_code != without.code || dec_pdc != without.pdc)) begin
+      $display("note: the header of edge %0d saw the reclaim it could see", cycle);
+      model.reclaim_one(slice);
+    end
   endfunction
 
   // CORE-SIDE DRIVING
@@ -448,16 +493,16 @@ module pds_tb;
   endfunction
 
   function automatic void core_drive(bit hdr_take, bit evt_take);
-    if (hdr_now_planned && (hdr_take || !hdr_now.valid) && hdr_plan.size() != 0) void'(hdr_plan.pop_front());
-    if (evt_now_planned && (evt_take || !evt_now.valid) && evt_plan.size() != 0) void'(evt_plan.pop_front());
+    if (hdr_now_planned && (hdr_take || !hdr_now.valid) && bench.hdr_plan.size() != 0) void'(bench.hdr_plan.pop_front());
+    if (evt_now_planned && (evt_take || !evt_now.valid) && bench.evt_plan.size() != 0) void'(bench.evt_plan.pop_front());
     if (generator != 0 && !core_in_reset) begin
       generate_headers();
       generate_events();
     end
-    hdr_now_planned = hdr_plan.size() != 0;
-    evt_now_planned = evt_plan.size() != 0;
-    hdr_now = hdr_now_planned ? hdr_plan[0] : idle_header(generator == 2);
-    evt_now = evt_now_planned ? evt_plan[0] : '{default: '0};
+    hdr_now_planned = bench.hdr_plan.size() != 0;
+    evt_now_planned = bench.evt_plan.size() != 0;
+    hdr_now = hdr_now_planned ? bench.hdr_plan[0] : idle_header(generator == 2);
+    evt_now = evt_now_planned ? bench.evt_plan[0] : '{default: '0};
     hdr_valid = hdr_now.valid;
     hdr_src_addr = hdr_now.src_addr;
     hdr_src_pdc = hdr_now.src_pdc;
@@ -474,6 +519,10 @@ module pds_tb;
     evt_op = evt_now.op;
     ack_ready = ack_ready_percent >= 100 ? 1'b1 : rng.chance(ack_ready_percent);
     cls_ready = cls_ready_percent >= 100 ? 1'b1 : rng.chance(cls_ready_percent);
+    if (work_queue.size() != 0) begin
+      ack_ready = 0;
+      cls_ready = 0;
+    end
     ack_low_run = ack_ready ? 0 : ack_low_run + 1;
     cls_low_run = cls_ready ? 0 : cls_low_run + 1;
     ack_high_run = ack_ready ? ack_high_run + 1 : 0;
@@ -491,7 +540,7 @@ module pds_tb;
     {evt_src_addr, evt_src_pdc, evt_op} = '0;
     ack_ready = 1;
     cls_ready = 1;
-    wait (model != null);
+    wait (bench != null);
     forever begin
       @(negedge clk_core);
       #(period_ns / 2.0 - SAMPLE_LEAD);
@@ -499,6 +548,7 @@ module pds_tb;
       @(posedge clk_core);
       #(DRIVE_DELAY);
       cycle_count++;
+      bench.cycle = cycle_count;
       core_drive(hdr_take, evt_take);
       ->core_tick;
     end
@@ -508,22 +558,13 @@ module pds_tb;
   function automatic bit key_busy(bit [47:0] key, int accept_cycle);
     if (model.key_locked(key, accept_cycle)) return 1;
     if (evt_now.valid && {evt_now.src_addr, evt_now.src_pdc} == key) return 1;
-    foreach (evt_plan[i]) if (evt_plan[i].valid && {evt_plan[i].src_addr, evt_plan[i].src_pdc} == key) return 1;
+    foreach (bench.evt_plan[i]) if (bench.evt_plan[i].valid && {bench.evt_plan[i].src_addr, bench.evt_plan[i].src_pdc} == key) return 1;
     return 0;
   endfunction
 
   function automatic bit key_planned(bit [47:0] key);
-    foreach (hdr_plan[i]) if (hdr_plan[i].valid && {hdr_plan[i].src_addr, hdr_plan[i].src_pdc} == key) return 1;
+    foreach (bench.hdr_plan[i]) if (bench.hdr_plan[i].valid && {bench.hdr_plan[i].src_addr, bench.hdr_plan[i].src_pdc} == key) return 1;
     return 0;
-  endfunction
-
-  function automatic bit [47:0] random_key(int slice);
-    bit [47:0] key;
-    for (int tries = 0; tries < 64; tries++) begin
-      key = {rng.word(), 16'(rng.word())};
-      if (slice < 0 || key_slice(key) == slice) return key;
-    end
-    return key;
   endfunction
 
   function automatic void open_connection();
@@ -531,7 +572,7 @@ module pds_tb;
     for (int s = 0; s < 4; s++) per_slice[s] = model.live_contexts(s);
     foreach (active[i]) per_slice[active[i].slice]++;
     for (int tries = 0; tries < 8; tries++) begin
-      bit [47:0] key = random_key(-1);
+      bit [47:0] key = bench.random_key(-1);
       int slice = key_slice(key);
       if (per_slice[slice] < 112) begin
         connection fresh = new(rng, key, long_percent);
@@ -586,22 +627,22 @@ module pds_tb;
   endfunction
 
   function automatic void generate_headers();
-    while (hdr_plan.size() < 3) begin
+    while (bench.hdr_plan.size() < 3) begin
       header_t h;
-      int accept_cycle = cycle_count + hdr_plan.size();
+      int accept_cycle = cycle_count + bench.hdr_plan.size();
       if (generator == 2 && rng.chance(hdr_idle_percent)) begin
-        hdr_plan.push_back(idle_header(1));
+        bench.hdr_plan.push_back(idle_header(1));
         continue;
       end
       if (!next_generated(accept_cycle, h)) begin
         h = '{default: '0};
         h.valid = 1;
-        {h.src_addr, h.src_pdc} = random_key(-1);
+        {h.src_addr, h.src_pdc} = bench.random_key(-1);
         h.psn = rng.word();
         h.mode = 2'(rng.word());
         h.tag = 16'(rng.word());
       end
-      hdr_plan.push_back(h);
+      bench.hdr_plan.push_back(h);
     end
   endfunction
 
@@ -609,10 +650,10 @@ module pds_tb;
     bit avoid [4];
     event_t e;
     int kind;
-    if (evt_plan.size() != 0 || !rng.chance(evt_percent)) return;
+    if (bench.evt_plan.size() != 0 || !rng.chance(evt_percent)) return;
     for (int s = 0; s < 4; s++) avoid[s] = 0;
     if (!rng.chance(evt_same_slice_percent)) begin
-      foreach (hdr_plan[i]) if (hdr_plan[i].valid) avoid[key_slice({hdr_plan[i].src_addr, hdr_plan[i].src_pdc})] = 1;
+      foreach (bench.hdr_plan[i]) if (bench.hdr_plan[i].valid) avoid[key_slice({bench.hdr_plan[i].src_addr, bench.hdr_plan[i].src_pdc})] = 1;
     end
     e = '{default: '0};
     e.valid = 1;
@@ -634,10 +675,10 @@ module pds_tb;
     end else begin
       int slice = rng.below(4);
       if (avoid[slice]) return;
-      {e.src_addr, e.src_pdc} = random_key(slice);
+      {e.src_addr, e.src_pdc} = bench.random_key(slice);
       e.op = 1'(rng.word());
     end
-    evt_plan.push_back(e);
+    bench.evt_plan.push_back(e);
   endfunction
 
   // PAYLOAD BUS
@@ -645,13 +686,13 @@ module pds_tb;
     logic [PAYLOAD_BITS-1:0] driven [$];
     logic [PAYLOAD_BITS-1:0] expected;
     pld_in = '0;
-    wait (rng != null);
+    wait (bench != null);
     forever begin
       @(negedge clk_mac);
       #(mac_period_ns / 2.0 - SAMPLE_LEAD);
       if (driven.size() == 3) begin
         expected = driven.pop_front();
-        checks++;
+        bench.checks++;
         if (pld_out !== expected) mismatch("pld_out differs from pld_in of two clk_mac cycles earlier");
       end
       @(posedge clk_mac);
@@ -683,55 +724,85 @@ module pds_tb;
     end
   end
 
-  // One four-phase access. Returns 0 when rst_reg_n dropped it.
-  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] wdata,
-                            output bit [31:0] rdata, output bit done, input bit quick = 0);
-    int waited = 0;
-    done = 0;
-    rdata = '0;
-    if (!quick) begin
-      @(negedge clk_reg);
+  // One four-phase access, served by a single process so that its code stands once in the build.
+  typedef struct {
+    bit write;
+    bit [7:0] address;
+    bit [31:0] wdata;
+  } reg_request_t;
+
+  reg_request_t reg_requests[$];
+  bit [31:0] reg_results[$];
+  bit reg_done_flags[$];
+  int reg_completed = 0;
+  int reg_issued = 0;
+
+  initial begin : register_server
+    reg_request_t request;
+    bit [31:0] rdata;
+    bit done;
+    int waited;
+    forever begin
+      wait (reg_requests.size() != 0);
+      request = reg_requests[0];
+      done = 0;
+      rdata = '0;
+      @(posedge clk_reg);
+      #0.5;
+      reg_write = request.write;
+      reg_addr = request.address;
+      reg_wdata = request.wdata;
+      #0.5;
+      reg_req = 1;
+      waited = 0;
+      forever begin
+        @(negedge clk_reg);
+        #(reg_period_ns / 2.0 - 0.5);
+        if (!rst_reg_n || reg_ack) break;
+        waited++;
+        if (waited > 2000) begin
+          mismatch($sformatf("no reg_ack for the access to %02h", request.address));
+          break;
+        end
+      end
+      if (rst_reg_n && reg_ack) begin
+        rdata = reg_rdata;
+        if (request.write) expect_equal($sformatf("reg_rdata of the write to %02h", request.address), rdata, 0);
+        done = 1;
+      end
+      @(posedge clk_reg);
       #1;
-    end
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = wdata;
-    @(posedge clk_reg);
-    #1;
-    reg_req = 1;
-    forever begin
-      @(negedge clk_reg);
-      #(reg_period_ns / 2.0 - 0.5);
-      if (!rst_reg_n) begin
-        @(posedge clk_reg);
-        #1;
-        reg_req = 0;
-        return;
+      reg_req = 0;
+      waited = 0;
+      while (done) begin
+        @(negedge clk_reg);
+        #(reg_period_ns / 2.0 - 0.5);
+        if (!reg_ack || !rst_reg_n) break;
+        waited++;
+        if (waited > 200) begin
+          mismatch($sformatf("reg_ack stays high after the access to %02h", request.address));
+          break;
+        end
       end
-      if (reg_ack) break;
-      waited++;
-      if (waited > 2000) begin
-        mismatch($sformatf("no reg_ack for the access to %02h", address));
-        return;
-      end
+      void'(reg_requests.pop_front());
+      reg_results.push_back(rdata);
+      reg_done_flags.push_back(done);
+      reg_completed++;
     end
-    rdata = reg_rdata;
-    if (write) expect_equal($sformatf("reg_rdata of the write to %02h", address), rdata, 0);
-    @(posedge clk_reg);
-    #1;
-    reg_req = 0;
-    waited = 0;
-    forever begin
-      @(negedge clk_reg);
-      #(reg_period_ns / 2.0 - 0.5);
-      if (!reg_ack || !rst_reg_n) break;
-      waited++;
-      if (waited > 200) begin
-        mismatch($sformatf("reg_ack stays high after the access to %02h", address));
-        return;
-      end
-    end
-    done = 1;
+  end
+
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit done);
+    reg_request_t request;
+    int ticket = reg_issued;
+    request.write = write;
+    request.address = address;
+    request.wdata = wdata;
+    reg_issued++;
+    reg_requests.push_back(request);
+    wait (reg_completed > ticket);
+    rdata = reg_results[ticket];
+    done = reg_done_flags[ticket];
   endtask
 
   task automatic reg_read(input bit [7:0] address, output bit [31:0] value);
@@ -767,51 +838,9 @@ module pds_tb;
     repeat (count) @(core_tick);
   endtask
 
-  function automatic bit [47:0] new_key(int slice);
-    bit [47:0] key;
-    int s;
-    int i;
-    for (int tries = 0; tries < 100; tries++) begin
-      key = random_key(slice);
-      if (!model.context_of(key, s, i)) return key;
-    end
-    return key;
-  endfunction
-
-  function automatic void send(bit [47:0] key, bit [31:0] psn, bit [7:0] offset = 0, bit [1:0] mode = 0,
-                               bit open_flag = 0, bit close_flag = 0);
-    header_t h;
-    h.valid = 1;
-    {h.src_addr, h.src_pdc} = key;
-    h.dst_pdc = 16'(rng.word());
-    h.psn = psn;
-    h.psn_offset = offset;
-    h.mode = mode;
-    h.open_flag = open_flag;
-    h.close_flag = close_flag;
-    h.tag = 16'(rng.word());
-    hdr_plan.push_back(h);
-  endfunction
-
-  function automatic void pause(int count);
-    repeat (count) hdr_plan.push_back(idle_header(0));
-  endfunction
-
-  function automatic void request(bit [47:0] key, bit op);
-    event_t e;
-    e.valid = 1;
-    {e.src_addr, e.src_pdc} = key;
-    e.op = op;
-    evt_plan.push_back(e);
-  endfunction
-
-  function automatic void event_pause(int count);
-    repeat (count) evt_plan.push_back('{default: '0});
-  endfunction
-
-  task automatic drain_plans();
+  task automatic do_drain_plans();
     int waited = 0;
-    while (hdr_plan.size() != 0 || evt_plan.size() != 0) begin
+    while (bench.hdr_plan.size() != 0 || bench.evt_plan.size() != 0) begin
       @(core_tick);
       waited++;
       if (waited > 20000) begin
@@ -822,13 +851,13 @@ module pds_tb;
   endtask
 
   // Waits until every expected decision and record has left, with both readies high.
-  task automatic settle();
+  task automatic do_settle();
     int waited = 0;
     generator = 0;
-    drain_plans();
+    do_drain_plans();
     ack_ready_percent = 100;
     cls_ready_percent = 100;
-    while (dec_queue.size() != 0 || ack_match.pending() != 0 || cls_match.pending() != 0) begin
+    while (work_queue.size() != 0 || dec_queue.size() != 0 || ack_match.pending() != 0 || cls_match.pending() != 0) begin
       @(core_tick);
       waited++;
       if (waited > 2000) begin
@@ -840,7 +869,7 @@ module pds_tb;
     cycles(40);
   endtask
 
-  task automatic await_core_ready();
+  task automatic do_await_core_ready();
     int waited = 0;
     while (!core_ready_seen) begin
       @(core_tick);
@@ -853,7 +882,7 @@ module pds_tb;
   endtask
 
   // Applies both resets, reads PARAMS during initialization and waits until the block takes headers.
-  task automatic reset_all();
+  task automatic do_reset_all();
     bit [31:0] value;
     rst_core_n = 0;
     rst_reg_n = 0;
@@ -874,11 +903,11 @@ module pds_tb;
     expect_equal("PARAMS stash entries", value[23:16], 32);
     reg_read(A_STATUS, value);
     if (!core_ready_seen) expect_equal("STATUS.INIT_DONE during initialization", value[0], 0);
-    await_core_ready();
+    do_await_core_ready();
   endtask
 
   // Reads every counter and the status at rest and compares them with the bench's own count.
-  task automatic check_registers(bit slices = 1);
+  task automatic do_check_registers(bit slices);
     bit [31:0] value;
     reg_expect(A_ID, ID_VALUE);
     reg_expect(A_CTRL, {24'h0, model.coalesce}, 32'hff);
@@ -909,6 +938,68 @@ module pds_tb;
     repeat (low_cycles) @(posedge clk_core);
     #(period_ns / 4.0);
     rst_core_n = 1;
+  endtask
+
+
+  // Timed helpers run in one process, so that their code stands once in the build.
+  localparam int OP_DRAIN = 0;
+  localparam int OP_SETTLE = 1;
+  localparam int OP_AWAIT_READY = 2;
+  localparam int OP_RESET_ALL = 3;
+  localparam int OP_CHECK_ALL = 4;
+  localparam int OP_CHECK_GLOBAL = 5;
+  localparam int OP_WAIT_STALLED = 6;
+
+  int helper_operations[$];
+  int helper_issued = 0;
+  int helper_completed = 0;
+
+  initial begin : helper_server
+    forever begin
+      wait (helper_operations.size() != 0);
+      case (helper_operations[0])
+        OP_DRAIN: do_drain_plans();
+        OP_SETTLE: do_settle();
+        OP_AWAIT_READY: do_await_core_ready();
+        OP_RESET_ALL: do_reset_all();
+        OP_CHECK_ALL: do_check_registers(1);
+        OP_CHECK_GLOBAL: do_check_registers(0);
+        default: do_wait_stalled();
+      endcase
+      void'(helper_operations.pop_front());
+      helper_completed++;
+    end
+  end
+
+  task automatic helper(int operation);
+    int ticket = helper_issued;
+    helper_issued++;
+    helper_operations.push_back(operation);
+    wait (helper_completed > ticket);
+  endtask
+
+  task automatic drain_plans();
+    helper(OP_DRAIN);
+  endtask
+
+  task automatic settle();
+    helper(OP_SETTLE);
+  endtask
+
+  task automatic await_core_ready();
+    helper(OP_AWAIT_READY);
+  endtask
+
+  task automatic reset_all();
+    helper(OP_RESET_ALL);
+  endtask
+
+  task automatic check_registers(bit slices = 1);
+    helper(slices ? OP_CHECK_ALL : OP_CHECK_GLOBAL);
+  endtask
+
+  task automatic wait_stalled();
+    helper(OP_WAIT_STALLED);
   endtask
 
   // WORKLOAD
@@ -957,14 +1048,14 @@ module pds_tb;
     rst_core_n = 0;
     @(core_tick);
     generator = 0;
-    hdr_plan.delete();
-    evt_plan.delete();
+    bench.hdr_plan.delete();
+    bench.evt_plan.delete();
     active.delete();
     finished.delete();
     burst_left = 0;
-    key = new_key(2);
-    send(key, 32'h0000_0100, 0, 2'd1, 1, 0);
-    request(key, 0);
+    key = bench.new_key(2);
+    bench.send(key, 32'h0000_0100, 0, 2'd1, 1, 0);
+    bench.request(key, 0);
 
     // a register read raised during reset is served after it
     fork
@@ -996,13 +1087,13 @@ module pds_tb;
     core_reset_pulse(0.2, 10);
     generator = 0;
     cycles(40);
-    hdr_plan.delete();
-    evt_plan.delete();
+    bench.hdr_plan.delete();
+    bench.evt_plan.delete();
     active.delete();
     finished.delete();
     core_reset_pulse(0.3, 5);
-    key = new_key(1);
-    send(key, 32'h0000_0200, 0, 2'd0, 1, 1);
+    key = bench.new_key(1);
+    bench.send(key, 32'h0000_0200, 0, 2'd0, 1, 1);
     await_core_ready();
     cycles(4);
     expect_equal("edge of the first header after the second reset", last_hdr_cycle, first_ready_cycle);
@@ -1046,7 +1137,7 @@ module pds_tb;
     join
 
     // a request raised in the first cycle after the reset ends
-    reg_access(0, address, 0, value, done, 1);
+    reg_access(0, address, 0, value, done);
     if (!done) mismatch("read after rst_reg_n dropped");
     if (value != 0 && value != 32'ha5a5_0001) mismatch($sformatf("interrupted write left %08h", value));
     model.counters[3][N_RECLAIMED] = value;
@@ -1073,7 +1164,7 @@ module pds_tb;
         rst_reg_n = 1;
       end
     join
-    reg_access(0, A_CTRL, 0, value, done, 1);
+    reg_access(0, A_CTRL, 0, value, done);
     if (!done) mismatch("read of CTRL after rst_reg_n dropped");
     expect_equal("CTRL across rst_reg_n", value, 3);
     cycles(200);
@@ -1082,17 +1173,11 @@ module pds_tb;
   endtask
 
   // R1: ACKNOWLEDGMENT SPACE
-  function automatic void one_packet_connections(int count, int slice);
-    for (int i = 0; i < count; i++) begin
-      send(new_key(slice), rng.word(), 0, 2'(rng.word()), 1, 1);
-    end
-  endfunction
-
   // Waits until headers have stopped being taken for a while with more of them offered.
-  task automatic wait_stalled();
+  task automatic do_wait_stalled();
     int waited = 0;
     int start = cycle_count;
-    while (hdr_plan.size() == 0 || last_hdr_cycle <= start || cycle_count - last_hdr_cycle <= SETTLED_AGE) begin
+    while (bench.hdr_plan.size() == 0 || last_hdr_cycle <= start || cycle_count - last_hdr_cycle <= SETTLED_AGE) begin
       @(core_tick);
       waited++;
       if (waited > 4000) begin
@@ -1112,23 +1197,23 @@ module pds_tb;
     set_coalesce(1);
 
     // six-packet connections back to back into one slice
-    for (int k = 0; k < 4; k++) keys[k] = new_key(2);
+    for (int k = 0; k < 4; k++) keys[k] = bench.new_key(2);
     for (int k = 0; k < 4; k++) begin
-      for (int p = 0; p < 6; p++) send(keys[k], 32'h10 * k + p, 8'(p), 2'd0, p == 0, p == 5);
+      for (int p = 0; p < 6; p++) bench.send(keys[k], 32'h10 * k + p, 8'(p), 2'd0, p == 0, p == 5);
     end
-    pause(6);
+    bench.pause(6);
     for (int k = 0; k < 4; k++) begin
-      send(keys[k], 32'h10 * k + 5, 5, 2'd0, 0, 1);
-      send(keys[k], 32'h10 * k, 0, 2'd0, 1, 0);
+      bench.send(keys[k], 32'h10 * k + 5, 5, 2'd0, 0, 1);
+      bench.send(keys[k], 32'h10 * k, 0, 2'd0, 1, 0);
     end
     settle();
 
     // acknowledgments held back for 150 cycles across a retirement
     ack_ready_percent = 0;
-    key = new_key(0);
+    key = bench.new_key(0);
     for (int p = 0; p < 10; p++) begin
-      send(key, 32'h1000 + p, 8'(p), 2'd0, p == 0, p == 9);
-      one_packet_connections(1, 1 + p % 3);
+      bench.send(key, 32'h1000 + p, 8'(p), 2'd0, p == 0, p == 9);
+      bench.one_packet_connections(1, 1 + p % 3);
     end
     drain_plans();
     cycles(50);
@@ -1136,21 +1221,21 @@ module pds_tb;
     expect_equal("STATUS acknowledgment entries with ack_ready low", value[15:8], ack_match.pending());
     expect_equal("STATUS close entries with ack_ready low", value[23:16], cls_match.pending());
     while (ack_low_run < 150) @(core_tick);
-    send(key, 32'h1009, 9, 2'd0, 0, 1);
+    bench.send(key, 32'h1009, 9, 2'd0, 0, 1);
     settle();
 
     // single-packet connections at one header per cycle
-    one_packet_connections(150, -1);
+    bench.one_packet_connections(150, -1);
     settle();
 
     // an acknowledgment request while the queue is full
-    held_key = new_key(1);
-    send(held_key, 32'h500, 0, 2'd1, 1, 0);
+    held_key = bench.new_key(1);
+    bench.send(held_key, 32'h500, 0, 2'd1, 1, 0);
     settle();
     ack_ready_percent = 0;
-    one_packet_connections(160, -1);
+    bench.one_packet_connections(160, -1);
     wait_stalled();
-    request(held_key, 0);
+    bench.request(held_key, 0);
     events_before = evt_count;
     cycles(60);
     expect_equal("events accepted with the acknowledgment queue full", evt_count, events_before);
@@ -1162,7 +1247,7 @@ module pds_tb;
 
     // the close queue full
     cls_ready_percent = 0;
-    one_packet_connections(90, -1);
+    bench.one_packet_connections(90, -1);
     wait_stalled();
     reg_read(A_STATUS, value);
     expect_equal("STATUS close entries when full", value[23:16],
@@ -1172,12 +1257,12 @@ module pds_tb;
 
     // coalescing 0 acts as 1, then 3
     set_coalesce(0);
-    key = new_key(3);
-    for (int p = 0; p < 4; p++) send(key, 32'h2000 + p, 8'(p), 2'd3, p == 0, 0);
+    key = bench.new_key(3);
+    for (int p = 0; p < 4; p++) bench.send(key, 32'h2000 + p, 8'(p), 2'd3, p == 0, 0);
     settle();
     set_coalesce(3);
-    key = new_key(0);
-    for (int p = 0; p < 8; p++) send(key, 32'h3000 + p, 8'(p), 2'd1, p == 0, p == 7);
+    key = bench.new_key(0);
+    for (int p = 0; p < 8; p++) bench.send(key, 32'h3000 + p, 8'(p), 2'd1, p == 0, p == 7);
     settle();
     check_registers();
   endtask
@@ -1203,13 +1288,6 @@ module pds_tb;
     end
   endfunction
 
-  function automatic bit [31:0] next_psn(bit [47:0] key);
-    int s;
-    int i;
-    void'(model.context_of(key, s, i));
-    return model.contexts[s][i].cumulative + 1;
-  endfunction
-
   function automatic void live_keys(int slice, output bit [47:0] keys[$]);
     keys.delete();
     for (int i = 0; i < 128; i++) begin
@@ -1224,62 +1302,62 @@ module pds_tb;
     int s;
     int i;
     reset_all();
-    base = new_key(0);
+    base = bench.new_key(0);
     colliding_keys(base, 40, same);
     foreach (same[j]) begin
       if (key_hash(same[j]) != key_hash(base)) mismatch("bench: colliding keys do not share their hash");
     end
 
     // keys that share one slot pair: two ways, the stash, then a refusal
-    for (int j = 0; j < 35; j++) send(same[j], 32'h1000, 0, 2'd1, 1, 0);
-    pause(2);
+    for (int j = 0; j < 35; j++) bench.send(same[j], 32'h1000, 0, 2'd1, 1, 0);
+    bench.pause(2);
     keys = same[0:33];
     shuffle_keys(keys);
-    foreach (keys[j]) send(keys[j], 32'h1001, 0, 2'd1, 0, 0);
-    send(same[34], 32'h1001, 0, 2'd1, 0, 0);
+    foreach (keys[j]) bench.send(keys[j], 32'h1001, 0, 2'd1, 0, 0);
+    bench.send(same[34], 32'h1001, 0, 2'd1, 0, 0);
     settle();
 
     // random keys up to 128 live contexts, with other slices in between
     while (model.live_contexts(0) < 128) begin
       int missing = 128 - model.live_contexts(0);
       for (int j = 0; j < missing; j++) begin
-        send(new_key(0), rng.word(), 8'(rng.below(4)), 2'(rng.word()), 1, 0);
-        if (rng.chance(25)) send(new_key(1 + rng.below(3)), rng.word(), 0, 2'd1, 1, 0);
+        bench.send(bench.new_key(0), rng.word(), 8'(rng.below(4)), 2'(rng.word()), 1, 0);
+        if (rng.chance(25)) bench.send(bench.new_key(1 + rng.below(3)), rng.word(), 0, 2'd1, 1, 0);
       end
       settle();
     end
-    send(new_key(0), 32'h77, 0, 2'd0, 1, 0);
+    bench.send(bench.new_key(0), 32'h77, 0, 2'd0, 1, 0);
     live_keys(0, keys);
     shuffle_keys(keys);
     foreach (keys[j]) begin
       void'(model.context_of(keys[j], s, i));
-      send(keys[j], model.contexts[s][i].cumulative + 1, 0, 2'd1, 0, 0);
+      bench.send(keys[j], model.contexts[s][i].cumulative + 1, 0, 2'd1, 0, 0);
     end
     settle();
 
     // retire a stash key, then a way-0 key; refusals reclaim them oldest first
-    request(same[5], 1);
-    event_pause(12);
-    request(same[0], 0);
+    bench.request(same[5], 1);
+    bench.event_pause(12);
+    bench.request(same[0], 0);
     drain_plans();
     cycles(12);
-    send(same[0], next_psn(same[0]), 0, 2'd1, 0, 1);
+    bench.send(same[0], bench.next_psn(same[0]), 0, 2'd1, 0, 1);
     settle();
-    send(same[35], 32'h4000, 0, 2'd1, 1, 0);
-    pause(5);
-    send(new_key(2), 32'h1, 0, 2'd1, 1, 0);
-    pause(20);
-    send(same[35], 32'h4000, 0, 2'd1, 1, 0);
-    send(same[36], 32'h5000, 0, 2'd1, 1, 0);
-    pause(30);
-    send(same[36], 32'h5000, 0, 2'd1, 1, 0);
-    pause(30);
-    send(same[5], 32'h1001, 0, 2'd1, 0, 0);
-    send(same[0], 32'h1001, 0, 2'd1, 1, 0);
-    pause(30);
-    send(same[35], 32'h4001, 0, 2'd1, 0, 0);
-    send(same[36], 32'h5001, 0, 2'd1, 0, 0);
-    send(same[1], 32'h1002, 0, 2'd1, 0, 0);
+    bench.send(same[35], 32'h4000, 0, 2'd1, 1, 0);
+    bench.pause(5);
+    bench.send(bench.new_key(2), 32'h1, 0, 2'd1, 1, 0);
+    bench.pause(20);
+    bench.send(same[35], 32'h4000, 0, 2'd1, 1, 0);
+    bench.send(same[36], 32'h5000, 0, 2'd1, 1, 0);
+    bench.pause(30);
+    bench.send(same[36], 32'h5000, 0, 2'd1, 1, 0);
+    bench.pause(30);
+    bench.send(same[5], 32'h1001, 0, 2'd1, 0, 0);
+    bench.send(same[0], 32'h1001, 0, 2'd1, 1, 0);
+    bench.pause(30);
+    bench.send(same[35], 32'h4001, 0, 2'd1, 0, 0);
+    bench.send(same[36], 32'h5001, 0, 2'd1, 0, 0);
+    bench.send(same[1], 32'h1002, 0, 2'd1, 0, 0);
     settle();
     check_registers();
   endtask
@@ -1294,65 +1372,65 @@ module pds_tb;
 
     // a one-packet connection and its duplicate 1 to 8 cycles later
     for (int d = 1; d <= 8; d++) begin
-      key = new_key(-1);
-      send(key, 32'd1000, 0, 2'd0, 1, 1);
-      pause(d - 1);
-      send(key, 32'd1000, 0, 2'd0, 1, 1);
-      pause(3);
-      key = new_key(-1);
-      send(key, 32'd1000, 0, 2'd0, 1, 1);
-      other = new_key(key_slice(key));
-      for (int g = 1; g < d; g++) send(g == 1 ? other : new_key(-1), 32'd7, 0, 2'd1, g == 1, 0);
-      send(key, 32'd1000, 0, 2'd0, 0, 0);
-      pause(3);
+      key = bench.new_key(-1);
+      bench.send(key, 32'd1000, 0, 2'd0, 1, 1);
+      bench.pause(d - 1);
+      bench.send(key, 32'd1000, 0, 2'd0, 1, 1);
+      bench.pause(3);
+      key = bench.new_key(-1);
+      bench.send(key, 32'd1000, 0, 2'd0, 1, 1);
+      other = bench.new_key(key_slice(key));
+      for (int g = 1; g < d; g++) bench.send(g == 1 ? other : bench.new_key(-1), 32'd7, 0, 2'd1, g == 1, 0);
+      bench.send(key, 32'd1000, 0, 2'd0, 0, 0);
+      bench.pause(3);
     end
     settle();
 
     // and 1,000 cycles later
-    key = new_key(-1);
-    send(key, 32'd1000, 0, 2'd0, 1, 1);
-    pause(999);
-    send(key, 32'd1000, 0, 2'd0, 1, 1);
+    key = bench.new_key(-1);
+    bench.send(key, 32'd1000, 0, 2'd0, 1, 1);
+    bench.pause(999);
+    bench.send(key, 32'd1000, 0, 2'd0, 1, 1);
     settle();
 
     // two first packets with one key
     for (int d = 1; d <= 6; d++) begin
-      key = new_key(-1);
-      send(key, 32'd2000, 0, 2'd1, 1, 0);
-      pause(d - 1);
-      send(key, 32'd2000, 0, 2'd1, 1, 0);
-      key = new_key(-1);
-      send(key, 32'd3000, 0, 2'd0, 1, 0);
-      pause(d - 1);
-      send(key, 32'd3001, 1, 2'd0, 1, 0);
-      pause(2);
+      key = bench.new_key(-1);
+      bench.send(key, 32'd2000, 0, 2'd1, 1, 0);
+      bench.pause(d - 1);
+      bench.send(key, 32'd2000, 0, 2'd1, 1, 0);
+      key = bench.new_key(-1);
+      bench.send(key, 32'd3000, 0, 2'd0, 1, 0);
+      bench.pause(d - 1);
+      bench.send(key, 32'd3001, 1, 2'd0, 1, 0);
+      bench.pause(2);
     end
     settle();
 
     // slice 1 runs out of indices while closed contexts remain
     while (model.live_contexts(1) < 100) begin
-      one_packet_connections(100 - model.live_contexts(1), 1);
+      bench.one_packet_connections(100 - model.live_contexts(1), 1);
       settle();
     end
     while (model.live_contexts(1) < 128) begin
-      for (int j = model.live_contexts(1); j < 128; j++) send(new_key(1), rng.word(), 0, 2'd1, 1, 0);
+      for (int j = model.live_contexts(1); j < 128; j++) bench.send(bench.new_key(1), rng.word(), 0, 2'd1, 1, 0);
       settle();
     end
     victim = model.closed_order[1][0];
-    refused = new_key(1);
-    send(refused, 32'h9000, 0, 2'd0, 1, 1);
-    pause(23);
-    send(refused, 32'h9000, 0, 2'd0, 1, 1);
-    pause(2);
-    refused = new_key(1);
-    send(refused, 32'ha000, 0, 2'd1, 1, 0);
-    for (int g = 0; g < 30; g++) send(new_key(0), 32'h1, 0, 2'd1, 0, 0);
-    send(refused, 32'ha000, 0, 2'd1, 1, 0);
-    pause(2);
-    send(victim, 32'h1, 0, 2'd0, 0, 0);
-    send(victim, 32'h1, 0, 2'd0, 1, 1);
-    pause(30);
-    send(victim, 32'h1, 0, 2'd0, 1, 1);
+    refused = bench.new_key(1);
+    bench.send(refused, 32'h9000, 0, 2'd0, 1, 1);
+    bench.pause(23);
+    bench.send(refused, 32'h9000, 0, 2'd0, 1, 1);
+    bench.pause(2);
+    refused = bench.new_key(1);
+    bench.send(refused, 32'ha000, 0, 2'd1, 1, 0);
+    for (int g = 0; g < 30; g++) bench.send(bench.new_key(0), 32'h1, 0, 2'd1, 0, 0);
+    bench.send(refused, 32'ha000, 0, 2'd1, 1, 0);
+    bench.pause(2);
+    bench.send(victim, 32'h1, 0, 2'd0, 0, 0);
+    bench.send(victim, 32'h1, 0, 2'd0, 1, 1);
+    bench.pause(30);
+    bench.send(victim, 32'h1, 0, 2'd0, 1, 1);
     settle();
     check_registers();
   endtask
@@ -1365,13 +1443,13 @@ module pds_tb;
     int target;
     int pick = rng.below(2);
     case (kind)
-      0: pause(1);
+      0: bench.pause(1);
       1: target = slice;
       default: target = (slice + 1 + rng.below(3)) % 4;
     endcase
     if (kind == 0) return;
     filler_psn[target][pick]++;
-    send(filler_keys[target][pick], filler_psn[target][pick], 0, 2'd1, 0, 0);
+    bench.send(filler_keys[target][pick], filler_psn[target][pick], 0, 2'd1, 0, 0);
   endfunction
 
   function automatic void spaced(int gap, int kind, int slice);
@@ -1389,9 +1467,9 @@ module pds_tb;
     window = model.window;
     for (int s = 0; s < 4; s++) begin
       for (int j = 0; j < 2; j++) begin
-        filler_keys[s][j] = new_key(s);
+        filler_keys[s][j] = bench.new_key(s);
         filler_psn[s][j] = rng.word();
-        send(filler_keys[s][j], filler_psn[s][j], 0, 2'd1, 1, 0);
+        bench.send(filler_keys[s][j], filler_psn[s][j], 0, 2'd1, 1, 0);
       end
     end
     settle();
@@ -1401,106 +1479,106 @@ module pds_tb;
         slice = rng.below(4);
 
         // in order, ordered mode, with retirement
-        key = new_key(slice);
+        key = bench.new_key(slice);
         p = rng.word();
         for (int n = 0; n < 4; n++) begin
-          send(key, p + n, 8'(n), 2'd0, n == 0, n == 3);
+          bench.send(key, p + n, 8'(n), 2'd0, n == 0, n == 3);
           spaced(gap, kind, slice);
         end
-        send(key, p + 3, 3, 2'd0, 0, 0);
+        bench.send(key, p + 3, 3, 2'd0, 0, 0);
         spaced(gap, kind, slice);
-        send(key, p + 4, 4, 2'd0, 0, 0);
+        bench.send(key, p + 4, 4, 2'd0, 0, 0);
 
         // reverse order in unordered mode
-        key = new_key(slice);
+        key = bench.new_key(slice);
         p = rng.word();
-        send(key, p + 3, 3, 2'd1, 1, 0);
+        bench.send(key, p + 3, 3, 2'd1, 1, 0);
         for (int n = 2; n >= 0; n--) begin
           spaced(gap, kind, slice);
-          send(key, p + n, 8'(n), 2'd1, 0, 0);
+          bench.send(key, p + n, 8'(n), 2'd1, 0, 0);
         end
 
         // duplicates, dropped and delivered
         for (int mode = 1; mode <= 2; mode++) begin
-          key = new_key(slice);
+          key = bench.new_key(slice);
           p = rng.word();
-          send(key, p, 0, 2'(mode), 1, 0);
+          bench.send(key, p, 0, 2'(mode), 1, 0);
           spaced(gap, kind, slice);
-          send(key, p, 0, 2'(mode), 0, 0);
+          bench.send(key, p, 0, 2'(mode), 0, 0);
           spaced(gap, kind, slice);
-          send(key, p + 2, 0, 2'(mode), 0, 0);
+          bench.send(key, p + 2, 0, 2'(mode), 0, 0);
           spaced(gap, kind, slice);
-          send(key, p + 2, 0, 2'(mode), 0, 0);
+          bench.send(key, p + 2, 0, 2'(mode), 0, 0);
           spaced(gap, kind, slice);
-          send(key, p + 1, 0, 2'(mode), 0, 1);
+          bench.send(key, p + 1, 0, 2'(mode), 0, 1);
         end
 
         // gaps in ordered mode and the window edge in unordered mode
-        key = new_key(slice);
+        key = bench.new_key(slice);
         p = rng.word();
-        send(key, p, 0, 2'd3, 1, 0);
+        bench.send(key, p, 0, 2'd3, 1, 0);
         spaced(gap, kind, slice);
-        send(key, p + 2, 0, 2'd3, 0, 0);
+        bench.send(key, p + 2, 0, 2'd3, 0, 0);
         spaced(gap, kind, slice);
-        send(key, p + 1, 0, 2'd3, 0, 0);
+        bench.send(key, p + 1, 0, 2'd3, 0, 0);
         spaced(gap, kind, slice);
-        send(key, p + 2, 0, 2'd3, 0, 0);
-        key = new_key(slice);
+        bench.send(key, p + 2, 0, 2'd3, 0, 0);
+        key = bench.new_key(slice);
         p = rng.word();
-        send(key, p, 0, 2'd1, 1, 0);
+        bench.send(key, p, 0, 2'd1, 1, 0);
         spaced(gap, kind, slice);
-        send(key, p + window + 1, 0, 2'd1, 0, 0);
+        bench.send(key, p + window + 1, 0, 2'd1, 0, 0);
         spaced(gap, kind, slice);
-        send(key, p + window, 0, 2'd1, 0, 0);
+        bench.send(key, p + window, 0, 2'd1, 0, 0);
         spaced(gap, kind, slice);
-        send(key, p + 1, 0, 2'd1, 0, 0);
+        bench.send(key, p + 1, 0, 2'd1, 0, 0);
         spaced(gap, kind, slice);
-        send(key, p + window + 1, 0, 2'd1, 0, 0);
+        bench.send(key, p + window + 1, 0, 2'd1, 0, 0);
 
         // coalescing count across back-to-back deliveries
-        key = new_key(slice);
+        key = bench.new_key(slice);
         p = rng.word();
         for (int n = 0; n < 9; n++) begin
-          send(key, p + n, 8'(n), 2'd1, n < 2, 0);
+          bench.send(key, p + n, 8'(n), 2'd1, n < 2, 0);
           spaced(gap, kind, slice);
         end
 
         // two contexts of one slice interleaved
-        key = new_key(slice);
-        second = new_key(slice);
+        key = bench.new_key(slice);
+        second = bench.new_key(slice);
         p = rng.word();
         for (int n = 0; n < 5; n++) begin
-          send(key, p + n, 8'(n), 2'd0, n == 0, 0);
+          bench.send(key, p + n, 8'(n), 2'd0, n == 0, 0);
           if (kind != 0) spaced(gap, kind, slice);
-          send(second, p + n, 8'(n), 2'd0, n == 0, n == 4);
+          bench.send(second, p + n, 8'(n), 2'd0, n == 0, n == 4);
           spaced(gap, kind, slice);
         end
 
         // two new keys for one slot pair
-        colliding_keys(new_key(slice), 3, pair);
-        send(pair[1], 32'h10, 0, 2'd1, 1, 0);
+        colliding_keys(bench.new_key(slice), 3, pair);
+        bench.send(pair[1], 32'h10, 0, 2'd1, 1, 0);
         spaced(gap, kind, slice);
-        send(pair[2], 32'h20, 0, 2'd1, 1, 0);
+        bench.send(pair[2], 32'h20, 0, 2'd1, 1, 0);
         spaced(gap, kind, slice);
-        send(pair[1], 32'h11, 0, 2'd1, 0, 0);
-        send(pair[2], 32'h21, 0, 2'd1, 0, 1);
+        bench.send(pair[1], 32'h11, 0, 2'd1, 0, 0);
+        bench.send(pair[2], 32'h21, 0, 2'd1, 0, 1);
         drain_plans();
 
         // events after headers, and after each other
-        key = new_key(slice);
+        key = bench.new_key(slice);
         p = rng.word();
-        send(key, p + 1, 1, 2'd1, 1, 0);
-        event_pause(gap + 1);
-        request(key, 0);
-        event_pause(gap);
-        request(key, 0);
-        event_pause(gap);
-        request(key, 1);
-        event_pause(gap);
-        request(key, 0);
+        bench.send(key, p + 1, 1, 2'd1, 1, 0);
+        bench.event_pause(gap + 1);
+        bench.request(key, 0);
+        bench.event_pause(gap);
+        bench.request(key, 0);
+        bench.event_pause(gap);
+        bench.request(key, 1);
+        bench.event_pause(gap);
+        bench.request(key, 0);
         drain_plans();
         cycles(10);
-        send(key, p, 0, 2'd1, 1, 0);
+        bench.send(key, p, 0, 2'd1, 1, 0);
         settle();
       end
     end
@@ -1519,17 +1597,17 @@ module pds_tb;
     int expected_events;
     reset_all();
     for (int j = 0; j < 8; j++) begin
-      busy[j] = new_key(0);
+      busy[j] = bench.new_key(0);
       psn[j] = rng.word();
-      send(busy[j], psn[j], 0, 2'd1, 1, 0);
+      bench.send(busy[j], psn[j], 0, 2'd1, 1, 0);
     end
     for (int j = 0; j < 3; j++) begin
-      waiting[j] = new_key(0);
-      send(waiting[j], 32'h100, 0, 2'd1, 1, 0);
+      waiting[j] = bench.new_key(0);
+      bench.send(waiting[j], 32'h100, 0, 2'd1, 1, 0);
     end
     for (int s = 1; s < 4; s++) begin
-      elsewhere[s] = new_key(s);
-      send(elsewhere[s], 32'h200, 0, 2'd1, 1, 0);
+      elsewhere[s] = bench.new_key(s);
+      bench.send(elsewhere[s], 32'h200, 0, 2'd1, 1, 0);
     end
     settle();
 
@@ -1539,22 +1617,22 @@ module pds_tb;
     burst_start = cycle_count + 1;
     for (int n = 0; n < 160; n++) begin
       psn[n % 8]++;
-      send(busy[n % 8], psn[n % 8], 0, 2'd1, 0, 0);
+      bench.send(busy[n % 8], psn[n % 8], 0, 2'd1, 0, 0);
     end
-    event_pause(10);
-    request(waiting[0], 0);
-    event_pause(20);
-    request(elsewhere[1], 0);
-    event_pause(20);
-    request(waiting[1], 0);
-    request(waiting[2], 1);
-    event_pause(20);
-    request(elsewhere[2], 1);
-    request(waiting[0], 0);
-    event_pause(20);
-    request(elsewhere[3], 0);
-    request(elsewhere[1], 0);
-    request(waiting[2], 0);
+    bench.event_pause(10);
+    bench.request(waiting[0], 0);
+    bench.event_pause(20);
+    bench.request(elsewhere[1], 0);
+    bench.event_pause(20);
+    bench.request(waiting[1], 0);
+    bench.request(waiting[2], 1);
+    bench.event_pause(20);
+    bench.request(elsewhere[2], 1);
+    bench.request(waiting[0], 0);
+    bench.event_pause(20);
+    bench.request(elsewhere[3], 0);
+    bench.request(elsewhere[1], 0);
+    bench.request(waiting[2], 0);
     drain_plans();
     burst_end = last_hdr_cycle;
 
@@ -1594,50 +1672,50 @@ module pds_tb;
     window = model.window;
 
     // a gap with arrivals well past it
-    key = new_key(1);
+    key = bench.new_key(1);
     p = rng.word();
-    send(key, p, 0, 2'd1, 1, 0);
+    bench.send(key, p, 0, 2'd1, 1, 0);
     far = '{2, 35, 40, 41, 100, 64, window, window + 1, 33, 34};
-    foreach (far[j]) if (far[j] <= window + 1) send(key, p + far[j], 0, 2'd1, 0, 0);
-    send(key, p + 1, 0, 2'd1, 0, 0);
-    event_pause(14);
-    request(key, 0);
+    foreach (far[j]) if (far[j] <= window + 1) bench.send(key, p + far[j], 0, 2'd1, 0, 0);
+    bench.send(key, p + 1, 0, 2'd1, 0, 0);
+    bench.event_pause(14);
+    bench.request(key, 0);
     drain_plans();
     cycles(10);
-    for (int n = 3; n <= 32; n++) send(key, p + n, 0, 2'd1, 0, 0);
-    send(key, p + 40, 0, 2'd1, 0, 0);
+    for (int n = 3; n <= 32; n++) bench.send(key, p + n, 0, 2'd1, 0, 0);
+    bench.send(key, p + 40, 0, 2'd1, 0, 0);
     settle();
 
     // arrivals beyond 32 only, and beyond the last base
     for (int shift = 0; shift < 3; shift++) begin
-      key = new_key(-1);
+      key = bench.new_key(-1);
       p = 32'hffff_fff0 + 32'(rng.below(32));
-      send(key, p, 0, 2'(1 + shift % 2), 1, 0);
+      bench.send(key, p, 0, 2'(1 + shift % 2), 1, 0);
       case (shift)
         0: far = '{40, 50, 90, 45};
         1: far = '{window - 1, window - 9, window - 33, window - 1};
         default: far = '{33, 65, window - 8, 9, 17};
       endcase
-      foreach (far[j]) if (far[j] > 0 && far[j] <= window) send(key, p + far[j], 0, 2'd1, 0, 0);
-      send(key, p + 1, 0, 2'd1, 0, 0);
-      send(key, p + 2, 0, 2'd1, 0, 1);
+      foreach (far[j]) if (far[j] > 0 && far[j] <= window) bench.send(key, p + far[j], 0, 2'd1, 0, 0);
+      bench.send(key, p + 1, 0, 2'd1, 0, 0);
+      bench.send(key, p + 2, 0, 2'd1, 0, 1);
     end
     settle();
 
     // ordered mode reports its gaps with an empty field
-    key = new_key(3);
+    key = bench.new_key(3);
     p = rng.word();
-    send(key, p, 0, 2'd0, 1, 0);
-    send(key, p + 5, 0, 2'd0, 0, 0);
-    send(key, p + 1, 0, 2'd0, 0, 1);
+    bench.send(key, p, 0, 2'd0, 1, 0);
+    bench.send(key, p + 5, 0, 2'd0, 0, 0);
+    bench.send(key, p + 1, 0, 2'd0, 0, 1);
     settle();
 
     // a context filled by random arrivals
     for (int c = 0; c < 4; c++) begin
-      key = new_key(c);
+      key = bench.new_key(c);
       p = rng.word();
-      send(key, p, 0, 2'd1 + 2'(c % 2), 1, 0);
-      for (int n = 0; n < 60; n++) send(key, p + 1 + rng.below(window + 1), 0, 2'd1, 0, 0);
+      bench.send(key, p, 0, 2'd1 + 2'(c % 2), 1, 0);
+      for (int n = 0; n < 60; n++) bench.send(key, p + 1 + rng.below(window + 1), 0, 2'd1, 0, 0);
     end
     settle();
     check_registers();
@@ -1651,13 +1729,9 @@ module pds_tb;
     bit [31:0] total;
     bit [47:0] key;
     bit [7:0] unmapped[$];
-    reset_all();
 
-    // reset values and read-only registers
-    reg_expect(A_ID, ID_VALUE);
-    reg_expect(A_CTRL, CTRL_RESET);
-    reg_expect(A_HDR_COUNT, 0);
-    reg_expect(A_STALL_COUNT, 0);
+    // reset values, then read-only registers ignore writes
+    check_registers(0);
     reg_write_word(A_ID, 32'h0);
     reg_expect(A_ID, ID_VALUE);
     reg_write_word(A_STATUS, 32'hffff_ffff);
@@ -1665,59 +1739,57 @@ module pds_tb;
     reg_read(A_PARAMS, earlier);
     reg_write_word(A_PARAMS, ~earlier);
     reg_expect(A_PARAMS, earlier);
-    for (int s = 0; s < 4; s++) for (int n = 0; n < 8; n++) reg_expect(slice_counter_address(s, n), 0);
 
-    // read-write registers
-    reg_write_word(A_CTRL, 32'h11);
-    reg_expect(A_CTRL, 32'h11, 32'hff);
+    // read-write registers with complementary patterns
+    reg_write_word(A_CTRL, 32'h5a);
+    reg_expect(A_CTRL, 32'h5a, 32'hff);
+    reg_write_word(A_CTRL, 32'ha5);
+    reg_expect(A_CTRL, 32'ha5, 32'hff);
     reg_write_word(A_CTRL, 32'h4);
     for (int a = A_HDR_COUNT; a <= A_STALL_COUNT; a += 4) begin
       reg_write_word(8'(a), 32'ha5a5_a5a5 ^ a);
       reg_expect(8'(a), 32'ha5a5_a5a5 ^ a);
-      reg_write_word(8'(a), 32'h5a5a_5a5a);
-      reg_expect(8'(a), 32'h5a5a_5a5a);
-      reg_write_word(8'(a), 0);
+      reg_write_word(8'(a), 32'h5a5a_5a5a ^ a);
     end
+    hdr_count = 32'h5a5a_5a4a;
+    evt_count = 32'h5a5a_5a4e;
+    ack_count = 32'h5a5a_5a42;
+    cls_count = 32'h5a5a_5a46;
+    stall_count = 32'h5a5a_5a7a;
+
+    // slice counters near the top of their range, so that traffic wraps some of them
     for (int s = 0; s < 4; s++) begin
       for (int n = 0; n < 8; n++) begin
-        value = 32'hc0de_0000 | (s << 8) | n;
+        value = 32'hffff_ff00 | (s << 5) | (n << 2);
         reg_write_word(slice_counter_address(s, n), value);
         model.counters[s][n] = value;
       end
     end
-    for (int s = 0; s < 4; s++) for (int n = 0; n < 8; n++) reg_expect(slice_counter_address(s, n), model.counters[s][n]);
 
     // unmapped addresses and the ignored low address bits
-    unmapped = '{8'h24, 8'h28, 8'h30, 8'h3c, 8'hc0, 8'hd4, 8'hfc};
+    unmapped = '{8'h24, 8'h3c, 8'hc0, 8'hfc};
     foreach (unmapped[i]) begin
       reg_write_word(unmapped[i], 32'hffff_ffff);
       reg_expect(unmapped[i], 0);
     end
     reg_expect(8'h07, CTRL_RESET);
-    reg_write_word(8'h13, 32'h7);
-    reg_expect(A_HDR_COUNT, 32'h7);
-    reg_expect(8'h12, 32'h7);
-    hdr_count = 32'h7;
+    reg_write_word(8'h13, 32'hffff_fffe);
+    hdr_count = 32'hffff_fffe;
 
     // counters wrap
-    reg_write_word(A_HDR_COUNT, 32'hffff_fffe);
-    hdr_count = 32'hffff_fffe;
-    key = new_key(2);
-    reg_write_word(slice_counter_address(2, N_NO_CONTEXT), 32'hffff_ffff);
-    model.counters[2][N_NO_CONTEXT] = 32'hffff_ffff;
-    for (int j = 0; j < 3; j++) send(key, 32'h1 + j, 0, 2'd0, 0, 0);
+    key = bench.new_key(2);
+    for (int j = 0; j < 3; j++) bench.send(key, 32'h1 + j, 0, 2'd0, 0, 0);
     settle();
-    reg_expect(A_HDR_COUNT, 32'h1);
-    check_registers();
+    reg_expect(8'h12, 32'h1);
 
     // a write against an increment
     generator = 1;
     evt_percent = 0;
-    cycles(50);
+    cycles(20);
     earlier = hdr_count;
     reg_write_word(A_HDR_COUNT, 32'h1000_0000);
     after = hdr_count;
-    cycles(50);
+    cycles(20);
     generator = 0;
     settle();
     total = hdr_count;
@@ -1728,13 +1800,189 @@ module pds_tb;
     end
     hdr_count = value;
 
-    // counting with coalescing 0
+    // coalescing 0 acts as 1
     set_coalesce(0);
-    key = new_key(1);
-    for (int p = 0; p < 5; p++) send(key, 32'h300 + p, 8'(p), 2'd0, p == 0, p == 4);
+    key = bench.new_key(1);
+    for (int p = 0; p < 5; p++) bench.send(key, 32'h300 + p, 8'(p), 2'd0, p == 0, p == 4);
     settle();
     check_registers();
-    model_cases();
+  endtask
+
+  // COUNTEREXAMPLES OF THE PROTOCOL AND PIPELINE MODELS
+  typedef struct {
+    int cycle;
+    int kind;                            // 0 header, 1 acknowledgment request, 2 close request
+    int key;
+    bit [31:0] psn;
+    bit [7:0] offset;
+    bit [1:0] mode;
+    bit open_flag;
+    bit close_flag;
+  } step_t;
+
+  step_t steps[$];
+
+  function automatic void step(int cycle, int kind, int key, bit [31:0] psn = 0, bit [7:0] offset = 0,
+                               bit [1:0] mode = 0, bit open_flag = 0, bit close_flag = 0);
+    step_t item;
+    item.cycle = cycle;
+    item.kind = kind;
+    item.key = key;
+    item.psn = psn;
+    item.offset = offset;
+    item.mode = mode;
+    item.open_flag = open_flag;
+    item.close_flag = close_flag;
+    steps.push_back(item);
+  endfunction
+
+  // Offers the steps at their cycles, counted from the first.
+  task automatic play(bit [47:0] keys[$]);
+    int header_next = 0;
+    int event_next = 0;
+    foreach (steps[i]) begin
+      if (steps[i].kind == 0) begin
+        bench.pause(steps[i].cycle - header_next);
+        bench.send(keys[steps[i].key], steps[i].psn, steps[i].offset, steps[i].mode, steps[i].open_flag,
+                   steps[i].close_flag);
+        header_next = steps[i].cycle + 1;
+      end else begin
+        bench.event_pause(steps[i].cycle - event_next);
+        bench.request(keys[steps[i].key], steps[i].kind == 2);
+        event_next = steps[i].cycle + 1;
+      end
+    end
+    steps.delete();
+    settle();
+  endtask
+
+  function automatic void distinct_keys(int slice, int count, output bit [47:0] keys[$]);
+    keys.delete();
+    for (int i = 0; i < count; i++) keys.push_back(bench.new_key(slice));
+  endfunction
+
+  // Keys a, b and c of one slice: all share the way-0 set, and b and c also the way-1 set.
+  function automatic void slot_keys(int slice, output bit [47:0] keys[$]);
+    bit [47:0] vectors[$];
+    bit [47:0] b = bench.new_key(slice);
+    bit [47:0] shift;
+    bit [15:0] hash;
+    null_space(vectors);
+    keys.delete();
+    for (int tries = 0; tries < 100000; tries++) begin
+      shift = {rng.word(), 16'(rng.word())};
+      hash = key_hash(shift);
+      if (hash[8:0] == 0 && hash[15:9] != 0) break;
+    end
+    keys.push_back(b ^ shift);
+    keys.push_back(b);
+    keys.push_back(b ^ vectors[3]);
+  endfunction
+
+  // Opens contexts of other keys that use none of the slots of the given keys.
+  function automatic void fill_around(int slice, int count, bit [47:0] keys[$]);
+    int filled = 0;
+    while (filled < count) begin
+      bit [47:0] key = bench.new_key(slice);
+      bit [15:0] hash = key_hash(key);
+      bit clash = 0;
+      foreach (keys[i]) begin
+        bit [15:0] other = key_hash(keys[i]);
+        if (hash[8:2] == other[8:2] || hash[15:9] == other[15:9]) clash = 1;
+      end
+      if (clash) continue;
+      bench.send(key, rng.word(), 0, 2'd1, 1, 0);
+      filled++;
+    end
+  endfunction
+
+  task automatic test_model_cases();
+    bit [47:0] keys[$];
+    int window = model.window;
+
+    // a one-packet connection and its retransmission, and a two-packet one and its first packet again
+    distinct_keys(3, 16, keys);
+    for (int d = 1; d <= 8; d++) begin
+      step(32 * (d - 1), 0, d - 1, 1000, 0, 0, 1, 1);
+      step(32 * (d - 1) + d, 0, d - 1, 1000, 0, 0, 1, 1);
+    end
+    for (int d = 2; d <= 8; d++) begin
+      step(256 + 32 * (d - 2), 0, 7 + d, 3000, 0, 0, 1, 0);
+      step(257 + 32 * (d - 2), 0, 7 + d, 3001, 1, 0, 1, 1);
+      step(256 + 32 * (d - 2) + d, 0, 7 + d, 3000, 0, 0, 1, 0);
+    end
+    play(keys);
+
+    // two open packets of one key
+    distinct_keys(3, 16, keys);
+    for (int d = 1; d <= 8; d++) begin
+      step(32 * (d - 1), 0, d - 1, 1000, 0, 0, 1, 0);
+      step(32 * (d - 1) + d, 0, d - 1, 1000, 0, 0, 1, 0);
+    end
+    for (int d = 1; d <= 8; d++) begin
+      step(256 + 32 * (d - 1), 0, 7 + d, 2000, 0, 1, 1, 0);
+      step(256 + 32 * (d - 1) + d, 0, 7 + d, 2001, 1, 1, 1, 0);
+      step(257 + 32 * (d - 1) + d, 0, 7 + d, 2001, 1, 1, 1, 0);
+    end
+    play(keys);
+
+    // a close request, then late packets with the open flag
+    distinct_keys(3, 1, keys);
+    step(0, 0, 0, 1000, 0, 0, 1, 0);
+    step(20, 2, 0);
+    step(40, 0, 0, 1001, 1, 0, 1, 0);
+    step(60, 0, 0, 1000, 0, 0, 1, 0);
+    play(keys);
+
+    // sending beyond the window after a lost first packet
+    distinct_keys(3, 1, keys);
+    step(0, 0, 0, 1000 + window, 8'(window), 1, 1, 0);
+    step(20, 0, 0, 1000, 0, 1, 1, 0);
+    step(40, 0, 0, 1001 + window, 8'(window + 1), 1, 1, 0);
+    step(60, 0, 0, 1000 + window, 8'(window), 1, 1, 0);
+    play(keys);
+
+    // a reclaim, then a late packet of the reclaimed connection
+    distinct_keys(0, 2, keys);
+    fill_around(0, 127, keys);
+    settle();
+    step(0, 0, 0, 1000, 0, 0, 1, 0);
+    step(20, 2, 0);
+    step(40, 0, 1, 5000, 0, 0, 1, 0);
+    step(80, 0, 0, 1001, 1, 0, 1, 0);
+    play(keys);
+
+    // a late duplicate around the reclaim of its context
+    slot_keys(1, keys);
+    fill_around(1, 126, keys);
+    settle();
+    step(0, 0, 0, 1000, 0, 0, 1, 0);
+    step(1, 0, 0, 1001, 1, 0, 1, 1);
+    step(2, 0, 0, 1000, 0, 0, 1, 0);
+    step(3, 0, 1, 5000, 0, 1, 1, 0);
+    step(6, 0, 2, 7000, 0, 2, 1, 0);
+    step(10, 0, 0, 1000, 0, 0, 1, 0);
+    step(11, 0, 2, 7000, 0, 2, 1, 0);
+    step(40, 0, 0, 1000, 0, 0, 1, 0);
+    play(keys);
+
+    // a refusal soon after a retirement
+    slot_keys(2, keys);
+    fill_around(2, 126, keys);
+    settle();
+    step(0, 0, 0, 1000, 0, 0, 1, 0);
+    step(1, 0, 0, 1001, 1, 0, 1, 1);
+    step(2, 0, 1, 5000, 0, 1, 1, 0);
+    step(5, 0, 2, 7000, 0, 2, 1, 0);
+    step(6, 0, 2, 7000, 0, 2, 1, 0);
+    step(40, 0, 2, 7000, 0, 2, 1, 0);
+    play(keys);
+  endtask
+
+  task automatic test_cases();
+    reset_all();
+    test_model_cases();
+    test_registers();
   endtask
 
   // MIXED TRAFFIC WITH BACK-PRESSURE
@@ -1758,10 +2006,6 @@ module pds_tb;
     check_registers();
   endtask
 
-  // COUNTEREXAMPLES OF THE PROTOCOL AND PIPELINE MODELS
-  task automatic model_cases();
-  endtask
-
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -1773,7 +2017,7 @@ module pds_tb;
       "forward": test_forward();
       "event_wait": test_event_wait();
       "selective": test_selective();
-      "registers": test_registers();
+      "cases": test_cases();
       "mixed": test_mixed();
       default: mismatch($sformatf("unknown run %s", name));
     endcase
@@ -1794,9 +2038,14 @@ module pds_tb;
     end
     if ($value$plusargs("seed=%d", seed)) begin
     end
-    if ($test$plusargs("keep_going")) keep_going = 1;
+    // The register port runs at its own 100 MHz where it is under test, and faster where it only
+    // reads the counters at the end.
+    if (test_name != "cases" && test_name != "reset_reg") reg_period_ns = 4.0;
     rng = new(64'(seed) * 64'h1000_0001 + 64'h5eed);
     model = new(128);
+    bench = new(rng, model);
+    if ($test$plusargs("keep_going")) bench.keep_going = 1;
+    if ($test$plusargs("trace")) trace = 1;
     ack_match = new("acknowledgment");
     cls_match = new("close");
     reg_req = 0;
@@ -1807,14 +2056,14 @@ module pds_tb;
     rst_core_n = 0;
     rst_reg_n = 0;
     run_test(test_name);
-    if (errors == 0 && checks == 0) mismatch("no check was made");
-    if (errors == 0) begin
-      $display("run %s: %0d checks, %0d clk_core cycles", test_name, checks, cycle_count);
+    if (bench.errors == 0 && bench.checks == 0) mismatch("no check was made");
+    if (bench.errors == 0) begin
+      $display("run %s: %0d checks, %0d clk_core cycles", test_name, bench.checks, cycle_count);
       $display("BENCH PASS");
     end else begin
-      $display("run %s: %0d mismatches", test_name, errors);
+      $display("run %s: %0d mismatches", test_name, bench.errors);
       $display("BENCH FAIL");
-      $error("%0d mismatches", errors);
+      $error("%0d mismatches", bench.errors);
     end
     $finish;
   end

@@ -53,7 +53,7 @@ package pds_tb_pkg;
     48'h96bb_8035_3261, 48'hd5be_49ee_07db, 48'h0103_d1e2_7569, 48'h9fda_9de9_32f5
   };
 
-  function automatic bit [15:0] key_hash(bit [47:0] key);
+  function automatic bit [15:0] key_hash(bit [47:0] key);  /*verilator no_inline_task*/
     bit [15:0] hash;
     for (int i = 0; i < 16; i++) begin
       hash[i] = ^(key & HASH_MASK[i]);
@@ -61,12 +61,12 @@ package pds_tb_pkg;
     return hash;
   endfunction
 
-  function automatic int key_slice(bit [47:0] key);
+  function automatic int key_slice(bit [47:0] key);  /*verilator no_inline_task*/
     bit [15:0] hash = key_hash(key);
     return int'(hash[1:0]);
   endfunction
 
-  function automatic string code_name(bit [2:0] code);
+  function automatic string code_name(bit [2:0] code);  /*verilator no_inline_task*/
     case (code)
       DELIVER: return "DELIVER";
       DELIVER_DUP: return "DELIVER_DUP";
@@ -79,7 +79,7 @@ package pds_tb_pkg;
     endcase
   endfunction
 
-  function automatic string reason_name(bit [2:0] reason);
+  function automatic string reason_name(bit [2:0] reason);  /*verilator no_inline_task*/
     case (reason)
       COALESCE: return "COALESCE";
       GAP: return "GAP";
@@ -133,12 +133,12 @@ package pds_tb_pkg;
     bit [8:0] pdc;
   } decision_t;
 
-  function automatic string ack_text(ack_t a);
+  function automatic string ack_text(ack_t a);  /*verilator no_inline_task*/
     return $sformatf("{key %08h_%04h pdc %03h psn %08h %s base %0d sack %08h}", a.src_addr, a.src_pdc, a.pdc,
                      a.psn, reason_name(a.reason), a.sack_base, a.sack);
   endfunction
 
-  function automatic string cls_text(cls_t c);
+  function automatic string cls_text(cls_t c);  /*verilator no_inline_task*/
     return $sformatf("{key %08h_%04h pdc %03h reason %0d}", c.src_addr, c.src_pdc, c.pdc, c.reason);
   endfunction
 
@@ -408,20 +408,22 @@ package pds_tb_pkg;
       end
     endfunction
 
+    function void reclaim_one(int slice);
+      bit [47:0] victim = closed_order[slice].pop_front();
+      int found_slice;
+      int index;
+      void'(reclaims[slice].pop_front());
+      if (lookup(victim, found_slice, index)) begin
+        remove_key(slice, victim);
+        contexts[slice][index] = '{default: '0};
+        bitmaps[slice][index] = '0;
+      end
+      counters[slice][N_RECLAIMED]++;
+    endfunction
+
     function void apply_reclaims(int cycle);
       for (int s = 0; s < 4; s++) begin
-        while (reclaims[s].size() != 0 && cycle >= reclaims[s][0].refused + RECLAIM_CYCLES) begin
-          bit [47:0] victim = closed_order[s].pop_front();
-          int slice;
-          int index;
-          void'(reclaims[s].pop_front());
-          if (lookup(victim, slice, index)) begin
-            remove_key(s, victim);
-            contexts[s][index] = '{default: '0};
-            bitmaps[s][index] = '0;
-          end
-          counters[s][N_RECLAIMED]++;
-        end
+        while (reclaims[s].size() != 0 && cycle >= reclaims[s][0].refused + RECLAIM_CYCLES) reclaim_one(s);
       end
     endfunction
 
@@ -432,6 +434,22 @@ package pds_tb_pkg;
         end
       end
       return 0;
+    endfunction
+
+    // A header within RECLAIM_CYCLES of a refusal may or may not see the reclaim it asked for, when it
+    // opens a context or names the reclaimed key.
+    function bit reclaim_open(header_t h, int cycle);
+      bit [47:0] key = {h.src_addr, h.src_pdc};
+      int slice;
+      int index;
+      bit hit;
+      apply_reclaims(cycle);
+      hit = lookup(key, slice, index);
+      return reclaim_pending(slice, cycle, key, !hit && h.open_flag);
+    endfunction
+
+    function int slice_of(header_t h);
+      return key_slice({h.src_addr, h.src_pdc});
     endfunction
 
     // RECORDS
@@ -518,10 +536,8 @@ package pds_tb_pkg;
         plan_errors.push_back($sformatf("header of key %012h at edge %0d follows its event of edge %0d",
                                         key, cycle, event_cycle[key]));
       end
+      apply_reclaims(cycle);
       hit = lookup(key, slice, index);
-      if (reclaim_pending(slice, cycle, key, !hit && h.open_flag)) begin
-        plan_errors.push_back($sformatf("header of key %012h at edge %0d meets a reclaim in flight", key, cycle));
-      end
 
       // context creation
       if (!hit) begin
@@ -651,7 +667,9 @@ package pds_tb_pkg;
       bit [47:0] key = {e.src_addr, e.src_pdc};
       int slice;
       int index;
-      bit hit = lookup(key, slice, index);
+      bit hit;
+      apply_reclaims(cycle);
+      hit = lookup(key, slice, index);
       if (reclaim_pending(slice, cycle, key, 0)) begin
         plan_errors.push_back($sformatf("event of key %012h at edge %0d meets a reclaim in flight", key, cycle));
       end
@@ -807,9 +825,108 @@ package pds_tb_pkg;
     endfunction
   endclass
 
+
+  // BENCH STATE SHARED BY THE TESTS
+  // Helpers live in a class so that the simulator keeps one copy of their code.
+  class bench_state;
+    bit keep_going;
+    int errors;
+    int checks;
+    int cycle;
+    random_source rng;
+    pds_model model;
+    header_t hdr_plan[$];
+    event_t evt_plan[$];
+
+    function new(random_source rng, pds_model model);
+      this.rng = rng;
+      this.model = model;
+      keep_going = 0;
+      errors = 0;
+      checks = 0;
+      cycle = 0;
+    endfunction
+
+    function void mismatch(string text);
+      errors++;
+      $display("MISMATCH edge %0d: %s", cycle, text);
+      if (keep_going) return;
+      $display("BENCH FAIL");
+      $error("edge %0d: %s", cycle, text);
+      $finish;
+    endfunction
+
+    function void expect_equal(string what, longint unsigned seen, longint unsigned expected);
+      checks++;
+      if (seen != expected) mismatch($sformatf("%s is %0h, expected %0h", what, seen, expected));
+    endfunction
+
+    function bit [47:0] random_key(int slice);
+      bit [47:0] key;
+      for (int tries = 0; tries < 64; tries++) begin
+        key = {rng.word(), 16'(rng.word())};
+        if (slice < 0 || key_slice(key) == slice) return key;
+      end
+      return key;
+    endfunction
+
+    function bit [47:0] new_key(int slice);
+      bit [47:0] key;
+      int s;
+      int i;
+      for (int tries = 0; tries < 100; tries++) begin
+        key = random_key(slice);
+        if (!model.context_of(key, s, i)) return key;
+      end
+      return key;
+    endfunction
+
+    function bit [31:0] next_psn(bit [47:0] key);
+      int s;
+      int i;
+      void'(model.context_of(key, s, i));
+      return model.contexts[s][i].cumulative + 1;
+    endfunction
+
+    function void send(bit [47:0] key, bit [31:0] psn, bit [7:0] offset, bit [1:0] mode, bit open_flag,
+                       bit close_flag);
+      header_t h;
+      h.valid = 1;
+      {h.src_addr, h.src_pdc} = key;
+      h.dst_pdc = 16'(rng.word());
+      h.psn = psn;
+      h.psn_offset = offset;
+      h.mode = mode;
+      h.open_flag = open_flag;
+      h.close_flag = close_flag;
+      h.tag = 16'(rng.word());
+      hdr_plan.push_back(h);
+    endfunction
+
+    function void pause(int count);
+      repeat (count) hdr_plan.push_back('{default: '0});
+    endfunction
+
+    function void request(bit [47:0] key, bit op);
+      event_t e;
+      e.valid = 1;
+      {e.src_addr, e.src_pdc} = key;
+      e.op = op;
+      evt_plan.push_back(e);
+    endfunction
+
+    function void event_pause(int count);
+      repeat (count) evt_plan.push_back('{default: '0});
+    endfunction
+
+    function void one_packet_connections(int count, int slice);
+      for (int i = 0; i < count; i++) send(new_key(slice), rng.word(), 0, 2'(rng.word()), 1, 1);
+    endfunction
+  endclass
+
   // COLLIDING KEYS
   // The hash is linear, so keys that differ by a null-space vector of the mask matrix share every hash bit.
-  function automatic void null_space(output bit [47:0] vectors[$]);
+  function automatic void null_space(output bit [47:0] vectors[$]);  /*verilator no_inline_task*/
     bit [15:0] basis_column [16];
     bit [47:0] basis_key [16];
     bit basis_used [16];
