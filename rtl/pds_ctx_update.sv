@@ -457,7 +457,7 @@ module pds_ctx_update
     upper_run = prefix_and(base.bitmap | ~above);
     lower_run = prefix_and(base.bitmap & ~at_or_above);
     wraps = upper_run[W-1];
-    run_mask = (upper_run & at_or_above) | (lower_run & ~at_or_above & {W{wraps}});
+    run_mask = (upper_run & at_or_above) | (lower_run & {W{wraps}});
     if (wraps) begin
       run_end = first_clear(lower_run);
     end else begin
