@@ -11,7 +11,9 @@ Timing budgets and the floorplan are in the specification.
 
 While a valid output is low, the data outputs of its interface are zero
 (``dec_``, ``ack_`` and ``cls_`` fields), and ``reg_rdata`` is zero while
-``reg_ack`` is low.
+``reg_ack`` is low. In a core reset the valid outputs fall at once with the
+reset, and the data outputs are zero from the first ``clk_core`` edge of the
+reset.
 
 Numbers are unsigned unless stated. PSN arithmetic is modulo 2\ :sup:`32`,
 and "d" below is the difference of two PSNs taken as a signed 32-bit number.
@@ -199,7 +201,7 @@ stable until ``reg_ack`` is high. It then lowers ``reg_req``, and the block
 lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. The
 request crosses into ``clk_core`` through two-flop synchronizers, the access
 takes place there, and the acknowledge crosses back the same way, so an access
-takes about three ``clk_reg`` cycles. ``reg_rdata`` is zero for a write.
+takes about four ``clk_reg`` cycles. ``reg_rdata`` is zero for a write.
 
 Payload bus (``clk_mac``)
 -------------------------
@@ -405,9 +407,10 @@ Address    Name        Type Reset    Fields
 ========== =========== ==== ======== ===========================================
 0x00       ID          RO   50445301 Block identifier
 0x04       CTRL        RW   00000004 [7:0] ACK_COALESCE (0 acts as 1)
-0x08       STATUS      RO   0        [0] INIT_DONE, [15:8] acknowledgment queue
-                                     entries used, [23:16] close queue entries
-                                     used
+0x08       STATUS      RO   0        [0] INIT_DONE, [15:8] acknowledgment
+                                     records not yet taken at the port (at
+                                     most 128), [23:16] close records not yet
+                                     taken (at most 64)
 0x0C       PARAMS      RO   see text [7:0] BITMAP_WINDOW, [15:8] contexts per
                                      slice (128), [23:16] stash entries (32)
 0x10       HDR_COUNT   RW   0        Headers accepted
