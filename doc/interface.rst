@@ -81,19 +81,17 @@ Port          Dir   Width  Description
 ``dec_pdc`` is the context that handled the header. It is zero for
 ``NO_CONTEXT`` and ``TABLE_FULL``.
 
-==== ============== ==========================================================
-Code Name           Meaning
-==== ============== ==========================================================
-0    ``DELIVER``    New PSN accepted and delivered
+==== =============== ======================================================================
+Code Name            Meaning
+==== =============== ======================================================================
+0    ``DELIVER``     New PSN accepted and delivered
 1    ``DELIVER_DUP`` Duplicate in idempotent mode, delivered and flagged
-2    ``DROP_DUP``   Duplicate, dropped and flagged (also every header to a
-                    closed context)
-3    ``DROP_ORDER`` Ordered mode, PSN ahead of the next expected PSN, dropped
-4    ``DROP_WINDOW`` Unordered or idempotent mode, PSN beyond the window,
-                    dropped
-5    ``NO_CONTEXT`` No context for the key and no open flag
-6    ``TABLE_FULL`` Open flag, no context, and no free index or no free slot
-==== ============== ==========================================================
+2    ``DROP_DUP``    Duplicate, dropped and flagged (also every header to a closed context)
+3    ``DROP_ORDER``  Ordered mode, PSN ahead of the next expected PSN, dropped
+4    ``DROP_WINDOW`` Unordered or idempotent mode, PSN beyond the window, dropped
+5    ``NO_CONTEXT``  No context for the key and no open flag
+6    ``TABLE_FULL``  Open flag, no context, and no free index or no free slot
+==== =============== ======================================================================
 
 Send-side events (north edge, ``clk_core``)
 -------------------------------------------
