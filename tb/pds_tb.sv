@@ -373,6 +373,12 @@ module pds_tb;
     if (ack_valid && ack_match.pending() == 0 && work_queue.size() == 0) begin
       mismatch($sformatf("acknowledgment %s with none expected", ack_text(ack_t'(ack_seen()))));
     end
+    if (ack_valid && !ack_ready && work_queue.size() == 0) begin
+      bench.checks++;
+      if (!ack_match.take(ack_seen(), expected, 0)) begin
+        mismatch($sformatf("acknowledgment %s shown out of order, expected %s", ack_text(ack_t'(ack_seen())), expected));
+      end
+    end
     if (ack_take) begin
       bench.checks++;
       if (!ack_match.take(ack_seen(), expected)) begin
@@ -388,6 +394,12 @@ module pds_tb;
     cls_take = cls_valid && cls_ready;
     if (cls_valid && cls_match.pending() == 0 && work_queue.size() == 0) begin
       mismatch($sformatf("close record %s with none expected", cls_text(cls_t'(cls_seen()))));
+    end
+    if (cls_valid && !cls_ready && work_queue.size() == 0) begin
+      bench.checks++;
+      if (!cls_match.take(cls_seen(), expected, 0)) begin
+        mismatch($sformatf("close record %s shown out of order, expected %s", cls_text(cls_t'(cls_seen())), expected));
+      end
     end
     if (cls_take) begin
       bench.checks++;
@@ -1191,6 +1203,7 @@ module pds_tb;
     bit [47:0] keys[4];
     bit [47:0] key;
     bit [47:0] held_key;
+    bit [47:0] pressure[8];
     bit [31:0] value;
     bit [31:0] events_before;
     reset_all();
@@ -1243,6 +1256,20 @@ module pds_tb;
     expect_equal("STATUS acknowledgment entries when full", value[15:8],
                  ack_match.pending() > ACK_QUEUE ? ACK_QUEUE : ack_match.pending());
     ack_ready_percent = 100;
+    settle();
+
+    // two records a cycle against queues that drain slowly
+    reset_all();
+    for (int k = 0; k < 8; k++) begin
+      pressure[k] = bench.new_key(k % 4);
+      bench.send(pressure[k], 32'h700, 0, 2'd1, 1, 0);
+    end
+    settle();
+    ack_ready_percent = 20;
+    cls_ready_percent = 30;
+    bench.one_packet_connections(200, -1);
+    for (int k = 0; k < 200; k++) bench.request(pressure[k % 8], 0);
+    drain_plans();
     settle();
 
     // the close queue full
@@ -2017,7 +2044,7 @@ module pds_tb;
       "forward": test_forward();
       "event_wait": test_event_wait();
       "selective": test_selective();
-      "cases": test_cases();
+      "cases", "registers": test_cases();
       "mixed": test_mixed();
       default: mismatch($sformatf("unknown run %s", name));
     endcase
@@ -2025,7 +2052,8 @@ module pds_tb;
 
   // RUN SELECTION
   initial begin : watchdog
-    real limit_us = 200.0;
+    real limit_us;
+    limit_us = 200.0;
     if ($value$plusargs("limit_us=%f", limit_us)) begin
     end
     #(limit_us * 1000.0);
@@ -2033,14 +2061,15 @@ module pds_tb;
   end
 
   initial begin : main
-    int seed = 1;
+    int seed;
+    seed = 1;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
     end
     // The register port runs at its own 100 MHz where it is under test, and faster where it only
     // reads the counters at the end.
-    if (test_name != "cases" && test_name != "reset_reg") reg_period_ns = 4.0;
+    if (test_name != "cases" && test_name != "registers" && test_name != "reset_reg") reg_period_ns = 4.0;
     rng = new(64'(seed) * 64'h1000_0001 + 64'h5eed);
     model = new(128);
     bench = new(rng, model);
@@ -2058,7 +2087,7 @@ module pds_tb;
     run_test(test_name);
     if (bench.errors == 0 && bench.checks == 0) mismatch("no check was made");
     if (bench.errors == 0) begin
-      $display("run %s: %0d checks, %0d clk_core cycles", test_name, bench.checks, cycle_count);
+      $display("run %s: %0d checks, %0d clk_core cycles, %0.0f ns", test_name, bench.checks, cycle_count, $realtime);
       $display("BENCH PASS");
     end else begin
       $display("run %s: %0d mismatches", test_name, bench.errors);

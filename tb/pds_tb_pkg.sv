@@ -244,15 +244,15 @@ package pds_tb_pkg;
       return 1;
     endfunction
 
-    // Returns 1 and removes the entry when the record may leave now.
-    function bit take(bit [127:0] record, output string expected);
+    // Returns 1 when the record may leave now, and removes its entry if asked to.
+    function bit take(bit [127:0] record, output string expected, input bit remove = 1);
       if (header_head_eligible() && headers[0].record == record) begin
-        headers.pop_front();
+        if (remove) headers.pop_front();
         return 1;
       end
       foreach (events[i]) begin
         if (event_eligible(i) && events[i].record == record) begin
-          events.delete(i);
+          if (remove) events.delete(i);
           return 1;
         end
       end
@@ -428,7 +428,7 @@ package pds_tb_pkg;
     endfunction
 
     function bit reclaim_pending(int slice, int cycle, bit [47:0] key, bit any_key);
-      foreach (reclaims[slice][i]) begin
+      for (int i = 0; i < reclaims[slice].size(); i++) begin
         if (cycle > reclaims[slice][i].refused && cycle < reclaims[slice][i].refused + RECLAIM_CYCLES) begin
           if (any_key || reclaims[slice][i].victim == key) return 1;
         end
