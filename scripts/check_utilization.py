@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import check_floorplan as floorplan
+from check_common import CannotRun, Report, kit_lefs, latest, run, stage_of, ROUTED_STAGES
+
+TARGET = 0.53
+TOLERANCE = 0.02
+CHANNEL_UM = 12.0
+
+
+def check_slice(report, layout, masters):
+    core = floorplan.core_box(layout, masters)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    areas = defaultdict(float)
+    for component in layout["components"].values():
+        width, height = masters[component["master"]]["size"]
+        areas[floorplan.kind(masters, component["master"])] += width * height
+    used = areas["cell"] + areas["tap"] + areas["macro"]
+    report.item("utilization", abs(used / core_area - TARGET) <= TOLERANCE,
+                f"{100 * used / core_area:.1f}% ({areas['cell']:.0f} um2 of cells, {areas['tap']:.0f} of taps and "
+                f"{areas['macro']:.0f} of macros over a {core_area:.0f} um2 core; fill left out; target "
+                f"{100 * TARGET:.0f}% within {100 * TOLERANCE:.0f} points)")
+
+
+def check_top(report, layout, masters):
+    boxes = {name: floorplan.box_of(layout, masters, name) for name, component in layout["components"].items()
+             if component["master"] == "pds_slice"}
+    if len(boxes) != 4:
+        raise CannotRun(f"{len(boxes)} slices placed in the DEF, not 4")
+    middle = (layout["die"][1] + layout["die"][3]) / 2
+    for row in ("north", "south"):
+        names = sorted((name for name, box in boxes.items() if (box[1] > middle) == (row == "north")),
+                       key=lambda name: boxes[name][0])
+        if len(names) != 2:
+            raise CannotRun(f"the {row} row holds {len(names)} slices, not 2")
+        west, east = (boxes[name] for name in names)
+        width = east[0] - west[2]
+        report.item(f"channel/{row}", 0 < width <= CHANNEL_UM,
+                    f"{width:.2f} um between {names[0]} and {names[1]} ({CHANNEL_UM:g} at most)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Slice utilization and top channel widths from a DEF.")
+    parser.add_argument("level", choices=("pds_slice", "pds"))
+    parser.add_argument("--def", dest="def_file", help="default: the latest stage's DEF under build/LEVEL")
+    parser.add_argument("--lef", action="append", help="replaces the kit's LEFs and the slice abstract; give once a file")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+    report = Report("check_utilization", args.level, args.pending)
+
+    def body():
+        path, stage = (Path(args.def_file), stage_of(args.def_file)) if args.def_file else latest(args.level, "def")
+        lefs = args.lef or kit_lefs() + ([Path("build/pds_slice/abstract/pds_slice.lef")] if args.level == "pds" else [])
+        masters = floorplan.read_lefs(lefs)
+        layout = floorplan.read_def(path)
+        print(f"{args.level}: {path} ({stage})")
+        if stage not in ROUTED_STAGES + ("unknown",):
+            report.note(f"the {stage} database stands in for the routed one, which is not built yet")
+        if args.level == "pds_slice":
+            check_slice(report, layout, masters)
+        else:
+            check_top(report, layout, masters)
+        return report.finish("UTILIZATION", f" ({stage})")
+
+    return run("UTILIZATION", args.level, body)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
