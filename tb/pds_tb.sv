@@ -166,7 +166,7 @@ module pds_tb;
   } work_t;
   work_t work_queue[$];
 
-  // observed counts, mirrored in the global counters
+  // observed counts, as in the global counters
   bit [31:0] hdr_count = 0;
   bit [31:0] evt_count = 0;
   bit [31:0] ack_count = 0;
@@ -837,7 +837,7 @@ module pds_tb;
   endtask
 
   task automatic set_coalesce(input bit [7:0] value);
-    reg_write_word(A_CTRL, {24'h0, value});
+    reg_write_word(ADDR_CTRL, {24'h0, value});
     model.coalesce = value;
   endtask
 
@@ -908,12 +908,12 @@ module pds_tb;
     rst_reg_n = 1;
     @(negedge clk_core);
     rst_core_n = 1;
-    reg_read(A_PARAMS, value);
+    reg_read(ADDR_PARAMS, value);
     if (value[7:0] != 64 && value[7:0] != 128) mismatch($sformatf("PARAMS.BITMAP_WINDOW is %0d", value[7:0]));
     else model.window = value[7:0];
     expect_equal("PARAMS contexts per slice", value[15:8], 128);
     expect_equal("PARAMS stash entries", value[23:16], 32);
-    reg_read(A_STATUS, value);
+    reg_read(ADDR_STATUS, value);
     if (!core_ready_seen) expect_equal("STATUS.INIT_DONE during initialization", value[0], 0);
     do_await_core_ready();
   endtask
@@ -921,17 +921,17 @@ module pds_tb;
   // Reads every counter and the status at rest and compares them with the bench's own count.
   task automatic do_check_registers(bit slices);
     bit [31:0] value;
-    reg_expect(A_ID, ID_VALUE);
-    reg_expect(A_CTRL, {24'h0, model.coalesce}, 32'hff);
-    reg_read(A_STATUS, value);
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_expect(ADDR_CTRL, {24'h0, model.coalesce}, 32'hff);
+    reg_read(ADDR_STATUS, value);
     expect_equal("STATUS.INIT_DONE", value[0], 1);
     expect_equal("STATUS acknowledgment entries used", value[15:8], ack_match.pending());
     expect_equal("STATUS close entries used", value[23:16], cls_match.pending());
-    reg_expect(A_HDR_COUNT, hdr_count);
-    reg_expect(A_EVT_COUNT, evt_count);
-    reg_expect(A_ACK_COUNT, ack_count);
-    reg_expect(A_CLS_COUNT, cls_count);
-    reg_expect(A_STALL_COUNT, stall_count);
+    reg_expect(ADDR_HDR_COUNT, hdr_count);
+    reg_expect(ADDR_EVT_COUNT, evt_count);
+    reg_expect(ADDR_ACK_COUNT, ack_count);
+    reg_expect(ADDR_CLS_COUNT, cls_count);
+    reg_expect(ADDR_STALL_COUNT, stall_count);
     if (slices) begin
       for (int s = 0; s < 4; s++) begin
         for (int n = 0; n < 8; n++) begin
@@ -1045,6 +1045,8 @@ module pds_tb;
   task automatic test_reset_core();
     bit [31:0] value;
     bit [47:0] key;
+    bit [47:0] keys[$];
+    bit [47:0] old_keys[$];
     int ready_cycle;
     reset_all();
     set_coalesce(2);
@@ -1053,8 +1055,13 @@ module pds_tb;
     ack_ready_percent = 70;
     cls_ready_percent = 70;
     cycles(300);
+    old_keys.delete();
+    for (int s = 0; s < 4; s++) begin
+      live_keys(s, keys);
+      for (int i = 0; i < keys.size() && i < 4; i++) old_keys.push_back(keys[i]);
+    end
 
-    // fall 0.2 ns before an edge with traffic in flight
+    // reset just before an edge
     @(negedge clk_core);
     #(period_ns / 2.0 - 0.2);
     rst_core_n = 0;
@@ -1069,14 +1076,14 @@ module pds_tb;
     bench.send(key, 32'h0000_0100, 0, 2'd1, 1, 0);
     bench.request(key, 0);
 
-    // a register read raised during reset is served after it
+    // register read across the reset
     fork
       begin
-        reg_read(A_CTRL, value);
+        reg_read(ADDR_CTRL, value);
         expect_equal("CTRL read across the core reset", value, CTRL_RESET);
-        reg_read(A_HDR_COUNT, value);
+        reg_read(ADDR_HDR_COUNT, value);
         if (!core_ready_seen) expect_equal("HDR_COUNT during initialization", value, 0);
-        reg_read(A_STATUS, value);
+        reg_read(ADDR_STATUS, value);
         if (!core_ready_seen) expect_equal("STATUS.INIT_DONE during initialization", value[0], 0);
       end
       begin
@@ -1090,6 +1097,10 @@ module pds_tb;
     cycles(4);
     expect_equal("edge of the first header after reset", last_hdr_cycle, ready_cycle);
     expect_equal("edge of the first event after reset", last_evt_cycle, first_evt_ready_cycle);
+
+    // old contexts gone
+    foreach (old_keys[i]) bench.send(old_keys[i], rng.word(), 0, 2'd1, 0, 0);
+    foreach (old_keys[i]) if (i % 3 == 0) bench.send(old_keys[i], 32'h40, 0, 2'd0, 1, 0);
     settle();
     check_registers(0);
 
@@ -1128,8 +1139,8 @@ module pds_tb;
     ack_ready_percent = 80;
     cycles(100);
 
-    // a write dropped before its acknowledge
-    address = slice_counter_address(3, N_RECLAIMED);
+    // write dropped before acknowledge
+    address = slice_counter_address(3, COUNTER_RECLAIMED);
     fork
       begin
         reg_access(1, address, 32'ha5a5_0001, ignored, done);
@@ -1148,19 +1159,19 @@ module pds_tb;
       end
     join
 
-    // a request raised in the first cycle after the reset ends
+    // access right after the reset
     reg_access(0, address, 0, value, done);
     if (!done) mismatch("read after rst_reg_n dropped");
     if (value != 0 && value != 32'ha5a5_0001) mismatch($sformatf("interrupted write left %08h", value));
-    model.counters[3][N_RECLAIMED] = value;
+    model.counters[3][COUNTER_RECLAIMED] = value;
     reg_write_word(address, 32'ha5a5_0002);
-    model.counters[3][N_RECLAIMED] = 32'ha5a5_0002;
+    model.counters[3][COUNTER_RECLAIMED] = 32'ha5a5_0002;
     reg_expect(address, 32'ha5a5_0002);
 
-    // a read dropped while its acknowledge is high
+    // read dropped with acknowledge high
     fork
       begin
-        reg_access(0, A_ID, 0, value, done);
+        reg_access(0, ADDR_ID, 0, value, done);
         if (done) expect_equal("ID read as rst_reg_n falls", value, ID_VALUE);
       end
       begin
@@ -1176,7 +1187,7 @@ module pds_tb;
         rst_reg_n = 1;
       end
     join
-    reg_access(0, A_CTRL, 0, value, done);
+    reg_access(0, ADDR_CTRL, 0, value, done);
     if (!done) mismatch("read of CTRL after rst_reg_n dropped");
     expect_equal("CTRL across rst_reg_n", value, 3);
     cycles(200);
@@ -1184,7 +1195,8 @@ module pds_tb;
     check_registers();
   endtask
 
-  // R1: ACKNOWLEDGMENT SPACE
+  // ACKNOWLEDGMENT SPACE
+
   // Waits until headers have stopped being taken for a while with more of them offered.
   task automatic do_wait_stalled();
     int waited = 0;
@@ -1209,7 +1221,7 @@ module pds_tb;
     reset_all();
     set_coalesce(1);
 
-    // six-packet connections back to back into one slice
+    // six-packet connections, one slice
     for (int k = 0; k < 4; k++) keys[k] = bench.new_key(2);
     for (int k = 0; k < 4; k++) begin
       for (int p = 0; p < 6; p++) bench.send(keys[k], 32'h10 * k + p, 8'(p), 2'd0, p == 0, p == 5);
@@ -1221,7 +1233,7 @@ module pds_tb;
     end
     settle();
 
-    // acknowledgments held back for 150 cycles across a retirement
+    // acknowledgments held back 150 cycles
     ack_ready_percent = 0;
     key = bench.new_key(0);
     for (int p = 0; p < 10; p++) begin
@@ -1230,18 +1242,18 @@ module pds_tb;
     end
     drain_plans();
     cycles(50);
-    reg_read(A_STATUS, value);
+    reg_read(ADDR_STATUS, value);
     expect_equal("STATUS acknowledgment entries with ack_ready low", value[15:8], ack_match.pending());
     expect_equal("STATUS close entries with ack_ready low", value[23:16], cls_match.pending());
     while (ack_low_run < 150) @(core_tick);
     bench.send(key, 32'h1009, 9, 2'd0, 0, 1);
     settle();
 
-    // single-packet connections at one header per cycle
+    // one-packet connections every cycle
     bench.one_packet_connections(150, -1);
     settle();
 
-    // an acknowledgment request while the queue is full
+    // request while the queue is full
     held_key = bench.new_key(1);
     bench.send(held_key, 32'h500, 0, 2'd1, 1, 0);
     settle();
@@ -1252,13 +1264,13 @@ module pds_tb;
     events_before = evt_count;
     cycles(60);
     expect_equal("events accepted with the acknowledgment queue full", evt_count, events_before);
-    reg_read(A_STATUS, value);
+    reg_read(ADDR_STATUS, value);
     expect_equal("STATUS acknowledgment entries when full", value[15:8],
                  ack_match.pending() > ACK_QUEUE ? ACK_QUEUE : ack_match.pending());
     ack_ready_percent = 100;
     settle();
 
-    // two records a cycle against queues that drain slowly
+    // two records a cycle
     reset_all();
     for (int k = 0; k < 8; k++) begin
       pressure[k] = bench.new_key(k % 4);
@@ -1272,17 +1284,17 @@ module pds_tb;
     drain_plans();
     settle();
 
-    // the close queue full
+    // close queue full
     cls_ready_percent = 0;
     bench.one_packet_connections(90, -1);
     wait_stalled();
-    reg_read(A_STATUS, value);
+    reg_read(ADDR_STATUS, value);
     expect_equal("STATUS close entries when full", value[23:16],
                  cls_match.pending() > CLOSE_QUEUE ? CLOSE_QUEUE : cls_match.pending());
     cls_ready_percent = 100;
     settle();
 
-    // coalescing 0 acts as 1, then 3
+    // coalescing 0, then 3
     set_coalesce(0);
     key = bench.new_key(3);
     for (int p = 0; p < 4; p++) bench.send(key, 32'h2000 + p, 8'(p), 2'd3, p == 0, 0);
@@ -1294,7 +1306,7 @@ module pds_tb;
     check_registers();
   endtask
 
-  // R2: TABLE CAPACITY
+  // TABLE CAPACITY
   function automatic void colliding_keys(bit [47:0] base, int count, output bit [47:0] keys[$]);
     bit [47:0] vectors[$];
     null_space(vectors);
@@ -1335,7 +1347,7 @@ module pds_tb;
       if (key_hash(same[j]) != key_hash(base)) mismatch("bench: colliding keys do not share their hash");
     end
 
-    // keys that share one slot pair: two ways, the stash, then a refusal
+    // one slot pair shared
     for (int j = 0; j < 35; j++) bench.send(same[j], 32'h1000, 0, 2'd1, 1, 0);
     bench.pause(2);
     keys = same[0:33];
@@ -1344,7 +1356,7 @@ module pds_tb;
     bench.send(same[34], 32'h1001, 0, 2'd1, 0, 0);
     settle();
 
-    // random keys up to 128 live contexts, with other slices in between
+    // random keys up to 128
     while (model.live_contexts(0) < 128) begin
       int missing = 128 - model.live_contexts(0);
       for (int j = 0; j < missing; j++) begin
@@ -1362,7 +1374,7 @@ module pds_tb;
     end
     settle();
 
-    // retire a stash key, then a way-0 key; refusals reclaim them oldest first
+    // reclaims, oldest first
     bench.request(same[5], 1);
     bench.event_pause(12);
     bench.request(same[0], 0);
@@ -1389,7 +1401,7 @@ module pds_tb;
     check_registers();
   endtask
 
-  // R3: LATE DUPLICATES AND RECLAIM
+  // LATE DUPLICATES AND RECLAIM
   task automatic test_duplicate();
     bit [47:0] key;
     bit [47:0] other;
@@ -1397,7 +1409,7 @@ module pds_tb;
     bit [47:0] refused;
     reset_all();
 
-    // a one-packet connection and its duplicate 1 to 8 cycles later
+    // duplicates 1 to 8 cycles late
     for (int d = 1; d <= 8; d++) begin
       key = bench.new_key(-1);
       bench.send(key, 32'd1000, 0, 2'd0, 1, 1);
@@ -1413,14 +1425,14 @@ module pds_tb;
     end
     settle();
 
-    // and 1,000 cycles later
+    // duplicate 1,000 cycles late
     key = bench.new_key(-1);
     bench.send(key, 32'd1000, 0, 2'd0, 1, 1);
     bench.pause(999);
     bench.send(key, 32'd1000, 0, 2'd0, 1, 1);
     settle();
 
-    // two first packets with one key
+    // two first packets
     for (int d = 1; d <= 6; d++) begin
       key = bench.new_key(-1);
       bench.send(key, 32'd2000, 0, 2'd1, 1, 0);
@@ -1434,7 +1446,7 @@ module pds_tb;
     end
     settle();
 
-    // slice 1 runs out of indices while closed contexts remain
+    // free list exhausted
     while (model.live_contexts(1) < 100) begin
       bench.one_packet_connections(100 - model.live_contexts(1), 1);
       settle();
@@ -1462,7 +1474,7 @@ module pds_tb;
     check_registers();
   endtask
 
-  // R4: BACK-TO-BACK UPDATES OF ONE CONTEXT
+  // BACK-TO-BACK UPDATES OF ONE CONTEXT
   bit [47:0] filler_keys[4][2];
   bit [31:0] filler_psn[4][2];
 
@@ -1505,7 +1517,7 @@ module pds_tb;
       for (int kind = 0; kind < 3; kind++) begin
         slice = rng.below(4);
 
-        // in order, ordered mode, with retirement
+        // ordered, in order
         key = bench.new_key(slice);
         p = rng.word();
         for (int n = 0; n < 4; n++) begin
@@ -1516,7 +1528,7 @@ module pds_tb;
         spaced(gap, kind, slice);
         bench.send(key, p + 4, 4, 2'd0, 0, 0);
 
-        // reverse order in unordered mode
+        // unordered, reversed
         key = bench.new_key(slice);
         p = rng.word();
         bench.send(key, p + 3, 3, 2'd1, 1, 0);
@@ -1525,7 +1537,7 @@ module pds_tb;
           bench.send(key, p + n, 8'(n), 2'd1, 0, 0);
         end
 
-        // duplicates, dropped and delivered
+        // duplicates
         for (int mode = 1; mode <= 2; mode++) begin
           key = bench.new_key(slice);
           p = rng.word();
@@ -1540,7 +1552,7 @@ module pds_tb;
           bench.send(key, p + 1, 0, 2'(mode), 0, 1);
         end
 
-        // gaps in ordered mode and the window edge in unordered mode
+        // ordered gap and window edge
         key = bench.new_key(slice);
         p = rng.word();
         bench.send(key, p, 0, 2'd3, 1, 0);
@@ -1562,7 +1574,7 @@ module pds_tb;
         spaced(gap, kind, slice);
         bench.send(key, p + window + 1, 0, 2'd1, 0, 0);
 
-        // coalescing count across back-to-back deliveries
+        // coalescing count
         key = bench.new_key(slice);
         p = rng.word();
         for (int n = 0; n < 9; n++) begin
@@ -1570,7 +1582,7 @@ module pds_tb;
           spaced(gap, kind, slice);
         end
 
-        // two contexts of one slice interleaved
+        // two contexts interleaved
         key = bench.new_key(slice);
         second = bench.new_key(slice);
         p = rng.word();
@@ -1581,7 +1593,7 @@ module pds_tb;
           spaced(gap, kind, slice);
         end
 
-        // two new keys for one slot pair
+        // two new keys, one slot
         colliding_keys(bench.new_key(slice), 3, pair);
         bench.send(pair[1], 32'h10, 0, 2'd1, 1, 0);
         spaced(gap, kind, slice);
@@ -1591,7 +1603,7 @@ module pds_tb;
         bench.send(pair[2], 32'h21, 0, 2'd1, 0, 1);
         drain_plans();
 
-        // events after headers, and after each other
+        // events behind headers
         key = bench.new_key(slice);
         p = rng.word();
         bench.send(key, p + 1, 1, 2'd1, 1, 0);
@@ -1612,7 +1624,7 @@ module pds_tb;
     check_registers();
   endtask
 
-  // R6: EVENTS WAITING ON A BUSY SLICE
+  // EVENTS WAITING ON A BUSY SLICE
   task automatic test_event_wait();
     bit [47:0] busy[8];
     bit [47:0] waiting[3];
@@ -1638,7 +1650,7 @@ module pds_tb;
     end
     settle();
 
-    // one header per cycle into slice 0, with events to it and to the others
+    // one slice busy every cycle
     event_cycles.delete();
     event_slices.delete();
     burst_start = cycle_count + 1;
@@ -1663,7 +1675,7 @@ module pds_tb;
     drain_plans();
     burst_end = last_hdr_cycle;
 
-    // each event to slice 0 gets one bubble within 8 cycles of waiting, and nothing else stalls
+    // Each event to slice 0 gets one bubble within its wait, and nothing else stalls.
     foreach (hdr_low_cycles[i]) begin
       if (hdr_low_cycles[i] >= burst_start && hdr_low_cycles[i] <= burst_end) bubbles.push_back(hdr_low_cycles[i]);
     end
@@ -1689,7 +1701,7 @@ module pds_tb;
     check_registers();
   endtask
 
-  // R11: SELECTIVE FIELD AND BASE
+  // SELECTIVE FIELD AND BASE
   task automatic test_selective();
     bit [47:0] key;
     bit [31:0] p;
@@ -1698,7 +1710,7 @@ module pds_tb;
     reset_all();
     window = model.window;
 
-    // a gap with arrivals well past it
+    // gap with arrivals past 32
     key = bench.new_key(1);
     p = rng.word();
     bench.send(key, p, 0, 2'd1, 1, 0);
@@ -1713,7 +1725,7 @@ module pds_tb;
     bench.send(key, p + 40, 0, 2'd1, 0, 0);
     settle();
 
-    // arrivals beyond 32 only, and beyond the last base
+    // arrivals beyond 32 only
     for (int shift = 0; shift < 3; shift++) begin
       key = bench.new_key(-1);
       p = 32'hffff_fff0 + 32'(rng.below(32));
@@ -1729,7 +1741,7 @@ module pds_tb;
     end
     settle();
 
-    // ordered mode reports its gaps with an empty field
+    // ordered gaps
     key = bench.new_key(3);
     p = rng.word();
     bench.send(key, p, 0, 2'd0, 1, 0);
@@ -1737,7 +1749,7 @@ module pds_tb;
     bench.send(key, p + 1, 0, 2'd0, 0, 1);
     settle();
 
-    // a context filled by random arrivals
+    // random arrivals
     for (int c = 0; c < 4; c++) begin
       key = bench.new_key(c);
       p = rng.word();
@@ -1757,23 +1769,23 @@ module pds_tb;
     bit [47:0] key;
     bit [7:0] unmapped[$];
 
-    // reset values, then read-only registers ignore writes
+    // reset values, read-only registers
     check_registers(0);
-    reg_write_word(A_ID, 32'h0);
-    reg_expect(A_ID, ID_VALUE);
-    reg_write_word(A_STATUS, 32'hffff_ffff);
-    reg_expect(A_STATUS, 32'h1, 32'h00ff_ff01);
-    reg_read(A_PARAMS, earlier);
-    reg_write_word(A_PARAMS, ~earlier);
-    reg_expect(A_PARAMS, earlier);
+    reg_write_word(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_write_word(ADDR_STATUS, 32'hffff_ffff);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h00ff_ff01);
+    reg_read(ADDR_PARAMS, earlier);
+    reg_write_word(ADDR_PARAMS, ~earlier);
+    reg_expect(ADDR_PARAMS, earlier);
 
-    // read-write registers with complementary patterns
-    reg_write_word(A_CTRL, 32'h5a);
-    reg_expect(A_CTRL, 32'h5a, 32'hff);
-    reg_write_word(A_CTRL, 32'ha5);
-    reg_expect(A_CTRL, 32'ha5, 32'hff);
-    reg_write_word(A_CTRL, 32'h4);
-    for (int a = A_HDR_COUNT; a <= A_STALL_COUNT; a += 4) begin
+    // read-write registers
+    reg_write_word(ADDR_CTRL, 32'h5a);
+    reg_expect(ADDR_CTRL, 32'h5a, 32'hff);
+    reg_write_word(ADDR_CTRL, 32'ha5);
+    reg_expect(ADDR_CTRL, 32'ha5, 32'hff);
+    reg_write_word(ADDR_CTRL, 32'h4);
+    for (int a = ADDR_HDR_COUNT; a <= ADDR_STALL_COUNT; a += 4) begin
       reg_write_word(8'(a), 32'ha5a5_a5a5 ^ a);
       reg_expect(8'(a), 32'ha5a5_a5a5 ^ a);
       reg_write_word(8'(a), 32'h5a5a_5a5a ^ a);
@@ -1784,7 +1796,7 @@ module pds_tb;
     cls_count = 32'h5a5a_5a46;
     stall_count = 32'h5a5a_5a7a;
 
-    // slice counters near the top of their range, so that traffic wraps some of them
+    // Slice counters start near the top of their range, so that traffic wraps some of them.
     for (int s = 0; s < 4; s++) begin
       for (int n = 0; n < 8; n++) begin
         value = 32'hffff_ff00 | (s << 5) | (n << 2);
@@ -1793,7 +1805,7 @@ module pds_tb;
       end
     end
 
-    // unmapped addresses and the ignored low address bits
+    // unmapped and low address bits
     unmapped = '{8'h24, 8'h3c, 8'hc0, 8'hfc};
     foreach (unmapped[i]) begin
       reg_write_word(unmapped[i], 32'hffff_ffff);
@@ -1814,20 +1826,20 @@ module pds_tb;
     evt_percent = 0;
     cycles(20);
     earlier = hdr_count;
-    reg_write_word(A_HDR_COUNT, 32'h1000_0000);
+    reg_write_word(ADDR_HDR_COUNT, 32'h1000_0000);
     after = hdr_count;
     cycles(20);
     generator = 0;
     settle();
     total = hdr_count;
-    reg_read(A_HDR_COUNT, value);
+    reg_read(ADDR_HDR_COUNT, value);
     if (value < 32'h1000_0000 + (total - after) || value > 32'h1000_0000 + (total - earlier)) begin
       mismatch($sformatf("HDR_COUNT after a write during traffic is %08h, expected %08h to %08h", value,
                          32'h1000_0000 + (total - after), 32'h1000_0000 + (total - earlier)));
     end
     hdr_count = value;
 
-    // coalescing 0 acts as 1
+    // coalescing 0
     set_coalesce(0);
     key = bench.new_key(1);
     for (int p = 0; p < 5; p++) bench.send(key, 32'h300 + p, 8'(p), 2'd0, p == 0, p == 4);
@@ -1927,7 +1939,7 @@ module pds_tb;
     bit [47:0] keys[$];
     int window = model.window;
 
-    // a one-packet connection and its retransmission, and a two-packet one and its first packet again
+    // retransmissions after retirement
     distinct_keys(3, 16, keys);
     for (int d = 1; d <= 8; d++) begin
       step(32 * (d - 1), 0, d - 1, 1000, 0, 0, 1, 1);
@@ -1940,7 +1952,7 @@ module pds_tb;
     end
     play(keys);
 
-    // two open packets of one key
+    // two open packets
     distinct_keys(3, 16, keys);
     for (int d = 1; d <= 8; d++) begin
       step(32 * (d - 1), 0, d - 1, 1000, 0, 0, 1, 0);
@@ -1953,7 +1965,7 @@ module pds_tb;
     end
     play(keys);
 
-    // a close request, then late packets with the open flag
+    // close request, late packets
     distinct_keys(3, 1, keys);
     step(0, 0, 0, 1000, 0, 0, 1, 0);
     step(20, 2, 0);
@@ -1961,7 +1973,7 @@ module pds_tb;
     step(60, 0, 0, 1000, 0, 0, 1, 0);
     play(keys);
 
-    // sending beyond the window after a lost first packet
+    // beyond the window
     distinct_keys(3, 1, keys);
     step(0, 0, 0, 1000 + window, 8'(window), 1, 1, 0);
     step(20, 0, 0, 1000, 0, 1, 1, 0);
@@ -1969,7 +1981,7 @@ module pds_tb;
     step(60, 0, 0, 1000 + window, 8'(window), 1, 1, 0);
     play(keys);
 
-    // a reclaim, then a late packet of the reclaimed connection
+    // late packet after a reclaim
     distinct_keys(0, 2, keys);
     fill_around(0, 127, keys);
     settle();
@@ -1979,7 +1991,7 @@ module pds_tb;
     step(80, 0, 0, 1001, 1, 0, 1, 0);
     play(keys);
 
-    // a late duplicate around the reclaim of its context
+    // late duplicate around a reclaim
     slot_keys(1, keys);
     fill_around(1, 126, keys);
     settle();
@@ -1993,7 +2005,7 @@ module pds_tb;
     step(40, 0, 0, 1000, 0, 0, 1, 0);
     play(keys);
 
-    // a refusal soon after a retirement
+    // refusal right after retirement
     slot_keys(2, keys);
     fill_around(2, 126, keys);
     settle();

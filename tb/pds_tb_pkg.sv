@@ -19,25 +19,25 @@ package pds_tb_pkg;
   localparam bit [2:0] REQUEST = 3'd4;
 
   // SLICE COUNTERS
-  localparam int N_DELIVERED = 0;
-  localparam int N_DUPLICATE = 1;
-  localparam int N_DROPPED = 2;
-  localparam int N_NO_CONTEXT = 3;
-  localparam int N_TABLE_FULL = 4;
-  localparam int N_OPENED = 5;
-  localparam int N_RETIRED = 6;
-  localparam int N_RECLAIMED = 7;
+  localparam int COUNTER_DELIVERED = 0;
+  localparam int COUNTER_DUPLICATE = 1;
+  localparam int COUNTER_DROPPED = 2;
+  localparam int COUNTER_NO_CONTEXT = 3;
+  localparam int COUNTER_TABLE_FULL = 4;
+  localparam int COUNTER_OPENED = 5;
+  localparam int COUNTER_RETIRED = 6;
+  localparam int COUNTER_RECLAIMED = 7;
 
   // REGISTER ADDRESSES
-  localparam bit [7:0] A_ID = 8'h00;
-  localparam bit [7:0] A_CTRL = 8'h04;
-  localparam bit [7:0] A_STATUS = 8'h08;
-  localparam bit [7:0] A_PARAMS = 8'h0C;
-  localparam bit [7:0] A_HDR_COUNT = 8'h10;
-  localparam bit [7:0] A_EVT_COUNT = 8'h14;
-  localparam bit [7:0] A_ACK_COUNT = 8'h18;
-  localparam bit [7:0] A_CLS_COUNT = 8'h1C;
-  localparam bit [7:0] A_STALL_COUNT = 8'h20;
+  localparam bit [7:0] ADDR_ID = 8'h00;
+  localparam bit [7:0] ADDR_CTRL = 8'h04;
+  localparam bit [7:0] ADDR_STATUS = 8'h08;
+  localparam bit [7:0] ADDR_PARAMS = 8'h0C;
+  localparam bit [7:0] ADDR_HDR_COUNT = 8'h10;
+  localparam bit [7:0] ADDR_EVT_COUNT = 8'h14;
+  localparam bit [7:0] ADDR_ACK_COUNT = 8'h18;
+  localparam bit [7:0] ADDR_CLS_COUNT = 8'h1C;
+  localparam bit [7:0] ADDR_STALL_COUNT = 8'h20;
   localparam bit [31:0] ID_VALUE = 32'h5044_5301;
   localparam bit [31:0] CTRL_RESET = 32'h0000_0004;
 
@@ -418,7 +418,7 @@ package pds_tb_pkg;
         contexts[slice][index] = '{default: '0};
         bitmaps[slice][index] = '0;
       end
-      counters[slice][N_RECLAIMED]++;
+      counters[slice][COUNTER_RECLAIMED]++;
     endfunction
 
     function void apply_reclaims(int cycle);
@@ -502,7 +502,7 @@ package pds_tb_pkg;
       expect_t entry;
       contexts[slice][index].closed = 1;
       bitmaps[slice][index] = '0;
-      counters[slice][N_RETIRED]++;
+      counters[slice][COUNTER_RETIRED]++;
       closed_order[slice].push_back(contexts[slice][index].key);
       post_ack(slice, index, FINAL, cycle, from_event);
       record.src_addr = contexts[slice][index].key[47:16];
@@ -546,7 +546,7 @@ package pds_tb_pkg;
         int free_index = -1;
         int stash_entry = -1;
         if (!h.open_flag) begin
-          counters[slice][N_NO_CONTEXT]++;
+          counters[slice][COUNTER_NO_CONTEXT]++;
           decision.code = NO_CONTEXT;
           decision.pdc = '0;
           return decision;
@@ -565,7 +565,7 @@ package pds_tb_pkg;
         end
         if (free_index < 0) begin
           reclaim_t request;
-          counters[slice][N_TABLE_FULL]++;
+          counters[slice][COUNTER_TABLE_FULL]++;
           if (closed_order[slice].size() > reclaims[slice].size()) begin
             request.refused = cycle;
             request.victim = closed_order[slice][reclaims[slice].size()];
@@ -576,7 +576,7 @@ package pds_tb_pkg;
           return decision;
         end
         if (way0[slice][set0].valid && way1[slice][set1].valid && stash_entry < 0) begin
-          counters[slice][N_TABLE_FULL]++;
+          counters[slice][COUNTER_TABLE_FULL]++;
           decision.code = TABLE_FULL;
           decision.pdc = '0;
           return decision;
@@ -591,14 +591,14 @@ package pds_tb_pkg;
         contexts[slice][index].cumulative = h.psn - 32'(h.psn_offset) - 1;
         contexts[slice][index].key = key;
         bitmaps[slice][index] = '0;
-        counters[slice][N_OPENED]++;
+        counters[slice][COUNTER_OPENED]++;
       end
 
       decision.pdc = {slice[1:0], index[6:0]};
 
       // closed context
       if (contexts[slice][index].closed) begin
-        counters[slice][N_DUPLICATE]++;
+        counters[slice][COUNTER_DUPLICATE]++;
         decision.code = DROP_DUP;
         post_ack(slice, index, FINAL, cycle, 0);
         return decision;
@@ -614,20 +614,20 @@ package pds_tb_pkg;
         plan_errors.push_back($sformatf("header of key %012h at edge %0d is beyond the window on a set bit", key, cycle));
       end
       if (duplicate) begin
-        counters[slice][N_DUPLICATE]++;
+        counters[slice][COUNTER_DUPLICATE]++;
         if (contexts[slice][index].mode == 2'd2) begin
           decision.code = DELIVER_DUP;
-          counters[slice][N_DELIVERED]++;
+          counters[slice][COUNTER_DELIVERED]++;
         end else begin
           decision.code = DROP_DUP;
         end
       end else if (ordered ? distance != 0 : distance >= window) begin
         decision.code = ordered ? DROP_ORDER : DROP_WINDOW;
-        counters[slice][N_DROPPED]++;
+        counters[slice][COUNTER_DROPPED]++;
         gap = 1;
       end else begin
         decision.code = DELIVER;
-        counters[slice][N_DELIVERED]++;
+        counters[slice][COUNTER_DELIVERED]++;
         delivered = 1;
         gap = distance > 0;
       end
@@ -675,7 +675,7 @@ package pds_tb_pkg;
       end
       event_cycle[key] = cycle;
       if (!hit) begin
-        counters[slice][N_NO_CONTEXT]++;
+        counters[slice][COUNTER_NO_CONTEXT]++;
         return;
       end
       if (contexts[slice][index].closed) begin
@@ -686,7 +686,7 @@ package pds_tb_pkg;
       else retire(slice, index, 1'b1, cycle, 1);
     endfunction
 
-    // Queries for the stimulus
+    // queries for the stimulus
     function bit context_of(bit [47:0] key, output int slice, output int index);
       return lookup(key, slice, index);
     endfunction
