@@ -95,6 +95,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),gplace,scan/$(leve
 STAGE_REPORT = flow/util/stage_report.py flow/util/cell_stats.py flow/util/path_summary.py
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,gplace/$(level).odb,$(STAGE_REPORT))))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),cts,place/$(level).odb,flow/clock_procs.tcl $(STAGE_REPORT))))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),route,cts/$(level).odb,flow/clock_procs.tcl $(STAGE_REPORT))))
 
 # SLICE VIEWS FOR THE TOP
 # LEF abstract once, and one timing model per corner, each in a session of its
@@ -140,8 +141,8 @@ ci-place: $(BUILD)/pds_slice/gplace/pds_slice.odb $(BUILD)/pds_slice/equiv/passe
 	@echo "ci-place passed"
 
 # TARGETS
-.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice cts-slice abstract-slice \
-        synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top equiv-slice ci-place clean FORCE
+.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice cts-slice route-slice abstract-slice \
+        synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top route-top equiv-slice ci-place clean FORCE
 
 synth-slice:     $(BUILD)/pds_slice/synth/pds_slice.v
 floorplan-slice: $(BUILD)/pds_slice/floorplan/pds_slice.odb
@@ -150,6 +151,7 @@ scan-slice:      $(BUILD)/pds_slice/scan/pds_slice.odb
 gplace-slice:    $(BUILD)/pds_slice/gplace/pds_slice.odb
 place-slice:     $(BUILD)/pds_slice/place/pds_slice.odb
 cts-slice:       $(BUILD)/pds_slice/cts/pds_slice.odb
+route-slice:     $(BUILD)/pds_slice/route/pds_slice.odb
 abstract-slice:  $(BUILD)/pds_slice/abstract/pds_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/pds_slice/abstract/pds_slice_$(corner).lib)
 equiv-slice:     $(BUILD)/pds_slice/equiv/passed
 
@@ -160,6 +162,7 @@ scan-top:        $(BUILD)/pds/scan/pds.odb
 gplace-top:      $(BUILD)/pds/gplace/pds.odb
 place-top:       $(BUILD)/pds/place/pds.odb
 cts-top:         $(BUILD)/pds/cts/pds.odb
+route-top:       $(BUILD)/pds/route/pds.odb
 
 FORCE:
 

@@ -73,6 +73,19 @@ proc trunk_nets {port} {
   return $trunk
 }
 
+# Every net from a clock's root to its last buffer level keeps to the trunk
+# layers in the routers and repairs.
+proc hold_trunk_layers {ports layers} {
+  set names {}
+  foreach port $ports {
+    foreach net [trunk_nets $port] {
+      lappend names [$net getName]
+    }
+  }
+  set_net_routing -layers $layers $names
+  puts "trunk nets held to $layers: [llength $names]"
+}
+
 # Register files, as opposed to hardened blocks, whose clock pins the tree
 # builder would put on a macro tree of their own.
 proc register_file_clock_pins {} {

@@ -94,6 +94,21 @@ proc load_design {{corners SS}} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Port budgets count from the mean clock arrival at the registers, which
+# the constraints find only once the tree stands.
+proc read_constraints_with_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# The kit's delay cells are barred with the other weak cells, but hold repair
+# needs them: a register-file input wants about 60 ps, which takes five
+# plain buffers at FF.
+proc free_hold_cells {} {
+  unset_dont_use $::hold_cells
+}
+
 # PADDING
 # One site each side of every core master with five or more signal pins. The
 # list comes from the libraries as read, and must be set again before every
@@ -148,6 +163,35 @@ proc check_supplies {} {
     error "$unconnected supply pins are unconnected"
   }
   puts "supplies connected"
+}
+
+# ROUTING FIGURES
+# Gcell edges over capacity, counted in the global router's congestion
+# report, which lists one violation for each.
+proc global_route_overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Markers in a detailed router's report, one violation each.
+proc router_violations {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  return [global_route_overflow $report]
+}
+
+proc worst_slack {path_delay} {
+  with_output_to_variable text [list report_worst_slack -$path_delay -digits 3]
+  if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack]} {
+    error "no worst slack in: $text"
+  }
+  return $slack
 }
 
 # RESULTS

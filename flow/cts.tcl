@@ -28,29 +28,19 @@ puts "register file clock pins detached: [expr {[llength $detached] / 2}]"
 set_wire_rc -clock -layer $clock_wire_layer
 apply_padding
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -apply_ndr full
+  -apply_ndr $clock_ndr
 estimate_parasitics -placement
 set hung [hang_on_register_tree $detached $register_file_clock_buffer $register_file_buffer_delay]
 puts "register files hung on the register tree: $hung"
 
-# Every net from the root to the last buffer level keeps to the trunk layers.
-set trunk {}
-foreach port $clock_ports {
-  lappend trunk {*}[trunk_nets $port]
-}
-set_net_routing -layers $clock_layers [lmap net $trunk {$net getName}]
-puts "trunk nets held to $clock_layers: [llength $trunk]"
-
 # CONSTRAINTS AGAIN
-# Port budgets count from the mean clock arrival, which exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints_with_tree
 
 # The register-file buffers and the real port budgets change the loads and
 # paths the tree was built for, so it is evened out once more.
 estimate_parasitics -placement
 repair_clock_tree -max_skew $clock_max_skew
+hold_trunk_layers $clock_ports $clock_layers
 
 # TIMING REPAIR
 # Setup at SS and hold at both corners. The hold margin covers the few ps by
@@ -59,6 +49,12 @@ repair_clock_tree -max_skew $clock_max_skew
 # chains are repaired here as well.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+free_hold_cells
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair drives some loads with delay cells beyond the slew limit. The
+# design repair that mends them can take hold away again elsewhere.
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 apply_padding
 detailed_placement

@@ -98,14 +98,72 @@ proc slice_outline {cell_area macro_area macros} {
   return [list $die_width $die_height $core_box]
 }
 
+# M5 STRAPS
+# Strap offset that centres each strap on the M7 track midway between two
+# reserved M7 tracks of the top level, which are every fifth from the origin.
+proc strap_offset {} {
+  global reserved_every
+  lassign [track_pattern M7] origin step
+  set period [expr {$reserved_every * $step}]
+  set centre [expr {$origin + ($reserved_every / 2) * $step}]
+  set core_x [[[ord::get_db_block] getCoreArea] xMin]
+  set offset [expr {($centre - $core_x) % $period}]
+  return [microns $offset]
+}
+
+# Free M5 between a pin edge and the nearest strap on its outer side (um),
+# direction -1 looking west and 1 looking east. The two straps of a pitch
+# stand one reserved-track period apart, as the grid lays them.
+proc strap_room {edge direction} {
+  global pdn_strap_pitch pdn_strap_width reserved_every
+  set core_x [microns [[[ord::get_db_block] getCoreArea] xMin]]
+  set first [expr {$core_x + [strap_offset]}]
+  set second [expr {$first + $reserved_every * [microns [lindex [track_pattern M7] 1]]}]
+  set k [expr {int(floor(($edge - $first) / $pdn_strap_pitch))}]
+  set room {}
+  foreach centre [list $first $second] {
+    foreach step [list [expr {$k - 1}] $k [expr {$k + 1}] [expr {$k + 2}]] {
+      set x [expr {$centre + $step * $pdn_strap_pitch}]
+      set gap [expr {$direction * ($x - $edge) - $pdn_strap_width / 2}]
+      if {$gap >= -$pdn_strap_width && ($room eq "" || $gap < $room)} {
+        set room $gap
+      }
+    }
+  }
+  return $room
+}
+
+# Distance (um) from a pin edge inward to the first M5 track over the pins,
+# direction 1 for pins on a west edge and -1 for an east edge. The register
+# files' M4 pins are 24 nm long and end 24 nm from their own supply stripes.
+# With an M5 track over the pins, the router reached some of them with a
+# wire end that broke the end-of-line spacing to the stripe, and with one
+# just inside the edge every one of them.
+proc pin_track_depth {edge direction} {
+  lassign [track_pattern M5] origin step
+  set edge [dbu $edge]
+  if {$direction > 0} {
+    set depth [expr {($step - ($edge - $origin) % $step) % $step}]
+  } else {
+    set depth [expr {($edge - $origin) % $step}]
+  }
+  return [microns $depth]
+}
+
 # SLICE MACROS
+# Within a strap pitch of where the channels put it, each pair takes the
+# place and the gap between its macros that leave most M5 outside both pin
+# edges: nets shared by the two macros come down there from across the pair.
 proc place_slice_macros {macros} {
-  global macro_master min_channel_width macro_halo site_width
+  global macro_master min_channel_width macro_halo site_width pdn_strap_pitch min_pin_track_depth
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set master [[ord::get_db] findMaster $macro_master]
   set macro_width [microns [$master getWidth]]
-  set pair_step [expr {ceil($macro_width / $site_width) * $site_width}]
+  # The macros of a pair stand two sites apart beyond the site grid, since
+  # their blockages on M1 to M3 would else face each other closer than the
+  # layers' spacing.
+  set pair_step [expr {(ceil($macro_width / $site_width) + 2) * $site_width}]
   set pair_width [expr {$pair_step + $macro_width}]
   set pairs [expr {[llength $macros] / 2}]
   if {[llength $macros] != 2 * $pairs || $pairs == 0} {
@@ -117,15 +175,49 @@ proc place_slice_macros {macros} {
   if {$channel < $min_channel_width + $macro_halo} {
     error [format "channels of %.2f um between macro pairs are under %.1f um" $channel [expr {$min_channel_width + $macro_halo}]]
   }
+  set reach [expr {int(ceil($pdn_strap_pitch / 2 / $site_width))}]
   for {set i 0} {$i < $pairs} {incr i} {
-    set x [expr {$core_x + $channel * ($i + 1) + $pair_width * $i}]
-    set x [expr {$core_x + floor(($x - $core_x) / $site_width) * $site_width}]
+    set x0 [expr {$core_x + $channel * ($i + 1) + $pair_width * $i}]
+    set x0 [expr {$core_x + floor(($x0 - $core_x) / $site_width) * $site_width}]
+    set best {}
+    for {set shift -$reach} {$shift <= $reach} {incr shift} {
+      for {set extra 0} {$extra <= 14} {incr extra} {
+        set x [expr {$x0 + $shift * $site_width}]
+        set step [expr {$pair_step + $extra * $site_width}]
+        set east [expr {$x + $step + $macro_width}]
+        if {[pin_track_depth $x 1] < $min_pin_track_depth || [pin_track_depth $east -1] < $min_pin_track_depth} {
+          continue
+        }
+        set room [expr {min([strap_room $x -1], [strap_room $east 1])}]
+        if {$best eq "" || $room > [lindex $best 0] + 1e-6} {
+          set best [list $room $x $step]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no place for macro pair $i keeps the M5 tracks off its pin edges"
+    }
+    lassign $best room x step
+    puts [format "macro pair %d at %.3f, %.3f um apart, %.2f um of M5 beside its pin edges" $i $x [expr {$step - $macro_width}] $room]
     place_macro -macro_name [lindex $macros [expr {2 * $i}]] -location [list $x $::macro_y] -orientation R0 -exact
-    place_macro -macro_name [lindex $macros [expr {2 * $i + 1}]] -location [list [expr {$x + $pair_step}] $::macro_y] -orientation MY -exact
+    place_macro -macro_name [lindex $macros [expr {2 * $i + 1}]] -location [list [expr {$x + $step}] $::macro_y] -orientation MY -exact
+    pin_corner_blockage $x
+    pin_corner_blockage [expr {$x + $step + $macro_width}]
   }
   foreach name $macros {
     [$block findInst $name] setPlacementStatus FIRM
   }
+}
+
+# The wires of a macro's pin edge turn down into the rows below it at the
+# edge's lower end, where global routing overflowed with the rows filled as
+# elsewhere. A soft blockage keeps the global placer off that corner.
+proc pin_corner_blockage {edge_x} {
+  global macro_corner_blockage
+  lassign $macro_corner_blockage width height
+  set box [list [expr {$edge_x - $width / 2}] [expr {$::macro_y - $height}] [expr {$edge_x + $width / 2}] $::macro_y]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $box {dbu $value}]]
+  $blockage setSoft
 }
 
 # PINS
@@ -381,7 +473,7 @@ proc place_top_macros {} {
 
   set orients {R0 MY MY}
   set first_master [[$block findInst [lindex $macros 0]] getMaster]
-  set step [expr {ceil([microns [$first_master getWidth]] / $site_width) * $site_width}]
+  set step [expr {(ceil([microns [$first_master getWidth]] / $site_width) + 2) * $site_width}]
   set x [expr {$centre - $step}]
   set positions [list $x [expr {$x + $step}]]
   set second_width [microns [[[$block findInst [lindex $macros 1]] getMaster] getWidth]]

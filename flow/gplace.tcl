@@ -6,7 +6,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
 apply_padding
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_resize_overflow
+global_placement -timing_driven {*}$place_options -density $place_density \
+  -keep_resize_below_overflow $place_resize_overflow
 
 # SCAN CHAINS
 # Chains stay within one clock, so flops are grouped by the port at the root

@@ -10,18 +10,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap offset that centres each strap on the M7 track midway between two
-# reserved M7 tracks of the top level, which are every fifth from the origin.
-proc strap_offset {} {
-  global reserved_every
-  lassign [track_pattern M7] origin step
-  set period [expr {$reserved_every * $step}]
-  set centre [expr {$origin + ($reserved_every / 2) * $step}]
-  set core_x [[[ord::get_db_block] getCoreArea] xMin]
-  set offset [expr {($centre - $core_x) % $period}]
-  return [microns $offset]
-}
-
 # Supply shapes on M6 or M7, vias included, that cover a reserved track, as
 # {net sbox} pairs.
 proc reserved_track_faults {} {

@@ -53,6 +53,11 @@ set reserved_every 5
 set signal_layers M2-M7
 set clock_layers M6-M7
 set signal_wire_layers {M4 M5 M6 M7}
+set route_adjustment 0.25
+
+# Detailed routing starts only from global routes whose worst setup slack
+# is at least this (ps).
+set route_least_slack -20
 
 # POWER
 set pdn_strap_layer M5
@@ -69,6 +74,7 @@ set pdn_upper_pitch 25.6
 # payload bit across the spine.
 set place_density 0.60
 set place_resize_overflow 0
+set place_options {}
 
 # CLOCK TREE
 # Trunks run on M6 and M7 and are estimated on M6. Hold keeps the same
@@ -78,10 +84,12 @@ set clock_wire_layer M6
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
+set clock_ndr half
 set register_file_clock_buffer BUFx12f_ASAP7_75t_L
 set register_file_buffer_delay 45
 set setup_margin 5
 set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # SCAN
 set max_chain_length 400

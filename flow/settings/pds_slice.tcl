@@ -23,8 +23,12 @@ set tap_distance 25
 # pipeline order. Each pair is R0 then MY, so both pin edges face a channel.
 set macro_master fakeregfile_128x64
 set macro_order {*hash* *state* *bitmap*}
-set macro_halo 2.0
+# The halo is wider than the keep-out needs, so that the wires from a
+# macro's pin edge have free columns to turn down in.
+set macro_halo 4.0
 set min_channel_width 14.0
+set macro_corner_blockage {12.0 12.0}
+set min_pin_track_depth 0.030
 
 # PINS
 # All signal pins on the south edge, which faces the spine in every placement
@@ -49,6 +53,12 @@ set pin_groups {
 # ROUTING
 set signal_layers M2-M5
 set clock_layers M4-M5
+# The global router keeps a fifth of each layer in hand.
+set route_adjustment 0.20
+
+# Detailed routing starts only from global routes whose worst setup slack
+# is at least this (ps).
+set route_least_slack -20
 
 # POWER
 # Supplies stay on M1 to M5. Strap centres sit between the top level's
@@ -63,6 +73,7 @@ set reserved_every 5
 # PLACEMENT
 set place_density 0.60
 set place_resize_overflow 1
+set place_options {-routability_driven}
 
 # CLOCK TREE
 # The trunk is estimated on M5 (19 ohm/um) rather than the kit's mean for
@@ -72,10 +83,12 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
+set clock_ndr root_only
 set register_file_clock_buffer BUFx12f_ASAP7_75t_L
 set register_file_buffer_delay 45
 set setup_margin 5
 set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # SCAN
 set max_chain_length 400

@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clock_procs.tcl
+load_design {SS FF}
+read_constraints_with_tree
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+hold_trunk_layers $clock_ports $clock_layers
+
+# GLOBAL ROUTE
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+free_hold_cells
+repair_timing -hold -hold_margin $hold_margin
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+apply_padding
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+check_placement -verbose
+check_supplies
+
+# JUDGEMENT BEFORE DETAILED ROUTING
+# Detailed routing starts only with timing nearly met and every gcell edge
+# within its tracks. The global router's own overflow counts against the
+# capacity less the layer adjustment: an edge or two at a macro corner can
+# stay a track over that with free tracks left, so the routability check,
+# which counts the real tracks, decides.
+estimate_parasitics -global_routing
+write_timing_reports 1
+set overflow [global_route_overflow $stage_dir/congestion.rpt]
+set routable [check_routability -report_file $stage_dir/routability.rpt]
+set worst [worst_slack max]
+set handle [open $stage_dir/global_route.txt w]
+report_line $handle "global route overflow (gcell edges)" $overflow
+report_line $handle "routable within the real tracks" [expr {$routable ? "yes" : "no"}]
+report_line $handle "worst setup slack on global routes (ps)" [format "%.1f" $worst]
+report_line $handle "worst hold slack on global routes (ps)" [format "%.1f" [worst_slack min]]
+close $handle
+if {!$routable} {
+  save_stage route
+  error "global routes overflow the real tracks: see $stage_dir/routability.rpt and congestion.rpt"
+}
+if {$worst < $route_least_slack} {
+  save_stage route
+  error [format "worst setup slack %.1f ps on global routes is under %.1f ps" $worst $route_least_slack]
+}
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so the check must come
+# out clean and there is nothing for a repair to do.
+set antennas [check_antennas -report_file $stage_dir/antennas.txt]
+if {$antennas > 0} {
+  error "$antennas antenna violations on global routes"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+set violations [router_violations $stage_dir/drc.rpt]
+set handle [open $stage_dir/route.txt w]
+report_line $handle "global route overflow (gcell edges)" $overflow
+report_line $handle "router violations" $violations
+close $handle
+save_stage route
