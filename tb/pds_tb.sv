@@ -302,7 +302,7 @@ module pds_tb;
         expect_equal("ack_valid during reset", ack_valid, 0);
         expect_equal("cls_valid during reset", cls_valid, 0);
       end
-      if (reset_edges >= 1) check_data_zero();
+      if (reset_judged || reset_edges >= 1) check_data_zero();
       reset_edges++;
       return;
     end
@@ -1153,6 +1153,7 @@ module pds_tb;
         rst_reg_n = 0;
         #0.1;
         expect_equal("reg_ack just after rst_reg_n falls", reg_ack, 0);
+        expect_equal("reg_rdata just after rst_reg_n falls", reg_rdata, 0);
         repeat (3) @(posedge clk_reg);
         @(negedge clk_reg);
         rst_reg_n = 1;
@@ -1182,6 +1183,7 @@ module pds_tb;
         rst_reg_n = 0;
         #0.1;
         expect_equal("reg_ack just after rst_reg_n falls with the acknowledge high", reg_ack, 0);
+        expect_equal("reg_rdata just after rst_reg_n falls with the acknowledge high", reg_rdata, 0);
         repeat (2) @(posedge clk_reg);
         @(negedge clk_reg);
         rst_reg_n = 1;
