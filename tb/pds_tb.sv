@@ -748,6 +748,7 @@ module pds_tb;
   bit reg_done_flags[$];
   int reg_completed = 0;
   int reg_issued = 0;
+  bit [31:0] hdr_count_at_ack = 0;        // headers taken when the last acknowledge was seen
 
   initial begin : register_server
     reg_request_t request;
@@ -778,6 +779,7 @@ module pds_tb;
         end
       end
       if (rst_reg_n && reg_ack) begin
+        hdr_count_at_ack = hdr_count;
         rdata = reg_rdata;
         if (request.write) expect_equal($sformatf("reg_rdata of the write to %02h", request.address), rdata, 0);
         done = 1;
@@ -1829,7 +1831,7 @@ module pds_tb;
     cycles(20);
     earlier = hdr_count;
     reg_write_word(ADDR_HDR_COUNT, 32'h1000_0000);
-    after = hdr_count;
+    after = hdr_count_at_ack;
     cycles(20);
     generator = 0;
     settle();
