@@ -199,7 +199,7 @@ stable until ``reg_ack`` is high. It then lowers ``reg_req``, and the block
 lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. The
 request crosses into ``clk_core`` through two-flop synchronizers, the access
 takes place there, and the acknowledge crosses back the same way, so an access
-takes about four ``clk_reg`` cycles. ``reg_rdata`` is zero for a write.
+takes four to five ``clk_reg`` cycles. ``reg_rdata`` is zero for a write.
 
 Payload bus (``clk_mac``)
 -------------------------
