@@ -1,0 +1,21 @@
+module pds_slice (clk_core, in_a, out_a);
+  input clk_core;
+  input in_a;
+  output out_a;
+  wire n1, n2, c0, c1;
+  BUFx2_ASAP7_75t_R cb (.A(clk_core), .Y(c0));
+  wire d0, d1, d2, d3, d4, d5, d6, d7, d8;
+  BUFx2_ASAP7_75t_R cd0 (.A(c0), .Y(d0));
+  BUFx2_ASAP7_75t_R cd1 (.A(d0), .Y(d1));
+  BUFx2_ASAP7_75t_R cd2 (.A(d1), .Y(d2));
+  BUFx2_ASAP7_75t_R cd3 (.A(d2), .Y(d3));
+  BUFx2_ASAP7_75t_R cd4 (.A(d3), .Y(d4));
+  BUFx2_ASAP7_75t_R cd5 (.A(d4), .Y(d5));
+  BUFx2_ASAP7_75t_R cd6 (.A(d5), .Y(d6));
+  BUFx2_ASAP7_75t_R cd7 (.A(d6), .Y(d7));
+  BUFx2_ASAP7_75t_R cd8 (.A(d7), .Y(d8));
+  BUFx2_ASAP7_75t_R cd9 (.A(d8), .Y(c1));
+  DFFHQNx1_ASAP7_75t_R r0 (.CLK(c0), .D(in_a), .QN(n1));
+  INVx1_ASAP7_75t_R i0 (.A(n1), .Y(n2));
+  DFFHQNx1_ASAP7_75t_R r1 (.CLK(c1), .D(n2), .QN(out_a));
+endmodule
