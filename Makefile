@@ -6,6 +6,7 @@ SHELL := /bin/bash
 THREADS      ?= 4
 CORNERS      := SS TT FF
 PYTHON       ?= python3
+PYTHON_EXE   ?= python3
 BUILD        ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 HASH          = $(PYTHON) flow/util/hash_inputs.py
@@ -74,17 +75,18 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256 flow/util/cell_sta
 endef
 
 # LAYOUT STAGES
-# $(1) level, $(2) stage, $(3) input stage, $(4) extra inputs
+# $(1) level, $(2) stage folder, $(3) input stage, $(4) extra inputs, $(5)
+# script if other than the folder's name
 define layout_rules
 $(BUILD)/$(1)/$(2)/inputs.sha256: $(BUILD)/$(1)/$(3) $(4) FORCE
-	@$$(HASH) $$@ $(BUILD)/$(1)/$(3) $(4) flow/$(2).tcl $(call FLOW_COMMON,$(1)) $(call sdc_inputs,$(1)) \
+	@$$(HASH) $$@ $(BUILD)/$(1)/$(3) $(4) flow/$(or $(5),$(2)).tcl $(call FLOW_COMMON,$(1)) $(call sdc_inputs,$(1)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)"
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	@mkdir -p $$(@D)
 	$(call stage_env,$(1),$(2)) $(if $(filter %.v,$(3)),NETLIST=$(BUILD)/$(1)/$(3),INPUT_DB=$(BUILD)/$(1)/$(3)) \
-	  $(LAYOUT) flow/$(2).tcl 2>&1 | tee $$(@D)/log.txt
-	$(if $(filter place cts route finish,$(2)),$(PYTHON) flow/util/stage_report.py $$(@D) $(1) | tee $$(@D)/report.txt)
+	  $(LAYOUT) flow/$(or $(5),$(2)).tcl 2>&1 | tee $$(@D)/log.txt
+	$(if $(filter place cts route final,$(2)),$(PYTHON) flow/util/stage_report.py $$(@D) $(1) | tee $$(@D)/report.txt)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
@@ -96,21 +98,41 @@ STAGE_REPORT = flow/util/stage_report.py flow/util/cell_stats.py flow/util/path_
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),place,gplace/$(level).odb,$(STAGE_REPORT))))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),cts,place/$(level).odb,flow/clock_procs.tcl $(STAGE_REPORT))))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),route,cts/$(level).odb,flow/clock_procs.tcl $(STAGE_REPORT))))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),final,route/$(level).odb,flow/clock_procs.tcl $(STAGE_REPORT),finish)))
+
+# GDS
+# The routed DEF with the kit's cell layouts. The register files have no
+# layout and stay empty cells; the top takes the slice's own GDS.
+CELL_GDS_pds_slice = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_GDS_pds       = $(CELL_GDS_pds_slice) $(BUILD)/pds_slice/final/pds_slice.gds
+GDS_ALLOW_EMPTY    = fakeregfile_.*
+
+define gds_rules
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(filter $(BUILD)/%,$(CELL_GDS_$(1))) flow/util/stream_gds.py
+	$(PYTHON_EXE) flow/util/stream_gds.py --def $(BUILD)/$(1)/final/$(1).def --top $(1) --out $$@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS_$(1))) \
+	  $(addprefix --gds ,$(CELL_GDS_$(1))) 2>&1 | tee $(BUILD)/$(1)/final/log_gds.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # SLICE VIEWS FOR THE TOP
-# LEF abstract once, and one timing model per corner, each in a session of its
-# own so that no corner's delays leak into another's view.
-$(BUILD)/pds_slice/abstract/inputs.sha256: $(BUILD)/pds_slice/place/pds_slice.odb FORCE
-	@$(HASH) $@ $< flow/abstract.tcl $(call FLOW_COMMON,pds_slice) $(call sdc_inputs,pds_slice)
+# From the routed slice: the LEF abstract once, and one timing model per
+# corner on the extracted parasitics, each in a session of its own so that
+# no corner's delays leak into another's view.
+SLICE_FINAL = $(BUILD)/pds_slice/final/pds_slice
+
+$(BUILD)/pds_slice/abstract/inputs.sha256: $(SLICE_FINAL).odb FORCE
+	@$(HASH) $@ $(SLICE_FINAL).odb $(SLICE_FINAL).spef flow/abstract.tcl $(call FLOW_COMMON,pds_slice) $(call sdc_inputs,pds_slice)
 
 $(BUILD)/pds_slice/abstract/pds_slice.lef: $(BUILD)/pds_slice/abstract/inputs.sha256
 	@mkdir -p $(@D)
-	$(call stage_env,pds_slice,abstract) INPUT_DB=$(BUILD)/pds_slice/place/pds_slice.odb VIEW=lef \
+	$(call stage_env,pds_slice,abstract) INPUT_DB=$(SLICE_FINAL).odb VIEW=lef \
 	  $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(@D)/log_lef.txt
 
 $(BUILD)/pds_slice/abstract/pds_slice_%.lib: $(BUILD)/pds_slice/abstract/inputs.sha256
 	@mkdir -p $(@D)
-	$(call stage_env,pds_slice,abstract) INPUT_DB=$(BUILD)/pds_slice/place/pds_slice.odb VIEW=$* \
+	$(call stage_env,pds_slice,abstract) INPUT_DB=$(SLICE_FINAL).odb SPEF_FILE=$(SLICE_FINAL).spef VIEW=$* \
 	  $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(@D)/log_$*.txt
 
 # EQUIVALENCE
@@ -141,8 +163,8 @@ ci-place: $(BUILD)/pds_slice/gplace/pds_slice.odb $(BUILD)/pds_slice/equiv/passe
 	@echo "ci-place passed"
 
 # TARGETS
-.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice cts-slice route-slice abstract-slice \
-        synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top route-top equiv-slice ci-place clean FORCE
+.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice cts-slice route-slice finish-slice abstract-slice views-slice \
+        synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top route-top finish-top equiv-slice ci-place clean FORCE
 
 synth-slice:     $(BUILD)/pds_slice/synth/pds_slice.v
 floorplan-slice: $(BUILD)/pds_slice/floorplan/pds_slice.odb
@@ -152,7 +174,9 @@ gplace-slice:    $(BUILD)/pds_slice/gplace/pds_slice.odb
 place-slice:     $(BUILD)/pds_slice/place/pds_slice.odb
 cts-slice:       $(BUILD)/pds_slice/cts/pds_slice.odb
 route-slice:     $(BUILD)/pds_slice/route/pds_slice.odb
+finish-slice:    $(BUILD)/pds_slice/final/pds_slice.gds
 abstract-slice:  $(BUILD)/pds_slice/abstract/pds_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/pds_slice/abstract/pds_slice_$(corner).lib)
+views-slice:     abstract-slice $(SLICE_FINAL).gds
 equiv-slice:     $(BUILD)/pds_slice/equiv/passed
 
 synth-top:       $(BUILD)/pds/synth/pds.v
@@ -163,6 +187,7 @@ gplace-top:      $(BUILD)/pds/gplace/pds.odb
 place-top:       $(BUILD)/pds/place/pds.odb
 cts-top:         $(BUILD)/pds/cts/pds.odb
 route-top:       $(BUILD)/pds/route/pds.odb
+finish-top:      $(BUILD)/pds/final/pds.gds
 
 FORCE:
 

@@ -62,5 +62,6 @@ if {$view eq "lef"} {
 # cells drive the slice pins and would else be counted twice.
 set ::timing_view 1
 load_design $view
-estimate_parasitics -placement
+read_constraints_with_tree
+read_spef $::env(SPEF_FILE)
 write_timing_model -library_name ${design_top}_$view -cell_name $design_top $stage_dir/${design_top}_$view.lib

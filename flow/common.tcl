@@ -219,7 +219,16 @@ proc instance_area_um2 {kinds} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set kind [expr {[$master isBlock] ? "macro" : ([$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER} ? "physical" : "cell")}]
+    set type [$master getType]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {$type eq "CORE_SPACER"} {
+      set kind fill
+    } elseif {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set kind physical
+    } else {
+      set kind cell
+    }
     if {$kind in $kinds} {
       set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }

@@ -59,6 +59,11 @@ set route_adjustment 0.25
 # is at least this (ps).
 set route_least_slack -20
 
+# FILL
+# Fillers of each threshold voltage, since the placer matches the implant of
+# the cells beside a gap.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # POWER
 set pdn_strap_layer M5
 set pdn_strap_width 0.12

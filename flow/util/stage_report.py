@@ -18,7 +18,7 @@ HEADINGS = {
     "place": "Placement of {top} at the SS corner, ideal clocks, scan flops, clock gates, derates and uncertainty in",
     "cts": "Clock tree of {top}: propagated clocks on placement estimates, setup and hold at SS and FF",
     "route": "Global route of {top}: propagated clocks on global-route estimates, setup and hold at SS and FF",
-    "finish": "Detailed route of {top}: propagated clocks on extracted wires, setup and hold at SS and FF",
+    "final": "Detailed route of {top}: propagated clocks on extracted wires, setup and hold at SS and FF",
 }
 
 
