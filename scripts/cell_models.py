@@ -48,6 +48,8 @@ def read_cells(paths, wanted):
     """Pins, functions and storage of the wanted cells in the Liberty files."""
     cells = {}
     for path in paths:
+        if set(wanted) <= set(cells):
+            break
         opener = gzip.open if str(path).endswith(".gz") else open
         with opener(path, "rt") as handle:
             text = handle.read()
