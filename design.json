@@ -78,7 +78,7 @@
       "+test=forward",
       "+test=event_wait",
       "+test=selective",
-      "+test=registers",
+      "+test=cases",
       "+test=mixed"
     ]
   },

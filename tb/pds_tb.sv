@@ -132,6 +132,7 @@ module pds_tb;
   int cycle_count = 0;                   // index of the coming clk_core edge
   bit core_in_reset = 0;
   bit reset_judged = 0;                  // outputs are judged during this reset from its first sample
+  bit reset_edge_passed = 0;             // a clk_core edge has come since rst_core_n fell
   int reset_edges = 0;
   int init_edges = 0;
   bit core_ready_seen = 0;               // hdr_ready has risen since the last reset
@@ -227,6 +228,24 @@ module pds_tb;
     end
   end
 
+  // CORE RESET EDGES
+  // The valid outputs must fall with the reset itself, and the data outputs by its first clk_core edge.
+  always @(negedge rst_core_n) begin
+    reset_edge_passed = 0;
+    #(0.01);
+    if (reset_judged && !rst_core_n) begin
+      expect_equal("hdr_ready as rst_core_n falls", hdr_ready, 0);
+      expect_equal("evt_ready as rst_core_n falls", evt_ready, 0);
+      expect_equal("dec_valid as rst_core_n falls", dec_valid, 0);
+      expect_equal("ack_valid as rst_core_n falls", ack_valid, 0);
+      expect_equal("cls_valid as rst_core_n falls", cls_valid, 0);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) reset_edge_passed = 1;
+  end
+
   // CORE-SIDE SAMPLING AND CHECKING
   function automatic bit [127:0] ack_seen();
     ack_t record;
@@ -302,7 +321,7 @@ module pds_tb;
         expect_equal("ack_valid during reset", ack_valid, 0);
         expect_equal("cls_valid during reset", cls_valid, 0);
       end
-      if (reset_judged || reset_edges >= 1) check_data_zero();
+      if ((reset_judged || reset_edges >= 1) && reset_edge_passed) check_data_zero();
       reset_edges++;
       return;
     end
@@ -2060,7 +2079,7 @@ module pds_tb;
       "forward": test_forward();
       "event_wait": test_event_wait();
       "selective": test_selective();
-      "cases", "registers": test_cases();
+      "cases": test_cases();
       "mixed": test_mixed();
       default: mismatch($sformatf("unknown run %s", name));
     endcase
@@ -2085,7 +2104,7 @@ module pds_tb;
     end
     // The register port runs at its own 100 MHz where it is under test, and faster where it only
     // reads the counters at the end.
-    if (test_name != "cases" && test_name != "registers" && test_name != "reset_reg") reg_period_ns = 4.0;
+    if (test_name != "cases" && test_name != "reset_reg") reg_period_ns = 4.0;
     rng = new(64'(seed) * 64'h1000_0001 + 64'h5eed);
     model = new(128);
     bench = new(rng, model);
