@@ -48,13 +48,14 @@ def main():
     parser.add_argument("level", choices=("pds_slice", "pds"))
     parser.add_argument("--def", dest="def_file", help="default: the latest stage's DEF under build/LEVEL")
     parser.add_argument("--lef", action="append", help="replaces the kit's LEFs and the slice abstract; give once a file")
+    parser.add_argument("--block-lef", default="build/pds_slice/abstract/pds_slice.lef", help="the slice abstract, for the top")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     report = Report("check_utilization", args.level, args.pending)
 
     def body():
         path, stage = (Path(args.def_file), stage_of(args.def_file)) if args.def_file else latest(args.level, "def")
-        lefs = args.lef or kit_lefs() + ([Path("build/pds_slice/abstract/pds_slice.lef")] if args.level == "pds" else [])
+        lefs = args.lef or kit_lefs() + ([Path(args.block_lef)] if args.level == "pds" else [])
         masters = floorplan.read_lefs(lefs)
         layout = floorplan.read_def(path)
         print(f"{args.level}: {path} ({stage})")
