@@ -75,9 +75,8 @@ def top_layout(signal_wiring):
     for row, port in enumerate(("clk_core", "clk_mac", "clk_reg")):
         x = 1104 + 64 * row
         clock(layout, port, 2 * row, [
-            f"M7 ( {x} 0 ) ( * 1232 )", f"M6 ( {x} 1232 ) ( 2208 * )", f"M6 ( 2208 1232 ) VIA56",
-            f"M5 ( 2208 1232 ) VIA45", f"M4 ( 2208 1232 ) VIA34", f"M3 ( 2208 1232 ) VIA23",
-            f"M2 ( 2208 1232 ) VIA12"])
+            f"M7 ( {x} 0 ) ( * 1232 )", f"M6 ( {x} 1232 ) ( 2208 * )", "M6 ( 2208 1232 ) VIA56",
+            "M5 ( 2208 1232 ) VIA45", "M4 ( 2208 1232 ) VIA34", "M3 ( 2208 1232 ) VIA23", "M2 ( 2208 1232 ) VIA12"])
     layout.place("logic_0", "BUFx2_ASAP7_75t_R", 8100, 1080)
     layout.place("logic_1", "BUFx2_ASAP7_75t_R", 15120, 1080)
     layout.net("data", [("logic_0", "Y"), ("logic_1", "A")], signal_wiring)
