@@ -26,7 +26,7 @@ def read_netlist(path):
         module = {"ports": {}, "widths": {}, "instances": [], "assigns": []}
         for statement in match[3].split(";"):
             statement = statement.strip()
-            declaration = re.match(r"(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
+            declaration = re.match(r"(input|output|inout|wire)\b\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
             if declaration:
                 for name in re.split(r"\s*,\s*", declaration[4].strip()):
                     if declaration[2]:
