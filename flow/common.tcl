@@ -92,6 +92,9 @@ proc load_design {{corners SS}} {
     set_wire_rc -signal -layers $::signal_wire_layers
   }
   set_dont_use $::env(DONT_USE_CELLS)
+  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+  }
 }
 
 # Port budgets count from the mean clock arrival at the registers, which
@@ -184,6 +187,47 @@ proc router_violations {report} {
     error "no router report $report"
   }
   return [global_route_overflow $report]
+}
+
+# Signal nets at the markers of a router's report: those it names, and
+# those with a pin within a micron of a marker.
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend names $name
+  }
+  set reach [dbu 1.0]
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set box [odb::Rect [expr {[dbu $x0] - $reach}] [expr {[dbu $y0] - $reach}] [expr {[dbu $x1] + $reach}] [expr {[dbu $y1] + $reach}]]
+    foreach inst [$block getInsts] {
+      if {![[[$inst getBBox] getBox] intersects $box]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach shape [$iterm getGeometries] {
+          if {[[lindex $shape end] intersects $box]} {
+            lappend names [[$iterm getNet] getName]
+            break
+          }
+        }
+      }
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $name
+    }
+  }
+  return $nets
 }
 
 proc worst_slack {path_delay} {

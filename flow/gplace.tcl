@@ -5,6 +5,10 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
+# The shift enable is constant in functional mode, so repairs never see its
+# slew. The placer's own buffering is kept off it, and the whole net goes to
+# the buffer tree below.
+[port_net scan_en] setDoNotTouch 1
 apply_padding
 global_placement -timing_driven {*}$place_options -density $place_density \
   -keep_resize_below_overflow $place_resize_overflow
@@ -51,7 +55,9 @@ foreach {domain count} $counts {
 close $handle
 
 # SCAN ENABLE TREE
+[port_net scan_en] setDoNotTouch 0
 buffer_tree scan_en $scan_enable_fanout $scan_enable_buffer
+[port_net scan_en] setDoNotTouch 1
 check_supplies
 
 # RESULTS

@@ -63,6 +63,22 @@ if {$antennas > 0} {
 # DETAILED ROUTE
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 set violations [router_violations $stage_dir/drc.rpt]
+
+# A marker or two can stay where the router has boxed itself in at a
+# register-file pin. The nets at each marker lose their wires and are routed
+# again around what stands.
+for {set round 0} {$round < $reroute_rounds && $violations > 0} {incr round} {
+  set nets [marker_nets $stage_dir/drc.rpt]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "rerouting [llength $nets] nets at $violations markers"
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  set violations [router_violations $stage_dir/drc.rpt]
+}
 set handle [open $stage_dir/route.txt w]
 report_line $handle "global route overflow (gcell edges)" $overflow
 report_line $handle "router violations" $violations

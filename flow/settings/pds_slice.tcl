@@ -59,6 +59,7 @@ set route_adjustment 0.20
 # Detailed routing starts only from global routes whose worst setup slack
 # is at least this (ps).
 set route_least_slack -20
+set reroute_rounds 3
 
 # FILL
 # Fillers of each threshold voltage, since the placer matches the implant of
