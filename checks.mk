@@ -77,3 +77,15 @@ check-utilization check-rules: check-%:
 	$(PYTHON) scripts/check_$*.py pds_slice $(call def_argument,pds_slice) || status=1; \
 	$(PYTHON) scripts/check_$*.py pds $(call def_argument,pds) --block-lef $(SLICE_LEF) || status=1; \
 	exit $$status
+
+# PICTURES
+# Layout pictures of each level's checked stage, committed under doc/images.
+PICTURE_LEFS_pds_slice = $(MACRO_LEFS_pds_slice)
+PICTURE_LEFS_pds       = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_LEF)
+
+.PHONY: pictures
+pictures:
+	@mkdir -p doc/images
+	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen DEF=$(patsubst %.odb,%.def,$(call checked_db,$(level))) \
+	  IMAGE=doc/images/$(level).png WIDTH_PX=1200 MACRO_LEFS="$(PICTURE_LEFS_$(level))" \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(CHECKS_OUT)/picture_$(level).log 2>&1;)
