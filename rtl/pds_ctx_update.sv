@@ -463,6 +463,7 @@ module pds_ctx_update
     end else begin
       run_end = first_clear(upper_run);
     end
+
     // The run reaches the close PSN when every bit from this PSN up to it is set.
     close_mark = decode(base.close_low[LW-1:0]);
     up_to_close = ~(prefix_or(close_mark) & ~close_mark);
