@@ -10,16 +10,20 @@ if {$view eq "lef"} {
   set tech [[ord::get_db] getTech]
   set die [$block getDieArea]
 
-  # Before routing, the layers below the strap layer are closed over the
-  # whole die in this session. On the strap layer the gaps between straps
-  # are closed above the signal pins, so the straps stay open for the top's
-  # via stacks and the pins for its wires. The supply wires go from the
-  # session first, since their shapes would else close the strap pins too.
+  # The layers below the strap layer are closed over the whole die in this
+  # session. On the strap layer the gaps between straps are closed from two
+  # pitches above the signal pins, so the straps stay open for the top's via
+  # stacks and the pins for its wires, whose ends keep their end-of-line
+  # spacing. The wires go from the session first: the supply wires would
+  # else close the strap pins, and the signal wires that start at the pins
+  # would stand as obstructions on the pins themselves.
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       foreach swire [$net getSWires] {
         odb::dbSWire_destroy $swire
       }
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   set pin_layer [$tech findLayer $pdn_strap_layer]
@@ -29,6 +33,7 @@ if {$view eq "lef"} {
     }
   }
   set spacing [$pin_layer getSpacing]
+  set clearance [expr {2 * [$pin_layer getPitch]}]
   set pin_top 0
   set straps {}
   foreach bterm [$block getBTerms] {
@@ -46,12 +51,12 @@ if {$view eq "lef"} {
   foreach strap [lsort -integer -index 0 $straps] {
     lassign $strap x0 x1
     if {$x0 - $spacing > $left} {
-      odb::dbObstruction_create $block $pin_layer $left [expr {$pin_top + $spacing}] [expr {$x0 - $spacing}] [$die yMax]
+      odb::dbObstruction_create $block $pin_layer $left [expr {$pin_top + $clearance}] [expr {$x0 - $spacing}] [$die yMax]
     }
     set left [expr {$x1 + $spacing}]
   }
   if {$left < [$die xMax]} {
-    odb::dbObstruction_create $block $pin_layer $left [expr {$pin_top + $spacing}] [$die xMax] [$die yMax]
+    odb::dbObstruction_create $block $pin_layer $left [expr {$pin_top + $clearance}] [$die xMax] [$die yMax]
   }
   write_abstract_lef -bloat_factor 0 $stage_dir/$design_top.lef
   exit

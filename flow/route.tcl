@@ -8,6 +8,40 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 hold_trunk_layers $clock_ports $clock_layers
 
+# PIN BAND
+# The slice's LEF abstract shows its pins bare, with the strap layer closed
+# from two pitches above them. Other wires keep out of that band between the
+# pins, so that the abstract holds for the top's wires.
+if {$level_kind eq "slice"} {
+  # A blockage counts as a wide shape, which the layer's spacing table keeps
+  # three times the least spacing from a wire.
+  set layer [[[ord::get_db] getTech] findLayer $pin_layer]
+  set spacing [expr {3 * [$layer getSpacing]}]
+  set edges {}
+  set band_top 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend edges [list [$box xMin] [$box xMax]]
+          set band_top [expr {max($band_top, [$box yMax])}]
+        }
+      }
+    }
+  }
+  set band_top [expr {$band_top + 2 * [$layer getPitch]}]
+  set die [$block getDieArea]
+  set left [$die xMin]
+  foreach edge [lsort -integer -index 0 $edges] {
+    lassign $edge x0 x1
+    if {$x0 - $spacing > $left} {
+      odb::dbObstruction_create $block $layer $left [$die yMin] [expr {$x0 - $spacing}] $band_top
+    }
+    set left [expr {$x1 + $spacing}]
+  }
+  odb::dbObstruction_create $block $layer $left [$die yMin] [$die xMax] $band_top
+}
+
 # GLOBAL ROUTE
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
 
