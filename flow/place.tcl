@@ -5,11 +5,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # DESIGN RULES
+# The shift enable is constant in functional mode, which hides the slew of
+# its buffer tree from the repairs. The case analysis is lifted and the tree,
+# the only object held so far, is freed for this repair.
+unset_case_analysis [get_ports scan_en]
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 # Every port that switches gets a buffer of its own beside its pin, RVT so
 # that the many spine ports do not spend the SLVT share.
 buffer_ports -buffer_cell $port_buffer
 apply_padding
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 apply_padding
 detailed_placement
 

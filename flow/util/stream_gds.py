@@ -2,6 +2,7 @@
 """Stream a routed DEF to GDS with KLayout, taking each cell's layout from the given GDS files."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -25,7 +26,7 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
 
     # Every cell takes its layout from the cell GDS files, never its LEF.
