@@ -198,6 +198,7 @@ module pds_lookup
   logic [S-1:0]  stash_touched;
   logic [S-1:0]  stash_hits;
 
+  assign pending_key[0] = lookup_key;
   assign pending_key[1] = address_key;
   assign pending_key[2] = read_key;
   assign pending_key[3] = update_key;
@@ -266,8 +267,6 @@ module pds_lookup
       probe_d.stash_index = probe_d.stash_index | ({7{stash_hits[slot]}} & stash_index[slot]);
     end
   end
-
-  assign pending_key[0] = lookup_key;
 
   pds_clock_gate u_gate_probe (
     .clk         (clk_core),
