@@ -1125,9 +1125,14 @@ module pds_tb;
     settle();
     check_registers(0);
 
-    // reset again during initialization
+    // Every counter is written non-zero during traffic, so that the reset must clear each one.
     generator = 1;
-    cycles(200);
+    for (int s = 0; s < 4; s++) begin
+      for (int n = 0; n < 8; n++) reg_write_word(slice_counter_address(s, n), 32'h8000_0000 | 32'(8 * s + n));
+    end
+    reg_write_word(ADDR_STALL_COUNT, 32'h8000_0000);
+
+    // reset again during initialization
     core_reset_pulse(0.2, 10);
     generator = 0;
     cycles(40);
@@ -1357,8 +1362,22 @@ module pds_tb;
     end
   endfunction
 
+  // A new key of the slice whose way-0 set is the given one modulo 32 and empty in the model.
+  function automatic bit [47:0] key_at_set(int slice, int residue);
+    bit [47:0] key;
+    bit [15:0] hash;
+    for (int tries = 0; tries < 20000; tries++) begin
+      key = bench.random_key(slice);
+      hash = key_hash(key);
+      if (int'(hash[6:2]) == residue && !model.way0[slice][hash[8:2]].valid) return key;
+    end
+    mismatch("bench: no key for a way-0 set");
+    return key;
+  endfunction
+
   task automatic test_table();
     bit [47:0] same[$];
+    bit [47:0] sets[4][$];
     bit [47:0] keys[$];
     bit [47:0] base;
     int s;
@@ -1370,13 +1389,35 @@ module pds_tb;
       if (key_hash(same[j]) != key_hash(base)) mismatch("bench: colliding keys do not share their hash");
     end
 
-    // one slot pair shared
-    for (int j = 0; j < 35; j++) bench.send(same[j], 32'h1000, 0, 2'd1, 1, 0);
-    bench.pause(2);
-    keys = same[0:33];
-    shuffle_keys(keys);
-    foreach (keys[j]) bench.send(keys[j], 32'h1001, 0, 2'd1, 0, 0);
-    bench.send(same[34], 32'h1001, 0, 2'd1, 0, 0);
+    // One slot pair shared, in every slice. The complement of a key hashes to the next slice
+    // up or down, so each stash entry holds a key and then its complement in another slice.
+    // Every insert is followed by lookups of the keys 1, 2, 4, 8 and 16 entries lower, the
+    // first of them at once. Those keys have left the pending inserts and are read from the stash.
+    sets[0] = same;
+    colliding_keys(~base, 35, sets[1]);
+    colliding_keys(bench.new_key(2), 35, sets[2]);
+    colliding_keys(~sets[2][0], 35, sets[3]);
+    for (int t = 0; t < 4; t++) begin
+      if (key_slice(sets[t][0]) != t) mismatch("bench: complement keys in another slice");
+      for (int j = 0; j < 35; j++) begin
+        bench.send(sets[t][j], 32'h1000, 0, 2'd1, 1, 0);
+        for (int b = 0; b < 5 && j >= 2; b++) begin
+          int lower = j - (1 << ((j + t + b) % 5));
+          if (lower >= 0) bench.send(sets[t][lower], 32'h1000, 0, 2'd1, 0, 0);
+        end
+      end
+    end
+    settle();
+
+    // A way insert at every set modulo the stash size, then every key looked up again.
+    for (int t = 0; t < 4; t++) begin
+      for (int r = 0; r < 32; r++) bench.send(key_at_set(t, r), rng.word(), 0, 2'd1, 1, 0);
+      bench.pause(2);
+      keys = sets[t][0:33];
+      shuffle_keys(keys);
+      foreach (keys[j]) bench.send(keys[j], 32'h1001, 0, 2'd1, 0, 0);
+      bench.send(sets[t][34], 32'h1001, 0, 2'd1, 0, 0);
+    end
     settle();
 
     // random keys up to 128
@@ -1494,8 +1535,52 @@ module pds_tb;
     bench.pause(30);
     bench.send(victim, 32'h1, 0, 2'd0, 1, 1);
     settle();
+
+    // Every slice full of closed contexts, then open packets in pairs until each closed-list
+    // entry has been reclaimed once. The first of a pair is refused, and the second comes
+    // after the reclaim and takes the freed index, so that every refusal meets a full list.
+    reset_all();
+    for (int j = 0; j < 128; j++) begin
+      for (int s = 0; s < 4; s++) bench.send(bench.new_key(s), rng.word(), 0, 2'd0, 1, 1);
+    end
+    settle();
+    while (fewest_reclaimed() < 130) begin
+      while (work_queue.size() != 0) @(core_tick);
+      for (int s = 0; s < 4; s++) for (int i = 0; i < 128; i++) set_claimed[s][i] = 0;
+      for (int pair = 0; pair < 8; pair++) begin
+        for (int s = 0; s < 4; s++) bench.send(key_with_free_slot(s), rng.word(), 0, 2'd0, 1, 1);
+        bench.pause(8);
+        for (int s = 0; s < 4; s++) bench.send(key_with_free_slot(s), rng.word(), 0, 2'd0, 1, 1);
+        bench.pause(4);
+      end
+      drain_plans();
+    end
+    settle();
     check_registers();
   endtask
+
+  function automatic int fewest_reclaimed();
+    int fewest = model.counters[0][COUNTER_RECLAIMED];
+    for (int s = 1; s < 4; s++) if (model.counters[s][COUNTER_RECLAIMED] < fewest) fewest = model.counters[s][COUNTER_RECLAIMED];
+    return fewest;
+  endfunction
+
+  // A header that may or may not see a reclaim is judged by its decision. A key that would be
+  // refused for want of a slot even with a free index gives the same decision both ways, so
+  // open packets around reclaims take keys whose way-0 slot is empty and not yet claimed.
+  bit set_claimed [4][128];
+
+  function automatic bit [47:0] key_with_free_slot(int slice);
+    bit [47:0] key;
+    bit [15:0] hash;
+    for (int tries = 0; tries < 1000; tries++) begin
+      key = bench.new_key(slice);
+      hash = key_hash(key);
+      if (!model.way0[slice][hash[8:2]].valid && !set_claimed[slice][hash[8:2]]) break;
+    end
+    set_claimed[slice][hash[8:2]] = 1;
+    return key;
+  endfunction
 
   // BACK-TO-BACK UPDATES OF ONE CONTEXT
   bit [47:0] filler_keys[4][2];
@@ -1519,6 +1604,7 @@ module pds_tb;
   endfunction
 
   task automatic test_forward();
+    int far_deltas[$] = '{-2, -1, 0, 1, 2, 3, 64, 127, 128, 255, 256};
     bit [47:0] key;
     bit [47:0] second;
     bit [47:0] pair[$];
@@ -1644,6 +1730,26 @@ module pds_tb;
         settle();
       end
     end
+
+    // PSNs half the sequence space from the one just delivered, in both modes and at each
+    // forwarding distance. In unordered mode every other delivery also takes the PSN after it.
+    for (int gap = 0; gap <= 4; gap++) begin
+      for (int mode = 0; mode < 2; mode++) begin
+        slice = rng.below(4);
+        key = bench.new_key(slice);
+        p = rng.word();
+        bench.send(key, p, 0, 2'(mode), 1, 0);
+        foreach (far_deltas[j]) begin
+          p++;
+          if (mode == 1 && j % 2 == 1) bench.send(key, p + 1, 0, 2'd1, 0, 0);
+          bench.send(key, p, 0, 2'(mode), 0, 0);
+          spaced(gap, 1, slice);
+          bench.send(key, p + 32'h8000_0000 + 32'(far_deltas[j]), 0, 2'(mode), 0, 0);
+          if (mode == 1 && j % 2 == 1) p++;
+        end
+      end
+    end
+    settle();
     check_registers();
   endtask
 
@@ -1727,7 +1833,10 @@ module pds_tb;
   // SELECTIVE FIELD AND BASE
   task automatic test_selective();
     bit [47:0] key;
+    bit [47:0] keys[8];
     bit [31:0] p;
+    bit [31:0] starts[8];
+    int order[4][$];
     int window;
     int far [$];
     reset_all();
@@ -1778,6 +1887,68 @@ module pds_tb;
       p = rng.word();
       bench.send(key, p, 0, 2'd1 + 2'(c % 2), 1, 0);
       for (int n = 0; n < 60; n++) bench.send(key, p + 1 + rng.below(window + 1), 0, 2'd1, 0, 0);
+    end
+    settle();
+
+    // Blocks of 40 PSNs in random order move the cumulative PSN through many ring positions.
+    for (int s = 0; s < 4; s++) begin
+      keys[s] = bench.new_key(s);
+      starts[s] = rng.word();
+      bench.send(keys[s], starts[s], 0, 2'd1 + 2'(s % 2), 1, 0);
+      for (int b = 0; b < 5; b++) begin
+        for (int n = 1; n <= 40; n++) order[s].push_back(40 * b + n);
+        for (int n = 40; n > 1; n--) begin
+          int j = rng.below(n);
+          int held = order[s][40 * b + n - 1];
+          order[s][40 * b + n - 1] = order[s][40 * b + j];
+          order[s][40 * b + j] = held;
+        end
+      end
+    end
+    while (order[0].size() + order[1].size() + order[2].size() + order[3].size() != 0) begin
+      int s = rng.below(4);
+      if (order[s].size() != 0) bench.send(keys[s], starts[s] + 32'(order[s].pop_front()), 0, 2'd1, 0, 0);
+    end
+    settle();
+
+    // close PSN one gap ahead, every ring position
+    // Each step moves the close PSN two further and delivers the next PSN, so that exactly one
+    // PSN is missing between them.
+    for (int c = 0; c < 8; c++) begin
+      keys[c] = bench.new_key(c % 4);
+      starts[c] = {rng.word()} & ~32'h1 | 32'(c / 4);
+      bench.send(keys[c], starts[c] + 2, 1, 2'd1, 1, 1);
+    end
+    for (int k = 0; k < window / 2; k++) begin
+      for (int c = 0; c < 8; c++) begin
+        bench.send(keys[c], starts[c] + 2 * k + 4, 0, 2'd1, 0, 1);
+        bench.send(keys[c], starts[c] + 2 * k + 1, 0, 2'd1, 0, 0);
+      end
+    end
+    for (int c = 0; c < 8; c++) bench.send(keys[c], starts[c] + window + 1, 0, 2'd1, 0, 0);
+    settle();
+
+    // close PSN reached at every ring position, in the slices in turn
+    for (int i = 0; i < window; i++) begin
+      key = bench.new_key(i % 4);
+      p = {rng.word()} & ~32'(window - 1) | 32'(i);
+      bench.send(key, p, 1, 2'd1, 1, 1);
+      bench.send(key, p - 1, 0, 2'd1, 0, 0);
+    end
+    settle();
+
+    // Whole ring received, or all but one PSN, then a run from the first or the last ring
+    // position. An acknowledgment request then shows the bitmap that the run left.
+    for (int c = 0; c < 16; c++) begin
+      int gap = c < 8 ? 0 : rng.range(2, window - 1);
+      key = bench.new_key(c % 4);
+      p = {rng.word()} & ~32'(window - 1) | 32'(c % 8 < 4 ? window - 1 : 0);
+      bench.send(key, p + 1, 1, 2'd1 + 2'(c % 8 / 4), 1, 0);
+      for (int n = 2; n < window; n++) if (n != gap) bench.send(key, p + 32'(n), 0, 2'd1, 0, 0);
+      bench.send(key, p, 0, 2'd1, 0, 0);
+      bench.send(key, p + window, 0, 2'd1, 0, 0);
+      drain_plans();
+      bench.request(key, 0);
     end
     settle();
     check_registers();
