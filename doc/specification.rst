@@ -71,9 +71,12 @@ Slice choice and hashing
 The top hashes the key with a fixed H3 hash of 16 bits, each bit the parity of
 the key under one mask (the masks are listed in the interface, section Slice
 choice and hash). Bits [1:0] choose the slice, bits [8:2] the set of hash way
-0 and bits [15:9] the set of way 1. The hash is computed between the port
-register and the dispatch register, and the two set indices travel to the
-slice with the key (``in_set0``, ``in_set1``), so the slice computes no hash.
+0 and bits [15:9] the set of way 1. The two slice bits are hashed from the
+pins ahead of the port register, where the port budget leaves room, since the
+dispatch choice that follows them is the top's longest path. The set bits
+are hashed between the port register and the dispatch register, and the two
+set indices travel to the slice with the key (``in_set0``, ``in_set1``), so
+the slice computes no hash.
 The three fields come from independent mask columns, so the keys of one slice
 spread over all 128 sets of each way.
 
@@ -118,27 +121,31 @@ Edges count from the rising edge of ``clk_core`` at which the header is
 accepted (edge 0). A send event counts from its own acceptance at the event
 port register, plus any wait in dispatch.
 
-==== ===== ================================================= ====================================
+==== ===== ================================================= ======================================
 Edge Level Register                                          Unit
-==== ===== ================================================= ====================================
+==== ===== ================================================= ======================================
 0    top   header (or event) port register                   ``pds_hdr_in``, ``pds_evt_in``
 1    top   hash and dispatch register, drives ``in_*``       ``pds_dispatch``
 2    slice input register                                    ``pds_slice_in``
-3    slice both hash macros capture the read address         ``pds_lookup``
+3    slice probe register (stash and pending compares),      ``pds_lookup``
+           both hash macros capture the read address
 4    slice lookup register: hit, way, index, allocation      ``pds_lookup``, ``pds_free_list``
-5    slice state and bitmap macros capture the read address  ``pds_ctx_update``
-6    slice read register                                     ``pds_ctx_update``
+5    slice address register, state and bitmap macros         ``pds_ctx_update``
+           capture the read address
+6    slice read register: base state, offset class           ``pds_ctx_update``
 7    slice update register: decision, new state and bitmap   ``pds_ctx_update``
-8    slice state, bitmap and hash macros written,            ``pds_ack_build``
-           acknowledgment build register
+8    slice state, bitmap and hash macros written, delayed    ``pds_ctx_update``, ``pds_ack_build``
+           copy, acknowledgment build register
 9    slice output register (``dec_*``, ``ack_*``, ``cls_*``) ``pds_slice_out``
-10   top   decision merge register, records into the         ``pds_dec_merge``, ``pds_ack_merge``
-           merge buffers
-11   top   decision output register at the east edge         ``pds_dec_merge``
-==== ===== ================================================= ====================================
+10   top   decision merge register, record merge registers   ``pds_dec_merge``, ``pds_merge_skid``
+11   top   decision output register at the east edge,        ``pds_dec_merge``, ``pds_merge_skid``
+           records written into the skids
+==== ===== ================================================= ======================================
 
 The decision is at the port 11 cycles after acceptance, against the bound of
-14. The three spare cycles are kept for timing repair and are not spent on
+14. The bench's sustained workload (``test=workload`` in ``signoff run --only
+bench``) measures 850.3 Mpps of headers and a largest latency of 11 cycles.
+The three spare cycles are kept for timing repair and are not spent on
 features. The slice's own latency is fixed at 7 edges (input register at edge
 2, output register at edge 9) for every event. A send event passes the same
 stages and gives no decision. A reclaim takes a stage slot in which no event
@@ -152,23 +159,37 @@ that in a plain pipeline, and each is closed by forwarding.
 
 **Same context, back to back.** Event k writes its state and bitmap at edge 8.
 Events k+1, k+2 and k+3 capture their read addresses at edges 6, 7 and 8, and
-a read and a write of one address at one edge return the old data. The update
-stage therefore selects, newest first and by context index, among the update
-register (event k as seen by k+1), two delayed copies of it (k as seen by k+2
-and k+3) and the read register. Event k+4 reads after the write. Reclaims take
-part like events, with an invalid row as their new state.
+a read and a write of one address at one edge return the old data. An event
+therefore takes its base state, by context index and newest first, from the
+result of the event one ahead, of the event two ahead (then in the update
+register), of the event three ahead (then in the delayed copy) or from the
+macros. All but the
+first are chosen in the address stage, between edges 5 and 6, and the read
+register holds the chosen row. Whether the event one ahead has the same
+context is decided there too, and the update stage then takes that event's
+result straight from the update register. Reclaims take part like events,
+with an invalid row as their new state.
+
+A creation ignores both the macro read and forwarding and starts from a fresh
+row. The index it takes can have been freed by a reclaim one or two cycles
+earlier, whose invalid row, or the old context's row, is still in flight.
 
 **First packets.** An allocation is decided at edge 4 (the lookup register),
 and the hash row and stash entry are written at edge 8. Events k+1 to k+5
 capture their hash read addresses at edges 4 to 8 and read the old rows.
 Each therefore compares its key, and its way and set, with the inserts and
-reclaims of the five events ahead of it.
+reclaims of the five events ahead of it. The probe stage compares against the
+operations of the events two to five ahead, and the lookup stage against that
+of the event one ahead, which is formed in the same cycle.
 
 - A pending insert of the same key is a hit on the new context, so two open
-  packets with one key get one context.
+  packets with one key get one context. At a distance of five the insert is
+  written at the edge of the read, so it must still be compared.
 - A pending insert into one of its slots, or into a stash entry, makes that
   place taken, so two new keys never take one place.
-- A pending reclaim empties its place and removes the hit of its key.
+- A pending reclaim empties its place and removes the hit of its key. A place
+  whose newest pending operation is a reclaim counts as empty, and the two
+  writes stay in order at edge 8.
 
 The free list is kept in flops and updated at the lookup edge, so the next
 lookup already sees an index taken or freed.
@@ -177,96 +198,123 @@ lookup already sees an index taken or freed.
 marks the state row closed. An event behind it on the same context sees the
 closed state through the forwarding above and is handled as a late duplicate
 (``DROP_DUP`` and a ``FINAL`` acknowledgment). The closed context keeps its
-hash entry, so later lookups still hit it.
+hash entry, so later lookups still hit it, through the pending compares up to
+five events behind and through the hash after that. The closed list is
+written with the state row at edge 8.
 
 Update loop
 -----------
 
-The update register feeding itself through the forwarding select is the only
-single-cycle loop of the block and its critical path. It can be retimed but
-never pipelined, because event k+1 needs event k's result in the next cycle.
-We keep the loop short as follows.
+The update register feeding itself through the base select is the only
+single-cycle loop of the block. It can be retimed but never pipelined,
+because event k+1 needs event k's result in the next cycle. We keep the loop
+short as follows.
 
 - The bitmap is a ring of ``BITMAP_WINDOW`` (W) bits indexed by PSN modulo W.
   Bit positions are absolute, so setting a bit, finding the end of a run and
   clearing passed bits need no shifter.
-- The offset of the incoming PSN against each older candidate (the read data
-  and the two delayed copies) is computed in the read stage. For the newest
-  candidate (event k, as seen by k+1) the new cumulative PSN is not known
-  then, but it is either k's old one or ``psn(k) - 1 + run(k)``. The offset
-  against the second form is ``psn(k+1) - psn(k) - run(k)``, and the PSN
-  difference comes from the pipeline registers. Every possible old value of
-  k is one of k+1's older candidates, so its offset is ready too. The loop only subtracts the run length (at most W) and
-  checks the window on the low bits, with a precomputed flag for offsets far
-  outside it.
-- When d = 0 the run of received PSNs starts at ``psn mod W``, which is known
-  before the loop. The find-first-zero over the ring starts from a mask of that
-  position, and the passed bits are cleared by a mask between the same start
-  and the end of the run.
-- The new cumulative PSN is ``psn - 1 + run``, with ``psn - 1`` precomputed,
-  so the loop adds a number of at most eight bits.
+- The state row holds the next PSN (C + 1), so that d = 0 is a plain
+  equality.
+- The base state is chosen a stage ahead (see Forwarding), and with it the
+  class of the PSN's offset from the base's next PSN (behind, equal, inside
+  the window, beyond) and the base's bit at the PSN's position. Inside the
+  loop only the result of the event one ahead can replace them.
+- That event's new next PSN is not known before the loop, but it lies between
+  its own base's next PSN and W above it. The offset of the PSN from that
+  base is computed in the address stage and classified coarsely (0 to 2W - 1,
+  just above -2\ :sup:`31`, otherwise negative, otherwise beyond). The loop
+  subtracts only the low 10 bits (log2 W + 3) of the update register's next
+  PSN from the PSN's and combines the result with that class.
+- The ring positions at or above the PSN's own (a thermometer) are registered
+  at edge 6. The run of received PSNs from the PSN on is found by two
+  prefix-AND chains, one over the positions above it and one from position 0
+  for a run that wraps, and an encoder gives the run's end. There is no
+  rotator.
+- The new next PSN is the PSN's upper bits, or their increment precomputed
+  for a run that wraps, with the run's end as its low bits, so the loop has
+  no adder.
+- The close PSN is held modulo 256 (see Memories), and retirement on a run
+  only checks that every ring bit from the PSN up to the close position is
+  set.
 
-What stays in the loop is the candidate select, the bit set, the find-first-zero,
-the clear of the passed bits and the cumulative add, about 24 gate levels.
-At SS an RVT NAND2 or AOI22 takes 40 to 56 ps and an SLVT one 24 to 35 ps. In
-RVT the loop would need 960 to 1,344 ps against the 1,085 ps available (see
-Timing), in SLVT 576 to 840 ps. The loop is therefore built in SLVT, within the
-35% cap. It is measured at the first synthesis and again after the first
-placement with scan flops, clock gates, OCV and uncertainty in.
+What stays in the loop is the two-way base select, the 10-bit subtract, the
+bit select at the PSN's position, the two runs and the encoder, the close
+check, the decision and the new state. The plan allowed SLVT cells for it
+within the 35% cap. It closed without them: at the first placement the loop's
+path (read register to update register) has 19 levels, 4 LVT and 15 RVT, and
+61.8 ps of slack at SS with scan flops, clock gates, OCV and uncertainty in.
+The routed slice has 2.2% SLVT cells. The figures of each stage are under
+Timing.
 
 Lookup path
 -----------
 
 The input register drives both hash macros' read addresses, which they
 capture at edge 3. The stash compares (32 entries of 48 bits, from flops) and
-the compares against pending inserts and reclaims run beside the macro read.
-In the lookup stage the ways' data arrive 240 ps after the clock (derated),
-are compared with the key, and are merged with the stash and pending results
+the compares against pending inserts and reclaims run beside the macro read,
+into the probe register at the same edge. In the lookup stage the ways' data
+arrive 240 ps after the clock (derated), are compared with the key, and are
+merged with the probe's results and the operation of the event one ahead
 into hit, way, context index and, for a miss with the open flag, the
-allocation (place and lowest free index). The lookup register feeds
-the state and bitmap read addresses directly, so the stage from edge 4 to
-edge 5 holds only wire and the macro setup of 50 ps.
+allocation (place and lowest free index). The lookup register feeds the
+state and bitmap read addresses directly, so the stage from edge 4 to edge 5
+holds only wire and the macro setup of 50 ps.
 
 The lookup stage is the second path that sets the clock: the 240 ps read, a
-48-bit compare, the way select and the index mux. If it misses by more than 5%
-of the period after the first placement, it takes one of the spare cycles.
-The decision then comes at edge 12 and the first-packet forwarding covers
-events k+1 to k+6. The update loop cannot take a spare cycle, so it is
-shortened in the RTL instead.
+48-bit compare, the way select and the index mux. The plan let it take one of
+the spare cycles if it missed by more than 5% of the period after the first
+placement. It has 123.1 ps of slack there and 124.0 ps after routing, so it
+keeps its single cycle and the decision stays at edge 11.
 
 Free list, closed list and reclaim
 ----------------------------------
 
 ``pds_free_list`` keeps the free indices as a 128-bit vector and gives the
-lowest free one at the lookup edge. It keeps the closed indices in retirement
-order, and for each index its place in the table (way and set, or stash entry),
-because later lookups compare against a reclaim's place in the lookup stage,
-before any state could be read.
+lowest free one at the lookup edge. It keeps the closed contexts in retirement
+order in a list of 128 entries, each holding the index and its place in the
+table (way and set, or stash entry, 9 bits), 2,048 flops in all. The place is
+kept because a reclaim empties it and later lookups compare against it in
+the lookup stage, before any state could be read. The state row carries the
+place, so a retirement by any event, a send event included, can put it on the
+list.
 
-An open packet that finds no free index while closed contexts exist gets
-``TABLE_FULL`` and asks for one reclaim, whatever its slots. ``reclaim_req``
-is high while any reclaim is owed. In a cycle in which the slice receives no
-event, it reclaims the context that is then oldest closed, or does nothing if
-none is. The index is freed at the reclaim's lookup edge, and the hash row or
-stash entry is emptied and the state row made invalid at its write edge, with
-the forwarding above. A ``TABLE_FULL`` with a free index and full slots frees
+An open packet that finds no free index gets ``TABLE_FULL``, whatever its
+slots. In the update stage such a refusal owes one reclaim, but only while
+the closed contexts outnumber the reclaims already owed. Retirements are
+counted in the same stage, so a refusal sees the retirements of every event
+ahead of it. ``reclaim_req`` is high while a reclaim is owed. In a cycle in
+which the slice receives no event, a reclaim enters the input register with
+the index and place of the oldest closed context and settles one owed
+reclaim. It frees the index at its lookup edge, and empties the hash row or
+stash entry and writes the state row invalid at its write edge, with the
+forwarding above. A ``TABLE_FULL`` with a free index and full slots frees
 nothing.
 
-For one refusal the timing is as follows. The refusal is known at edge 4 of
-the refused header and ``reclaim_req`` is high from edge 5. The top holds
-``in_valid`` low for the slice in some cycle within 8 cycles of that (see
-Dispatch), so the reclaim takes the slot of input edge 14 at the latest. A
-header accepted at edge 13 or later enters the slice after the reclaim and
-sees the index free. The interface promises 24 cycles, which covers this with
-margin.
+Owed reclaims therefore never outnumber the closed contexts, and the count
+needs no more than 8 bits. A burst of refusals reclaims at most as many
+contexts as are closed. A refusal that finds every closed context already
+claimed owes nothing, even if another context retires before the owed
+reclaims are served.
+
+For one refusal the timing is as follows. The refused header reaches the
+update register at edge 7, and ``reclaim_req`` is high from edge 8. In the
+worst case the slice receives events in the five cycles from edge 8 on (see
+Dispatch), the reclaim enters the input register at edge 14 and frees the
+index at edge 16. Each send event of that slice that reaches its 8-cycle
+limit in that time adds a cycle, and at most two can. A header accepted at
+edge 13 or later, or 15 with two such events, looks the index up after it is
+free. The interface promises 24 cycles, which covers this with margin.
 
 A reclaim forgets the context. A late duplicate of its open packet that
 arrives after the reclaim finds no context and, with its open flag, creates a
-new one like any new key. A connection is therefore safe only if its closed
-context outlives every packet of it still in the fabric. The block gives no
-time bound for this. It reclaims only when no index is free, and oldest
-first, so the margin is the time in which the slice's other contexts are
-created and closed. The message-level model states the same assumption.
+new one like any new key. A late packet without the open flag gets
+``NO_CONTEXT`` and no acknowledgment, so a source that lost the ``FINAL``
+acknowledgment never gets one. A connection is therefore safe only if its
+closed context outlives every packet of it still in the fabric, and the
+source has stopped retransmitting. The block gives no time bound for this. It
+reclaims only when no index is free, and oldest first, so the margin is the
+time in which the slice's other contexts are created and closed. The
+message-level model states the same assumption.
 
 Memories
 --------
@@ -293,26 +341,33 @@ The six slice macros and the two acknowledgment-queue halves are
 fakeregfile_128x64 (8.36 x 33.6 um, 281 um2), and the close queue is
 fakeregfile_64x64 (8.36 x 28.0 um). A slice's six macros take 1,685 um2.
 
-The state row holds these fields:
+The state row holds these fields. There is no generation field.
 
-================ ====
-Field            Bits
-================ ====
-valid            1
-closed           1
-mode             2
-cumulative PSN   32
-close PSN        32
-close PSN held   1
-coalescing count 8
-source key       48
-spare            3
-================ ====
+==================================================== =============== ====
+Field                                                Bits            Size
+==================================================== =============== ====
+next PSN (C + 1)                                     31:0            32
+close PSN modulo 256                                 39:32           8
+coalescing count                                     47:40           8
+place in the table (kind, then set or stash entry)   56:48           9
+close PSN held                                       57              1
+mode                                                 59:58           2
+closed                                               60              1
+valid                                                61              1
+source key                                           111:64          48
+spare, written as zero                               63:62, 127:112  18
+==================================================== =============== ====
 
 The source key is kept so that any event, a send event or a late duplicate,
-can build its acknowledgment from the state row alone. At creation the
-update stage ignores the bitmap row it read and writes an empty ring with
-the new bit, so the bitmap needs no initialization.
+can build its acknowledgment from the state row alone, and the place so that
+any retirement can enter it on the closed list. The close PSN is set only by
+a delivered packet, so it lies within W of C while it is held, and the
+context retires when C reaches it. Its low 8 bits therefore name it, and the
+loop needs only its ring position. The valid bit is written but never read,
+since a row is read only after a hash hit. At creation the address stage
+ignores the rows it read and starts from an empty ring, so the bitmap needs
+no initialization. The acknowledgment build treats the ring of a closed
+context as empty.
 
 All signal pins of a macro sit on M4 along one long edge (x = 0, over 31.8 um
 of the 33.6 um side), and the macro blocks M1 to M4 over its whole footprint.
@@ -330,42 +385,70 @@ Acknowledgment and close paths
 ------------------------------
 
 Each slice emits at most one acknowledgment and one close record per event,
-from its output register at edge 9, with no back-pressure. Since one header
-and one send event are dispatched a cycle at most, the four slices together
-emit at most two records of each kind a cycle.
+from its output register at edge 9, with no back-pressure. Dispatch sends at
+most a header and a send event a cycle, to different slices, so the four
+slices together emit at most two records of each kind a cycle.
 
-``pds_ack_merge`` takes them into one merge buffer of 16 records, up to two a
-cycle with the lower slice first, and moves the oldest into the queue each
-cycle. This keeps the order that the interface states (the order in which the
-events passed the update stage, lower slice first within a cycle).
-``pds_ack_queue`` holds 128 records in the two 128x64 macros, written and read
-together. The close path is built the same way, with a merge buffer of 16
-records into ``pds_close_queue`` (64 entries). A close record moves into its
-queue no earlier than the acknowledgment that came with it, so the final
-acknowledgment of a context is always queued first.
+Both kinds take the same path, built from ``pds_merge_skid``.
 
-No record is ever lost, because the top reserves space before it accepts
-anything that could produce one. ``hdr_ready`` and ``evt_ready`` are
-registers, and they are low in the next cycle when either rule below holds.
+- **Merge register.** Two slots right behind the slice outputs, loaded at
+  edge 10. The record of the lower-numbered slice goes to the first slot and
+  the other to the second, so only this order by slice lies on the spine
+  wire.
+- **Skid.** Eight entries. At edge 11 both slots are written in one cycle,
+  the first slot first. The skid's head moves into the macro queue, one
+  record a cycle, while the queue has room.
+- **Queue.** ``pds_ack_queue`` holds 128 records in the two 128x64 macros,
+  written and read together. ``pds_close_queue`` holds 64 records of 58 bits
+  in one 64x64 macro.
+- **Output stage.** ``pds_queue_output`` puts a prefetch register and the
+  output register behind the macro, and streams one record a cycle while the
+  port's ready is high. A read is issued only when the record it returns has
+  a register to go to, so the macro's read data need not be held.
 
-- **Queue space.** The free entries of a queue are fewer than the records in
-  its merge buffer plus 24. A record reaches the merge buffer 10 edges after
-  its header or event was accepted, and ready is decided one edge ahead, so
-  records from 11 acceptance edges can be on their way, two from each edge
-  (22). The two send events that can wait in dispatch add 2.
-- **Merge buffer space.** A merge buffer holds more than 4 records. In each of
-  those 11 cycles at most two records arrive and one leaves, so a buffer grows
-  by at most 11 after the readies fall. The close buffer can lag its
-  acknowledgment by one more cycle, and 4 + 11 + 1 fits in 16.
+Records leave in the order in which their events passed the update stage,
+lower slice first within a cycle, as the interface states. The final
+acknowledgment and the close record of one retirement leave the slice
+together and enter their skids at the same edge, so the close record reaches
+its port only after the acknowledgment has entered its queue.
 
-With ``ack_ready`` and ``cls_ready`` high the queues drain one record a cycle,
-so the first rule never holds, and the readies fall for this reason only when
-the slices produce, since a merge buffer was last empty, more than four
-records more than the cycles that have passed. Headers alone produce at most
-one record a cycle, so a merge buffer grows only while send events add records
-in the same cycles. The cases of the design review (a six-packet connection at
-coalescing 1, and ``ack_ready`` held low across a retirement) are covered by
-the first rule.
+No record is ever lost, because dispatch keeps two rules before it lets
+anything in that could produce one.
+
+- **Queue space.** Every header or event accepted and not yet past the merge
+  register can still bring one record of each kind. Dispatch counts them: the
+  two port registers, the two-entry event skid, and ten flight stages that
+  follow each dispatch cycle from the dispatch register to the merge register
+  (0, 1 or 2 items each). It adds 4 for the acceptances of the next two
+  edges, which can no longer be stopped because ready is a register.
+  ``hdr_ready`` and ``evt_ready`` are high in the next cycle only while this
+  sum plus the records in the skid and the macro is at most the macro's
+  entries plus the skid's 8 (136 for acknowledgments, 72 for closes). Records
+  leave the skid and macro only towards the port, so together they never
+  hold more than that.
+- **Skid room.** While the macro has room, the skid passes on one record a
+  cycle, so it grows only in a cycle that brings two records, and by one.
+  Two records of a kind in one cycle come only from a dispatch cycle that
+  sent a header and a send event together. Dispatch sends an event beside a
+  header only while the fuller skid's occupancy (counted as at least 1), plus
+  the dispatch cycles with two items among the ten in flight, plus this one,
+  is at most 7. Otherwise the event waits in the event skid, within its
+  8-cycle limit, and goes in a cycle without a header.
+
+With the macro never full, a skid thus holds at most 7 records. Once the
+macro has filled, it stays within one record of full until the skid is
+empty, because the skid refills it as fast as the port drains it. The first
+rule then leaves room for at most 9 records in the skid and in flight, one of
+which moves into the macro at each edge, so the skid holds at most 8.
+
+With ``ack_ready`` and ``cls_ready`` high the queues drain one record a
+cycle, and headers alone (at most one record each) never lower the readies
+for the first rule. A skid shrinks only in a cycle that brings no record. So
+when every header yields a record (coalescing 1) and headers come every
+cycle, a few events can go beside headers, and after that each event waits
+for its limit and takes the place of one header. The cases of the design
+review (a six-packet connection at coalescing 1, and ``ack_ready`` held low
+across a retirement) are covered by the first rule.
 
 Dispatch
 --------
@@ -374,32 +457,39 @@ Dispatch
 bus.
 
 - A header goes to its slice in the cycle after acceptance.
-- At most one send event goes a cycle. It is the oldest waiting event whose
-  slice takes no header that cycle, else the incoming one if its slice is
-  free.
-  Events that cannot go wait in a skid of two entries, and ``evt_ready`` is
-  low while the skid is full. Events of one slice keep their order.
+- Send events keep their order, from the event port register through a skid
+  of two entries. Only the oldest can go in a cycle. It goes alone in a cycle
+  without a header, or beside the header when its slice is another and the
+  record skids have room (see Acknowledgment and close paths). ``evt_ready``
+  is high in the next cycle only while the skid, with the event accepted at
+  this edge, still has an entry free.
 - A slice with ``reclaim_req`` high uses any cycle in which it receives no
-  event for a reclaim.
-- A send event or a reclaim that has waited 8 cycles takes the slice's slot.
-  The top lowers ``hdr_ready`` for one cycle, a cycle ahead since ready is a
-  register, and the dispatch cycle after it carries no header. A slice's
-  pending requests (up to two events and one reclaim) are served oldest first,
-  one a cycle, and ``hdr_ready`` is lowered early enough that none waits more
-  than 8 cycles.
+  event for a reclaim. After three cycles with ``reclaim_req`` high in which
+  the slice did receive one, the reclaim is urgent. No event then goes to the
+  slice unless it has reached its limit, and ``hdr_ready`` is lowered for one
+  cycle unless the empty cycle is already assured (the current dispatch
+  leaves the slice empty, or ``hdr_ready`` is already low and no event at its
+  limit for that slice comes next).
+- A send event that has waited 8 cycles takes its slice's slot. The top
+  lowers ``hdr_ready`` a cycle ahead, since ready is a register and the slice
+  of the next header is known only after its hash, so the dispatch cycle at
+  the limit carries no header. The second event in the skid can reach its
+  limit in the next cycle, which costs one more header cycle.
 
 We state the bound as follows. A send event enters its slice at most 8 cycles
 later than it would without contention, so it is processed after every header
 accepted with or before it and before every header accepted more than 8
-cycles after it. A reclaim gets its cycle within 8 cycles of ``reclaim_req``.
+cycles after it. A reclaim enters its slice's input register at most 6 cycles
+after ``reclaim_req`` rises, one more for each send event of that slice that
+reaches its limit in between, so within 8 cycles.
 
-The cost in headers is one cycle for each request that reaches the bound. An
-event waits only while headers go to its slice in consecutive cycles, so with
-keys spread by the hash it reaches 8 cycles with a probability of 4^-8 (about
-1 in 65,000). In the worst case, with every header and every event for one
-slice, two events are served in every ten cycles and eight headers are
-accepted, 680 Mpps, still above the port's 676 Mpps. Each reclaim costs at
-most one more header cycle.
+The cost in headers is one cycle for each event that reaches its limit and
+for each urgent reclaim. An event waits only while headers go to its slice in
+consecutive cycles, or while the record skids lack room. With keys spread by
+the hash and skids with room, it reaches 8 cycles with a probability of 4^-8
+(about 1 in 65,000). In the worst case, with every header and every event
+for one slice, two events are served in every ten cycles and eight headers
+are accepted, 680 Mpps, still above the port's 676 Mpps.
 
 Clocking
 --------
@@ -455,8 +545,11 @@ synchronous reset, and a reset must last at least two edges of its clock
 while the clock runs. The payload stages have no reset.
 
 - ``rst_core_n`` alone clears the slices, dispatch, merges, queue pointers,
-  counters and configuration. The slices take the top's synchronized reset
-  (the top has 550 ps to bring it to their pins). After release
+  counters and configuration. The registers of the top and the slices take
+  their synchronous reset from a registered copy of the synchronizer output,
+  so that the large reset net stays off the short port paths, and the
+  synchronizer output itself gates only the ready and valid outputs. The top
+  has 550 ps to bring the copy to the slices' pins. After release
   ``pds_slice_init`` writes every hash and state row invalid, one address a
   cycle in 128 cycles, and fills the free list. ``hdr_ready`` and
   ``evt_ready`` stay low until all four slices report ``init_done``.
@@ -474,12 +567,11 @@ Scan
 ----
 
 Every flop outside the reset synchronizers is an RVT scan flop of the SDFH
-family. SDFHx1 has only an
-inverted output, so a chain inverts at some stages, and the shift simulation
-allows for it. Chains stay within one clock and hold at most about 400 flops
-each. They are stitched by location after the first global placement. The
-reset synchronizers are off the chains, and no chain ends on the first stage
-of a ``pds_sync``.
+family. SDFHx1 has only an inverted output, so a chain inverts at some
+stages, and the shift simulation allows for it. Chains stay within one clock
+and hold at most 400 flops each. They are stitched by location after the
+first global placement. The reset synchronizers are off the chains, and no
+chain ends on the first stage of a ``pds_sync``.
 
 The chain counts are set in the package (``SLICE_SCAN_CHAINS`` and the top's
 counts for each clock) and give the width N of ``scan_in`` and ``scan_out``.
@@ -489,41 +581,61 @@ edge of the top and among the spine-facing pins of each slice. In shift mode
 they are timed with 4 ns each way, and in functional mode with 300 ps, since
 the last flop of a chain drives its port in both modes.
 
-The counts below are measured at the first synthesis with scan.
+The counts below are those of the routed netlists, as the project's scan
+check traces them (``scripts/check_scan.py`` on ``build/pds_slice/final`` and
+``build/pds/final``). The top's four reset synchronizer flops are not counted.
 
-============= ============ ============ ============ =============
-Level         Clock        Flops        Chains       Longest chain
-============= ============ ============ ============ =============
-``pds_slice`` ``clk_core`` to be filled to be filled to be filled
-``pds``       ``clk_core`` to be filled to be filled to be filled
-``pds``       ``clk_mac``  to be filled to be filled to be filled
-``pds``       ``clk_reg``  to be filled to be filled to be filled
-============= ============ ============ ============ =============
+============= ============ ===== ====== ===============
+Level         Clock        Flops Chains Flops a chain
+============= ============ ===== ====== ===============
+``pds_slice`` ``clk_core`` 6,386 16     386 to 400
+``pds``       ``clk_core`` 3,433 12     276 to 287
+``pds``       ``clk_mac``  2,112 6      352
+``pds``       ``clk_reg``  36    1      36
+============= ============ ===== ====== ===============
+
+N is therefore 83 at the top, of which the slices' chains take 64. The same
+check shifts a random pattern through every chain of each level in a
+simulation of the routed netlist, and all 16 slice chains and all 83 top
+chains deliver it with the length and inversion that the netlist gives.
 
 Floorplan
 ---------
 
 The floorplan follows the data flow west to east. It is drawn by the flow from
-the measured area of each synthesis with the construction below, and the
-figures here are the estimate it starts from.
+the measured area of each synthesis with the construction below, whose
+factors are in the flow's settings of each level.
 
 Slice
 ~~~~~
 
 The slice core is sized for 53% utilization on the routed database, counting
 standard cells (taps included) and macros over the core. Scan, the clock tree,
-hold buffers and repair add 8 to 24% to the synthesized cell area, so the
-outline is set from routed area, not from the netlist.
+hold buffers and repair add to the synthesized cell area, so the outline is
+set from routed area, not from the netlist.
 
-- 22,000 cells at about 0.11 um2 take 2,420 um2, or 2,783 um2 grown by 15%.
-- The six macros take 1,685 um2.
-- The core is then (2,783 + 1,685) / 0.53 = 8,430 um2.
+The plan started from 22,000 cells at about 0.11 um2 (2,420 um2, 2,783 um2
+grown by 15%) and 1,685 um2 of macros, a core of 8,430 um2 and a slice of
+about 153 x 55 um. The first synthesis gave 22,390 cells but 3,511 um2, an
+average of 0.157 um2 a cell. The slice is mostly flops: its 6,386 flops are
+28% of the cells and take 1,863 um2, 53% of the cell area. The slice is
+therefore both wider and taller than planned, and the outline was derived
+again from measured area.
 
-A slice of w x h um gives a die of 2w + 24 by 2h + 97 um (6 um margins, the
-12 um channel and an 85 um spine). At 1.6:1 and wh = 8,430 um2 this is a
-slice of about 153 x 55 um. The flow holds the slice height at 54 um and puts any change of
-area into width. The die keeps 1.6:1, so the extra height goes to the spine,
-which only gains tracks.
+- The cells grew 19% from synthesis to placement (scan flops, port buffers
+  and repair), and the clock tree and hold buffers add about 8%, so the flow
+  counts 1.19 x 1.08 = 1.28 times the synthesized cells and taps.
+- With 3,511 um2 of cells, 54 um2 of taps and 1,685 um2 of macros, the core
+  is (1.28 x 3,565 + 1,685) / 0.53 = 11,790 um2.
+- A slice of w x h um gives a die of 2w + 24 by 2h + 97 um (6 um gaps, the
+  12 um channel and an 85 um spine), and the core lies 1.08 um inside the
+  slice's edges. The flow picks the height, in whole rows, that brings the
+  die nearest 1.6:1, and the width follows from the core area.
+
+This gives a slice of 178.2 x 69.39 um with a core of 11,835 um2, at 52.8%
+with the growth above. The routed slice is at 52.5% (4,468 um2 of cells,
+54 um2 of taps and 1,685 um2 of macros), by the project's utilization check
+on ``build/pds_slice/final``.
 
 The six macros stand upright along the outer long edge in back-to-back pairs
 (R0 then MY), in pipeline order from west to east (hash, state, bitmap), so
@@ -534,10 +646,12 @@ order the spine needs them. Signals and supplies stay on M1 to M5.
 Top
 ~~~
 
-The die is about 330 x 207 um (1.6:1). The slices sit at the four corners,
-6 um from the die edges, with a 12 um vertical channel between the west and
-east slices. The north slices are placed R0 and the south slices MX, so every
-slice faces the spine with the same pin order.
+The die is 381.72 x 236.25 um (1.62:1). The slices sit at the four corners,
+about 6 um from the die edges, with a vertical channel of 11.88 um between
+the west and east slices and a spine of 85.05 um. The gaps come out at 6.72
+and 6.21 um once the slice origins are put on the M5 and reserved M7 pitch.
+The north slices are placed R0 and the south slices MX, so every slice faces
+the spine with the same pin order.
 
 The spine is laid out from west to east in three groups.
 
@@ -549,9 +663,9 @@ The spine is laid out from west to east in three groups.
 - At the east end stand the decision merge, the decision output registers and
   payload stage 2.
 
-The top's own cells (15,000, about 1,900 um2 grown) and its macros fill
-under a tenth of the spine, which is sized by horizontal routing, not by
-logic.
+The top's own cells (14,940 at synthesis, 3,869 um2 with taps after routing)
+and its macros (796 um2) fill about a seventh of the spine, which is sized by
+horizontal routing, not by logic.
 
 The spine height follows from two counts.
 
@@ -562,13 +676,18 @@ The spine height follows from two counts.
 - **Crossing nets.** A vertical cut at the center crosses the payload bus
   (1,056), the input buses of the two east slices (2 x 125), the decisions of
   the two west slices (2 x 27) and about a hundred status, configuration and
-  counter nets of the far slices, about 1,460 nets. Acknowledgments and closes end at the center and
-  do not cross. M4 gives 20.8 tracks per um and the unreserved M6 12.5, about
+  counter nets of the far slices, about 1,460 nets. Acknowledgments and
+  closes end at the center and do not cross. M4 gives 20.8 tracks per um and the unreserved M6 12.5, about
   33 per um. The cut through a macro loses M4 over the macro's 33.6 um, so an
   85 um spine keeps 85 x 33.3 - 33.6 x 20.8 = 2,130 tracks, about 2,100 for
   the 1,460 nets.
 
-We take a spine of about 85 um, and never below about 71 um.
+We take a spine of about 85 um, and never below about 71 um. On the first
+routed top, global routing left 306 gcell edges over capacity (299
+horizontal), almost all between x = 180 and 200 um around the
+acknowledgment-queue macros, and judged the design routable within the real
+tracks. Detailed routing then finished with no violations. The crossing count
+at the macro cut was not measured.
 
 Pins
 ~~~~
@@ -640,6 +759,9 @@ slice 0.5%  3.2 mV, fed over the slice's own M5 straps
 top   2.0%  12.6 mV, from the bumps through M9 and M8 to the slice pins
 ===== ===== ===========================================================
 
+The sign-off command measures the drop at each level. Neither level has a
+figure yet, and the top's share stays open until its sign-off runs.
+
 Timing
 ------
 
@@ -649,10 +771,10 @@ Core clock
 The period is 1,176 ps. Less 35 ps of setup uncertainty this leaves 1,141 ps,
 and the 5% late derate on every cell and net scales that to about 1,085 ps
 of library delay for clock to output, logic, wire and setup at SS. The two
-paths that decide it are the update loop (about 24 gate levels, in SLVT) and
-the lookup (the 240 ps read, a 48-bit compare, the way select and the index
-mux). Both are measured at the first synthesis and after the first placement
-with scan flops, clock gates, OCV and uncertainty in.
+paths that were planned to decide it are the update loop and the lookup (the
+240 ps read, a 48-bit compare, the way select and the index mux). Both are
+reported at every stage of the slice's flow, with scan flops, clock gates,
+OCV and uncertainty in from placement on (see Measured timing).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -680,7 +802,7 @@ Slice ports
 
 Every slice port is registered on both sides. The top's dispatch register
 feeds the slice input register, the slice output register feeds the top's
-merges, and the status, configuration and counter nets come from and go to
+merge registers, and the status, configuration and counter nets come from and go to
 registers too. So each crossing of the slice edge is one register-to-register
 path of one period, and we split it by where the wire is.
 
@@ -698,6 +820,58 @@ the mean clock arrival. Its timing views are written one corner per session
 from constraints without a driving cell, and flat timing across the hierarchy
 checks the split.
 
+Measured timing
+~~~~~~~~~~~~~~~
+
+The tables give worst setup and hold slack in ps at SS (hold at SS and FF)
+from each stage's report (``build/LEVEL/STAGE/report.txt``). The update and
+lookup columns are the worst paths through ``pds_ctx_update`` and
+``pds_lookup``, and dispatch and hash those through ``pds_dispatch`` and
+``pds_hdr_in``. Synthesis times ideal clocks with wires by fan-out, before
+any buffering or repair. Placement adds scan flops, clock gates, derates and
+uncertainty with ideal clocks, and the routing stages propagate the clocks on
+global-route estimates and on extracted wires. Timing through the register
+files rests on their typical-only views and is an estimate.
+
+============== ======= ====== ====== =====
+Slice stage    Worst   Update Lookup Hold
+============== ======= ====== ====== =====
+synthesis      -529.9  -529.9 55.2
+placement      55.1    61.8   123.1
+global route   28.4    28.7   97.3   10.5
+detailed route 35.0    55.9   124.0  8.8
+============== ======= ====== ====== =====
+
+============== ======= ======== ===== =====
+Top stage      Worst   Dispatch Hash  Hold
+============== ======= ======== ===== =====
+synthesis      -13.4   15.5     196.4
+placement      95.1    95.1     173.6
+global route   33.6    183.2    164.5 11.3
+detailed route 42.0    184.8    180.0 1.0
+============== ======= ======== ===== =====
+
+- The slice's worst path at synthesis is the forwarding select, from the
+  update register to the read register (28 levels), with the update
+  register's fan-out of 134 left unbuffered. The synthesis estimate, which
+  times the wide nets with the buffers that layout adds, puts the slice's
+  worst path at 7.4 ps.
+- At placement the slice's update column is the loop itself, from the read
+  register to the update register (19 levels). After routing it is a path
+  from the update register to the acknowledgment build register, so the loop
+  has at least that slack.
+- The top's worst path at synthesis runs from ``ack_ready`` to the
+  acknowledgment queue's read pointer, and after routing from ``cls_ready``
+  to the close queue's macro.
+- The routed slice has no router or antenna violation, and neither has the
+  routed top.
+
+Flat timing through the hierarchy (the project's check, on the top after its
+clock tree with the routed slices, both of a run before the one in the
+tables) passes at SS and FF. Its worst
+``clk_core`` setup slack is 9.7 ps at SS, at the close queue's macro, and its
+worst hold slack 10.0 ps at FF. It has not been run on the routed top yet.
+
 Bitmap window
 -------------
 
@@ -706,38 +880,103 @@ macros' width in use (W/2 of each half) and most of the update loop's width,
 and it costs no throughput. The selective field of an acknowledgment stays 32
 bits, so its base goes up to W/8 - 4 (12 for 128, 4 for 64).
 
-The package starts at 128. After the first synthesis W is set to whichever of
-64 and 128 brings a slice nearest 22,000 cells, and the choice is recorded with
-that synthesis run.
+W was to be set to whichever of 64 and 128 brings a slice nearest 22,000
+cells at synthesis. The slice's synthesis gives 22,390 cells at 128, and
+19,321 at 64 (the same synthesis run with the package's value set to 64).
+W stays at 128, 390 cells above the estimate against 2,679 below it.
 
 What the models check
 ---------------------
 
-The protocol and the slice pipeline are model-checked in Murphi before the
+The protocol and the slice pipeline were model-checked in Murphi before the
 slice RTL, and a Python reference model gives every outcome at the ports, one
-event at a time, for the benches.
+event at a time, for the benches. ``make model`` runs the Murphi models
+outside CI, and ``make model-mutant`` runs their deliberate faults, each of
+which must give a counterexample.
 
 The message-level model takes one source key against one slice. The source
-sends a connection of three PSNs through a fabric that loses, duplicates and
-reorders packets and acknowledgments within a bounded number in flight, with
-a window of two. It checks that a connection gets exactly one context, that
-the cumulative PSN and bitmap equal a sequential reference, that a complete
-connection is delivered exactly once, that no acknowledgment covers a PSN not
-accepted, and that the connection always makes progress. It leaves out more
-than one key, PSN wrap, the width of the selective field and queue
-back-pressure (no record is dropped inside the block, so only fabric loss is
-modeled).
+sends a connection through a fabric that loses, duplicates and reorders
+packets and acknowledgments within a bounded number in flight. It checks that
+a connection gets exactly one context, that the cumulative PSN and bitmap
+equal a sequential reference, that a complete connection is delivered exactly
+once, that no acknowledgment covers a PSN not accepted, and that the
+connection always makes progress. It leaves out a second key, PSN wrap, the
+width of the selective field and back-pressure inside the block (no record
+is dropped there, so only fabric loss is modeled).
 
 The pipeline model runs the slice cycle by cycle from the input register to
-the second delayed copy, with three keys, two contexts, two sets a way, one
-stash entry and a window of two. Each event is also handed at the input
-register to a reference that processes it alone. The decision and new state
-row must equal the reference's at the update register, the tables must be
-equal whenever the pipeline is empty, and a key never has two contexts. It
-leaves out acknowledgments, close records, the coalescing count, the output
-stages, initialization and reset, and sends close requests as its only send
-events. Both models carry deliberate faults behind a constant (for example
-no forwarding from the second delayed copy, or a lookup that ignores pending
-reclaims), each of which must produce a counterexample.
+the second delayed copy of the update register, with both hash ways, the
+stash, the free and closed lists and the state rows. Each event is also
+handed at the input register to a sequential reference with tables of its
+own. The decision and new state row must equal the reference's at the update
+register, the tables must be equal whenever the pipeline is empty, and a key
+never has two contexts. It leaves out acknowledgments, close records, the
+coalescing count, the stages after edge 8, initialization and reset. Each
+connection starts at PSN 1 with the open flag on PSN 1 only, and send events
+are close requests only, in a run of their own.
 
-``make model`` runs the Murphi models outside CI.
+Deadlock is checked as a progress property: from every state, a state can be
+reached in which the connection has finished, or the pipeline is empty and no
+reclaim is owed. The figures below are from a ``make model`` run on 4 threads,
+which took about 10 minutes with compilation. ``make model-mutant`` caught all
+seven faults in 3 minutes 18 seconds.
+
+================= ================================================= ========= =====
+Run               Size                                                 States Time
+================= ================================================= ========= =====
+protocol_w2       window 2, PSNs 1 to 3, 2 packets and 2               70,401 3 s
+                  acknowledgments in flight
+protocol_w3       window 3, PSNs 1 to 4, 3 packets and 2              725,496 72 s
+                  acknowledgments in flight
+pipeline_reclaim  3 keys, 2 contexts, 2 sets a way, 1 stash entry,  3,226,063 75 s
+                  window 2, PSNs 1 to 2, 6 events
+pipeline_stash    as pipeline_reclaim with 3 contexts               3,408,634 73 s
+pipeline_close    2 contexts, close requests, 5 events              3,050,061 53 s
+pipeline_window   2 contexts, PSNs 1 to 3, 5 events                 2,532,120 39 s
+pipeline_progress 2 contexts, 5 events, progress property             692,937 57 s
+================= ================================================= ========= =====
+
+The protocol model at window 4 did not finish in 300 s, so the protocol is
+checked at windows 2 and 3. The pipeline model proves progress at 5 events
+only, since the proof takes about five times as long as the search.
+
+The models forced these decisions, which the sections above carry.
+
+- Two open packets of one key up to five events apart meet in the pending
+  compares, including the insert that is written at the edge of the later
+  read. Without the delayed copy in forwarding the model fails at a distance
+  of 3, and without that last compare at 5.
+- A creation starts from a fresh row and takes nothing from forwarding.
+- A retired context keeps its key and hash slot, so a duplicate open packet
+  finds it at every distance. A variant whose retirement deletes the hash
+  entry fails on the first late open packet.
+- A lookup counts a pending reclaim of its own key as a miss, and a slot
+  whose newest pending operation is a reclaim as empty. Without the miss, a
+  reopen one cycle after the reclaim hits the freed context.
+- A close request retires the context at once, and every later header of the
+  connection, whatever its PSN and flags, gets ``DROP_DUP`` and a ``FINAL``
+  acknowledgment. The source takes a ``FINAL`` acknowledgment below its close
+  PSN as the end of the connection.
+- A reclaim is safe only after the source has finished and no packet of the
+  connection is left in the fabric (see Free list, closed list and reclaim).
+- The source must keep its unacknowledged PSNs within W. With one more,
+  unordered mode gives ``DROP_WINDOW`` on packets that the source counts as in
+  flight.
+- An open packet with an offset creates the context with C at the start PSN
+  less 1 even when it is itself dropped (``DROP_ORDER`` or ``DROP_WINDOW``),
+  since every packet sent before the first acknowledgment carries the open
+  flag and any of them can arrive first.
+
+The pipeline model counts reclaim requests at the lookup stage, without a
+limit, against closed contexts retired by events that entered the slice five
+or more cycles earlier. A refusal one to four cycles after the only
+retirement there asks for no reclaim. The RTL counts refusals at the update
+stage instead, where every earlier retirement is visible, and owes a reclaim
+only while the closed contexts outnumber the reclaims owed, which bounds the
+count. The model has not been rerun with that rule.
+
+Each counterexample became a test case in ``tests/cases/`` that the bench
+runs (``test=cases``): the open pair at distance 3, a duplicate open five
+cycles after an open and close, a reopen right after a reclaim, the reclaim
+visibility rule above, a close request followed by late packets, a late
+packet after a reclaim, and a sender beyond the window.
