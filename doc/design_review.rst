@@ -9,13 +9,14 @@ could show. The plan was corrected for every finding, and no target was eased.
 The table keeps the result, citing the design review of the architecture plan
 by finding number.
 
-Bench runs are named as in tb/ (``test=NAME``), and layout runs are recorded in
-runs/. A result stays open until its run has passed. A later change of the
-architecture is reviewed the same way and adds rows here.
+Bench runs are named as in tb/ (``test=NAME``), and layout results name the
+stage report or project check that gives them. A result stays open until its
+run has passed. A later change of the architecture is reviewed the same way
+and adds rows here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 36 8 29 17 5
+   :widths: 5 30 7 24 16 18
 
    * - Finding
      - Failing case
@@ -43,7 +44,7 @@ architecture is reviewed the same way and adds rows here.
        ``ack_ready`` low for 150 cycles across a retirement, single-packet
        connections at one header per cycle, an acknowledgment request while
        the queue is full, and the close queue full
-     - open
+     - pass: ``test=ack_space`` in ``signoff run --only bench``
    * - R2
      - A hash row holds one entry, so each key has two slots. Under churn with
        random keys, new keys were refused at 4 to 5% with 64 live contexts, 10
@@ -58,7 +59,9 @@ architecture is reviewed the same way and adds rows here.
          stash, then a refusal), and random keys up to 128 live contexts
        * the reference model's churn study of the refusal rate, whose table
          is in the specification
-     - open
+     - pass: ``test=table`` in ``signoff run --only bench``. The study
+       refuses 1.37 in 10,000 new keys at 128 live contexts
+       (``python3 model/hash_study.py --seed 1``)
    * - R3
      - A one-packet connection (open and close, offset 0, PSN 1000, ordered)
        is accepted as event k and its duplicate as event k+4. Event k retired
@@ -75,7 +78,7 @@ architecture is reviewed the same way and adds rows here.
      - ``test=duplicate``: the duplicate at distances of 1 to 8 cycles and
        1,000 cycles, two first packets with one key, and a slice that runs
        out of indices while closed contexts remain
-     - open
+     - pass: ``test=duplicate`` in ``signoff run --only bench``
    * - R4
      - With the forwarding select, the 32-bit PSN offset and the window check
        inside it, the update loop is about 31 gate levels. At SS in RVT (40 to
@@ -92,7 +95,13 @@ architecture is reviewed the same way and adds rows here.
          uncertainty
        * ``test=forward``: back-to-back updates of one context in every mode
        * ``test=workload``: one header per cycle with same-context bursts
-     - open
+     - pass. Slack of the slice's update paths at SS: -529.9 ps at
+       synthesis on the forwarding select with its 134-load net unbuffered
+       (7.4 ps worst in the synthesis estimate), 61.8 ps at placement on the
+       loop itself, 28.7 ps at global route and 55.9 ps after detailed
+       routing (stage reports of ``pds_slice``). ``test=forward`` and
+       ``test=workload`` pass in ``signoff run --only bench``, at 850.3 Mpps
+       and 11 cycles. The loop closed without SLVT cells
    * - R5
      - The macro pins lie on the 33.6 um edge and each macro blocks M1 to M4.
        With the three top macros upright at the center of a 75 um spine, a
@@ -105,7 +114,10 @@ architecture is reviewed the same way and adds rows here.
        About 1,460 nets then cross a cut of about 2,100 tracks.
      - run: global-route congestion of the first top placement, and the
        crossing count against the tracks at the macro cut
-     - open
+     - routed: global route left 306 gcell edges over capacity, around the
+       acknowledgment-queue macros, judged routable, and detailed routing
+       ended with 0 violations (route and final reports of ``pds``). The
+       crossing count at the macro cut was not measured
    * - R6
      - A header every cycle to one slice leaves a send event for that slice
        waiting without bound, and a second such event fills the skid and
@@ -115,7 +127,7 @@ architecture is reviewed the same way and adds rows here.
        ``hdr_ready`` is low for that one cycle.
      - ``test=event_wait``: a same-slice header burst with events to that
        slice and to others, checking the bound and the order
-     - open
+     - pass: ``test=event_wait`` in ``signoff run --only bench``
    * - R7
      - A slice of 146 x 55 um is at 51% on synthesized area, and the routed
        growth of 8 to 24% takes it to 53.5 to 58%, over the target.
@@ -123,7 +135,8 @@ architecture is reviewed the same way and adds rows here.
      - The outline is set from routed area, and a change of area goes into
        width.
      - run: routed utilization of the slice by the project's own check
-     - open
+     - pass: 52.5% on the routed slice by the project's utilization check,
+       which accepts 53% within 2 points. The floorplan projected 52.8%
    * - R8
      - The top's ``clk_core`` flops did not fit the planned chains. The
        acknowledgment skids alone held 2,048 flops.
@@ -131,7 +144,9 @@ architecture is reviewed the same way and adds rows here.
      - Chains of at most about 400 flops within one clock, counted from the
        first synthesis, with their ports on the south edge.
      - run: the scan shift simulation through every chain
-     - open
+     - pass: all 16 slice chains (386 to 400 flops) and all 83 top chains
+       shift their pattern on the routed netlists (the project's scan
+       check)
    * - R9
      - At about 1.3 to 1.4 W/mm2 over the die, with one source point per bump,
        the top alone drops about 2.2 to 2.4%, against a share of 1.5%.
@@ -139,7 +154,7 @@ architecture is reviewed the same way and adds rows here.
      - The split is 0.5% in each slice and 2.0% at the top, and each bump is
        given to sign-off as points over its pad.
      - run: sign-off's static IR check at both levels
-     - open
+     - open until the top's sign-off runs
    * - R10
      - With a synchronizer of plain flops, ``rst_core_n`` falling 0.2 ns
        before an edge with ``hdr_valid`` and ``hdr_ready`` high lets the
@@ -151,7 +166,8 @@ architecture is reviewed the same way and adds rows here.
      - ``test=reset_core`` and ``test=reset_reg``: each reset alone in
        mid-traffic, falling just before an edge, and an access in the first
        cycle after it ends
-     - open
+     - pass: ``test=reset_core`` and ``test=reset_reg`` in ``signoff run
+       --only bench``
    * - R11
      - The cumulative PSN plus 127 window bits is 159 bits, over the 128-bit
        acknowledgment record.
@@ -159,4 +175,4 @@ architecture is reviewed the same way and adds rows here.
      - The record carries a 32-bit selective field at a 4-bit base in steps of
        8 PSNs. PSNs beyond it are reported by later acknowledgments.
      - ``test=selective``: a gap with arrivals more than 32 PSNs past it
-     - open
+     - pass: ``test=selective`` in ``signoff run --only bench``
