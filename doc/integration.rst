@@ -1,13 +1,13 @@
 PDS engine integration notes
 ============================
 
-The PDS engine is delivered as one hard block (``pds``) on ASAP7, estimated
-at about 330 x 207 um (the LEF abstract gives the built outline), with four
-hardened context slices and 27 register files inside. It routes signals on M1
-to M7 and carries its supplies up to M9. The ports,
-fields, registers and outcomes are specified in the PDS engine interface, and
-the floorplan, clocks and budgets in the PDS engine specification. These notes
-list what a chip team receives and what the block expects around it.
+The PDS engine is delivered as one hard block (``pds``) on ASAP7, 381.72 x
+236.25 um as routed, with four hardened context slices (178.2 x 69.39 um
+each) and 27 register files inside. It routes signals on M1 to M7 and
+carries its supplies up to M9. The ports, fields, registers and outcomes are
+specified in the PDS engine interface, and the floorplan, clocks and budgets
+in the PDS engine specification. These notes list what a chip team receives
+and what the block expects around it.
 
 Views
 -----
@@ -96,23 +96,36 @@ grids below. Supply enters at bump sites 50 um apart for each rail, which the
 chip's bumps must match. The block's static IR drop is signed off with these
 sites as sources, each as points over its pad area, at 1.5 mW per register
 file. The block takes 2.5% of the supply from bump to cell (0.5% in a slice
-and 2.0% at the top), so drop upstream of the bumps is the chip's own.
+and 2.0% at the top), so drop upstream of the bumps is the chip's own. The
+block's drop has not been measured yet.
 
 Scan
 ----
 
-``scan_en`` and the chains' ports sit on the south edge. The chains are
-numbered with the four slices' ``clk_core`` chains first, then the top's
-``clk_core``, ``clk_mac`` and ``clk_reg`` chains, and each chain's ports are
-timed on the clock of its flops. Every chain stays within one clock and holds
-at most about 400 flops. The scan flop of the kit has only an inverted output
-in its smallest size, so a chain may invert, and the netlist shows where.
-``scan_en`` high also enables every clock gate. The reset synchronizers are not
-on the chains.
+``scan_en`` and the chains' ports sit on the south edge. The block has 83
+chains (``scan_in`` and ``scan_out`` are 83 bits wide), and each chain's
+ports are timed on the clock of its flops.
+
+======== ============ =============================== =============
+Chains   Clock        Flops of                        Flops a chain
+======== ============ =============================== =============
+0 to 63  ``clk_core`` the four slices, 16 chains each 386 to 400
+64 to 75 ``clk_core`` the top                         276 to 287
+76 to 81 ``clk_mac``  the payload stages              352
+82       ``clk_reg``  the register port               36
+======== ============ =============================== =============
+
+Slice s (``u_slice0`` to ``u_slice3``) holds chains 16s to 16s + 15.
+
+Every chain stays within one clock and holds at most 400 flops. The scan flop
+of the kit has only an inverted output in its smallest size, so a chain may
+invert, and the netlist shows where. ``scan_en`` high also enables every
+clock gate. The reset synchronizers are not on the chains.
 
 In the RTL ``scan_in`` drives nothing and ``scan_out`` is tied low. The chains
 exist only in the stitched netlist, which is the one to use for test
-patterns.
+patterns. A shift simulation of every chain passes on the routed netlists of
+both levels.
 
 What the block expects of its neighbors
 ---------------------------------------
