@@ -174,8 +174,8 @@ Port                Dir   Width  Description
 ``cls_reason``      out   1      0 close PSN reached, 1 close request
 =================== ===== ====== ==============================================
 
-One close record is posted at each retirement, after the final
-acknowledgment of the same context has entered the acknowledgment queue.
+One close record is posted at each retirement, no earlier than the final
+acknowledgment of the same context enters the acknowledgment queue.
 Records leave in retirement order, two in one cycle ordered by slice number.
 No record is ever dropped.
 
@@ -329,8 +329,8 @@ Closed contexts are kept until an index is needed. When an open packet gets
 context is closed, the slice
 reclaims the oldest closed context (in retirement order): its hash slot or
 stash entry is emptied, its row made invalid and its index freed. Each such
-refusal asks for one reclaim, which takes the context that is oldest closed
-when it is served, or nothing if none is closed. A reclaim takes a cycle in which the slice
+refusal asks for one reclaim while the closed contexts outnumber the reclaims
+already asked for, and each reclaim takes the context that is oldest closed. A reclaim takes a cycle in which the slice
 receives no event, and the top gives it one within 8 cycles. A header with
 the same key accepted 24 or more cycles after the refused one finds the
 freed index, unless an earlier open packet of that slice has taken it. A
@@ -406,9 +406,9 @@ Address    Name        Type Reset    Fields
 0x00       ID          RO   50445301 Block identifier
 0x04       CTRL        RW   00000004 [7:0] ACK_COALESCE (0 acts as 1)
 0x08       STATUS      RO   0        [0] INIT_DONE, [15:8] acknowledgment
-                                     records not yet taken at the port (at
-                                     most 128), [23:16] close records not yet
-                                     taken (at most 64)
+                                     records not yet taken at the port
+                                     (saturating at 128), [23:16] close
+                                     records not yet taken (saturating at 64)
 0x0C       PARAMS      RO   see text [7:0] BITMAP_WINDOW, [15:8] contexts per
                                      slice (128), [23:16] stash entries (32)
 0x10       HDR_COUNT   RW   0        Headers accepted
