@@ -88,13 +88,17 @@ module pds
   );
 
   // The synchronizer output gates the ready and valid outputs alone. The registers and the
-  // slices take their synchronous reset from a registered copy, so that the large reset net
-  // does not sit on the short port paths.
+  // slices take their synchronous reset from a second synchronizer behind the first, so that
+  // the large reset net does not sit on the short port paths. It asserts with the first at
+  // once, so the design's assertions are off from the moment a reset falls, and it releases
+  // two edges later, while the readies are still held low by the registers it resets.
   logic core_register_reset_n;
 
-  always_ff @(posedge clk_core) begin
-    core_register_reset_n <= core_reset_n;
-  end
+  pds_reset_sync u_core_register_reset_sync (
+    .clk         (clk_core),
+    .reset_in_n  (core_reset_n),
+    .reset_out_n (core_register_reset_n)
+  );
 
   pds_reset_sync u_reg_reset_sync (
     .clk         (clk_reg),
