@@ -51,12 +51,12 @@ REPORT_UNITS_pds       = dispatch u_dispatch.* hash u_hdr_in.*
 
 # ENVIRONMENT OF A STAGE
 # $(1) level, $(2) stage
-stage_env = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) THREADS=$(THREADS) \
+stage_env = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   SDC_FILE=$(SDC_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
   MACRO_LIBS_SS="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_SS)" MACRO_LIBS_TT="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_TT)" \
   MACRO_LIBS_FF="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_FF)"
 
-FLOW_COMMON = flow/common.tcl flow/settings/$(1).tcl
+FLOW_COMMON = flow/common.tcl flow/settings/$(1).tcl $(LAYOUT_HOOKS)
 
 # SYNTHESIS
 define synth_rules
@@ -164,7 +164,8 @@ ci-place: $(BUILD)/pds_slice/gplace/pds_slice.odb $(BUILD)/pds_slice/equiv/passe
 
 # TARGETS
 .PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice cts-slice route-slice finish-slice abstract-slice views-slice \
-        synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top route-top finish-top equiv-slice ci-place clean FORCE
+        synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top route-top finish-top equiv-slice ci-place \
+        signoff clean FORCE
 
 synth-slice:     $(BUILD)/pds_slice/synth/pds_slice.v
 floorplan-slice: $(BUILD)/pds_slice/floorplan/pds_slice.odb
@@ -189,9 +190,20 @@ cts-top:         $(BUILD)/pds/cts/pds.odb
 route-top:       $(BUILD)/pds/route/pds.odb
 finish-top:      $(BUILD)/pds/final/pds.gds
 
+# SIGN-OFF
+# Both levels from their final layouts, one whole run at a time, then the
+# project's own checks. Every part runs, and the target fails if any failed.
+signoff: finish-slice views-slice finish-top
+	@status=0; \
+	$(SIGNOFF) run signoff/pds_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/pds.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 FORCE:
 
 clean:
 	rm -rf $(BUILD)/pds_slice $(BUILD)/pds
 
 include ci.mk
+include checks.mk
