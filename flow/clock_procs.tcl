@@ -82,7 +82,7 @@ proc hold_trunk_layers {ports layers} {
       lappend names [$net getName]
     }
   }
-  set_net_routing -layers $layers $names
+  hold_net_layers $layers $names
   puts "trunk nets held to $layers: [llength $names]"
 }
 

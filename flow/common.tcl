@@ -92,9 +92,7 @@ proc load_design {{corners SS}} {
     set_wire_rc -signal -layers $::signal_wire_layers
   }
   set_dont_use $::env(DONT_USE_CELLS)
-  if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-    source $::env(LAYOUT_HOOKS)
-  }
+  source $::env(LAYOUT_HOOKS)
 }
 
 # Port budgets count from the mean clock arrival at the registers, which

@@ -27,7 +27,7 @@ puts "register file clock pins detached: [expr {[llength $detached] / 2}]"
 # Clock wires are estimated on the trunk layer, which carries most of them.
 set_wire_rc -clock -layer $clock_wire_layer
 apply_padding
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[clock_tree_options $clock_max_skew] \
   -apply_ndr $clock_ndr
 estimate_parasitics -placement
 set hung [hang_on_register_tree $detached $register_file_clock_buffer $register_file_buffer_delay]
@@ -39,7 +39,7 @@ read_constraints_with_tree
 # The register-file buffers and the real port budgets change the loads and
 # paths the tree was built for, so it is evened out once more.
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew
+even_clock_trees $clock_max_skew
 hold_trunk_layers $clock_ports $clock_layers
 
 # TIMING REPAIR

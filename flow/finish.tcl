@@ -13,7 +13,7 @@ check_placement -verbose
 check_supplies
 
 # CHECKS OF THE ROUTED LAYOUT
-detailed_route -check_only -output_drc $stage_dir/drc.rpt
+check_routed_layout $stage_dir/drc.rpt
 set violations [router_violations $stage_dir/drc.rpt]
 set antennas [check_antennas -report_file $stage_dir/antennas.txt]
 set handle [open $stage_dir/route.txt w]

@@ -69,7 +69,7 @@ check_supplies
 estimate_parasitics -global_routing
 write_timing_reports 1
 set overflow [global_route_overflow $stage_dir/congestion.rpt]
-set routable [check_routability -report_file $stage_dir/routability.rpt]
+set routable [routes_fit_tracks $stage_dir/routability.rpt]
 set worst [worst_slack max]
 set handle [open $stage_dir/global_route.txt w]
 report_line $handle "global route overflow (gcell edges)" $overflow
