@@ -17,8 +17,8 @@ module pds_tb;
   logic clk_core = 1'b0;
   logic clk_mac = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_core_n = 1'b1;
-  logic rst_reg_n = 1'b1;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
 
   // PORTS
   logic hdr_valid;
