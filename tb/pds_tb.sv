@@ -1467,6 +1467,8 @@ module pds_tb;
 
   // LATE DUPLICATES AND RECLAIM
   task automatic test_duplicate();
+    int burst_start;
+    int bubbles;
     bit [47:0] key;
     bit [47:0] other;
     bit [47:0] victim;
@@ -1534,6 +1536,18 @@ module pds_tb;
     bench.send(victim, 32'h1, 0, 2'd0, 1, 1);
     bench.pause(30);
     bench.send(victim, 32'h1, 0, 2'd0, 1, 1);
+    settle();
+
+    // A reclaim owed while headers to its slice arrive every cycle takes one bubble.
+    refused = bench.new_key(1);
+    burst_start = cycle_count + 1;
+    bench.send(refused, 32'hb000, 0, 2'd1, 1, 0);
+    for (int g = 0; g < 30; g++) bench.send(bench.new_key(1), 32'h1, 0, 2'd1, 0, 0);
+    bench.send(refused, 32'hb000, 0, 2'd1, 1, 0);
+    drain_plans();
+    bubbles = 0;
+    foreach (hdr_low_cycles[i]) if (hdr_low_cycles[i] >= burst_start) bubbles++;
+    expect_equal("hdr_ready low cycles in a burst with one reclaim owed", bubbles, 1);
     settle();
 
     // Every slice full of closed contexts, then open packets in pairs until each closed-list
