@@ -2287,9 +2287,9 @@ module pds_tb;
     end
     if ($value$plusargs("seed=%d", seed)) begin
     end
-    // The register port runs at its own 100 MHz where it is under test, and faster where it only
-    // reads the counters at the end.
-    if (test_name != "cases" && test_name != "reset_reg") reg_period_ns = 4.0;
+    // The register port runs at its own 100 MHz where it is under test and in the workload, whose
+    // activity gives the power, and faster where it only reads the counters at the end.
+    if (test_name != "cases" && test_name != "reset_reg" && test_name != "workload") reg_period_ns = 4.0;
     rng = new(64'(seed) * 64'h1000_0001 + 64'h5eed);
     model = new(128);
     bench = new(rng, model);
