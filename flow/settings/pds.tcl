@@ -83,8 +83,10 @@ set place_resize_overflow 0
 set place_options {}
 
 # CLOCK TREE
-# Trunks run on M6 and M7 and are estimated on M6. Hold keeps the same
-# margin as the slices.
+# Trunks run on M6 and M7 and are estimated on M6. The hold margin is twice
+# the slices': flat timing across the hierarchy takes the mean clock arrival
+# over the slices' registers too, which come about 17 ps earlier than the
+# top's, and its inputs then read 12 ps worse for hold than the top alone.
 set clock_ports {clk_core clk_mac clk_reg}
 set clock_wire_layer M6
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -94,7 +96,7 @@ set clock_ndr half
 set register_file_clock_buffer BUFx12f_ASAP7_75t_L
 set register_file_buffer_delay 45
 set setup_margin 5
-set hold_margin 10
+set hold_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # SCAN
