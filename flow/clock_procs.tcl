@@ -214,3 +214,76 @@ proc write_clock_figures {file clocks} {
   }
   close $handle
 }
+
+# BLOCK CLOCKS
+# Clock tree path inside a block (ps), midway between the least and the
+# greatest its timing model gives, at the model's input slew of 20 ps.
+proc block_tree_latency {lib_file pin} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "no pin $pin in $lib_file"
+  }
+  set text [string range $text $start end]
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]*)"\)}]
+    if {![regexp $pattern $text -> values]} {
+      error "no ${kind}_clock_tree_path of $pin in $lib_file"
+    }
+    set path($kind) [lindex [split $values ,] 3]
+  }
+  return [expr {($path(min) + $path(max)) / 2.0}]
+}
+
+# The tree builder meets a block's clock pin early enough for the greatest
+# tree path of its model, so the block's registers come before the top's on
+# the mean. Each block clock pin whose registers come earlier than the
+# top's mean by over half a buffer gets buffers until they meet it.
+proc balance_block_clocks {clock scene lib_file buffer_master buffer_delay} {
+  global block_master
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set added 0
+  for {set round 0} {$round < 10} {incr round} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $master] || [[[ord::get_db] findMaster $master] isBlock]} {
+        continue
+      }
+      set arrival [clock_arrival $pin $scene $clock]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set inserted 0
+    foreach pin $pins {
+      set inside [block_tree_latency $lib_file [lindex [split $pin /] end]]
+      set gap [expr {$target - [clock_arrival [get_pins $pin] $scene $clock] - $inside}]
+      if {$gap > $buffer_delay / 2.0} {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $buffer_master \
+          -buffer_name block_clock_buffer -net_name block_clock
+        incr inserted
+      }
+    }
+    if {$inserted == 0} {
+      break
+    }
+    incr added $inserted
+    estimate_parasitics -placement
+  }
+  puts [format "block clock pins delayed by %d buffers, registers' mean %.1f ps at %s" $added $target $scene]
+}
