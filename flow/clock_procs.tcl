@@ -240,8 +240,10 @@ proc block_tree_latency {lib_file pin} {
 # The tree builder meets a block's clock pin early enough for the greatest
 # tree path of its model, so the block's registers come before the top's on
 # the mean. Each block clock pin whose registers come earlier than the
-# top's mean by over half a buffer gets buffers until they meet it.
-proc balance_block_clocks {clock scene lib_file buffer_master buffer_delay} {
+# top's mean by over half a buffer gets buffers until they meet it. The
+# allowance is what the top's tree gains on routed wires over placement
+# estimates, which the block's model already holds.
+proc balance_block_clocks {clock scene lib_file buffer_master buffer_delay allowance} {
   global block_master
   set block [ord::get_db_block]
   set pins {}
@@ -268,7 +270,7 @@ proc balance_block_clocks {clock scene lib_file buffer_master buffer_delay} {
         lappend arrivals $arrival
       }
     }
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $allowance}]
     set inserted 0
     foreach pin $pins {
       set inside [block_tree_latency $lib_file [lindex [split $pin /] end]]

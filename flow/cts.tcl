@@ -42,7 +42,7 @@ estimate_parasitics -placement
 even_clock_trees $clock_max_skew
 if {[info exists block_master]} {
   balance_block_clocks $clock_port SS [lsearch -inline $::env(MACRO_LIBS_SS) *${block_master}_SS.lib] \
-    $block_clock_buffer $block_clock_buffer_delay
+    $block_clock_buffer $block_clock_buffer_delay $block_clock_allowance
 }
 hold_trunk_layers $clock_ports $clock_layers
 

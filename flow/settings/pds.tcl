@@ -97,6 +97,7 @@ set register_file_clock_buffer BUFx12f_ASAP7_75t_L
 set register_file_buffer_delay 45
 set block_clock_buffer BUFx4_ASAP7_75t_L
 set block_clock_buffer_delay 18
+set block_clock_allowance 15
 set setup_margin 5
 set hold_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
