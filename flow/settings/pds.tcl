@@ -85,8 +85,8 @@ set place_options {}
 # CLOCK TREE
 # Trunks run on M6 and M7 and are estimated on M6. The hold margin is twice
 # the slices': flat timing across the hierarchy takes the mean clock arrival
-# over the slices' registers too, which come about 17 ps earlier than the
-# top's, and its inputs then read 12 ps worse for hold than the top alone.
+# over the slices' registers too, and the top's inputs read up to 12 ps
+# worse for hold there than in the top alone.
 set clock_ports {clk_core clk_mac clk_reg}
 set clock_wire_layer M6
 set clock_root_buffer BUFx16f_ASAP7_75t_L
