@@ -108,7 +108,9 @@ set scan_clock_order {clk_core clk_mac clk_reg}
 set chain_band 5.0
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set port_buffer BUFx3_ASAP7_75t_R
-set scan_enable_fanout 24
+# The spine's shift-enable leaves carry long wires, and at 24 loads a buffer
+# 23 pins reached 0.335 ns of slew against the 0.32 ns limit at sign-off.
+set scan_enable_fanout 16
 
 # REPORTS
 set report_units {dispatch u_dispatch.* hash u_hdr_in.*}
