@@ -132,46 +132,45 @@ load_ff = 4.0
 # Bump sites of the plan over the M9 straps of the grid, as written by
 # scripts/power_sources.py from the top's grid.
 [power.sources]
-# VDD: 36 bumps
+# VDD: 35 bumps
 VDD = [
   ["M9", 25.896, 8.201], ["M9", 25.896, 14.201], ["M9", 25.896, 20.201],
   ["M9", 25.896, 58.201], ["M9", 25.896, 64.201], ["M9", 25.896, 70.201],
   ["M9", 25.896, 108.201], ["M9", 25.896, 114.201], ["M9", 25.896, 120.201],
   ["M9", 25.896, 158.201], ["M9", 25.896, 164.201], ["M9", 25.896, 170.201],
+  ["M9", 25.896, 208.201], ["M9", 25.896, 214.201], ["M9", 25.896, 220.201],
   ["M9", 77.096, 8.201], ["M9", 77.096, 14.201], ["M9", 77.096, 20.201],
   ["M9", 77.096, 58.201], ["M9", 77.096, 64.201], ["M9", 77.096, 70.201],
   ["M9", 77.096, 108.201], ["M9", 77.096, 114.201], ["M9", 77.096, 120.201],
   ["M9", 77.096, 158.201], ["M9", 77.096, 164.201], ["M9", 77.096, 170.201],
+  ["M9", 77.096, 208.201], ["M9", 77.096, 214.201], ["M9", 77.096, 220.201],
   ["M9", 128.296, 8.201], ["M9", 128.296, 14.201], ["M9", 128.296, 20.201],
   ["M9", 128.296, 58.201], ["M9", 128.296, 64.201], ["M9", 128.296, 70.201],
   ["M9", 128.296, 108.201], ["M9", 128.296, 114.201], ["M9", 128.296, 120.201],
   ["M9", 128.296, 158.201], ["M9", 128.296, 164.201], ["M9", 128.296, 170.201],
+  ["M9", 128.296, 208.201], ["M9", 128.296, 214.201], ["M9", 128.296, 220.201],
   ["M9", 179.496, 8.201], ["M9", 179.496, 14.201], ["M9", 179.496, 20.201],
   ["M9", 179.496, 58.201], ["M9", 179.496, 64.201], ["M9", 179.496, 70.201],
   ["M9", 179.496, 108.201], ["M9", 179.496, 114.201], ["M9", 179.496, 120.201],
   ["M9", 179.496, 158.201], ["M9", 179.496, 164.201], ["M9", 179.496, 170.201],
+  ["M9", 179.496, 208.201], ["M9", 179.496, 214.201], ["M9", 179.496, 220.201],
   ["M9", 230.696, 8.201], ["M9", 230.696, 14.201], ["M9", 230.696, 20.201],
   ["M9", 230.696, 58.201], ["M9", 230.696, 64.201], ["M9", 230.696, 70.201],
   ["M9", 230.696, 108.201], ["M9", 230.696, 114.201], ["M9", 230.696, 120.201],
   ["M9", 230.696, 158.201], ["M9", 230.696, 164.201], ["M9", 230.696, 170.201],
+  ["M9", 230.696, 208.201], ["M9", 230.696, 214.201], ["M9", 230.696, 220.201],
   ["M9", 281.896, 8.201], ["M9", 281.896, 14.201], ["M9", 281.896, 20.201],
   ["M9", 281.896, 58.201], ["M9", 281.896, 64.201], ["M9", 281.896, 70.201],
   ["M9", 281.896, 108.201], ["M9", 281.896, 114.201], ["M9", 281.896, 120.201],
   ["M9", 281.896, 158.201], ["M9", 281.896, 164.201], ["M9", 281.896, 170.201],
+  ["M9", 281.896, 208.201], ["M9", 281.896, 214.201], ["M9", 281.896, 220.201],
   ["M9", 333.096, 8.201], ["M9", 333.096, 14.201], ["M9", 333.096, 20.201],
   ["M9", 333.096, 58.201], ["M9", 333.096, 64.201], ["M9", 333.096, 70.201],
   ["M9", 333.096, 108.201], ["M9", 333.096, 114.201], ["M9", 333.096, 120.201],
   ["M9", 333.096, 158.201], ["M9", 333.096, 164.201], ["M9", 333.096, 170.201],
-  ["M9", 384.296, 8.201], ["M9", 384.296, 14.201], ["M9", 384.296, 20.201],
-  ["M9", 384.296, 58.201], ["M9", 384.296, 64.201], ["M9", 384.296, 70.201],
-  ["M9", 384.296, 108.201], ["M9", 384.296, 114.201], ["M9", 384.296, 120.201],
-  ["M9", 384.296, 158.201], ["M9", 384.296, 164.201], ["M9", 384.296, 170.201],
-  ["M9", 435.496, 8.201], ["M9", 435.496, 14.201], ["M9", 435.496, 20.201],
-  ["M9", 435.496, 58.201], ["M9", 435.496, 64.201], ["M9", 435.496, 70.201],
-  ["M9", 435.496, 108.201], ["M9", 435.496, 114.201], ["M9", 435.496, 120.201],
-  ["M9", 435.496, 158.201], ["M9", 435.496, 164.201], ["M9", 435.496, 170.201],
+  ["M9", 333.096, 208.201], ["M9", 333.096, 214.201], ["M9", 333.096, 220.201],
 ]
-# VSS: 36 bumps
+# VSS: 32 bumps
 VSS = [
   ["M9", 13.096, 33.064], ["M9", 13.096, 39.064], ["M9", 13.096, 45.064],
   ["M9", 13.096, 83.064], ["M9", 13.096, 89.064], ["M9", 13.096, 95.064],
@@ -205,8 +204,4 @@ VSS = [
   ["M9", 371.496, 83.064], ["M9", 371.496, 89.064], ["M9", 371.496, 95.064],
   ["M9", 371.496, 133.064], ["M9", 371.496, 139.064], ["M9", 371.496, 145.064],
   ["M9", 371.496, 183.064], ["M9", 371.496, 189.064], ["M9", 371.496, 195.064],
-  ["M9", 422.696, 33.064], ["M9", 422.696, 39.064], ["M9", 422.696, 45.064],
-  ["M9", 422.696, 83.064], ["M9", 422.696, 89.064], ["M9", 422.696, 95.064],
-  ["M9", 422.696, 133.064], ["M9", 422.696, 139.064], ["M9", 422.696, 145.064],
-  ["M9", 422.696, 183.064], ["M9", 422.696, 189.064], ["M9", 422.696, 195.064],
 ]
