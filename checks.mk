@@ -87,5 +87,5 @@ PICTURE_LEFS_pds       = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_D
 pictures:
 	@mkdir -p doc/images
 	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen DEF=$(patsubst %.odb,%.def,$(call checked_db,$(level))) \
-	  IMAGE=doc/images/$(level).png WIDTH_PX=1200 MACRO_LEFS="$(PICTURE_LEFS_$(level))" \
+	  IMAGE=doc/images/$(level).png WIDTH_PX=800 MACRO_LEFS="$(PICTURE_LEFS_$(level))" \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(CHECKS_OUT)/picture_$(level).log 2>&1;)
