@@ -1,0 +1,37 @@
+Runs
+====
+
+One row per run that decided something, newest last. WNS and hold are the
+worst setup and hold slack in ps (setup at SS, hold at SS and FF), from the
+flow's reports unless the stage is a sign-off. Overflow is the global
+router's count of overflowing gcell edges after repair. Area is the die or,
+for the slice, its outline.
+
+=== ============================ ======= ========= ===== ====== ======== ===== ================ ====================
+Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- DRC              Area (um)
+                                                                         flow
+=== ============================ ======= ========= ===== ====== ======== ===== ================ ====================
+01  Synthesis                    slice   d4aedee   -530  n/a    n/a      n/a   n/a              n/a
+01  Synthesis                    top     d4aedee   +30   n/a    n/a      n/a   n/a              n/a
+02  Detailed placement           slice   d4aedee   +80.6 0      n/a      n/a   n/a              212 x 51.6 (core)
+02  Detailed placement           top     d4aedee   +85.5 0      n/a      n/a   n/a              449 x 206
+03  Detailed placement           slice   f9e8330   +47.0 0      n/a      n/a   n/a              178.2 x 69.39
+03  Detailed placement           top     f9e8330   +63.1 0      n/a      n/a   n/a              381.72 x 236.25
+04  Routed, GDS, views           slice   41a8111   +17.1 0      +9.7     39    0                178.2 x 69.39
+05  Routed, GDS                  top     41a8111   +42.0 0      +1.0     306   0                381.72 x 236.25
+06  Whole sign-off (FAIL)        slice   41a8111   +29.5 0      +8.8     n/a   0                178.2 x 69.39
+06  Whole sign-off (FAIL)        top     41a8111   +42.8 0      +2.7     n/a   0                381.72 x 236.25
+07  Whole sign-off (PASS)        slice   f27dd4e   +29.5 0      +8.8     39    0                178.2 x 69.39
+07  Whole sign-off (TOP_V)       top     f27dd4e   TOP_S 0      TOP_H    215   TOP_D            381.72 x 236.25
+=== ============================ ======= ========= ===== ====== ======== ===== ================ ====================
+
+Each run that decided something has a record beside this table:
+
+- 01, First synthesis of both levels: cell counts and the window.
+- 02, First placement: timing met, outline too wide.
+- 03, Placement on the outline at 1.6:1.
+- 04, Slice clock tree, routing and GDS.
+- 05, Top clock tree, routing and GDS.
+- 06, First whole sign-off of both levels: the gate-level reset fault and
+  the workload's register clock.
+- 07, Sign-off of both levels at RTL freeze.
