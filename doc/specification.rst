@@ -847,8 +847,8 @@ Top stage      Worst   Dispatch Hash  Hold
 ============== ======= ======== ===== =====
 synthesis      -13.4   15.5     196.4
 placement      95.1    95.1     173.6
-global route   33.6    183.2    164.5 11.3
-detailed route 42.0    184.8    180.0 1.0
+global route   10.2    127.8    107.6 20.1
+detailed route 25.1    139.9    214.5 5.6
 ============== ======= ======== ===== =====
 
 - The slice's worst path at synthesis is the forwarding select, from the
@@ -861,16 +861,19 @@ detailed route 42.0    184.8    180.0 1.0
   from the update register to the acknowledgment build register, so the loop
   has at least that slack.
 - The top's worst path at synthesis runs from ``ack_ready`` to the
-  acknowledgment queue's read pointer, and after routing from ``cls_ready``
-  to the close queue's macro.
+  acknowledgment queue's read pointer, and after routing from the
+  ``evt_src_pdc`` pins to the event port's slice-select register, inside
+  the send-event budget of 590 ps.
 - The routed slice has no router or antenna violation, and neither has the
   routed top.
 
-Flat timing through the hierarchy (the project's check, on the top after its
-clock tree with the routed slices, both of a run before the one in the
-tables) passes at SS and FF. Its worst
-``clk_core`` setup slack is 9.7 ps at SS, at the close queue's macro, and its
-worst hold slack 10.0 ps at FF. It has not been run on the routed top yet.
+Flat timing through the hierarchy (the project's check, on the routed top
+with the routed slices and each level's extracted parasitics, from the same
+databases as the tables) passes at SS and FF. Its worst ``clk_core`` setup
+slack is 6.7 ps at SS, at the event port's slice-select register, and its
+worst hold slack 2.0 ps at FF, on ``clk_mac`` into the first payload stage.
+Flat ``clk_core`` skew over all 29,007 register and register-file clock pins
+is 36.9 ps at SS and 32.2 ps at FF.
 
 Bitmap window
 -------------
