@@ -86,7 +86,7 @@ $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
 	@mkdir -p $$(@D)
 	$(call stage_env,$(1),$(2)) $(if $(filter %.v,$(3)),NETLIST=$(BUILD)/$(1)/$(3),INPUT_DB=$(BUILD)/$(1)/$(3)) \
 	  $(LAYOUT) flow/$(or $(5),$(2)).tcl 2>&1 | tee $$(@D)/log.txt
-	$(if $(filter place cts route final,$(2)),$(PYTHON) flow/util/stage_report.py $$(@D) $(1) | tee $$(@D)/report.txt)
+	$(if $(filter place cts route final eco,$(2)),$(PYTHON) flow/util/stage_report.py $$(@D) $(1) | tee $$(@D)/report.txt)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
@@ -100,6 +100,10 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),cts,place/$(level)
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),route,cts/$(level).odb,flow/clock_procs.tcl $(STAGE_REPORT))))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),final,route/$(level).odb,flow/clock_procs.tcl $(STAGE_REPORT),finish)))
 
+# ECO
+# The top's last misses at sign-off are mended on the routed database.
+$(eval $(call layout_rules,pds,eco,final/pds.odb,flow/clock_procs.tcl $(STAGE_REPORT)))
+
 # GDS
 # The routed DEF with the kit's cell layouts. The register files have no
 # layout and stay empty cells; the top takes the slice's own GDS.
@@ -108,13 +112,14 @@ CELL_GDS_pds       = $(CELL_GDS_pds_slice) $(BUILD)/pds_slice/final/pds_slice.gd
 GDS_ALLOW_EMPTY    = fakeregfile_.*
 
 define gds_rules
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(filter $(BUILD)/%,$(CELL_GDS_$(1))) flow/util/stream_gds.py
-	$(PYTHON_EXE) flow/util/stream_gds.py --def $(BUILD)/$(1)/final/$(1).def --top $(1) --out $$@ \
+$(BUILD)/$(1)/$(2)/$(1).gds: $(BUILD)/$(1)/$(2)/$(1).odb $(filter $(BUILD)/%,$(CELL_GDS_$(1))) flow/util/stream_gds.py
+	$(PYTHON_EXE) flow/util/stream_gds.py --def $(BUILD)/$(1)/$(2)/$(1).def --top $(1) --out $$@ \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  $(addprefix --lef ,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS_$(1))) \
-	  $(addprefix --gds ,$(CELL_GDS_$(1))) 2>&1 | tee $(BUILD)/$(1)/final/log_gds.txt
+	  $(addprefix --gds ,$(CELL_GDS_$(1))) 2>&1 | tee $(BUILD)/$(1)/$(2)/log_gds.txt
 endef
-$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level),final)))
+$(eval $(call gds_rules,pds,eco))
 
 # SLICE VIEWS FOR THE TOP
 # From the routed slice: the LEF abstract once, and one timing model per
@@ -188,7 +193,7 @@ gplace-top:      $(BUILD)/pds/gplace/pds.odb
 place-top:       $(BUILD)/pds/place/pds.odb
 cts-top:         $(BUILD)/pds/cts/pds.odb
 route-top:       $(BUILD)/pds/route/pds.odb
-finish-top:      $(BUILD)/pds/final/pds.gds
+finish-top:      $(BUILD)/pds/eco/pds.gds
 
 # SIGN-OFF
 # Both levels from their final layouts, one whole run at a time, then the

@@ -4,7 +4,7 @@
 # prints PASS and FAIL lines and a verdict, and keeps its inputs and logs
 # under build/checks. 'make checks' runs them all and fails if one fails.
 CHECKS_OUT   := $(BUILD)/checks
-CHECK_STAGES := final route cts place
+CHECK_STAGES := eco final route cts place
 
 checked_db    = $(firstword $(foreach stage,$(CHECK_STAGES),$(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb)))
 checked_stage = $(notdir $(patsubst %/,%,$(dir $(call checked_db,$(1)))))

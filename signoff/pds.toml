@@ -7,8 +7,8 @@ slice_views = "build/pds_slice/abstract"
 
 [files]
 synth = "build/pds/synth/pds.v"
-def = "build/pds/final/pds.def"
-gds = "build/pds/final/pds.gds"
+def = "build/pds/eco/pds.def"
+gds = "build/pds/eco/pds.gds"
 
 # MODES
 [[mode]]
