@@ -154,7 +154,9 @@ and adds rows here.
      - The split is 0.5% in each slice and 2.0% at the top, and each bump is
        given to sign-off as points over its pad.
      - run: sign-off's static IR check at both levels
-     - open until the top's sign-off runs
+     - slice passes at 0.20% (whole sign-off of the slice at RTL freeze);
+       the top fails at 12.4% on VDD and 9.7% on VSS, worst at the spine's
+       register files, so the top's grid is still open
    * - R10
      - With a synchronizer of plain flops, ``rst_core_n`` falling 0.2 ns
        before an edge with ``hdr_valid`` and ``hdr_ready`` high lets the

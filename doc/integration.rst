@@ -97,7 +97,8 @@ chip's bumps must match. The block's static IR drop is signed off with these
 sites as sources, each as points over its pad area, at 1.5 mW per register
 file. The block takes 2.5% of the supply from bump to cell (0.5% in a slice
 and 2.0% at the top), so drop upstream of the bumps is the chip's own. The
-block's drop has not been measured yet.
+slice measures 0.20%. The top measures 12.4% on VDD and 9.7% on VSS, worst
+at the spine's register files, and its grid is still being mended.
 
 Scan
 ----
