@@ -22,7 +22,7 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 06  Whole sign-off (FAIL)        slice   41a8111   +29.5 0      +8.8     n/a   0                178.2 x 69.39
 06  Whole sign-off (FAIL)        top     41a8111   +42.8 0      +2.7     n/a   0                381.72 x 236.25
 07  Whole sign-off (PASS)        slice   f27dd4e   +29.5 0      +8.8     39    0                178.2 x 69.39
-07  Whole sign-off (TOP_V)       top     f27dd4e   TOP_S 0      TOP_H    215   TOP_D            381.72 x 236.25
+07  Whole sign-off (FAIL, ir)    top     5e8ff1a   +10.2 0      +3.1     215   0                381.72 x 236.25
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 Each run that decided something has a record beside this table:
