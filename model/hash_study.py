@@ -4,6 +4,7 @@ import random
 import statistics
 import sys
 import time
+from collections import deque
 from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
@@ -53,6 +54,7 @@ def run_trial(job):
 
     table = ContextTable(stash_entries=stash_entries)
     live = []
+    closed = deque()
     attempt = 0
     counted = 0
     refused = 0
@@ -61,7 +63,9 @@ def run_trial(job):
         if len(live) >= live_target:
             position = int(chooser.random() * len(live))
             live[position], live[-1] = live[-1], live[position]
-            table.close(live.pop())
+            index = live.pop()
+            table.close(index)
+            closed.append(index)
             continue
 
         key, set0, set1 = next(keys)
@@ -69,9 +73,9 @@ def run_trial(job):
             continue
         index, cause = table.create(key, set0, set1)
         if cause == "index":
-            # Refused for lack of an index: the slice reclaims in its next idle
-            # cycle and the retransmitted open packet is tried again.
-            table.reclaim()
+            # Refused for lack of an index: the oldest closed context is
+            # reclaimed and the retransmitted open packet is tried again.
+            table.remove(closed.popleft())
             index, cause = table.create(key, set0, set1)
 
         steady = attempt >= warmup and len(live) == live_target - 1

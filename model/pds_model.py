@@ -1,5 +1,4 @@
 import heapq
-from collections import deque
 from dataclasses import dataclass, field
 
 # SIZES
@@ -8,7 +7,12 @@ CONTEXTS = 128
 STASH_ENTRIES = 32
 SLICES = 4
 SETS = 128
+RESERVE = 8
 PSN_MASK = 0xFFFF_FFFF
+
+# RETENTION
+RETAIN_UNIT = 1024              # clk_core cycles per unit of RETAIN_TIME
+RETAINED_TICKS = 2              # a closed context is reclaimable at this age
 
 # DELIVERY MODES
 ORDERED = 0
@@ -49,6 +53,7 @@ COUNTER_NAMES = ("DELIVERED", "DUPLICATE", "DROPPED", "NO_CONTEXT",
 # REGISTERS
 ID_VALUE = 0x5044_5301
 CTRL_RESET = 0x0000_0004
+RETAIN_RESET = 0x0000_0040
 
 HASH_MASKS = (
     0xac83_42ec_ebbf, 0xdc36_dd87_7743, 0xd786_43a8_0827, 0xce4c_7c99_e5ba,
@@ -171,10 +176,11 @@ class Context:
     coalesce_count: int = 0
     bitmap: int = 0             # ring, bit (psn mod window)
     closed: bool = False
+    age: int = 0                # retention ticks since retirement or the last event that found it
 
 
 class ContextTable:
-    """Hash ways, stash, free indices and closed contexts of one slice."""
+    """Hash ways, stash and free indices of one slice."""
 
     def __init__(self, contexts=CONTEXTS, stash_entries=STASH_ENTRIES, sets=SETS):
         self.ways = ([None] * sets, [None] * sets)   # (key, index) per row
@@ -183,8 +189,6 @@ class ContextTable:
         self.free_stash = list(range(stash_entries))
         self.rows = [None] * contexts
         self.free_indices = list(range(contexts))
-        self.closed_order = deque()
-        self.reclaim_requests = 0
 
     def lookup(self, key, set0, set1):
         for way, row in ((0, set0), (1, set1)):
@@ -209,8 +213,6 @@ class ContextTable:
         """Return (index, None) or (None, cause) with cause "index" or "slot"."""
         place = self.free_place(set0, set1)
         if not self.free_indices:
-            if self.closed_order:
-                self.reclaim_requests += 1
             return None, "index"
         if place is None:
             return None, "slot"
@@ -227,17 +229,13 @@ class ContextTable:
 
     def close(self, index):
         self.rows[index].closed = True
-        self.closed_order.append(index)
 
-    def reclaim(self):
-        """Serve one reclaim request. Return the freed index or None."""
-        if not self.reclaim_requests:
-            return None
-        self.reclaim_requests -= 1
-        if not self.closed_order:
-            return None
+    def slot_holders(self, set0, set1):
+        """Indices in the key's way-0 slot, its way-1 slot, then the stash from the lowest index."""
+        holders = [entry[1] for entry in (self.ways[0][set0], self.ways[1][set1]) if entry is not None]
+        return holders + sorted(entry[1] for entry in self.stash if entry is not None)
 
-        index = self.closed_order.popleft()
+    def remove(self, index):
         context = self.rows[index]
         if context.place[0] == "way":
             self.ways[context.place[1]][context.place[2]] = None
@@ -248,7 +246,6 @@ class ContextTable:
             heapq.heappush(self.free_stash, entry)
         self.rows[index] = None
         heapq.heappush(self.free_indices, index)
-        return index
 
 
 # SLICE
@@ -259,6 +256,9 @@ class Slice:
         self.window = window
         self.table = ContextTable(stash_entries=stash_entries)
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+        self.retention_off = False
+        self.reclaim_victim = None      # index of the reclaim in flight
+        self.slot_victim = None         # a refusal's reclaim, waiting for the one in flight
 
     def count(self, name):
         self.counters[name] = (self.counters[name] + 1) & PSN_MASK
@@ -285,9 +285,25 @@ class Slice:
                          pdc=self.pdc(index), psn=context.cumulative, reason=reason,
                          sack_base=base, sack=sack)
 
+    def open(self, index, mode, start):
+        context = self.table.rows[index]
+        context.mode = ORDERED if mode == 3 else mode
+        context.cumulative = (start - 1) & PSN_MASK
+        context.bitmap = 0
+        context.close_psn = 0
+        context.close_held = False
+        context.coalesce_count = 0
+        context.closed = False
+        self.count("OPENED")
+
     def retire(self, index, close_reason):
         context = self.table.rows[index]
         context.bitmap = 0
+        context.age = 0
+        # A close request without a close PSN ends the connection at the cumulative PSN, which a
+        # reopening header's start PSN must then pass.
+        if not context.close_held:
+            context.close_psn = context.cumulative
         self.table.close(index)
         self.count("RETIRED")
         return CloseRecord(src_addr=context.key >> 16, src_pdc=context.key & 0xFFFF,
@@ -303,10 +319,17 @@ class Slice:
 
     def header(self, key, set0, set1, psn, psn_offset, mode, open_flag, close_flag,
                ack_coalesce):
-        psn &= PSN_MASK
-        table = self.table
+        result = self.handle_header(key, set0, set1, psn & PSN_MASK, psn_offset, mode,
+                                    open_flag, close_flag, ack_coalesce)
+        self.request_reclaim()
+        return result
 
-        # LOOKUP AND CREATION
+    def handle_header(self, key, set0, set1, psn, psn_offset, mode, open_flag, close_flag,
+                      ack_coalesce):
+        table = self.table
+        start = (psn - psn_offset) & PSN_MASK
+
+        # LOOKUP, CREATION AND REOPENING
         index = table.lookup(key, set0, set1)
         if index is None:
             if not open_flag:
@@ -315,11 +338,15 @@ class Slice:
             index, cause = table.create(key, set0, set1)
             if index is None:
                 self.count("TABLE_FULL")
+                if cause == "slot":
+                    self.refuse_slot(set0, set1)
                 return HeaderResult(TABLE_FULL, 0)
+            self.open(index, mode, start)
+        else:
             context = table.rows[index]
-            context.mode = ORDERED if mode == 3 else mode
-            context.cumulative = (psn - psn_offset - 1) & PSN_MASK
-            self.count("OPENED")
+            context.age = 0
+            if context.closed and open_flag and signed32(start - context.close_psn) > 0:
+                self.open(index, mode, start)
         context = table.rows[index]
         result = HeaderResult(DROP_DUP, self.pdc(index))
 
@@ -382,6 +409,7 @@ class Slice:
             self.count("NO_CONTEXT")
             return result
         context = self.table.rows[index]
+        context.age = 0
         if context.closed:
             result.acks.append(self.ack(index, FINAL))
         elif op == CLOSE_REQUEST:
@@ -390,20 +418,65 @@ class Slice:
             result.closes.append(close)
         else:
             result.acks.append(self.ack(index, REQUEST))
+        self.request_reclaim()
         return result
 
+    # RETENTION AND RECLAIM
+
+    def reclaimable(self, index):
+        context = self.table.rows[index]
+        if context is None or not context.closed:
+            return False
+        return self.retention_off or context.age >= RETAINED_TICKS
+
+    def tick(self):
+        for context in self.table.rows:
+            if context is not None and context.age < RETAINED_TICKS:
+                context.age += 1
+        self.request_reclaim()
+
+    def refuse_slot(self, set0, set1):
+        if self.slot_victim is not None:
+            return
+        holders = self.table.slot_holders(set0, set1)
+        self.slot_victim = next((index for index in holders if self.reclaimable(index)), None)
+
+    def request_reclaim(self):
+        """Put the next owed reclaim in flight, a refusal's before the reserve's."""
+        if self.reclaim_victim is not None:
+            return
+        if self.slot_victim is not None:
+            self.reclaim_victim = self.slot_victim
+            self.slot_victim = None
+        elif len(self.table.free_indices) < RESERVE:
+            candidates = (index for index in range(len(self.table.rows)) if self.reclaimable(index))
+            self.reclaim_victim = next(candidates, None)
+
     def reclaim(self):
-        index = self.table.reclaim()
-        if index is not None:
+        """Idle cycle in which the reclaim in flight reaches the lookup stage.
+
+        Return the freed index, or None when nothing was in flight or the victim stopped
+        being reclaimable on the way."""
+        index = self.reclaim_victim
+        self.reclaim_victim = None
+        freed = None
+        if index is not None and self.reclaimable(index):
+            self.table.remove(index)
             self.count("RECLAIMED")
-        return index
+            freed = index
+        self.request_reclaim()
+        return freed
 
 
 # BLOCK
 
 class PdsModel:
     """Function-level model of pds: every header and event is handled whole,
-    in the order given, against the state the earlier ones left."""
+    in the order given, against the state the earlier ones left.
+
+    Headers and events take no time. Time passes in advance(), which also gives
+    each slice the idle cycles for the reclaims it owes. reclaim() gives one
+    slice a single idle cycle, for tests of the reclaim in flight."""
 
     def __init__(self, window=BITMAP_WINDOW, ack_coalesce=CTRL_RESET, stash_entries=STASH_ENTRIES):
         if window not in (64, 128):
@@ -413,6 +486,8 @@ class PdsModel:
         self.slices = [Slice(s, window, stash_entries) for s in range(SLICES)]
         self.header_count = 0
         self.event_count = 0
+        self.retain = RETAIN_RESET
+        self.since_tick = 0             # clk_core cycles since the last retention tick
 
     @property
     def ack_coalesce(self):
@@ -442,12 +517,41 @@ class PdsModel:
         self.event_count = (self.event_count + 1) & PSN_MASK
         return self.slices[slice_number].event(key, set0, set1, op)
 
-    def reclaim_requests(self, slice_number):
-        return self.slices[slice_number].table.reclaim_requests
+    def reclaim_victim(self, slice_number):
+        return self.slices[slice_number].reclaim_victim
 
     def reclaim(self, slice_number):
         """Idle cycle of one slice. Return the reclaimed index or None."""
         return self.slices[slice_number].reclaim()
+
+    # TIME
+
+    @property
+    def retention_period(self):
+        return self.retain * RETAIN_UNIT
+
+    def settle(self):
+        for slice_ in self.slices:
+            while slice_.reclaim_victim is not None:
+                slice_.reclaim()
+
+    def advance(self, cycles):
+        """Let cycles of clk_core pass without headers or events.
+
+        A retention tick falls every retention period from reset. Every reclaim
+        owed is served as soon as it arises, which is within the 32 cycles that
+        a reclaim may take, so a test that checks for one advances 32 or more."""
+        self.settle()
+        period = self.retention_period
+        if period == 0:
+            return
+        ticks, self.since_tick = divmod(self.since_tick + cycles, period)
+
+        # Ages stop at RETAINED_TICKS, so later ticks change nothing.
+        for _ in range(min(ticks, RETAINED_TICKS)):
+            for slice_ in self.slices:
+                slice_.tick()
+            self.settle()
 
     def counters(self, slice_number):
         return dict(self.slices[slice_number].counters)
@@ -467,6 +571,8 @@ class PdsModel:
             return self.header_count
         if address == 0x14:
             return self.event_count
+        if address == 0x24:
+            return self.retain
         if 0x40 <= address <= 0xBC:
             slice_number, counter = divmod(address - 0x40, 0x20)
             return self.slices[slice_number].counters[COUNTER_NAMES[counter // 4]]
@@ -481,6 +587,11 @@ class PdsModel:
             self.header_count = value
         elif address == 0x14:
             self.event_count = value
+        elif address == 0x24:
+            self.retain = value & 0xFFFF
+            for slice_ in self.slices:
+                slice_.retention_off = self.retain == 0
+                slice_.request_reclaim()
         elif 0x40 <= address <= 0xBC:
             slice_number, counter = divmod(address - 0x40, 0x20)
             self.slices[slice_number].counters[COUNTER_NAMES[counter // 4]] = value

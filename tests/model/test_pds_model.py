@@ -49,6 +49,7 @@ def fill_rows(model, slice_number, count, first=0):
 
 KEY = 1                          # hash 0xf2a7: slice 3, set 41 in way 0, set 121 in way 1
 PDC = (3 << 7) | 0
+RETAINED = 2 * 64 * 1024 + 32    # cycles after which a closed context at reset's RETAIN is reclaimed
 
 
 # HASH AND PLACEMENT
@@ -329,7 +330,7 @@ def test_events_on_open_closed_and_missing_contexts():
     assert model.read(0x14) == 4
 
 
-# TABLE FULL, STASH AND RECLAIM
+# TABLE FULL AND STASH
 
 def test_table_full_without_index_and_nothing_closed():
     model = PdsModel()
@@ -337,12 +338,14 @@ def test_table_full_without_index_and_nothing_closed():
     extra = key_for(0, 0, 1)
     result = open_header(model, extra)
     assert (result.code, result.pdc, result.acks) == (TABLE_FULL, 0, [])
-    assert model.reclaim_requests(0) == 0
-    assert model.reclaim(0) is None
-    assert model.counters(0)["TABLE_FULL"] == 1
+    assert model.reclaim_victim(0) is None
+    model.advance(RETAINED)
+    assert open_header(model, extra).code == TABLE_FULL
+    assert model.counters(0)["TABLE_FULL"] == 2
+    assert model.counters(0)["RECLAIMED"] == 0
 
 
-def test_stash_fills_and_full_slots_free_nothing():
+def test_stash_fills_and_retained_slot_holders_stay():
     model = PdsModel()
     table = model.slices[0].table
     keys = colliding_keys(35)
@@ -354,51 +357,299 @@ def test_stash_fills_and_full_slots_free_nothing():
 
     model.event(*source(keys[3]), CLOSE_REQUEST)
     assert open_header(model, keys[34]).code == TABLE_FULL
-    assert model.reclaim_requests(0) == 0
+    assert model.reclaim_victim(0) is None
+    model.advance(32)
+    assert table.stash[1] == (keys[3], 3)
     assert model.counters(0)["TABLE_FULL"] == 1
 
 
-def test_reclaim_oldest_closed_into_lowest_index_and_stash_entry():
+# REOPENING A CLOSED CONTEXT
+
+def test_identifier_reuse_reopens_context_in_place():
     model = PdsModel()
+    table = model.slices[3].table
+    open_header(model, KEY)
+    header(model, KEY, 1001, close=True)
+    assert table.rows[0].closed
+
+    result = open_header(model, KEY, psn=1002, mode=UNORDERED)
+    assert (result.code, result.pdc, result.acks, result.closes) == (DELIVER, PDC, [], [])
+    assert not table.rows[0].closed
+    assert table.ways[0][41] == (KEY, 0)
+    result = header(model, KEY, 1004)
+    assert (result.code, result.acks) == (DELIVER, [ack(KEY, PDC, 1002, GAP, 0, 0b10)])
+    result = header(model, KEY, 1003, close=True)
+    assert result.acks == [ack(KEY, PDC, 1004, FINAL)]
+    assert result.closes == [CloseRecord(0, 1, PDC, 0)]
+    counters = model.counters(3)
+    assert (counters["OPENED"], counters["RETIRED"], counters["DELIVERED"]) == (2, 2, 5)
+
+
+def test_reopen_takes_start_psn_from_offset():
+    model = PdsModel()
+    open_header(model, KEY, close=True)
+    result = open_header(model, KEY, psn=1010, offset=9)
+    assert (result.code, result.acks) == (DROP_ORDER, [ack(KEY, PDC, 1000, GAP)])
+    assert header(model, KEY, 1001).code == DELIVER
+    assert model.counters(3)["OPENED"] == 2
+
+
+@pytest.mark.parametrize("psn, offset, open_flag", [
+    (1001, 0, True),             # start PSN at the close PSN
+    (1000, 0, True),
+    (1010, 10, True),
+    (1002, 0, False),            # beyond, without the open flag
+])
+def test_only_a_start_psn_beyond_close_psn_reopens(psn, offset, open_flag):
+    model = PdsModel()
+    open_header(model, KEY)
+    header(model, KEY, 1001, close=True)
+    result = model.header(*source(KEY), psn, offset, UNORDERED, open_flag=open_flag)
+    assert (result.code, result.pdc) == (DROP_DUP, PDC)
+    assert result.acks == [ack(KEY, PDC, 1001, FINAL)]
+    assert model.slices[3].table.rows[0].closed
+    assert open_header(model, KEY, psn=1002).code == DELIVER
+    assert model.counters(3)["OPENED"] == 2
+
+
+def test_reopen_across_psn_wrap():
+    model = PdsModel()
+    open_header(model, KEY, psn=0xFFFF_FFFF, close=True)
+    assert open_header(model, KEY, psn=0xFFFF_FFFF).code == DROP_DUP
+    result = open_header(model, KEY, psn=0)
+    assert (result.code, result.pdc) == (DELIVER, PDC)
+
+
+def test_reopen_after_close_request_passes_cumulative_psn():
+    model = PdsModel()
+    open_header(model, KEY)
+    header(model, KEY, 1001)
+    model.event(*source(KEY), CLOSE_REQUEST)
+    assert open_header(model, KEY, psn=1001).code == DROP_DUP
+    assert open_header(model, KEY, psn=1002).code == DELIVER
+
+
+# RETENTION
+
+def test_retain_register():
+    model = PdsModel()
+    assert model.read(0x24) == 0x40
+    model.write(0x24, 0xABCD_1234)
+    assert model.read(0x24) == 0x1234
+
+
+@pytest.mark.parametrize("phase", [0, 1, 700, 1023])
+def test_retention_bounds(phase):
+    model = PdsModel()
+    model.write(0x24, 1)
+    keys = fill_rows(model, 0, 128)
+    model.advance(phase)
+    model.event(*source(keys[50]), CLOSE_REQUEST)
+    model.advance(1023)
+    assert model.counters(0)["RECLAIMED"] == 0
+    model.advance(1025 + 32)
+    assert model.counters(0)["RECLAIMED"] == 1
+    assert model.slices[0].table.rows[50] is None
+
+
+def test_event_that_finds_closed_context_restarts_retention():
+    model = PdsModel()
+    model.write(0x24, 1)
+    keys = fill_rows(model, 0, 128)
+    model.event(*source(keys[7]), CLOSE_REQUEST)
+    model.advance(1500)
+    assert model.event(*source(keys[7]), ACK_REQUEST).acks[0].reason == FINAL
+    model.advance(1023)
+    assert header(model, keys[7], 1000).code == DROP_DUP
+    model.advance(1023)
+    assert model.counters(0)["RECLAIMED"] == 0
+    model.advance(1025 + 32)
+    assert model.counters(0)["RECLAIMED"] == 1
+
+
+def test_retention_blocks_double_delivery():
+    model = PdsModel()
+    fill_rows(model, 0, 127)
+    late_key = key_for(0, 127, 5)
+    first = open_header(model, late_key, close=True)
+    assert (first.code, first.pdc) == (DELIVER, 127)
+
+    # A new key finds no index, but the closed context is still retained.
+    refused_key = key_for(0, 126, 9)
+    assert open_header(model, refused_key).code == TABLE_FULL
+    assert model.reclaim(0) is None
+    model.advance(32)
+    late = open_header(model, late_key)
+    assert (late.code, late.pdc, late.acks) == (DROP_DUP, 127, [ack(late_key, 127, 1000, FINAL)])
+    assert model.counters(0)["DELIVERED"] == 128
+
+    model.advance(RETAINED)
+    assert model.slices[0].table.rows[127] is None
+    assert open_header(model, refused_key).pdc == 127
+
+
+def test_retain_zero_reclaims_at_once():
+    model = PdsModel()
+    model.write(0x24, 0)
+    fill_rows(model, 0, 127)
+    late_key = key_for(0, 127, 5)
+    open_header(model, late_key, close=True)
+    assert model.reclaim_victim(0) == 127
+    model.advance(32)
+    assert model.slices[0].table.rows[127] is None
+    assert open_header(model, late_key).code == DELIVER
+
+
+# RESERVE REFILL
+
+def test_all_contexts_closed_then_new_keys():
+    model = PdsModel()
+    table = model.slices[0].table
+    keys = fill_rows(model, 0, 128)
+    for key in reversed(keys):
+        model.event(*source(key), CLOSE_REQUEST)
+    new_keys = [key_for(0, n, 3) for n in range(17)]
+    assert open_header(model, new_keys[0]).code == TABLE_FULL
+
+    model.advance(RETAINED)
+    assert sorted(table.free_indices) == list(range(8))
+    assert all(table.rows[n].closed for n in range(8, 128))
+    assert header(model, keys[8], 1000).acks == [ack(keys[8], 8, 1000, FINAL)]
+    for n in range(8):
+        assert open_header(model, new_keys[n]).pdc == n
+    assert open_header(model, new_keys[8]).code == TABLE_FULL
+
+    # The index that keys[8] held is retained again after that header found it.
+    model.advance(32)
+    assert sorted(table.free_indices) == list(range(9, 17))
+    for n in range(8, 16):
+        assert open_header(model, new_keys[n]).pdc == n + 1
+    assert model.counters(0)["RECLAIMED"] == 16
+
+
+def test_reserve_refill_takes_lowest_numbered_first():
+    model = PdsModel()
+    keys = fill_rows(model, 0, 121)
+    model.event(*source(keys[9]), CLOSE_REQUEST)
+    model.event(*source(keys[5]), CLOSE_REQUEST)
+    assert model.reclaim(0) is None
+    model.write(0x24, 0)
+    assert model.reclaim(0) == 5
+    assert model.reclaim(0) is None
+    assert model.slices[0].table.rows[9].closed
+
+
+def test_reserve_refill_without_refusal():
+    model = PdsModel()
+    keys = fill_rows(model, 0, 120)
+    model.event(*source(keys[30]), CLOSE_REQUEST)
+    model.advance(RETAINED)
+    assert model.counters(0)["RECLAIMED"] == 0
+    open_header(model, key_for(0, 120, 0))
+    model.advance(32)
+    assert model.slices[0].table.rows[30] is None
+    assert len(model.slices[0].table.free_indices) == 8
+
+
+# REFUSAL FOR WANT OF A SLOT
+
+@pytest.mark.parametrize("closed, victim, place", [
+    ((0, 1, 5), 0, ("way", 0, 127)),
+    ((1, 5), 1, ("way", 1, 127)),
+    ((9, 5), 5, ("stash", 3)),
+])
+def test_slot_refusal_reclaims_a_slot_holder(closed, victim, place):
+    model = PdsModel()
+    model.write(0x24, 0)
     table = model.slices[0].table
     keys = colliding_keys(35)
     for key in keys[:34]:
         open_header(model, key)
-    fill_rows(model, 0, 94)
-    model.event(*source(keys[9]), CLOSE_REQUEST)             # index 9, stash entry 7
-    model.event(*source(keys[5]), CLOSE_REQUEST)             # index 5, stash entry 3
+    for n in closed:
+        model.event(*source(keys[n]), CLOSE_REQUEST)
+    assert model.reclaim_victim(0) is None
 
-    first = key_for(0, 100, 0)
-    second = key_for(0, 101, 0)
-    assert open_header(model, first).code == TABLE_FULL
-    assert open_header(model, second).code == TABLE_FULL
-    assert model.reclaim_requests(0) == 2
-    assert model.reclaim(0) == 9
-    assert model.reclaim(0) == 5
-    assert model.reclaim(0) is None
-    assert table.stash[3] is None and table.stash[7] is None
-
-    assert open_header(model, keys[34]).pdc == 5
-    assert table.stash[3] == (keys[34], 5)
-    assert open_header(model, first).pdc == 9
-    assert table.ways[0][100] == (first, 9)
-    assert header(model, keys[9], 1000).code == NO_CONTEXT
+    assert open_header(model, keys[34]).code == TABLE_FULL
+    assert model.reclaim_victim(0) == victim
+    model.advance(32)
+    assert table.rows[victim] is None
+    result = open_header(model, keys[34])
+    assert (result.code, result.pdc) == (DELIVER, victim)
+    assert table.rows[victim].place == place
     counters = model.counters(0)
-    assert (counters["TABLE_FULL"], counters["RECLAIMED"], counters["RETIRED"]) == (2, 2, 2)
+    assert (counters["TABLE_FULL"], counters["RECLAIMED"]) == (1, 1)
 
 
-def test_refused_open_packet_succeeds_after_reclaim():
+def test_slot_refusal_frees_nothing_while_holders_are_retained():
     model = PdsModel()
+    keys = colliding_keys(35)
+    for key in keys[:34]:
+        open_header(model, key)
+    model.event(*source(keys[0]), CLOSE_REQUEST)
+    assert open_header(model, keys[34]).code == TABLE_FULL
+    model.advance(32)
+    assert model.counters(0)["RECLAIMED"] == 0
+
+    # Once retained long enough, the next refusal frees the way-0 slot.
+    model.advance(RETAINED)
+    assert open_header(model, keys[34]).code == TABLE_FULL
+    model.advance(32)
+    assert open_header(model, keys[34]).pdc == 0
+    assert model.counters(0)["RECLAIMED"] == 1
+
+
+def test_slot_refusal_goes_before_reserve_refill():
+    model = PdsModel()
+    model.write(0x24, 0)
+    keys = fill_rows(model, 0, 88)
+    colliding = colliding_keys(35)
+    for key in colliding[:34]:
+        assert open_header(model, key).code == DELIVER
+    model.event(*source(keys[3]), CLOSE_REQUEST)
+    assert model.reclaim_victim(0) == 3
+    model.event(*source(keys[4]), CLOSE_REQUEST)
+    model.event(*source(colliding[0]), CLOSE_REQUEST)
+    assert open_header(model, colliding[34]).code == TABLE_FULL
+
+    # One reclaim in flight at a time, the refusal's next, then the reserve's.
+    assert model.reclaim(0) == 3
+    assert model.reclaim(0) == 88
+    assert model.reclaim(0) is None
+    assert model.slices[0].table.rows[4].closed
+
+
+# RECLAIM CANCELLED
+
+def test_reclaim_cancelled_when_an_event_finds_its_context():
+    model = PdsModel()
+    model.write(0x24, 1)
+    keys = fill_rows(model, 0, 120)
+    model.event(*source(keys[3]), CLOSE_REQUEST)
+    model.event(*source(keys[5]), CLOSE_REQUEST)
+    model.advance(2048 + 32)
+    open_header(model, key_for(0, 120, 0))
+    assert model.reclaim_victim(0) == 3
+
+    assert header(model, keys[3], 1000).code == DROP_DUP
+    assert model.reclaim(0) is None
+    assert model.reclaim(0) == 5
+    assert model.slices[0].table.rows[3].closed
+    assert model.counters(0)["RECLAIMED"] == 1
+
+
+def test_reclaim_cancelled_when_its_context_reopens():
+    model = PdsModel()
+    model.write(0x24, 0)
     keys = fill_rows(model, 0, 128)
     model.event(*source(keys[40]), CLOSE_REQUEST)
-    late = open_header(model, keys[40])
-    assert (late.code, late.pdc) == (DROP_DUP, 40)
-    new_key = key_for(0, 40, 1)
-    assert open_header(model, new_key).code == TABLE_FULL
-    assert model.reclaim(0) == 40
-    result = open_header(model, new_key)
+    assert model.reclaim_victim(0) == 40
+
+    result = open_header(model, keys[40], psn=1001)
     assert (result.code, result.pdc) == (DELIVER, 40)
-    assert model.slices[0].table.ways[0][40] == (new_key, 40)
+    assert model.reclaim(0) is None
+    assert model.reclaim_victim(0) is None
+    assert model.counters(0)["RECLAIMED"] == 0
+    assert model.counters(0)["OPENED"] == 129
 
 
 # RECORDS AND REGISTERS
