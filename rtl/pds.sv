@@ -247,6 +247,8 @@ module pds
 
   // SLICES
   logic [7:0]              ack_coalesce;
+  logic                    retain_tick;
+  logic                    retain_off;
   logic [2:0]              cnt_sel;
   logic [SLICES-1:0]       cnt_write;
   logic [31:0]             cnt_wdata;
@@ -289,6 +291,8 @@ module pds
     .in_tag           (in_tag[0]),
     .in_op            (in_op[0]),
     .cfg_ack_coalesce (ack_coalesce),
+    .cfg_retain_tick  (retain_tick),
+    .cfg_retain_off   (retain_off),
     .init_done        (slice_init_done[0]),
     .reclaim_req      (slice_reclaim_req[0]),
     .dec_valid        (slice_dec_valid[0]),
@@ -334,6 +338,8 @@ module pds
     .in_tag           (in_tag[1]),
     .in_op            (in_op[1]),
     .cfg_ack_coalesce (ack_coalesce),
+    .cfg_retain_tick  (retain_tick),
+    .cfg_retain_off   (retain_off),
     .init_done        (slice_init_done[1]),
     .reclaim_req      (slice_reclaim_req[1]),
     .dec_valid        (slice_dec_valid[1]),
@@ -379,6 +385,8 @@ module pds
     .in_tag           (in_tag[2]),
     .in_op            (in_op[2]),
     .cfg_ack_coalesce (ack_coalesce),
+    .cfg_retain_tick  (retain_tick),
+    .cfg_retain_off   (retain_off),
     .init_done        (slice_init_done[2]),
     .reclaim_req      (slice_reclaim_req[2]),
     .dec_valid        (slice_dec_valid[2]),
@@ -424,6 +432,8 @@ module pds
     .in_tag           (in_tag[3]),
     .in_op            (in_op[3]),
     .cfg_ack_coalesce (ack_coalesce),
+    .cfg_retain_tick  (retain_tick),
+    .cfg_retain_off   (retain_off),
     .init_done        (slice_init_done[3]),
     .reclaim_req      (slice_reclaim_req[3]),
     .dec_valid        (slice_dec_valid[3]),
@@ -596,6 +606,8 @@ module pds
     .ack_entries     (ack_entries),
     .close_entries   (close_entries),
     .ack_coalesce    (ack_coalesce),
+    .retain_tick     (retain_tick),
+    .retain_off      (retain_off),
     .cnt_sel         (cnt_sel),
     .cnt_write       (cnt_write),
     .cnt_wdata       (cnt_wdata),

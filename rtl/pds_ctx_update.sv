@@ -14,13 +14,13 @@ module pds_ctx_update
   input  logic                     lookup_hit,
   input  logic                     lookup_alloc,
   input  logic                     lookup_table_full,
-  input  logic                     lookup_refused,
   input  logic [6:0]               lookup_index,
   input  logic [8:0]               lookup_location,
   input  logic [47:0]              lookup_key,
   input  logic [31:0]              lookup_psn,
   input  logic [7:0]               lookup_psn_offset,
   input  logic [1:0]               lookup_mode,
+  input  logic                     lookup_open,
   input  logic                     lookup_close,
   input  logic [15:0]              lookup_tag,
   input  logic                     lookup_op,
@@ -46,8 +46,8 @@ module pds_ctx_update
   output logic                     update_send,
   output logic                     update_reclaim,
   output logic                     update_alloc,
+  output logic                     update_reopen,
   output logic                     update_table_full,
-  output logic                     update_refused,
   output logic [6:0]               update_index,
   output logic [8:0]               update_location,
   output logic [15:0]              update_tag,
@@ -90,7 +90,6 @@ module pds_ctx_update
     logic         context_found;                         // hit or allocation
     logic         alloc;
     logic         table_full;
-    logic         refused;
     logic [6:0]   index;
     logic [8:0]   location;
     logic [47:0]  key;
@@ -98,6 +97,7 @@ module pds_ctx_update
     logic [31:0]  fresh_next_psn;
     logic [7:0]   psn_offset;
     logic [1:0]   mode;
+    logic         open;
     logic         close;
     logic [15:0]  tag;
     logic         op;
@@ -109,11 +109,14 @@ module pds_ctx_update
     logic          context_found;
     logic          alloc;
     logic          table_full;
-    logic          refused;
     logic [6:0]    index;
     logic [31:0]   psn;
     logic [31:LW]  psn_high_next;
     logic [W-1:0]  at_or_above;                          // ring positions at or above this PSN's
+    logic          open;
+    logic [31:0]   start_psn;                            // PSN less its offset
+    logic [1:0]    start_mode;                           // the header's mode, for a reopening
+    offset_class_t start_class;                          // this PSN against the start PSN
     logic          close;
     logic [15:0]   tag;
     logic          op;
@@ -132,8 +135,8 @@ module pds_ctx_update
     logic         send;
     logic         reclaim;
     logic         alloc;
+    logic         reopen;
     logic         table_full;
-    logic         refused;
     logic [6:0]   index;
     logic [15:0]  tag;
     logic [2:0]   code;
@@ -199,6 +202,24 @@ module pds_ctx_update
     return result;
   endfunction
 
+  // Whether a start PSN lies beyond the close PSN of a closed context. The close PSN is
+  // within 128 of the cumulative PSN and keeps only its low byte in the row, so it is
+  // rebuilt from the offset to the next PSN. Without a close PSN the cumulative PSN counts.
+  function automatic logic beyond_close(input logic [31:0] start, input logic [31:0] next_psn,
+                                        input logic close_held, input logic [7:0] close_low);
+    logic [31:0] start_offset;                           // start less the next PSN
+    logic [7:0]  close_offset;                           // close PSN less the next PSN, -128 to 127
+    logic [9:0]  margin;
+    logic        far_ahead;
+    logic        far_behind;
+    start_offset = start - next_psn;
+    close_offset = close_held ? close_low - next_psn[7:0] : 8'hFF;
+    far_ahead = ~start_offset[31] & (start_offset[30:8] != '0);
+    far_behind = start_offset[31] & (start_offset[30:8] != '1);
+    margin = {start_offset[8], start_offset[8:0]} - {{2{close_offset[7]}}, close_offset};
+    return far_ahead | (~far_behind & ~margin[9] & (margin != '0));
+  endfunction
+
   // EDGE 4 TO 5: STATE READ ADDRESS
   address_t address_d;
   address_t address_q;
@@ -215,7 +236,6 @@ module pds_ctx_update
     address_d.context_found = lookup_hit | lookup_alloc;
     address_d.alloc = lookup_alloc;
     address_d.table_full = lookup_table_full;
-    address_d.refused = lookup_refused;
     address_d.index = lookup_index;
     address_d.location = lookup_location;
     address_d.key = lookup_key;
@@ -223,6 +243,7 @@ module pds_ctx_update
     address_d.fresh_next_psn = lookup_psn - {24'd0, lookup_psn_offset};
     address_d.psn_offset = lookup_psn_offset;
     address_d.mode = (lookup_mode == 2'd3) ? MODE_ORDERED : lookup_mode;
+    address_d.open = lookup_open;
     address_d.close = lookup_close;
     address_d.tag = lookup_tag;
     address_d.op = lookup_op;
@@ -313,11 +334,14 @@ module pds_ctx_update
     read_d.context_found = address_q.context_found;
     read_d.alloc = address_q.alloc;
     read_d.table_full = address_q.table_full;
-    read_d.refused = address_q.refused;
     read_d.index = address_q.index;
     read_d.psn = address_q.psn;
     read_d.psn_high_next = address_q.psn[31:LW] + 1'b1;
     read_d.at_or_above = prefix_or(decode(address_q.psn[LW-1:0]));
+    read_d.open = address_q.open;
+    read_d.start_psn = address_q.fresh_next_psn;
+    read_d.start_mode = address_q.mode;
+    read_d.start_class = classify({24'd0, address_q.psn_offset});
     read_d.close = address_q.close;
     read_d.tag = address_q.tag;
     read_d.op = address_q.op;
@@ -384,6 +408,8 @@ module pds_ctx_update
 
   // EDGE 6 TO 7: UPDATE LOOP
   update_t       update_d;
+  update_t       update_kept;                            // result on the base state
+  update_t       update_reopened;                        // result on a reopened context
   logic          update_clk;
   context_t      base;
   offset_class_t offset_class;
@@ -490,17 +516,17 @@ module pds_ctx_update
     retire_request = read_q.send & open_context & (read_q.op == EVT_CLOSE_REQUEST);
 
     // New state
-    update_d.state = base;
-    update_d.state.closed = base.closed | retire_close_psn | retire_request;
+    update_kept.state = base;
+    update_kept.state.closed = base.closed | retire_close_psn | retire_request;
     if (deliver_next) begin
-      update_d.state.bitmap = base.bitmap & ~run_mask;
-      update_d.state.next_psn = {wraps ? read_q.psn_high_next : read_q.psn[31:LW], run_end};
+      update_kept.state.bitmap = base.bitmap & ~run_mask;
+      update_kept.state.next_psn = {wraps ? read_q.psn_high_next : read_q.psn[31:LW], run_end};
     end else if (deliver_later) begin
-      update_d.state.bitmap = base.bitmap | position_mark;
+      update_kept.state.bitmap = base.bitmap | position_mark;
     end
     if (deliver & read_q.close) begin
-      update_d.state.close_held = 1'b1;
-      update_d.state.close_low = read_q.psn[7:0];
+      update_kept.state.close_held = 1'b1;
+      update_kept.state.close_low = read_q.psn[7:0];
     end
 
     // Acknowledgment
@@ -510,50 +536,124 @@ module pds_ctx_update
     ack_gap = deliver_later | drop_order | drop_window;
     ack_coalesce = deliver & (base.count >= coalesce_threshold);
     if (ack_request | ack_duplicate | ack_gap | ack_coalesce) begin
-      update_d.state.count = '0;
+      update_kept.state.count = '0;
     end else begin
-      update_d.state.count = base.count + {7'd0, deliver};
+      update_kept.state.count = base.count + {7'd0, deliver};
     end
 
-    update_d.ack = ack_final | ack_request | ack_duplicate | ack_gap | ack_coalesce;
+    update_kept.ack = ack_final | ack_request | ack_duplicate | ack_gap | ack_coalesce;
     if (ack_final) begin
-      update_d.reason = ACK_FINAL;
+      update_kept.reason = ACK_FINAL;
     end else if (ack_request) begin
-      update_d.reason = ACK_REQUEST;
+      update_kept.reason = ACK_REQUEST;
     end else if (ack_duplicate) begin
-      update_d.reason = ACK_DUPLICATE;
+      update_kept.reason = ACK_DUPLICATE;
     end else if (ack_gap) begin
-      update_d.reason = ACK_GAP;
+      update_kept.reason = ACK_GAP;
     end else begin
-      update_d.reason = ACK_COALESCE;
+      update_kept.reason = ACK_COALESCE;
     end
 
     if (read_q.table_full) begin
-      update_d.code = DEC_TABLE_FULL;
+      update_kept.code = DEC_TABLE_FULL;
     end else if (~read_q.context_found) begin
-      update_d.code = DEC_NO_CONTEXT;
+      update_kept.code = DEC_NO_CONTEXT;
     end else if (base.closed) begin
-      update_d.code = DEC_DROP_DUP;
+      update_kept.code = DEC_DROP_DUP;
     end else if (duplicate) begin
-      update_d.code = idempotent ? DEC_DELIVER_DUP : DEC_DROP_DUP;
+      update_kept.code = idempotent ? DEC_DELIVER_DUP : DEC_DROP_DUP;
     end else if (deliver) begin
-      update_d.code = DEC_DELIVER;
+      update_kept.code = DEC_DELIVER;
     end else if (drop_order) begin
-      update_d.code = DEC_DROP_ORDER;
+      update_kept.code = DEC_DROP_ORDER;
     end else begin
-      update_d.code = DEC_DROP_WINDOW;
+      update_kept.code = DEC_DROP_WINDOW;
     end
 
-    update_d.header = header;
-    update_d.send = read_q.send;
-    update_d.reclaim = read_q.reclaim;
-    update_d.alloc = read_q.alloc;
-    update_d.table_full = read_q.table_full;
-    update_d.refused = read_q.refused;
-    update_d.index = read_q.index;
-    update_d.tag = read_q.tag;
-    update_d.retire = retire_close_psn | retire_request;
-    update_d.retire_reason = retire_request ? CLS_REQUEST : CLS_CLOSE_PSN;
+    update_kept.header = header;
+    update_kept.send = read_q.send;
+    update_kept.reclaim = read_q.reclaim;
+    update_kept.alloc = read_q.alloc;
+    update_kept.table_full = read_q.table_full;
+    update_kept.index = read_q.index;
+    update_kept.tag = read_q.tag;
+    update_kept.retire = retire_close_psn | retire_request;
+    update_kept.retire_reason = retire_request ? CLS_REQUEST : CLS_CLOSE_PSN;
+    update_kept.reopen = 1'b0;
+  end
+
+  // REOPENING
+  // An open header beyond the close PSN of a closed context is processed against a fresh
+  // state instead. That result needs nothing from the loop, so only the final select
+  // joins it, and the test of the close PSN runs beside the loop.
+  logic          reopen;
+  logic          start_ordered;
+  logic          start_deliver_next;
+  logic          start_deliver_later;
+  logic          start_deliver;
+  logic          start_drop_order;
+  logic          start_drop_window;
+  logic          start_retire;
+  logic          start_gap;
+  logic          start_coalesce;
+
+  always_comb begin
+    reopen = header & read_q.open & read_q.context_found & ~read_q.alloc & base.closed
+             & beyond_close(read_q.start_psn, base.next_psn, base.close_held, base.close_low);
+
+    start_ordered = (read_q.start_mode == MODE_ORDERED);
+    start_deliver_next = read_q.start_class.zero;
+    start_deliver_later = read_q.start_class.window & ~start_ordered;
+    start_deliver = start_deliver_next | start_deliver_later;
+    start_drop_order = start_ordered & (read_q.start_class.window | read_q.start_class.beyond);
+    start_drop_window = ~start_ordered & read_q.start_class.beyond;
+    start_retire = start_deliver_next & read_q.close;
+    start_gap = start_deliver_later | start_drop_order | start_drop_window;
+    start_coalesce = start_deliver & (coalesce_threshold == 8'd0);
+
+    update_reopened.state.closed = start_retire;
+    update_reopened.state.mode = read_q.start_mode;
+    update_reopened.state.key = base.key;
+    update_reopened.state.location = base.location;
+    if (start_deliver_next) begin
+      update_reopened.state.next_psn = {(position == LW'(W - 1)) ? read_q.psn_high_next : read_q.psn[31:LW],
+                                        LW'(position + LW'(1))};
+    end else begin
+      update_reopened.state.next_psn = read_q.start_psn;
+    end
+    update_reopened.state.bitmap = start_deliver_later ? position_mark : '0;
+    update_reopened.state.close_held = start_deliver & read_q.close;
+    update_reopened.state.close_low = (start_deliver & read_q.close) ? read_q.psn[7:0] : 8'd0;
+    update_reopened.state.count = (start_gap | start_coalesce) ? 8'd0 : {7'd0, start_deliver};
+
+    update_reopened.ack = start_retire | start_gap | start_coalesce;
+    if (start_retire) begin
+      update_reopened.reason = ACK_FINAL;
+    end else if (start_gap) begin
+      update_reopened.reason = ACK_GAP;
+    end else begin
+      update_reopened.reason = ACK_COALESCE;
+    end
+    if (start_deliver) begin
+      update_reopened.code = DEC_DELIVER;
+    end else if (start_drop_order) begin
+      update_reopened.code = DEC_DROP_ORDER;
+    end else begin
+      update_reopened.code = DEC_DROP_WINDOW;
+    end
+
+    update_reopened.header = 1'b1;
+    update_reopened.send = 1'b0;
+    update_reopened.reclaim = 1'b0;
+    update_reopened.alloc = 1'b0;
+    update_reopened.reopen = 1'b1;
+    update_reopened.table_full = 1'b0;
+    update_reopened.index = read_q.index;
+    update_reopened.tag = read_q.tag;
+    update_reopened.retire = start_retire;
+    update_reopened.retire_reason = CLS_CLOSE_PSN;
+
+    update_d = reopen ? update_reopened : update_kept;
   end
 
   pds_clock_gate u_gate_update (
@@ -615,8 +715,8 @@ module pds_ctx_update
   assign update_send = update_q.send;
   assign update_reclaim = update_q.reclaim;
   assign update_alloc = update_q.alloc;
+  assign update_reopen = update_q.reopen;
   assign update_table_full = update_q.table_full;
-  assign update_refused = update_q.refused;
   assign update_index = update_q.index;
   assign update_location = update_q.state.location;
   assign update_tag = update_q.tag;

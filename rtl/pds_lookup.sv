@@ -38,8 +38,8 @@ module pds_lookup
   input  logic        free_any,
   input  logic [6:0]  free_lowest,
   output logic        alloc_take,
-  output logic        reclaim_free,
-  output logic [6:0]  reclaim_free_index,
+  output logic        reclaim_done,
+  input  logic        reclaim_allowed,
 
   // KEYS IN FLIGHT
   input  logic [47:0] address_key,
@@ -53,13 +53,18 @@ module pds_lookup
   output logic        lookup_hit,
   output logic        lookup_alloc,
   output logic        lookup_table_full,
-  output logic        lookup_refused,
+  output logic        lookup_slot_full,     // refused for want of a slot while an index is free
+  output logic        lookup_holder0_valid, // way 0 slot held by a context in the macro
+  output logic [6:0]  lookup_holder0_index,
+  output logic        lookup_holder1_valid,
+  output logic [6:0]  lookup_holder1_index,
   output logic [6:0]  lookup_index,
   output logic [8:0]  lookup_location,
   output logic [47:0] lookup_key,
   output logic [31:0] lookup_psn,
   output logic [7:0]  lookup_psn_offset,
   output logic [1:0]  lookup_mode,
+  output logic        lookup_open,
   output logic        lookup_close,
   output logic [15:0] lookup_tag,
   output logic        lookup_op
@@ -67,9 +72,6 @@ module pds_lookup
 
   localparam int S = STASH_ENTRIES;
   localparam int LS = $clog2(STASH_ENTRIES);
-  localparam logic [1:0] KIND_WAY0 = 2'd0;
-  localparam logic [1:0] KIND_WAY1 = 2'd1;
-  localparam logic [1:0] KIND_STASH = 2'd2;
 
   // Insert or delete, written to a hash way or the stash at edge 8.
   typedef struct packed {
@@ -116,13 +118,18 @@ module pds_lookup
     logic          hit;
     logic          alloc;
     logic          table_full;
-    logic          refused;
+    logic          slot_full;
+    logic          holder0_valid;
+    logic [6:0]    holder0_index;
+    logic          holder1_valid;
+    logic [6:0]    holder1_index;
     logic [6:0]    index;
     logic [8:0]    location;
     logic [47:0]   key;
     logic [31:0]   psn;
     logic [7:0]    psn_offset;
     logic [1:0]    mode;
+    logic          open;
     logic          close;
     logic [15:0]   tag;
     logic          op;
@@ -311,6 +318,7 @@ module pds_lookup
   logic          stash_free_any;
   logic [LS-1:0] stash_free_slot;
   logic          wanted;
+  logic          reclaim_go;
 
   always_comb begin
     previous_valid = pending_q[0].valid;
@@ -361,7 +369,14 @@ module pds_lookup
     wanted = ~probe_q.send & ~probe_q.reclaim & probe_q.open & ~hit;
     lookup_d.alloc = wanted & free_any & (~way0_occupied | ~way1_occupied | stash_free_any);
     lookup_d.table_full = wanted & ~lookup_d.alloc;
-    lookup_d.refused = wanted & ~free_any;
+    lookup_d.slot_full = wanted & free_any & way0_occupied & way1_occupied & ~stash_free_any;
+
+    // Slot holders read from the macros, for the reclaim after a refusal. A slot that a
+    // pending insert fills holds a new context, which is open.
+    lookup_d.holder0_valid = row0_valid & ~probe_q.way0_touched & ~previous_way0;
+    lookup_d.holder0_index = row0_index;
+    lookup_d.holder1_valid = row1_valid & ~probe_q.way1_touched & ~previous_way1;
+    lookup_d.holder1_index = row1_index;
     if (~way0_occupied) begin
       lookup_d.location = {KIND_WAY0, probe_q.set0};
     end else if (~way1_occupied) begin
@@ -386,8 +401,10 @@ module pds_lookup
       lookup_d.index = free_lowest;
     end
 
-    // A reclaim deletes the slot that the closed list kept for its index.
-    operation.valid = lookup_d.alloc | probe_q.reclaim;
+    // A reclaim deletes the slot that the free list kept for its index, unless the free
+    // list cancels it because its context is no longer reclaimable.
+    reclaim_go = probe_q.reclaim & reclaim_allowed;
+    operation.valid = lookup_d.alloc | reclaim_go;
     operation.insert = lookup_d.alloc;
     if (probe_q.reclaim) begin
       operation.kind = probe_q.kind;
@@ -405,14 +422,14 @@ module pds_lookup
     lookup_d.psn = probe_q.psn;
     lookup_d.psn_offset = probe_q.psn_offset;
     lookup_d.mode = probe_q.mode;
+    lookup_d.open = probe_q.open;
     lookup_d.close = probe_q.close;
     lookup_d.tag = probe_q.tag;
     lookup_d.op = probe_q.op;
   end
 
   assign alloc_take = probe_valid & lookup_d.alloc;
-  assign reclaim_free = probe_valid & probe_q.reclaim;
-  assign reclaim_free_index = probe_q.index;
+  assign reclaim_done = probe_valid & probe_q.reclaim;
 
   pds_clock_gate u_gate_lookup (
     .clk         (clk_core),
@@ -425,7 +442,7 @@ module pds_lookup
     if (!rst_core_n) begin
       lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= probe_valid;
+      lookup_valid <= probe_valid & (~probe_q.reclaim | reclaim_allowed);
     end
   end
 
@@ -455,13 +472,18 @@ module pds_lookup
   assign lookup_hit = lookup_q.hit;
   assign lookup_alloc = lookup_q.alloc;
   assign lookup_table_full = lookup_q.table_full;
-  assign lookup_refused = lookup_q.refused;
+  assign lookup_slot_full = lookup_q.slot_full;
+  assign lookup_holder0_valid = lookup_q.holder0_valid;
+  assign lookup_holder0_index = lookup_q.holder0_index;
+  assign lookup_holder1_valid = lookup_q.holder1_valid;
+  assign lookup_holder1_index = lookup_q.holder1_index;
   assign lookup_index = lookup_q.index;
   assign lookup_location = lookup_q.location;
   assign lookup_key = lookup_q.key;
   assign lookup_psn = lookup_q.psn;
   assign lookup_psn_offset = lookup_q.psn_offset;
   assign lookup_mode = lookup_q.mode;
+  assign lookup_open = lookup_q.open;
   assign lookup_close = lookup_q.close;
   assign lookup_tag = lookup_q.tag;
   assign lookup_op = lookup_q.op;

@@ -6,6 +6,7 @@ package pds_pkg;
   localparam int CONTEXTS = 128;                 // contexts per slice
   localparam int STASH_ENTRIES = 32;
   localparam int SLICES = 4;
+  localparam int RESERVE = 8;                    // free indices a slice refills by reclaim
 
   // SCAN CHAINS
   localparam int SLICE_SCAN_CHAINS = 16;
@@ -42,6 +43,11 @@ package pds_pkg;
   // SEND EVENT OPERATIONS
   localparam logic EVT_ACK_REQUEST = 1'b0;
   localparam logic EVT_CLOSE_REQUEST = 1'b1;
+
+  // CONTEXT LOCATION KINDS
+  localparam logic [1:0] KIND_WAY0 = 2'd0;
+  localparam logic [1:0] KIND_WAY1 = 2'd1;
+  localparam logic [1:0] KIND_STASH = 2'd2;
 
   // CLOSE REASONS
   localparam logic CLS_CLOSE_PSN = 1'b0;

@@ -27,6 +27,8 @@ module pds_regs
 
   // CONFIGURATION
   output logic [7:0]              ack_coalesce,
+  output logic                    retain_tick,
+  output logic                    retain_off,
 
   // SLICE COUNTERS
   output logic [2:0]              cnt_sel,
@@ -37,6 +39,8 @@ module pds_regs
 
   localparam logic [31:0] BLOCK_ID = 32'h5044_5301;
   localparam logic [7:0] COALESCE_RESET = 8'd4;
+  localparam logic [15:0] RETAIN_RESET = 16'h0040;
+  localparam int RETAIN_UNIT = 1024;              // clk_core cycles per unit of RETAIN_TIME
 
   // WORD ADDRESSES
   localparam logic [5:0] WORD_ID = 6'h00;
@@ -48,6 +52,7 @@ module pds_regs
   localparam logic [5:0] WORD_ACK_COUNT = 6'h06;
   localparam logic [5:0] WORD_CLS_COUNT = 6'h07;
   localparam logic [5:0] WORD_STALL_COUNT = 6'h08;
+  localparam logic [5:0] WORD_RETAIN = 6'h09;
 
   logic [5:0] word;
   logic       write_strobe;
@@ -60,11 +65,57 @@ module pds_regs
   assign slice = word[4:3] - 2'd2;
 
   // CONFIGURATION
+  logic [15:0] retain_time;
+
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       ack_coalesce <= COALESCE_RESET;
     end else if (write_strobe && word == WORD_CTRL) begin
       ack_coalesce <= access_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      retain_time <= RETAIN_RESET;
+    end else if (write_strobe && word == WORD_RETAIN) begin
+      retain_time <= access_wdata[15:0];
+    end
+  end
+
+  // RETENTION TICK
+  // One pulse every RETAIN_TIME units. A write of RETAIN starts a new period.
+  localparam int UNIT_BITS = $clog2(RETAIN_UNIT);
+
+  logic [UNIT_BITS-1:0] unit_cycle;
+  logic [15:0]          unit_count;
+  logic                 unit_end;
+  logic                 period_end;
+  logic                 retain_restart;
+
+  assign retain_restart = write_strobe && word == WORD_RETAIN;
+  assign unit_end = &unit_cycle;
+  assign period_end = unit_end && (unit_count == retain_time - 16'd1);
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n || retain_restart) begin
+      unit_cycle <= '0;
+      unit_count <= '0;
+    end else if (unit_end) begin
+      unit_cycle <= '0;
+      unit_count <= period_end ? 16'd0 : unit_count + 16'd1;
+    end else begin
+      unit_cycle <= unit_cycle + UNIT_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      retain_tick <= 1'b0;
+      retain_off <= 1'b0;
+    end else begin
+      retain_tick <= period_end && !retain_restart;
+      retain_off <= retain_time == 16'd0;
     end
   end
 
@@ -124,6 +175,7 @@ module pds_regs
         WORD_ACK_COUNT: read_value = counter[2];
         WORD_CLS_COUNT: read_value = counter[3];
         WORD_STALL_COUNT: read_value = counter[4];
+        WORD_RETAIN: read_value = {16'd0, retain_time};
         default: read_value = 32'd0;
       endcase
     end

@@ -24,6 +24,8 @@ module pds_slice
   input  logic                         in_op,
 
   input  logic [7:0]                   cfg_ack_coalesce,
+  input  logic                         cfg_retain_tick,
+  input  logic                         cfg_retain_off,
 
   output logic                         init_done,
   output logic                         reclaim_req,
@@ -65,8 +67,8 @@ module pds_slice
 
   // INPUT REGISTER
   logic        reclaim_launch;
-  logic [6:0]  closed_head_index;
-  logic [8:0]  closed_head_location;
+  logic [6:0]  reclaim_index;
+  logic [8:0]  reclaim_location;
   logic        intake_valid;
   logic        intake_send;
   logic        intake_reclaim;
@@ -101,8 +103,8 @@ module pds_slice
     .in_tag               (in_tag),
     .in_op                (in_op),
     .reclaim_req          (reclaim_req),
-    .closed_head_index    (closed_head_index),
-    .closed_head_location (closed_head_location),
+    .closed_head_index    (reclaim_index),
+    .closed_head_location (reclaim_location),
     .reclaim_launch       (reclaim_launch),
     .intake_valid         (intake_valid),
     .intake_send          (intake_send),
@@ -173,8 +175,8 @@ module pds_slice
   logic        free_any;
   logic [6:0]  free_lowest;
   logic        alloc_take;
-  logic        reclaim_free;
-  logic [6:0]  reclaim_free_index;
+  logic        reclaim_done;
+  logic        reclaim_allowed;
   logic [47:0] address_key;
   logic [47:0] read_key;
   logic [47:0] update_key;
@@ -184,69 +186,79 @@ module pds_slice
   logic        lookup_hit;
   logic        lookup_alloc;
   logic        lookup_table_full;
-  logic        lookup_refused;
+  logic        lookup_slot_full;
+  logic        lookup_holder0_valid;
+  logic [6:0]  lookup_holder0_index;
+  logic        lookup_holder1_valid;
+  logic [6:0]  lookup_holder1_index;
   logic [6:0]  lookup_index;
   logic [8:0]  lookup_location;
   logic [47:0] lookup_key;
   logic [31:0] lookup_psn;
   logic [7:0]  lookup_psn_offset;
   logic [1:0]  lookup_mode;
+  logic        lookup_open;
   logic        lookup_close;
   logic [15:0] lookup_tag;
   logic        lookup_op;
 
   pds_lookup u_lookup (
-    .clk_core           (clk_core),
-    .rst_core_n         (rst_core_n),
-    .scan_en            (scan_en),
-    .intake_valid       (intake_valid),
-    .intake_send        (intake_send),
-    .intake_reclaim     (intake_reclaim),
-    .intake_key         (intake_key),
-    .intake_set0        (intake_set0),
-    .intake_set1        (intake_set1),
-    .intake_index       (intake_index),
-    .intake_kind        (intake_kind),
-    .intake_psn         (intake_psn),
-    .intake_psn_offset  (intake_psn_offset),
-    .intake_mode        (intake_mode),
-    .intake_open        (intake_open),
-    .intake_close       (intake_close),
-    .intake_tag         (intake_tag),
-    .intake_op          (intake_op),
-    .hash_read_enable   (hash_read_enable),
-    .hash0_read_address (hash0_read_address),
-    .hash1_read_address (hash1_read_address),
-    .hash0_read_data    (hash0_read_data),
-    .hash1_read_data    (hash1_read_data),
-    .hash0_write_enable (hash0_write_enable),
-    .hash1_write_enable (hash1_write_enable),
-    .hash_write_address (hash_write_address),
-    .hash_write_data    (hash_write_data),
-    .free_any           (free_any),
-    .free_lowest        (free_lowest),
-    .alloc_take         (alloc_take),
-    .reclaim_free       (reclaim_free),
-    .reclaim_free_index (reclaim_free_index),
-    .address_key        (address_key),
-    .read_key           (read_key),
-    .update_key         (update_key),
-    .lookup_valid       (lookup_valid),
-    .lookup_send        (lookup_send),
-    .lookup_reclaim     (lookup_reclaim),
-    .lookup_hit         (lookup_hit),
-    .lookup_alloc       (lookup_alloc),
-    .lookup_table_full  (lookup_table_full),
-    .lookup_refused     (lookup_refused),
-    .lookup_index       (lookup_index),
-    .lookup_location    (lookup_location),
-    .lookup_key         (lookup_key),
-    .lookup_psn         (lookup_psn),
-    .lookup_psn_offset  (lookup_psn_offset),
-    .lookup_mode        (lookup_mode),
-    .lookup_close       (lookup_close),
-    .lookup_tag         (lookup_tag),
-    .lookup_op          (lookup_op)
+    .clk_core             (clk_core),
+    .rst_core_n           (rst_core_n),
+    .scan_en              (scan_en),
+    .intake_valid         (intake_valid),
+    .intake_send          (intake_send),
+    .intake_reclaim       (intake_reclaim),
+    .intake_key           (intake_key),
+    .intake_set0          (intake_set0),
+    .intake_set1          (intake_set1),
+    .intake_index         (intake_index),
+    .intake_kind          (intake_kind),
+    .intake_psn           (intake_psn),
+    .intake_psn_offset    (intake_psn_offset),
+    .intake_mode          (intake_mode),
+    .intake_open          (intake_open),
+    .intake_close         (intake_close),
+    .intake_tag           (intake_tag),
+    .intake_op            (intake_op),
+    .hash_read_enable     (hash_read_enable),
+    .hash0_read_address   (hash0_read_address),
+    .hash1_read_address   (hash1_read_address),
+    .hash0_read_data      (hash0_read_data),
+    .hash1_read_data      (hash1_read_data),
+    .hash0_write_enable   (hash0_write_enable),
+    .hash1_write_enable   (hash1_write_enable),
+    .hash_write_address   (hash_write_address),
+    .hash_write_data      (hash_write_data),
+    .free_any             (free_any),
+    .free_lowest          (free_lowest),
+    .alloc_take           (alloc_take),
+    .reclaim_done         (reclaim_done),
+    .reclaim_allowed      (reclaim_allowed),
+    .address_key          (address_key),
+    .read_key             (read_key),
+    .update_key           (update_key),
+    .lookup_valid         (lookup_valid),
+    .lookup_send          (lookup_send),
+    .lookup_reclaim       (lookup_reclaim),
+    .lookup_hit           (lookup_hit),
+    .lookup_alloc         (lookup_alloc),
+    .lookup_table_full    (lookup_table_full),
+    .lookup_slot_full     (lookup_slot_full),
+    .lookup_holder0_valid (lookup_holder0_valid),
+    .lookup_holder0_index (lookup_holder0_index),
+    .lookup_holder1_valid (lookup_holder1_valid),
+    .lookup_holder1_index (lookup_holder1_index),
+    .lookup_index         (lookup_index),
+    .lookup_location      (lookup_location),
+    .lookup_key           (lookup_key),
+    .lookup_psn           (lookup_psn),
+    .lookup_psn_offset    (lookup_psn_offset),
+    .lookup_mode          (lookup_mode),
+    .lookup_open          (lookup_open),
+    .lookup_close         (lookup_close),
+    .lookup_tag           (lookup_tag),
+    .lookup_op            (lookup_op)
   );
 
   // STATE AND BITMAP
@@ -316,8 +328,8 @@ module pds_slice
   logic                update_send;
   logic                update_reclaim;
   logic                update_alloc;
+  logic                update_reopen;
   logic                update_table_full;
-  logic                update_refused;
   logic [6:0]          update_index;
   logic [8:0]          update_location;
   logic [15:0]         update_tag;
@@ -341,13 +353,13 @@ module pds_slice
     .lookup_hit           (lookup_hit),
     .lookup_alloc         (lookup_alloc),
     .lookup_table_full    (lookup_table_full),
-    .lookup_refused       (lookup_refused),
     .lookup_index         (lookup_index),
     .lookup_location      (lookup_location),
     .lookup_key           (lookup_key),
     .lookup_psn           (lookup_psn),
     .lookup_psn_offset    (lookup_psn_offset),
     .lookup_mode          (lookup_mode),
+    .lookup_open          (lookup_open),
     .lookup_close         (lookup_close),
     .lookup_tag           (lookup_tag),
     .lookup_op            (lookup_op),
@@ -367,8 +379,8 @@ module pds_slice
     .update_send          (update_send),
     .update_reclaim       (update_reclaim),
     .update_alloc         (update_alloc),
+    .update_reopen        (update_reopen),
     .update_table_full    (update_table_full),
-    .update_refused       (update_refused),
     .update_index         (update_index),
     .update_location      (update_location),
     .update_tag           (update_tag),
@@ -382,24 +394,34 @@ module pds_slice
     .update_bitmap        (update_bitmap)
   );
 
-  // FREE LIST AND CLOSED LIST
+  // FREE LIST, CLOSED CONTEXTS AND RECLAIM
   pds_free_list u_free_list (
-    .clk_core             (clk_core),
-    .rst_core_n           (rst_core_n),
-    .scan_en              (scan_en),
-    .free_any             (free_any),
-    .free_lowest          (free_lowest),
-    .alloc_take           (alloc_take),
-    .reclaim_free         (reclaim_free),
-    .reclaim_free_index   (reclaim_free_index),
-    .retire_valid         (update_valid & update_retire),
-    .retire_index         (update_index),
-    .retire_location      (update_location),
-    .refused              (update_valid & update_refused),
-    .reclaim_launch       (reclaim_launch),
-    .closed_head_index    (closed_head_index),
-    .closed_head_location (closed_head_location),
-    .reclaim_req          (reclaim_req)
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .scan_en          (scan_en),
+    .cfg_retain_tick  (cfg_retain_tick),
+    .cfg_retain_off   (cfg_retain_off),
+    .free_any         (free_any),
+    .free_lowest      (free_lowest),
+    .alloc_take       (alloc_take),
+    .reclaim_done     (reclaim_done),
+    .reclaim_allowed  (reclaim_allowed),
+    .found_valid      (lookup_valid & lookup_hit),
+    .found_index      (lookup_index),
+    .slot_refused     (lookup_valid & lookup_slot_full),
+    .holder0_valid    (lookup_holder0_valid),
+    .holder0_index    (lookup_holder0_index),
+    .holder1_valid    (lookup_holder1_valid),
+    .holder1_index    (lookup_holder1_index),
+    .retire_valid     (update_valid & update_retire),
+    .retire_index     (update_index),
+    .retire_location  (update_location),
+    .reopen_valid     (update_valid & update_reopen),
+    .reopen_index     (update_index),
+    .reclaim_launch   (reclaim_launch),
+    .reclaim_index    (reclaim_index),
+    .reclaim_location (reclaim_location),
+    .reclaim_req      (reclaim_req)
   );
 
   // ACKNOWLEDGMENT BUILD AND OUTPUT REGISTER
@@ -492,7 +514,7 @@ module pds_slice
   assign count_events[2] = decided & ((update_code == DEC_DROP_ORDER) | (update_code == DEC_DROP_WINDOW));
   assign count_events[3] = update_valid & (update_header | update_send) & (update_code == DEC_NO_CONTEXT);
   assign count_events[4] = decided & update_table_full;
-  assign count_events[5] = update_valid & update_alloc;
+  assign count_events[5] = update_valid & (update_alloc | update_reopen);
   assign count_events[6] = update_valid & update_retire;
   assign count_events[7] = update_valid & update_reclaim;
 
