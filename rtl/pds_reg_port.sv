@@ -22,17 +22,53 @@ module pds_reg_port (
   input  logic [31:0] access_rdata
 );
 
+  // REGISTER DOMAIN RESET
+  // reg_reset_n asserts between clock edges and only gates the outputs. The registers take a
+  // copy that asserts two clk_reg edges later, so that a reset falling near an edge never
+  // resets some of them at that edge and others at the next.
+  logic reset_sync_n;
+
+  pds_sync u_reset_sync (
+    .clk      (clk_reg),
+    .reset_n  (1'b1),
+    .data_in  (reg_reset_n),
+    .data_out (reset_sync_n)
+  );
+
   // REQUEST REGISTER
   // The request is registered on clk_reg before it crosses, so that a register port reset
   // drops it and the core sees a clean level.
   logic request;
 
   always_ff @(posedge clk_reg) begin
-    if (!reg_reset_n) begin
+    if (!reset_sync_n) begin
       request <= 1'b0;
     end else begin
       request <= reg_req;
     end
+  end
+
+  // Direction, word and data are taken at the edge where the request is registered, so the
+  // core writes what came with that request even if the pins change as a reset falls.
+  logic request_load;
+  logic request_clk;
+  logic request_write;
+  logic [5:0] request_word;
+  logic [31:0] request_wdata;
+
+  assign request_load = reg_req & !request;
+
+  pds_clock_gate u_request_gate (
+    .clk         (clk_reg),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write <= reg_write;
+    request_word <= reg_addr[7:2];
+    request_wdata <= reg_wdata;
   end
 
   // CORE SIDE
@@ -71,8 +107,8 @@ module pds_reg_port (
     end
   end
 
-  // Address and data are held by the requester while the request is high, so they are
-  // sampled only after the synchronized request.
+  // The request's words are held while the request is high, so they are sampled only after
+  // the synchronized request.
   pds_clock_gate u_capture_gate (
     .clk         (clk_core),
     .enable      (capture),
@@ -81,9 +117,9 @@ module pds_reg_port (
   );
 
   always_ff @(posedge capture_clk) begin
-    access_write <= reg_write;
-    access_word <= reg_addr[7:2];
-    access_wdata <= reg_wdata;
+    access_write <= request_write;
+    access_word <= request_word;
+    access_wdata <= request_wdata;
   end
 
   // Accesses are whole words.
@@ -100,13 +136,13 @@ module pds_reg_port (
 
   pds_sync u_acknowledge_sync (
     .clk      (clk_reg),
-    .reset_n  (reg_reset_n),
+    .reset_n  (reset_sync_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_seen)
   );
 
   always_ff @(posedge clk_reg) begin
-    if (!reg_reset_n) begin
+    if (!reset_sync_n) begin
       acknowledge_q <= 1'b0;
     end else begin
       acknowledge_q <= acknowledge_seen;

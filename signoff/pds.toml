@@ -57,14 +57,10 @@ scheme = "qualified"
 from = ["u_regs.access_rdata"]
 reason = "read data held in the core until the request falls, and taken on clk_reg under an enable that follows the synchronized acknowledge"
 
-# The requester holds direction, address and data from before the request
-# rises. They go from the ports straight to clk_core registers under a clock
-# gate that the synchronized request opens, which the structure search does
-# not trace back from an outside pin.
 [[crossing]]
-scheme = "other"
-from = ["reg_write", "reg_addr", "reg_wdata"]
-reason = "held by the requester while the request is high, and taken under a clock gate that follows the synchronized request"
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_word", "u_reg_port.request_wdata"]
+reason = "direction, word and data taken on clk_reg with the request and held while it is high, and taken on clk_core under a clock gate that follows the synchronized request"
 
 # STRUCTURE
 [[allow]]
