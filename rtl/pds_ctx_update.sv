@@ -653,7 +653,19 @@ module pds_ctx_update
     update_reopened.retire = start_retire;
     update_reopened.retire_reason = CLS_CLOSE_PSN;
 
+    // A reopening finds the base closed, so the loop's own advance is never taken with it.
+    // The run end and the cleared bitmap therefore pass one select only.
     update_d = reopen ? update_reopened : update_kept;
+    if (deliver_next) begin
+      update_d.state.next_psn = update_kept.state.next_psn;
+      update_d.state.bitmap = update_kept.state.bitmap;
+    end else if (reopen) begin
+      update_d.state.next_psn = update_reopened.state.next_psn;
+      update_d.state.bitmap = update_reopened.state.bitmap;
+    end else begin
+      update_d.state.next_psn = base.next_psn;
+      update_d.state.bitmap = deliver_later ? base.bitmap | position_mark : base.bitmap;
+    end
   end
 
   pds_clock_gate u_gate_update (
