@@ -85,9 +85,3 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clo
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-
-# Direction, address and write data go from the ports straight to their
-# capture registers on clk_core, which the synchronized request enables. The
-# requester holds them from before the request rises, so their bound is the
-# port budget and one core period.
-set_max_delay 6176 -ignore_clock_latency -from [get_ports {reg_write reg_addr* reg_wdata*}] -to [get_clocks clk_core]
