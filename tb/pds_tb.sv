@@ -154,6 +154,7 @@ module pds_tb;
     int accepted;
     bit [15:0] tag;
     decision_t decision;
+    int check;
   } dec_expect_t;
   dec_expect_t dec_queue[$];
 
@@ -382,6 +383,7 @@ module pds_tb;
                            entry.accepted, dec_tag, code_name(dec_code), dec_pdc, entry.tag,
                            code_name(entry.decision.code), entry.decision.pdc));
       end
+      if (entry.check != 0) bench.judge_decision(entry.check, dec_code, dec_pdc, entry.accepted);
       if (cycle_count - 1 - entry.accepted > max_latency) max_latency = cycle_count - 1 - entry.accepted;
     end else if (dec_valid) begin
       mismatch($sformatf("decision tag %04h %s pdc %03h with none expected", dec_tag, code_name(dec_code), dec_pdc));
@@ -480,6 +482,7 @@ module pds_tb;
         entry.visible = item.cycle + 12;
         entry.accepted = item.cycle;
         entry.tag = item.h.tag;
+        entry.check = item.h.check;
         dec_queue.push_back(entry);
       end
       void'(work_queue.pop_front());
@@ -2253,6 +2256,388 @@ module pds_tb;
     check_registers();
   endtask
 
+  // CONTEXT REUSE AND RECLAIM
+  task automatic set_retain(input bit [31:0] value);
+    reg_write_word(ADDR_RETAIN, value);
+    model.retain_time = value[15:0];
+  endtask
+
+  function automatic int pdc_of(bit [47:0] key);
+    int s;
+    int i;
+    if (!model.context_of(key, s, i)) return -1;
+    return 128 * s + i;
+  endfunction
+
+  // A new key of the slice whose two slots are clear of the given keys' slots.
+  function automatic bit [47:0] key_clear_of(int slice, bit [47:0] keys[$]);
+    bit [47:0] key;
+    for (int tries = 0; tries < 1000; tries++) begin
+      bit [15:0] hash;
+      bit clash = 0;
+      key = bench.new_key(slice);
+      hash = key_hash(key);
+      foreach (keys[i]) begin
+        bit [15:0] other = key_hash(keys[i]);
+        if (hash[8:2] == other[8:2] || hash[15:9] == other[15:9]) clash = 1;
+      end
+      if (!clash) return key;
+    end
+    mismatch("bench: no key clear of the given slots");
+    return key;
+  endfunction
+
+  task automatic test_reuse();
+    bit [47:0] key;
+    int pdc;
+    int gaps[3] = '{0, 2, 6};
+    reset_all();
+
+    // closed after PSNs 100 to 109, then a new connection with the same identifier
+    key = bench.new_key(2);
+    for (int p = 0; p < 10; p++) bench.send(key, 32'd100 + p, 8'(p), 2'd0, p == 0, p == 9);
+    settle();
+    pdc = pdc_of(key);
+    bench.send(key, 32'd5000, 0, 2'd1, 1, 0);
+    bench.expect_decision(DELIVER, pdc, "reuse: open at PSN 5000, offset 0, after close PSN 109");
+    for (int p = 1; p < 4; p++) bench.send(key, 32'd5000 + p, 0, 2'd1, 0, p == 3);
+    bench.expect_decision(DELIVER, pdc, "reuse: close PSN 5003 of the reopened context");
+    bench.pause(20);
+    bench.send(key, 32'd5003, 0, 2'd1, 1, 0);
+    bench.expect_decision(DROP_DUP, pdc, "reuse: open with start PSN equal to the close PSN");
+    bench.send(key, 32'd5010, 6, 2'd1, 1, 0);
+    bench.expect_decision(DELIVER, pdc, "reuse: second reopen at start PSN 5004");
+    settle();
+
+    // start PSN at or before the close PSN, or no open flag
+    key = bench.new_key(1);
+    for (int p = 0; p < 4; p++) bench.send(key, 32'd200 + p, 8'(p), 2'd1, p == 0, p == 3);
+    settle();
+    pdc = pdc_of(key);
+    bench.send(key, 32'd210, 10, 2'd1, 1, 0);
+    bench.expect_decision(DROP_DUP, pdc, "reuse: open with start PSN 200 before close PSN 203");
+    bench.send(key, 32'd300, 0, 2'd1, 0, 0);
+    bench.expect_decision(DROP_DUP, pdc, "reuse: PSN 300 without the open flag");
+    bench.send(key, 32'd204, 0, 2'd1, 1, 0);
+    bench.expect_decision(DELIVER, pdc, "reuse: open with start PSN 204, one past close PSN 203");
+    settle();
+
+    // PSN wrap and half the sequence space
+    key = bench.new_key(0);
+    bench.send(key, 32'hffff_fffe, 0, 2'd0, 1, 0);
+    bench.send(key, 32'hffff_ffff, 1, 2'd0, 0, 1);
+    bench.pause(12);
+    bench.send(key, 32'h0000_0005, 2, 2'd1, 1, 0);
+    bench.expect_decision(DELIVER, -1, "reuse: start PSN 3 past close PSN ffffffff");
+    key = bench.new_key(3);
+    bench.send(key, 32'h0, 0, 2'd1, 1, 1);
+    bench.pause(12);
+    bench.send(key, 32'h8000_0000, 0, 2'd1, 1, 0);
+    bench.expect_decision(DROP_DUP, -1, "reuse: start PSN 80000000 from close PSN 0");
+    bench.send(key, 32'h7fff_ffff, 0, 2'd0, 1, 0);
+    bench.expect_decision(DELIVER, -1, "reuse: start PSN 7fffffff from close PSN 0");
+    settle();
+
+    // reopen right behind the retiring packet, then packets of the new connection back to back
+    foreach (gaps[g]) begin
+      key = bench.new_key(g);
+      bench.send(key, 32'd1000, 0, 2'd0, 1, 1);
+      bench.pause(gaps[g]);
+      bench.send(key, 32'd2000, 0, 2'd1, 1, 0);
+      bench.expect_decision(DELIVER, -1, $sformatf("reuse: reopen %0d cycles behind the retirement", gaps[g]));
+      bench.send(key, 32'd2001, 1, 2'd1, 1, 0);
+      bench.send(key, 32'd2000, 0, 2'd1, 0, 0);
+      bench.send(key, 32'd1000, 0, 2'd0, 1, 1);
+      bench.send(key, 32'd2002, 0, 2'd1, 0, 1);
+    end
+    settle();
+
+    // events on the reopened context
+    key = bench.new_key(1);
+    bench.send(key, 32'd40, 0, 2'd2, 1, 1);
+    bench.pause(12);
+    bench.send(key, 32'd60, 0, 2'd2, 1, 0);
+    bench.expect_decision(DELIVER, -1, "reuse: idempotent reopen");
+    drain_plans();
+    cycles(12);
+    bench.request(key, 0);
+    bench.event_pause(12);
+    bench.request(key, 1);
+    drain_plans();
+    cycles(12);
+    bench.send(key, 32'd61, 0, 2'd2, 0, 0);
+    bench.expect_decision(DROP_DUP, -1, "reuse: packet after a close request on the reopened context");
+    settle();
+    check_registers();
+  endtask
+
+  task automatic test_ack_pairs();
+    bit [47:0] header_keys[4];
+    bit [47:0] event_keys[4];
+    bit [47:0] closing[$];
+    bit [31:0] psn[4];
+    int slices[3] = '{0, 2, 3};
+    reset_all();
+    set_coalesce(1);
+    for (int k = 0; k < 4; k++) begin
+      header_keys[k] = bench.new_key(0);
+      psn[k] = rng.word();
+      bench.send(header_keys[k], psn[k], 0, 2'd1, 1, 0);
+      event_keys[k] = bench.new_key(1);
+      bench.send(event_keys[k], rng.word(), 0, 2'd1, 1, 0);
+    end
+    settle();
+
+    // Each header brings a COALESCE record from slice 0, each request a REQUEST record from slice 1.
+    for (int n = 0; n < 3000; n++) begin
+      psn[n % 4]++;
+      bench.send(header_keys[n % 4], psn[n % 4], 0, 2'd1, 0, 0);
+      bench.request(event_keys[n % 4], 0);
+    end
+    measure_pairs("acknowledgments", 2500);
+    settle();
+
+    // Headers retire one-packet connections in slices 0, 2 and 3, and requests close slice 1.
+    for (int j = 0; j < 110; j++) begin
+      closing.push_back(bench.new_key(1));
+      bench.send(closing[j], rng.word(), 0, 2'd1, 1, 0);
+    end
+    settle();
+    for (int n = 0; n < 330; n++) bench.send(bench.new_key(slices[n % 3]), rng.word(), 0, 2'd0, 1, 1);
+    foreach (closing[j]) bench.request(closing[j], 1);
+    measure_pairs("close records", 300);
+    settle();
+    check_registers();
+  endtask
+
+  task automatic measure_pairs(string kind, int span);
+    int start = cycle_count;
+    bit [31:0] headers = hdr_count;
+    bit [31:0] events = evt_count;
+    bit [31:0] acks = ack_count;
+    bit [31:0] closes = cls_count;
+    cycles(span);
+    if (bench.hdr_plan.size() == 0 || bench.evt_plan.size() == 0) mismatch("bench: pair stimulus ran out in the window");
+    headers = hdr_count - headers;
+    events = evt_count - events;
+    acks = ack_count - acks;
+    closes = cls_count - closes;
+    $display("ack_pairs (%s): %0d headers and %0d events in %0d cycles, %0.3f and %0.3f a cycle; %0.3f acknowledgments and %0.3f close records taken a cycle",
+             kind, headers, events, span, real'(headers) / span, real'(events) / span, real'(acks) / span,
+             real'(closes) / span);
+    drain_plans();
+  endtask
+
+  task automatic test_refill();
+    reset_all();
+    set_retain(0);
+    bench.one_packet_connections(128, 1);
+    settle();
+    cycles(300);
+    for (int j = 0; j < 8; j++) begin
+      bench.send(bench.new_key(1), rng.word(), 0, 2'd1, 1, 0);
+      bench.expect_decision(DELIVER, -1, $sformatf("refill: new key %0d after 128 closings, back to back", j));
+    end
+    for (int j = 0; j < 16; j++) begin
+      bench.pause(40);
+      bench.send(bench.new_key(1), rng.word(), 0, 2'd1, 1, 0);
+      bench.expect_decision(DELIVER, -1, $sformatf("refill: new key %0d, 40 cycles apart", 8 + j));
+    end
+    settle();
+    check_registers();
+  endtask
+
+  task automatic test_slot_reclaim();
+    bit [47:0] family[$];
+    bit [47:0] keys[$];
+    bit [47:0] closing[$];
+    reset_all();
+    set_retain(0);
+
+    // Slice 3 holds 127 contexts and one free index. One slot pair and the stash hold 34 keys
+    // of one hash, whose slot holders close together with 20 lower contexts.
+    colliding_keys(bench.new_key(3), 40, family);
+    for (int j = 0; j < 30; j++) bench.send(key_clear_of(3, family), rng.word(), 0, 2'd1, 1, 0);
+    settle();
+    for (int j = 0; j < 34; j++) bench.send(family[j], 32'h100, 0, 2'd1, 1, 0);
+    settle();
+    repeat (127 - model.live_contexts(3)) bench.send(key_clear_of(3, family), rng.word(), 0, 2'd1, 1, 0);
+    settle();
+    for (int i = 0; i < 20; i++) bench.request(model.contexts[3][i].key, 1);
+    bench.request(family[0], 1);
+    bench.request(family[1], 1);
+    drain_plans();
+    cycles(400);
+    bench.send(family[34], 32'h200, 0, 2'd1, 1, 0);
+    bench.expect_decision(TABLE_FULL, -1, "slot: new key whose slots hold closed contexts, stash full");
+    bench.pause(40);
+    bench.send(family[34], 32'h200, 0, 2'd1, 1, 0);
+    bench.expect_decision(DELIVER, -1, "slot: its retransmission 41 cycles later");
+    settle();
+
+    // Victims in order: way 0, way 1, then the lowest context in the stash.
+    colliding_keys(bench.new_key(2), 40, family);
+    for (int j = 0; j < 34; j++) bench.send(family[j], 32'h100, 0, 2'd1, 1, 0);
+    settle();
+    closing = '{family[0], family[1], family[5], family[10]};
+    foreach (closing[j]) bench.request(closing[j], 1);
+    drain_plans();
+    cycles(40);
+    for (int j = 0; j < 5; j++) begin
+      int victims[4] = '{0, 1, 5, 10};
+      bench.send(family[34 + j], 32'h300, 0, 2'd1, 1, 0);
+      bench.expect_decision(TABLE_FULL, -1, $sformatf("slot: family key %0d refused", 34 + j));
+      bench.pause(40);
+      bench.send(family[34 + j], 32'h300, 0, 2'd1, 1, 0);
+      if (j < 4) bench.expect_decision(DELIVER, 256 + victims[j], $sformatf("slot: family key %0d after its victim's reclaim", 34 + j));
+      else bench.expect_decision(TABLE_FULL, -1, "slot: family key 38 with nothing reclaimable");
+      bench.pause(4);
+    end
+    bench.send(family[0], 32'h101, 0, 2'd1, 0, 0);
+    bench.expect_decision(NO_CONTEXT, -1, "slot: packet of the reclaimed way-0 key");
+    settle();
+    check_registers();
+  endtask
+
+  task automatic test_retention();
+    bit [47:0] early;
+    bit [47:0] refused;
+    int touched;
+    reset_all();
+    reg_expect(ADDR_RETAIN, RETAIN_RESET);
+    reg_write_word(ADDR_RETAIN, 32'hffff_ffff);
+    reg_expect(ADDR_RETAIN, 32'h0000_ffff);
+    set_retain(2);
+
+    // Slice 0 holds 127 live contexts and one that closes. Its final acknowledgment is lost to
+    // the source, which retransmits.
+    repeat (127 - model.live_contexts(0)) bench.send(bench.new_key(0), rng.word(), 0, 2'd1, 1, 0);
+    settle();
+    early = bench.new_key(0);
+    refused = bench.new_key(0);
+    bench.send(early, 32'd7000, 0, 2'd1, 1, 1);
+    bench.pause(100);
+    bench.send(refused, 32'd9000, 0, 2'd1, 1, 0);
+    bench.expect_decision(TABLE_FULL, -1, "retention: new key with no free index");
+    bench.pause(100);
+    bench.send(early, 32'd7000, 0, 2'd1, 1, 1);
+    bench.expect_decision(DROP_DUP, -1, "retention: retransmission 200 cycles after the close");
+    drain_plans();
+    touched = last_hdr_cycle;
+    cycles(1900);
+    bench.send(early, 32'd7000, 0, 2'd1, 1, 1);
+    bench.expect_decision(DROP_DUP, -1, "retention: retransmission 1,900 cycles after the last");
+    drain_plans();
+    touched = last_hdr_cycle;
+    cycles(2000);
+    bench.send(refused, 32'd9000, 0, 2'd1, 1, 0);
+    bench.expect_decision(TABLE_FULL, -1, "retention: new key 2,000 cycles after the last event, within T");
+    drain_plans();
+    while (cycle_count < touched + 2 * 2048 + 200) @(core_tick);
+    bench.send(refused, 32'd9000, 0, 2'd1, 1, 0);
+    bench.expect_decision(DELIVER, -1, "retention: new key 2T + 200 cycles after the last event");
+    settle();
+    check_registers();
+  endtask
+
+  // REGISTER WRITE ACROSS A REGISTER PORT RESET
+  // The write is registered at clk_reg edge E, and rst_reg_n falls at E + phase. As it falls the
+  // requester, reset too, lowers the request and changes the other pins as the variant says.
+  bit [7:0] rw_addresses[$];
+  bit [31:0] rw_values[bit [7:0]];
+
+  function automatic bit [31:0] rw_mask(bit [7:0] address);
+    if (address == ADDR_CTRL) return 32'hff;
+    if (address == ADDR_RETAIN) return 32'hffff;
+    return '1;
+  endfunction
+
+  task automatic read_all_rw(bit compare);
+    bit [31:0] value;
+    foreach (rw_addresses[i]) begin
+      reg_read(rw_addresses[i], value);
+      if (compare) expect_equal($sformatf("register %02h after the writes across resets", rw_addresses[i]), value,
+                                rw_values[rw_addresses[i]]);
+      rw_values[rw_addresses[i]] = value;
+    end
+  endtask
+
+  task automatic write_across_reset(real phase, int variant, bit [7:0] address, bit [31:0] data);
+    bit [31:0] value;
+    bit [7:0] seen[$];
+
+    // The target first holds a value that neither pin change gives.
+    reg_write_word(address, ~data);
+    rw_values[address] = ~data & rw_mask(address);
+    @(posedge clk_reg);
+    #1.0;
+    reg_write = 1;
+    reg_addr = address;
+    reg_wdata = data;
+    #0.5;
+    reg_req = 1;
+    #(reg_period_ns - 1.5 + phase);
+    rst_reg_n = 0;
+    reg_req = 0;
+    case (variant)
+      0: begin
+        reg_addr = 0;
+        reg_wdata = 0;
+      end
+      1: reg_wdata = 0;
+      default: begin
+        reg_addr = ADDR_HDR_COUNT;
+        reg_wdata = data ^ 32'h00ff_ff00;
+      end
+    endcase
+    repeat (3) @(posedge clk_reg);
+    @(negedge clk_reg);
+    rst_reg_n = 1;
+    repeat (4) @(posedge clk_reg);
+
+    seen = '{address, ADDR_CTRL, ADDR_RETAIN, ADDR_HDR_COUNT};
+    foreach (seen[i]) begin
+      reg_read(seen[i], value);
+      bench.checks++;
+      if (value != rw_values[seen[i]] && !(seen[i] == address && value == (data & rw_mask(address)))) begin
+        mismatch($sformatf("write of %08h to %02h across rst_reg_n at E%s%0.2f ns (pins %s): register %02h holds %08h, expected %08h%s",
+                           data, address, phase < 0 ? "" : "+", phase,
+                           variant == 0 ? "address and data to zero" : variant == 1 ? "data to zero" : "to HDR_COUNT and other data",
+                           seen[i], value, rw_values[seen[i]],
+                           seen[i] == address ? $sformatf(" or %08h", data & rw_mask(address)) : ""));
+      end
+      rw_values[seen[i]] = value;
+    end
+  endtask
+
+  task automatic test_reset_reg_write();
+    real phases[$];
+    bit [7:0] targets[3];
+    int step = 0;
+    reset_all();
+    rw_addresses = '{ADDR_CTRL, ADDR_RETAIN, ADDR_HDR_COUNT, ADDR_EVT_COUNT, ADDR_ACK_COUNT, ADDR_CLS_COUNT,
+                     ADDR_STALL_COUNT};
+    for (int s = 0; s < 4; s++) for (int n = 0; n < 8; n++) rw_addresses.push_back(slice_counter_address(s, n));
+    read_all_rw(0);
+    expect_equal("RETAIN at reset", rw_values[ADDR_RETAIN], RETAIN_RESET);
+    targets = '{ADDR_CTRL, ADDR_RETAIN, slice_counter_address(2, COUNTER_RECLAIMED)};
+    if (rw_values[ADDR_RETAIN] != RETAIN_RESET) targets[1] = ADDR_STALL_COUNT;
+    for (real phase = -4.75; phase < 5.0; phase += 0.5) phases.push_back(phase);
+    phases.push_back(-0.05);
+    phases.push_back(0.05);
+    for (int variant = 0; variant < 3; variant++) begin
+      foreach (phases[i]) begin
+        bit [7:0] address = targets[step % 3];
+        bit [31:0] data = address == ADDR_CTRL ? 32'(8'h10 + step) : address == ADDR_RETAIN ? 32'(16'h100 + step)
+                          : 32'h5a00_0000 + step;
+        write_across_reset(phases[i], variant, address, data);
+        step++;
+      end
+    end
+    read_all_rw(1);
+    $display("reset_reg_write: %0d writes across rst_reg_n", step);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2266,6 +2651,12 @@ module pds_tb;
       "selective": test_selective();
       "cases": test_cases();
       "mixed": test_mixed();
+      "reuse": test_reuse();
+      "ack_pairs": test_ack_pairs();
+      "refill": test_refill();
+      "slot_reclaim": test_slot_reclaim();
+      "retention": test_retention();
+      "reset_reg_write": test_reset_reg_write();
       default: mismatch($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -2289,7 +2680,7 @@ module pds_tb;
     end
     // The register port runs at its own 100 MHz where it is under test and in the workload, whose
     // activity gives the power, and faster where it only reads the counters at the end.
-    if (test_name != "cases" && test_name != "reset_reg" && test_name != "workload") reg_period_ns = 4.0;
+    if (test_name != "cases" && test_name != "reset_reg" && test_name != "workload" && test_name != "reset_reg_write") reg_period_ns = 4.0;
     rng = new(64'(seed) * 64'h1000_0001 + 64'h5eed);
     model = new(128);
     bench = new(rng, model);

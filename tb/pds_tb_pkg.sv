@@ -38,8 +38,10 @@ package pds_tb_pkg;
   localparam bit [7:0] ADDR_ACK_COUNT = 8'h18;
   localparam bit [7:0] ADDR_CLS_COUNT = 8'h1C;
   localparam bit [7:0] ADDR_STALL_COUNT = 8'h20;
+  localparam bit [7:0] ADDR_RETAIN = 8'h24;
   localparam bit [31:0] ID_VALUE = 32'h5044_5301;
   localparam bit [31:0] CTRL_RESET = 32'h0000_0004;
+  localparam bit [31:0] RETAIN_RESET = 32'h0000_0040;
 
   // Ordering of event records against header records, in cycles after the event's acceptance.
   localparam int EVENT_WAIT = 8;
@@ -119,6 +121,7 @@ package pds_tb_pkg;
     bit open_flag;
     bit close_flag;
     bit [15:0] tag;
+    int check;                    // directed expectation, 0 for none
   } header_t;
 
   typedef struct {
@@ -318,6 +321,7 @@ package pds_tb_pkg;
   class pds_model;
     int window;
     bit [7:0] coalesce;
+    bit [15:0] retain_time;
     context_t contexts [4][128];
     bit [127:0] bitmaps [4][128];
     slot_t way0 [4][128];
@@ -338,6 +342,7 @@ package pds_tb_pkg;
 
     function void reset();
       coalesce = 8'd4;
+      retain_time = 16'h40;
       for (int s = 0; s < 4; s++) begin
         for (int i = 0; i < 128; i++) begin
           contexts[s][i] = '{default: '0};
@@ -837,6 +842,11 @@ package pds_tb_pkg;
     pds_model model;
     header_t hdr_plan[$];
     event_t evt_plan[$];
+    bit [2:0] check_code[$];
+    int check_pdc[$];
+    string check_text[$];
+    int checks_met;
+    int checks_missed;
 
     function new(random_source rng, pds_model model);
       this.rng = rng;
@@ -845,6 +855,8 @@ package pds_tb_pkg;
       errors = 0;
       checks = 0;
       cycle = 0;
+      checks_met = 0;
+      checks_missed = 0;
     endfunction
 
     function void mismatch(string text);
@@ -905,6 +917,28 @@ package pds_tb_pkg;
 
     function void pause(int count);
       repeat (count) hdr_plan.push_back('{default: '0});
+    endfunction
+
+    // Directed expectation on the decision of the header planned last; pdc < 0 leaves it free.
+    function void expect_decision(bit [2:0] code, int pdc, string text);
+      check_code.push_back(code);
+      check_pdc.push_back(pdc);
+      check_text.push_back(text);
+      hdr_plan[hdr_plan.size() - 1].check = check_code.size();
+    endfunction
+
+    function void judge_decision(int check, bit [2:0] code, bit [8:0] pdc, int accepted);
+      bit met = code == check_code[check - 1] && (check_pdc[check - 1] < 0 || pdc == 9'(check_pdc[check - 1]));
+      checks++;
+      if (met) begin
+        checks_met++;
+        $display("DIRECTED met, edge %0d: %s: %s pdc %03h", accepted, check_text[check - 1], code_name(code), pdc);
+        return;
+      end
+      checks_missed++;
+      mismatch($sformatf("directed, header of edge %0d: %s: %s pdc %03h, the rule gives %s%s", accepted,
+                         check_text[check - 1], code_name(code), pdc, code_name(check_code[check - 1]),
+                         check_pdc[check - 1] < 0 ? "" : $sformatf(" pdc %03h", check_pdc[check - 1])));
     endfunction
 
     function void request(bit [47:0] key, bit op);
