@@ -79,7 +79,8 @@
       "+test=event_wait",
       "+test=selective",
       "+test=cases",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=reclaim"
     ]
   },
   "spec": "doc/specification.rst",

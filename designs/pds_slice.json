@@ -63,7 +63,8 @@
       "+test=event_wait",
       "+test=selective",
       "+test=cases",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=reclaim"
     ]
   },
   "spec": "doc/specification.rst",

@@ -493,21 +493,22 @@ module pds_tb;
     if (work_queue.size() == 0) model.apply_reclaims(cycle_count);
   endfunction
 
-  // Takes the reclaim first when the decision shown is the one that follows from it.
+  // Takes as many owed reclaims first as make the decision shown follow.
   function automatic void resolve_reclaim(header_t h, int cycle);
     pds_model trial;
-    decision_t without;
-    decision_t with_reclaim;
+    decision_t outcome;
     int slice = model.slice_of(h);
-    trial = new model;
-    without = trial.process_header(h, cycle);
-    trial = new model;
-    trial.reclaim_one(slice);
-    with_reclaim = trial.process_header(h, cycle);
-    if (dec_valid && dec_code == with_reclaim.code && dec_pdc == with_reclaim.pdc
-        && (dec_code != without.code || dec_pdc != without.pdc)) begin
-      $display("note: the header of edge %0d saw the reclaim it could see", cycle);
-      model.reclaim_one(slice);
+    for (int k = 0; k <= 3; k++) begin
+      bit taken = 1;
+      trial = new model;
+      for (int j = 0; j < k; j++) taken &= trial.reclaim_next(slice, cycle, 0);
+      if (!taken) return;
+      outcome = trial.process_header(h, cycle);
+      if (dec_valid && dec_code == outcome.code && dec_pdc == outcome.pdc) begin
+        if (k != 0) $display("note: the header of edge %0d saw %0d owed reclaims", cycle, k);
+        for (int j = 0; j < k; j++) void'(model.reclaim_next(slice, cycle, 0));
+        return;
+      end
     end
   endfunction
 
@@ -956,6 +957,7 @@ module pds_tb;
     reg_expect(ADDR_ACK_COUNT, ack_count);
     reg_expect(ADDR_CLS_COUNT, cls_count);
     reg_expect(ADDR_STALL_COUNT, stall_count);
+    reg_expect(ADDR_RETAIN, {16'h0, model.retain_time});
     if (slices) begin
       for (int s = 0; s < 4; s++) begin
         for (int n = 0; n < 8; n++) begin
@@ -1386,6 +1388,7 @@ module pds_tb;
     int s;
     int i;
     reset_all();
+    set_retain(0);
     base = bench.new_key(0);
     colliding_keys(base, 40, same);
     foreach (same[j]) begin
@@ -1477,6 +1480,7 @@ module pds_tb;
     bit [47:0] victim;
     bit [47:0] refused;
     reset_all();
+    set_retain(0);
 
     // duplicates 1 to 8 cycles late
     for (int d = 1; d <= 8; d++) begin
@@ -1515,16 +1519,13 @@ module pds_tb;
     end
     settle();
 
-    // free list exhausted
-    while (model.live_contexts(1) < 100) begin
-      bench.one_packet_connections(100 - model.live_contexts(1), 1);
-      settle();
-    end
-    while (model.live_contexts(1) < 128) begin
-      for (int j = model.live_contexts(1); j < 128; j++) bench.send(bench.new_key(1), rng.word(), 0, 2'd1, 1, 0);
-      settle();
-    end
-    victim = model.closed_order[1][0];
+    // Slice 1 down to its reserve of free indices with closed contexts left. Each new context
+    // then makes the slice reclaim the lowest closed one.
+    bench.one_packet_connections(100, 1);
+    settle();
+    repeat (128 - RESERVE - model.live_contexts(1)) bench.send(bench.new_key(1), rng.word(), 0, 2'd1, 1, 0);
+    settle();
+    victim = model.contexts[1][lowest_closed(1)].key;
     refused = bench.new_key(1);
     bench.send(refused, 32'h9000, 0, 2'd0, 1, 1);
     bench.pause(23);
@@ -1553,28 +1554,32 @@ module pds_tb;
     expect_equal("hdr_ready low cycles in a burst with one reclaim owed", bubbles, 1);
     settle();
 
-    // Every slice full of closed contexts, then open packets in pairs until each closed-list
-    // entry has been reclaimed once. The first of a pair is refused, and the second comes
-    // after the reclaim and takes the freed index, so that every refusal meets a full list.
+    // Every slice down to its reserve with closed contexts, then new contexts 12 cycles apart in
+    // each slice, each followed by a refill, until every slice has reclaimed 130 contexts.
     reset_all();
-    for (int j = 0; j < 128; j++) begin
+    set_retain(0);
+    for (int j = 0; j < 128 - RESERVE; j++) begin
       for (int s = 0; s < 4; s++) bench.send(bench.new_key(s), rng.word(), 0, 2'd0, 1, 1);
     end
     settle();
     while (fewest_reclaimed() < 130) begin
-      while (work_queue.size() != 0) @(core_tick);
       for (int s = 0; s < 4; s++) for (int i = 0; i < 128; i++) set_claimed[s][i] = 0;
-      for (int pair = 0; pair < 8; pair++) begin
-        for (int s = 0; s < 4; s++) bench.send(key_with_free_slot(s), rng.word(), 0, 2'd0, 1, 1);
+      for (int round = 0; round < 8; round++) begin
+        for (int s = 0; s < 4; s++) bench.send(key_with_free_slot(s), rng.word(), 0, 2'd0, 1, round % 2);
         bench.pause(8);
-        for (int s = 0; s < 4; s++) bench.send(key_with_free_slot(s), rng.word(), 0, 2'd0, 1, 1);
-        bench.pause(4);
       end
       drain_plans();
+      while (work_queue.size() != 0) @(core_tick);
+      cycles(60);
     end
     settle();
     check_registers();
   endtask
+
+  function automatic int lowest_closed(int slice);
+    for (int i = 0; i < 128; i++) if (model.contexts[slice][i].valid && model.contexts[slice][i].closed) return i;
+    return 0;
+  endfunction
 
   function automatic int fewest_reclaimed();
     int fewest = model.counters[0][COUNTER_RECLAIMED];
@@ -1582,9 +1587,8 @@ module pds_tb;
     return fewest;
   endfunction
 
-  // A header that may or may not see a reclaim is judged by its decision. A key that would be
-  // refused for want of a slot even with a free index gives the same decision both ways, so
-  // open packets around reclaims take keys whose way-0 slot is empty and not yet claimed.
+  // Open packets around reclaims take keys whose way-0 slot is empty and not yet claimed, so
+  // that none is refused for want of a slot, which would owe a reclaim of its own.
   bit set_claimed [4][128];
 
   function automatic bit [47:0] key_with_free_slot(int slice);
@@ -2017,7 +2021,7 @@ module pds_tb;
     end
 
     // unmapped and low address bits
-    unmapped = '{8'h24, 8'h3c, 8'hc0, 8'hfc};
+    unmapped = '{8'h28, 8'h3c, 8'hc0, 8'hfc};
     foreach (unmapped[i]) begin
       reg_write_word(unmapped[i], 32'hffff_ffff);
       reg_expect(unmapped[i], 0);
@@ -2231,6 +2235,7 @@ module pds_tb;
 
   task automatic test_cases();
     reset_all();
+    set_retain(0);
     test_model_cases();
     test_registers();
   endtask
@@ -2642,8 +2647,14 @@ module pds_tb;
     case (name)
       "workload": test_workload();
       "reset_core": test_reset_core();
-      "reset_reg": test_reset_reg();
-      "ack_space": test_ack_space();
+      "reset_reg": begin
+        test_reset_reg();
+        test_reset_reg_write();
+      end
+      "ack_space": begin
+        test_ack_space();
+        test_ack_pairs();
+      end
       "table": test_table();
       "duplicate": test_duplicate();
       "forward": test_forward();
@@ -2657,6 +2668,12 @@ module pds_tb;
       "slot_reclaim": test_slot_reclaim();
       "retention": test_retention();
       "reset_reg_write": test_reset_reg_write();
+      "reclaim": begin
+        test_refill();
+        test_slot_reclaim();
+        test_retention();
+        test_reuse();
+      end
       default: mismatch($sformatf("unknown run %s", name));
     endcase
   endtask

@@ -45,7 +45,14 @@ package pds_tb_pkg;
 
   // Ordering of event records against header records, in cycles after the event's acceptance.
   localparam int EVENT_WAIT = 8;
-  localparam int RECLAIM_CYCLES = 24;
+
+  // RECLAIM TIMING
+  // A header accepted this many cycles after a refusal for want of a slot, or after a reserve
+  // refill became due, sees the reclaim. Before that it may or may not.
+  localparam int RECLAIM_BOUND = 32;
+  localparam int RESERVE = 8;
+  localparam int RETIRE_LAG = 8;          // acceptance edge to the closed bit at the free list
+  localparam int RETAIN_UNIT = 1024;
 
   // H3 HASH OF THE SOURCE KEY
   localparam bit [47:0] HASH_MASK [16] = '{
@@ -305,6 +312,7 @@ package pds_tb_pkg;
     bit close_held;
     int unsigned count;
     bit [47:0] key;
+    int touched;                  // acceptance edge of its retirement or of the last event that found it
   } context_t;
 
   typedef struct {
@@ -313,10 +321,13 @@ package pds_tb_pkg;
     bit [6:0] index;
   } slot_t;
 
+  // A reclaim the slice owes, its victim chosen as the slice chooses it, and the last edge by
+  // which a header sees it done.
   typedef struct {
-    int refused;
-    bit [47:0] victim;
-  } reclaim_t;
+    bit valid;
+    int victim;
+    int deadline;
+  } owed_t;
 
   class pds_model;
     int window;
@@ -327,8 +338,8 @@ package pds_tb_pkg;
     slot_t way0 [4][128];
     slot_t way1 [4][128];
     slot_t stash [4][32];
-    bit [47:0] closed_order [4][$];
-    reclaim_t reclaims [4][$];
+    owed_t refusal [4];                  // after a refusal for want of a slot
+    owed_t refill [4];                   // reserve refill
     bit [31:0] counters [4][8];
     int event_cycle [bit [47:0]];      // acceptance edge of the last event per key
     expect_t new_acks[$];
@@ -351,8 +362,8 @@ package pds_tb_pkg;
           way1[s][i] = '{default: '0};
         end
         for (int i = 0; i < 32; i++) stash[s][i] = '{default: '0};
-        closed_order[s].delete();
-        reclaims[s].delete();
+        refusal[s] = '{default: '0};
+        refill[s] = '{default: '0};
         for (int n = 0; n < 8; n++) counters[s][n] = 0;
       end
       event_cycle.delete();
@@ -413,44 +424,128 @@ package pds_tb_pkg;
       end
     endfunction
 
-    function void reclaim_one(int slice);
-      bit [47:0] victim = closed_order[slice].pop_front();
-      int found_slice;
-      int index;
-      void'(reclaims[slice].pop_front());
-      if (lookup(victim, found_slice, index)) begin
-        remove_key(slice, victim);
-        contexts[slice][index] = '{default: '0};
-        bitmaps[slice][index] = '0;
+    // An event that finds a closed context restarts its retention. A reclaim of it that is owed
+    // may then be cancelled and chosen again, so its deadline moves.
+    function void touch(int slice, int index, int cycle);
+      contexts[slice][index].touched = cycle;
+      if (!contexts[slice][index].closed) return;
+      if (retain_time != 0) begin
+        if (refill[slice].valid && refill[slice].victim == index) refill[slice].valid = 0;
+        if (refusal[slice].valid && refusal[slice].victim == index) refusal[slice].valid = 0;
+      end else begin
+        if (refill[slice].valid && refill[slice].victim == index) refill[slice].deadline = cycle + RETIRE_LAG + RECLAIM_BOUND;
+        if (refusal[slice].valid && refusal[slice].victim == index) refusal[slice].deadline = cycle + RETIRE_LAG + RECLAIM_BOUND;
       end
+    endfunction
+
+    function int free_indices(int slice);
+      int total = 0;
+      for (int i = 0; i < 128; i++) if (!contexts[slice][i].valid) total++;
+      return total;
+    endfunction
+
+    // A closed context may be reclaimable from the edge after its retirement (retention off), or
+    // from T after the last event that found it. It surely is from 2T and a few cycles on.
+    function bit reclaimable(int slice, int index, int cycle);
+      int period = int'(retain_time) * RETAIN_UNIT;
+      if (!contexts[slice][index].valid || !contexts[slice][index].closed) return 0;
+      if (contexts[slice][index].touched > cycle) return 0;
+      return cycle - contexts[slice][index].touched >= period;
+    endfunction
+
+    function int sure_edge(int slice, int index);
+      int period = int'(retain_time) * RETAIN_UNIT;
+      return contexts[slice][index].touched + (period == 0 ? 0 : 2 * period + 16);
+    endfunction
+
+    function bit in_stash(int slice, int index);
+      for (int e = 0; e < 32; e++) if (stash[slice][e].valid && stash[slice][e].index == 7'(index)) return 1;
+      return 0;
+    endfunction
+
+    // The slice picks the lowest reclaimable context from its closed bits, which an allocation
+    // meets four edges after the closings that it can see, and a retirement at once.
+    function int candidate(int slice, int cycle, bit stash_only);
+      for (int lag = 4; lag >= 0; lag -= 4) begin
+        for (int i = 0; i < 128; i++) begin
+          if (reclaimable(slice, i, cycle - lag) && (!stash_only || in_stash(slice, i))) return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void reclaim_index(int slice, int index);
+      remove_key(slice, contexts[slice][index].key);
+      contexts[slice][index] = '{default: '0};
+      bitmaps[slice][index] = '0;
       counters[slice][COUNTER_RECLAIMED]++;
+    endfunction
+
+    // Starts a reserve refill when one is due and none is owed.
+    function void check_refill(int slice, int cycle);
+      int victim;
+      if (refill[slice].valid || refusal[slice].valid || free_indices(slice) >= RESERVE) return;
+      victim = candidate(slice, cycle, 0);
+      if (victim < 0) return;
+      refill[slice].valid = 1;
+      refill[slice].victim = victim;
+      refill[slice].deadline = cycle + RETIRE_LAG + RECLAIM_BOUND;
+      if (sure_edge(slice, victim) + RECLAIM_BOUND > refill[slice].deadline) refill[slice].deadline = sure_edge(slice, victim) + RECLAIM_BOUND;
+    endfunction
+
+    function void refuse_slot(int slice, int cycle, int holder0, int holder1);
+      int victim = -1;
+      if (refusal[slice].valid) return;
+      if (holder0 >= 0 && reclaimable(slice, holder0, cycle)) victim = holder0;
+      else if (holder1 >= 0 && reclaimable(slice, holder1, cycle)) victim = holder1;
+      else victim = candidate(slice, cycle, 1);
+      if (victim < 0) return;
+      refusal[slice].valid = 1;
+      refusal[slice].victim = victim;
+      refusal[slice].deadline = cycle + RECLAIM_BOUND;
+      // a refill not yet started gives way
+      if (refill[slice].valid && refill[slice].victim != victim) refill[slice].valid = 0;
+    endfunction
+
+    // Takes the next owed reclaim: with sure = 1 only one past its deadline, else any. A victim
+    // that is no longer closed is passed over. Returns 1 when a reclaim was taken or dropped.
+    function bit reclaim_next(int slice, int cycle, bit sure);
+      owed_t owed;
+      if (refusal[slice].valid && (!sure || cycle >= refusal[slice].deadline)) begin
+        owed = refusal[slice];
+        refusal[slice].valid = 0;
+      end else if (!refusal[slice].valid && refill[slice].valid && (!sure || cycle >= refill[slice].deadline)) begin
+        owed = refill[slice];
+        refill[slice].valid = 0;
+      end else begin
+        return 0;
+      end
+      if (contexts[slice][owed.victim].valid && contexts[slice][owed.victim].closed) reclaim_index(slice, owed.victim);
+      check_refill(slice, cycle);
+      return 1;
     endfunction
 
     function void apply_reclaims(int cycle);
       for (int s = 0; s < 4; s++) begin
-        while (reclaims[s].size() != 0 && cycle >= reclaims[s][0].refused + RECLAIM_CYCLES) reclaim_one(s);
-      end
-    endfunction
-
-    function bit reclaim_pending(int slice, int cycle, bit [47:0] key, bit any_key);
-      for (int i = 0; i < reclaims[slice].size(); i++) begin
-        if (cycle > reclaims[slice][i].refused && cycle < reclaims[slice][i].refused + RECLAIM_CYCLES) begin
-          if (any_key || reclaims[slice][i].victim == key) return 1;
+        check_refill(s, cycle);
+        while (reclaim_next(s, cycle, 1)) begin
         end
       end
-      return 0;
     endfunction
 
-    // A header within RECLAIM_CYCLES of a refusal may or may not see the reclaim it asked for, when it
-    // opens a context or names the reclaimed key.
+    function bit reclaim_possible(int slice, int cycle);
+      return refusal[slice].valid || refill[slice].valid;
+    endfunction
+
+    function bit owed_victim(int slice, int index);
+      return (refusal[slice].valid && refusal[slice].victim == index) || (refill[slice].valid && refill[slice].victim == index);
+    endfunction
+
+    // A header may or may not see a reclaim that is owed but not yet surely done. Such a header
+    // waits for its decision, which tells how many reclaims it saw.
     function bit reclaim_open(header_t h, int cycle);
-      bit [47:0] key = {h.src_addr, h.src_pdc};
-      int slice;
-      int index;
-      bit hit;
       apply_reclaims(cycle);
-      hit = lookup(key, slice, index);
-      return reclaim_pending(slice, cycle, key, !hit && h.open_flag);
+      return reclaim_possible(slice_of(h), cycle);
     endfunction
 
     function int slice_of(header_t h);
@@ -506,9 +601,9 @@ package pds_tb_pkg;
       cls_t record;
       expect_t entry;
       contexts[slice][index].closed = 1;
+      contexts[slice][index].touched = cycle;
       bitmaps[slice][index] = '0;
       counters[slice][COUNTER_RETIRED]++;
-      closed_order[slice].push_back(contexts[slice][index].key);
       post_ack(slice, index, FINAL, cycle, from_event);
       record.src_addr = contexts[slice][index].key[47:16];
       record.src_pdc = contexts[slice][index].key[15:0];
@@ -524,6 +619,12 @@ package pds_tb_pkg;
 
     // HEADERS
     function decision_t process_header(header_t h, int cycle);
+      decision_t decision = header_outcome(h, cycle);
+      check_refill(slice_of(h), cycle);
+      return decision;
+    endfunction
+
+    function decision_t header_outcome(header_t h, int cycle);
       decision_t decision;
       bit [47:0] key = {h.src_addr, h.src_pdc};
       bit [15:0] hash = key_hash(key);
@@ -569,19 +670,14 @@ package pds_tb_pkg;
           end
         end
         if (free_index < 0) begin
-          reclaim_t request;
           counters[slice][COUNTER_TABLE_FULL]++;
-          if (closed_order[slice].size() > reclaims[slice].size()) begin
-            request.refused = cycle;
-            request.victim = closed_order[slice][reclaims[slice].size()];
-            reclaims[slice].push_back(request);
-          end
           decision.code = TABLE_FULL;
           decision.pdc = '0;
           return decision;
         end
         if (way0[slice][set0].valid && way1[slice][set1].valid && stash_entry < 0) begin
           counters[slice][COUNTER_TABLE_FULL]++;
+          refuse_slot(slice, cycle, int'(way0[slice][set0].index), int'(way1[slice][set1].index));
           decision.code = TABLE_FULL;
           decision.pdc = '0;
           return decision;
@@ -600,6 +696,24 @@ package pds_tb_pkg;
       end
 
       decision.pdc = {slice[1:0], index[6:0]};
+      if (hit) touch(slice, index, cycle);
+
+      // A start PSN beyond the close PSN (the cumulative PSN without one) reopens in place.
+      if (hit && contexts[slice][index].closed && h.open_flag) begin
+        bit [31:0] start = h.psn - 32'(h.psn_offset);
+        bit [31:0] close_psn = contexts[slice][index].close_held ? contexts[slice][index].close_psn
+                                                                 : contexts[slice][index].cumulative;
+        if (int'(start - close_psn) > 0) begin
+          contexts[slice][index].closed = 0;
+          contexts[slice][index].mode = h.mode;
+          contexts[slice][index].cumulative = start - 1;
+          contexts[slice][index].close_psn = 0;
+          contexts[slice][index].close_held = 0;
+          contexts[slice][index].count = 0;
+          bitmaps[slice][index] = '0;
+          counters[slice][COUNTER_OPENED]++;
+        end
+      end
 
       // closed context
       if (contexts[slice][index].closed) begin
@@ -669,16 +783,22 @@ package pds_tb_pkg;
 
     // SEND EVENTS
     function void process_event(event_t e, int cycle);
+      event_effect(e, cycle);
+      check_refill(key_slice({e.src_addr, e.src_pdc}), cycle);
+    endfunction
+
+    function void event_effect(event_t e, int cycle);
       bit [47:0] key = {e.src_addr, e.src_pdc};
       int slice;
       int index;
       bit hit;
       apply_reclaims(cycle);
       hit = lookup(key, slice, index);
-      if (reclaim_pending(slice, cycle, key, 0)) begin
-        plan_errors.push_back($sformatf("event of key %012h at edge %0d meets a reclaim in flight", key, cycle));
+      if (hit && contexts[slice][index].closed && owed_victim(slice, index)) begin
+        plan_errors.push_back($sformatf("event of key %012h at edge %0d meets a reclaim that may take its context", key, cycle));
       end
       event_cycle[key] = cycle;
+      if (hit) touch(slice, index, cycle);
       if (!hit) begin
         counters[slice][COUNTER_NO_CONTEXT]++;
         return;
