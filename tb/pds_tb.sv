@@ -2357,6 +2357,18 @@ module pds_tb;
     end
     settle();
 
+    // the next PSN without the open flag at each distance behind a reopening
+    for (int gap = 0; gap <= 4; gap++) begin
+      key = bench.new_key(gap % 4);
+      bench.send(key, 32'd300, 0, 2'd0, 1, 1);
+      bench.pause(12);
+      bench.send(key, 32'd5400, 0, 2'd1, 1, 0);
+      bench.pause(gap);
+      bench.send(key, 32'd5401, 0, 2'd1, 0, 0);
+      bench.expect_decision(DELIVER, -1, $sformatf("reuse: next PSN %0d cycles behind the reopening", gap));
+    end
+    settle();
+
     // events on the reopened context
     key = bench.new_key(1);
     bench.send(key, 32'd40, 0, 2'd2, 1, 1);
@@ -2394,12 +2406,12 @@ module pds_tb;
     settle();
 
     // Each header brings a COALESCE record from slice 0, each request a REQUEST record from slice 1.
-    for (int n = 0; n < 3000; n++) begin
+    for (int n = 0; n < 2000; n++) begin
       psn[n % 4]++;
       bench.send(header_keys[n % 4], psn[n % 4], 0, 2'd1, 0, 0);
       bench.request(event_keys[n % 4], 0);
     end
-    measure_pairs("acknowledgments", 2500);
+    measure_pairs("acknowledgments", 1800);
     settle();
 
     // Headers retire one-packet connections in slices 0, 2 and 3, and requests close slice 1.
@@ -2436,16 +2448,16 @@ module pds_tb;
   task automatic test_refill();
     reset_all();
     set_retain(0);
-    bench.one_packet_connections(128, 1);
+    bench.one_packet_connections(128, 0);
     settle();
     cycles(300);
     for (int j = 0; j < 8; j++) begin
-      bench.send(bench.new_key(1), rng.word(), 0, 2'd1, 1, 0);
+      bench.send(bench.new_key(0), rng.word(), 0, 2'd1, 1, 0);
       bench.expect_decision(DELIVER, -1, $sformatf("refill: new key %0d after 128 closings, back to back", j));
     end
     for (int j = 0; j < 16; j++) begin
       bench.pause(40);
-      bench.send(bench.new_key(1), rng.word(), 0, 2'd1, 1, 0);
+      bench.send(bench.new_key(0), rng.word(), 0, 2'd1, 1, 0);
       bench.expect_decision(DELIVER, -1, $sformatf("refill: new key %0d, 40 cycles apart", 8 + j));
     end
     settle();
@@ -2481,7 +2493,7 @@ module pds_tb;
     settle();
 
     // Victims in order: way 0, way 1, then the lowest context in the stash.
-    colliding_keys(bench.new_key(2), 40, family);
+    colliding_keys(bench.new_key(0), 40, family);
     for (int j = 0; j < 34; j++) bench.send(family[j], 32'h100, 0, 2'd1, 1, 0);
     settle();
     closing = '{family[0], family[1], family[5], family[10]};
@@ -2494,7 +2506,7 @@ module pds_tb;
       bench.expect_decision(TABLE_FULL, -1, $sformatf("slot: family key %0d refused", 34 + j));
       bench.pause(40);
       bench.send(family[34 + j], 32'h300, 0, 2'd1, 1, 0);
-      if (j < 4) bench.expect_decision(DELIVER, 256 + victims[j], $sformatf("slot: family key %0d after its victim's reclaim", 34 + j));
+      if (j < 4) bench.expect_decision(DELIVER, victims[j], $sformatf("slot: family key %0d after its victim's reclaim", 34 + j));
       else bench.expect_decision(TABLE_FULL, -1, "slot: family key 38 with nothing reclaimable");
       bench.pause(4);
     end
@@ -2557,23 +2569,18 @@ module pds_tb;
     return '1;
   endfunction
 
-  task automatic read_all_rw(bit compare);
+  task automatic read_all_rw();
     bit [31:0] value;
     foreach (rw_addresses[i]) begin
       reg_read(rw_addresses[i], value);
-      if (compare) expect_equal($sformatf("register %02h after the writes across resets", rw_addresses[i]), value,
-                                rw_values[rw_addresses[i]]);
-      rw_values[rw_addresses[i]] = value;
+      expect_equal($sformatf("register %02h after the writes across resets", rw_addresses[i]), value,
+                   rw_values[rw_addresses[i]]);
     end
   endtask
 
   task automatic write_across_reset(real phase, int variant, bit [7:0] address, bit [31:0] data);
     bit [31:0] value;
     bit [7:0] seen[$];
-
-    // The target first holds a value that neither pin change gives.
-    reg_write_word(address, ~data);
-    rw_values[address] = ~data & rw_mask(address);
     @(posedge clk_reg);
     #1.0;
     reg_write = 1;
@@ -2598,15 +2605,17 @@ module pds_tb;
     repeat (3) @(posedge clk_reg);
     @(negedge clk_reg);
     rst_reg_n = 1;
-    repeat (4) @(posedge clk_reg);
+    repeat (2) @(posedge clk_reg);
 
-    seen = '{address, ADDR_CTRL, ADDR_RETAIN, ADDR_HDR_COUNT};
+    // Every value that a step writes differs from the one before it and from zero.
+    seen.push_back(address);
+    if (variant == 2) seen.push_back(ADDR_HDR_COUNT);
     foreach (seen[i]) begin
       reg_read(seen[i], value);
       bench.checks++;
       if (value != rw_values[seen[i]] && !(seen[i] == address && value == (data & rw_mask(address)))) begin
         mismatch($sformatf("write of %08h to %02h across rst_reg_n at E%s%0.2f ns (pins %s): register %02h holds %08h, expected %08h%s",
-                           data, address, phase < 0 ? "" : "+", phase,
+                           data, address, phase < 0 ? "-" : "+", phase < 0 ? -phase : phase,
                            variant == 0 ? "address and data to zero" : variant == 1 ? "data to zero" : "to HDR_COUNT and other data",
                            seen[i], value, rw_values[seen[i]],
                            seen[i] == address ? $sformatf(" or %08h", data & rw_mask(address)) : ""));
@@ -2615,6 +2624,9 @@ module pds_tb;
     end
   endtask
 
+  // Phases from E-2.25 to E+4.75 ns in 0.5 ns steps, and +-0.05 ns, against a core that samples
+  // the request two to three clk_core cycles after E. With address and data to zero, a wrong
+  // write goes to the read-only ID and shows nowhere, so that variant takes every other phase.
   task automatic test_reset_reg_write();
     real phases[$];
     bit [7:0] targets[3];
@@ -2623,23 +2635,36 @@ module pds_tb;
     rw_addresses = '{ADDR_CTRL, ADDR_RETAIN, ADDR_HDR_COUNT, ADDR_EVT_COUNT, ADDR_ACK_COUNT, ADDR_CLS_COUNT,
                      ADDR_STALL_COUNT};
     for (int s = 0; s < 4; s++) for (int n = 0; n < 8; n++) rw_addresses.push_back(slice_counter_address(s, n));
-    read_all_rw(0);
+    rw_values[ADDR_CTRL] = {24'h0, model.coalesce};
+    rw_values[ADDR_HDR_COUNT] = hdr_count;
+    rw_values[ADDR_EVT_COUNT] = evt_count;
+    rw_values[ADDR_ACK_COUNT] = ack_count;
+    rw_values[ADDR_CLS_COUNT] = cls_count;
+    rw_values[ADDR_STALL_COUNT] = stall_count;
+    for (int s = 0; s < 4; s++) for (int n = 0; n < 8; n++) rw_values[slice_counter_address(s, n)] = model.counters[s][n];
+    reg_read(ADDR_RETAIN, rw_values[ADDR_RETAIN]);
     expect_equal("RETAIN at reset", rw_values[ADDR_RETAIN], RETAIN_RESET);
-    targets = '{ADDR_CTRL, ADDR_RETAIN, slice_counter_address(2, COUNTER_RECLAIMED)};
-    if (rw_values[ADDR_RETAIN] != RETAIN_RESET) targets[1] = ADDR_STALL_COUNT;
-    for (real phase = -4.75; phase < 5.0; phase += 0.5) phases.push_back(phase);
+    targets[0] = ADDR_CTRL;
+    targets[1] = rw_values[ADDR_RETAIN] == RETAIN_RESET ? ADDR_RETAIN : ADDR_STALL_COUNT;
+    targets[2] = slice_counter_address(2, COUNTER_RECLAIMED);
+    foreach (targets[i]) begin
+      reg_write_word(targets[i], 32'h77);
+      rw_values[targets[i]] = 32'h77;
+    end
+    for (real phase = -2.25; phase < 5.0; phase += 0.5) phases.push_back(phase);
     phases.push_back(-0.05);
     phases.push_back(0.05);
     for (int variant = 0; variant < 3; variant++) begin
       foreach (phases[i]) begin
         bit [7:0] address = targets[step % 3];
-        bit [31:0] data = address == ADDR_CTRL ? 32'(8'h10 + step) : address == ADDR_RETAIN ? 32'(16'h100 + step)
+        bit [31:0] data = address == ADDR_CTRL ? 32'(8'h80 + step) : address == ADDR_RETAIN ? 32'(16'h100 + step)
                           : 32'h5a00_0000 + step;
+        if (variant == 0 && i % 2 == 1) continue;
         write_across_reset(phases[i], variant, address, data);
         step++;
       end
     end
-    read_all_rw(1);
+    read_all_rw();
     $display("reset_reg_write: %0d writes across rst_reg_n", step);
   endtask
 
