@@ -2520,11 +2520,12 @@ module pds_tb;
     bit [47:0] early;
     bit [47:0] refused;
     int touched;
+    int period = RETAIN_UNIT;
     reset_all();
     reg_expect(ADDR_RETAIN, RETAIN_RESET);
     reg_write_word(ADDR_RETAIN, 32'hffff_ffff);
     reg_expect(ADDR_RETAIN, 32'h0000_ffff);
-    set_retain(2);
+    set_retain(1);
 
     // Slice 0 holds 127 live contexts and one that closes. Its final acknowledgment is lost to
     // the source, which retransmits.
@@ -2541,16 +2542,16 @@ module pds_tb;
     bench.expect_decision(DROP_DUP, -1, "retention: retransmission 200 cycles after the close");
     drain_plans();
     touched = last_hdr_cycle;
-    cycles(1900);
+    while (cycle_count < touched + period - 100) @(core_tick);
     bench.send(early, 32'd7000, 0, 2'd1, 1, 1);
-    bench.expect_decision(DROP_DUP, -1, "retention: retransmission 1,900 cycles after the last");
+    bench.expect_decision(DROP_DUP, -1, "retention: retransmission T - 100 cycles after the last");
     drain_plans();
     touched = last_hdr_cycle;
-    cycles(2000);
+    while (cycle_count < touched + period - 40) @(core_tick);
     bench.send(refused, 32'd9000, 0, 2'd1, 1, 0);
-    bench.expect_decision(TABLE_FULL, -1, "retention: new key 2,000 cycles after the last event, within T");
+    bench.expect_decision(TABLE_FULL, -1, "retention: new key T - 40 cycles after the last event");
     drain_plans();
-    while (cycle_count < touched + 2 * 2048 + 200) @(core_tick);
+    while (cycle_count < touched + 2 * period + 200) @(core_tick);
     bench.send(refused, 32'd9000, 0, 2'd1, 1, 0);
     bench.expect_decision(DELIVER, -1, "retention: new key 2T + 200 cycles after the last event");
     settle();
