@@ -86,7 +86,7 @@ Code Name            Meaning
 ==== =============== ======================================================================
 0    ``DELIVER``     New PSN accepted and delivered
 1    ``DELIVER_DUP`` Duplicate in idempotent mode, delivered and flagged
-2    ``DROP_DUP``    Duplicate, dropped and flagged (also every header to a closed context)
+2    ``DROP_DUP``    Duplicate, dropped and flagged (also a header to a closed context)
 3    ``DROP_ORDER``  Ordered mode, PSN ahead of the next expected PSN, dropped
 4    ``DROP_WINDOW`` Unordered or idempotent mode, PSN beyond the window, dropped
 5    ``NO_CONTEXT``  No context for the key and no open flag
@@ -280,7 +280,15 @@ left, exactly as if the slice handled one event at a time. Then:
    ``hdr_psn_offset`` - 1, an empty bitmap, no close PSN and a coalescing count
    of zero. It is then processed as below like any other header.
 2. A header to a closed context gives ``DROP_DUP`` and a ``FINAL``
-   acknowledgment, whatever its flags. It changes nothing.
+   acknowledgment and changes nothing, unless it reopens the context. It
+   reopens it when ``hdr_open`` is set and its start PSN S = ``hdr_psn`` -
+   ``hdr_psn_offset`` lies beyond the close PSN P, that is d(P, S) > 0. The
+   source has then started a new connection with the same PDC identifier. The
+   context keeps its index, key and hash slot, and takes the header's mode,
+   C = S - 1, an empty bitmap, no close PSN and a coalescing count of zero.
+   It is no longer closed, ``OPENED`` counts it, and the header is processed
+   against it as below. A context closed by a close request without a close
+   PSN takes P = C.
 3. With d = ``hdr_psn`` - C - 1 and the context's mode (the header's mode
    field is used only at creation):
 
@@ -324,17 +332,43 @@ Any event, closed context   ``FINAL`` acknowledgment, no close record
 Reclaim
 ~~~~~~~
 
-Closed contexts are kept until an index is needed. When an open packet gets
-``TABLE_FULL`` because no index is free (whatever the slots) and some
-context is closed, the slice
-reclaims the oldest closed context (in retirement order): its hash slot or
-stash entry is emptied, its row made invalid and its index freed. Each such
-refusal asks for one reclaim while the closed contexts outnumber the reclaims
-already asked for, and each reclaim takes the context that is oldest closed. A reclaim takes a cycle in which the slice
-receives no event, and the top gives it one within 8 cycles. A header with
-the same key accepted 24 or more cycles after the refused one finds the
-freed index, unless an earlier open packet of that slice has taken it. A
-``TABLE_FULL`` with a free index and full slots frees nothing.
+A reclaim empties a closed context's hash slot or stash entry, makes its
+row invalid and frees its index. ``RECLAIMED`` counts it.
+
+A closed context may be reclaimed only once it has seen no event for the
+retention time T = ``RETAIN_TIME`` x 1,024 ``clk_core`` cycles. It becomes
+reclaimable no sooner than T and no later than 2T plus 8 cycles after its
+retirement or after the last header or send event that found it, whichever
+is later. T should cover the longest time in which a source may still
+retransmit a packet of the connection, so that a retransmitted first packet
+finds the closed context and never makes a second one. ``RETAIN_TIME`` = 0
+makes a closed context reclaimable at once.
+
+A slice reclaims for two reasons:
+
+- Reserve. While fewer than 8 indices are free and a closed context is
+  reclaimable, the slice reclaims one, the lowest-numbered reclaimable
+  context first. A new key therefore finds a free index even when every
+  context has been used once.
+- Slot refusal. An open packet refused with ``TABLE_FULL`` because both its
+  hash slots and the stash are full, while an index is free, has the slice
+  reclaim the context in its way-0 slot if that one is reclaimable, else the
+  one in its way-1 slot, else the lowest-numbered reclaimable context in the
+  stash. If none is reclaimable, nothing is freed.
+
+A refusal for want of an index is served by the reserve. A slot refusal goes
+ahead of the reserve, and one slot refusal waits at a time, so a later one
+is not remembered and its retransmission asks again. A slice has at most one
+reclaim in flight. A reclaim takes a cycle in which the slice receives no
+event, and the top gives it one within 8 cycles. A reclaim whose context has
+been found by an event or reopened since it was chosen is dropped and not
+counted.
+
+With no other open packet to that slice in between, a header with the same
+key accepted 32 or more cycles after a slot refusal finds its slot free, if a
+candidate was reclaimable at the refusal and no event has found it since.
+Likewise an index is freed within 32 cycles of the reserve falling short
+while a reclaimable context is present.
 
 Where requests meet
 -------------------
@@ -357,6 +391,9 @@ Events behind a retiring event on  They find the closed context, as late
 one context                        duplicates.
 Late duplicate of a closed context ``DROP_DUP`` and a ``FINAL``
 (open flag or not)                 acknowledgment. No new context.
+Open packet of a new connection    The closed context reopens in place with
+with a closed context's key, start the new start PSN (Header processing,
+PSN beyond its close PSN           rule 2).
 Acknowledgment or close queue full The queue is never overrun. ``hdr_ready``
                                    and ``evt_ready`` fall while the free
                                    entries are fewer than the records that
@@ -387,9 +424,14 @@ while ``rst_core_n`` is low, and serves it after the reset ends. The payload
 bus is not affected.
 
 ``rst_reg_n`` alone. While it is low, ``reg_ack`` is low and ``reg_rdata`` is
-zero. A request in progress is dropped. A write that had already reached the
-core domain takes effect once, and one that had not does not, so the requester
-writes again after the reset. Configuration, counters and traffic are not
+zero. A request in progress is dropped. The port takes ``reg_write``,
+``reg_addr`` and ``reg_wdata`` on the ``clk_reg`` edge that registers the
+request, and the core uses those words, never the pins. A write whose
+request was registered before the reset reached the port (two ``clk_reg``
+edges after ``rst_reg_n`` falls) may take effect, once, with exactly the
+address and data presented with it, and one that was not registered does not.
+The requester therefore writes again after the reset, and may drive the pins
+freely while the reset is low. Configuration, counters and traffic are not
 affected. A request raised in the first ``clk_reg`` cycle after the reset ends
 is served normally.
 
@@ -417,12 +459,19 @@ Address    Name        Type Reset    Fields
 0x1C       CLS_COUNT   RW   0        Close records taken at the port
 0x20       STALL_COUNT RW   0        Cycles with ``hdr_ready`` low after
                                      initialization
+0x24       RETAIN      RW   00000040 [15:0] RETAIN_TIME, retention of closed
+                                     contexts in units of 1,024 ``clk_core``
+                                     cycles (0: none)
 0x40-0xBC  SLICE_COUNT RW   0        Slice s, counter n at 0x40 + 0x20 * s +
                                      4 * n (table below)
 ========== =========== ==== ======== ===========================================
 
 A change of ``ACK_COALESCE`` applies to events that reach the update stage
 after the write. No exact cycle is specified.
+
+A write to ``RETAIN`` starts a new retention period at once, so the bounds of
+section Reclaim hold from the write on. The default of 64 units is 77 us at
+850 MHz.
 
 === ============ ==============================================================
 n   Name         Counts

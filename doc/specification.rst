@@ -266,55 +266,56 @@ the spare cycles if it missed by more than 5% of the period after the first
 placement. It has 123.1 ps of slack there and 124.0 ps after routing, so it
 keeps its single cycle and the decision stays at edge 11.
 
-Free list, closed list and reclaim
-----------------------------------
+Free list, closed contexts and reclaim
+--------------------------------------
 
-``pds_free_list`` keeps the free indices as a 128-bit vector and gives the
-lowest free one at the lookup edge. It keeps the closed contexts in retirement
-order in a list of 128 entries, each holding the index and its place in the
-table (way and set, or stash entry, 9 bits), 2,048 flops in all. The place is
-kept because a reclaim empties it and later lookups compare against it in
-the lookup stage, before any state could be read. The state row carries the
-place, so a retirement by any event, a send event included, can put it on the
-list.
+``pds_free_list`` keeps the free indices as a 128-bit vector with a count,
+and gives the lowest free one at the lookup edge. For each index it also
+keeps a closed bit, a 2-bit age and the context's place in the table (way and
+set, or stash entry, 9 bits), 1,536 flops in all, in place of an ordered
+list. The place is written at retirement from the state row, which carries
+it, so a retirement by any event can record it. A reclaim empties that place
+at its write edge, and later lookups compare against it in the lookup stage
+before any state could be read.
 
-An open packet that finds no free index gets ``TABLE_FULL``, whatever its
-slots. In the update stage such a refusal owes one reclaim, but only while
-the closed contexts outnumber the reclaims already owed. Retirements are
-counted in the same stage, so a refusal sees the retirements of every event
-ahead of it. ``reclaim_req`` is high while a reclaim is owed. In a cycle in
-which the slice receives no event, a reclaim enters the input register with
-the index and place of the oldest closed context and settles one owed
-reclaim. It frees the index at its lookup edge, and empties the hash row or
-stash entry and writes the state row invalid at its write edge, with the
-forwarding above. A ``TABLE_FULL`` with a free index and full slots frees
-nothing.
+Retention is counted in ticks. The top sends every slice a one-cycle
+``cfg_retain_tick`` every ``RETAIN_TIME`` x 1,024 cycles, restarted by a
+write to ``RETAIN``, and ``cfg_retain_off`` while ``RETAIN_TIME`` is 0. The
+slice registers both at its pins. A context's age is cleared when it
+retires and whenever an event finds it at the lookup edge, and counts ticks
+up to 2. A context is reclaimable while it is closed and its age is 2, or at
+once with retention off. Two ticks after the last event lie between T and 2T
+later, which gives the interface's bounds.
 
-Owed reclaims therefore never outnumber the closed contexts, and the count
-needs no more than 8 bits. A burst of refusals reclaims at most as many
-contexts as are closed. A refusal that finds every closed context already
-claimed owes nothing, even if another context retires before the owed
-reclaims are served.
+A reopened context (rule 2 of Header processing in the interface) is decided
+in the update loop from the forwarded state, with the close PSN rebuilt from
+its low byte, since it always lies within 128 of the cumulative PSN. Its
+state is chosen ahead of the advance select, so reopening adds no level to
+the loop, and the update register clears its closed bit.
 
-For one refusal the timing is as follows. The refused header reaches the
-update register at edge 7, and ``reclaim_req`` is high from edge 8. In the
-worst case the slice receives events in the five cycles from edge 8 on (see
-Dispatch), the reclaim enters the input register at edge 14 and frees the
-index at edge 16. Each send event of that slice that reaches its 8-cycle
-limit in that time adds a cycle, and at most two can. A header accepted at
-edge 13 or later, or 15 with two such events, looks the index up after it is
-free. The interface promises 24 cycles, which covers this with margin.
+Reclaims are chosen from two registered candidates, the lowest reclaimable
+index and the lowest reclaimable index whose place is the stash, so they lag
+the closed and age bits by a cycle. The lookup register names the holders of
+a refused key's two slots, read from the hash macros. A slot filled by an
+insert still in the pipeline holds a new, open context and is not named.
+One refusal for want of a slot waits at a time and goes ahead of the
+reserve. ``reclaim_req`` is high while a target is chosen, and the top gives
+the slice a cycle without an event within 8 cycles. The reclaim then enters
+the input register with its index and place, and at its lookup edge it is
+checked again: if its context is no longer closed, has a young age, or was
+found by one of the four lookups just ahead of it, it is dropped and passes
+as an empty slot. Otherwise it frees the index there, and empties the hash
+row or stash entry and writes the state row invalid at its write edge, with
+the forwarding above. The next reclaim is chosen a cycle after the previous
+one settles, when the candidates are current again.
 
-A reclaim forgets the context. A late duplicate of its open packet that
-arrives after the reclaim finds no context and, with its open flag, creates a
-new one like any new key. A late packet without the open flag gets
-``NO_CONTEXT`` and no acknowledgment, so a source that lost the ``FINAL``
-acknowledgment never gets one. A connection is therefore safe only if its
-closed context outlives every packet of it still in the fabric, and the
-source has stopped retransmitting. The block gives no time bound for this. It
-reclaims only when no index is free, and oldest first, so the margin is the
-time in which the slice's other contexts are created and closed. The
-message-level model states the same assumption.
+For one slot refusal, the reclaim reaches the lookup register 9 cycles after
+the refusal in simulation when the top gives the slot at once, and the
+interface promises 32 cycles, which leaves room for the top's 8-cycle wait.
+With retention off, a closed context that is found every few cycles can
+cancel the reclaims chosen for it again and again, since the lowest
+reclaimable index is chosen each time. The rules allow this, and a retention
+time above zero removes it.
 
 Memories
 --------
@@ -553,11 +554,19 @@ while the clock runs. The payload stages have no reset.
   ``pds_slice_init`` writes every hash and state row invalid, one address a
   cycle in 128 cycles, and fills the free list. ``hdr_ready`` and
   ``evt_ready`` stay low until all four slices report ``init_done``.
-- ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port. Its
-  request flop falls. A request that has already reached the core is
-  completed there once, and its acknowledge is dropped when it returns. After
-  release the port raises no new request until the returning acknowledge is
-  low.
+- ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port. The
+  synchronizer output only gates ``reg_ack`` and ``reg_rdata``. The port's
+  registers take their synchronous reset from a copy that passes the
+  synchronizer output through two more ``clk_reg`` flops, so that the reset
+  also asserts on a clock edge. An assertion that falls just before an edge
+  then cannot reach some flops of that edge and miss others. Direction, word
+  address and write data are taken into ``clk_reg`` registers without reset
+  at the edge that registers the request, and the core captures those, so a
+  write always carries the words presented with its request, even when the
+  requester changes its pins as the reset falls. A request that has already
+  reached the core is completed there once, and its acknowledge is dropped
+  when it returns. After release the port raises no new request until the
+  returning acknowledge is low.
 
 The outcomes at the ports, including a register access during initialization
 and a request in the first cycle after a reset, are given in the interface,
