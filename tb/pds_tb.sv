@@ -2446,9 +2446,13 @@ module pds_tb;
   endtask
 
   task automatic test_refill();
+    bit [47:0] refill_keys[$];
     reset_all();
     set_retain(0);
-    bench.one_packet_connections(128, 0);
+    for (int j = 0; j < 128; j++) begin
+      refill_keys.push_back(bench.new_key(0));
+      bench.send(refill_keys[j], rng.word(), 0, 2'(rng.word()), 1, 1);
+    end
     settle();
     cycles(300);
     for (int j = 0; j < 8; j++) begin
@@ -2460,6 +2464,14 @@ module pds_tb;
       bench.send(bench.new_key(0), rng.word(), 0, 2'd1, 1, 0);
       bench.expect_decision(DELIVER, -1, $sformatf("refill: new key %0d, 40 cycles apart", 8 + j));
     end
+    settle();
+
+    // Every key of the slice again, so that a reclaim that freed one index and emptied the slot of
+    // another shows.
+    for (int i = 0; i < 128; i++) begin
+      if (model.contexts[0][i].valid && !model.contexts[0][i].closed) bench.send(model.contexts[0][i].key, rng.word(), 0, 2'd1, 0, 0);
+    end
+    foreach (refill_keys[j]) bench.send(refill_keys[j], rng.word(), 0, 2'd1, 0, 0);
     settle();
     check_registers();
   endtask
@@ -2517,8 +2529,8 @@ module pds_tb;
   endtask
 
   task automatic test_retention();
-    bit [47:0] early;
-    bit [47:0] refused;
+    bit [47:0] early[4];
+    bit [47:0] refused[4];
     int touched;
     int period = RETAIN_UNIT;
     reset_all();
@@ -2527,33 +2539,45 @@ module pds_tb;
     reg_expect(ADDR_RETAIN, 32'h0000_ffff);
     set_retain(1);
 
-    // Slice 0 holds 127 live contexts and one that closes. Its final acknowledgment is lost to
-    // the source, which retransmits.
-    repeat (127 - model.live_contexts(0)) bench.send(bench.new_key(0), rng.word(), 0, 2'd1, 1, 0);
+    // Every slice holds 127 live contexts and one that closes. Its final acknowledgment is lost
+    // to the source, which retransmits.
+    for (int t = 0; t < 4; t++) repeat (127) bench.send(bench.new_key(t), rng.word(), 0, 2'd1, 1, 0);
     settle();
-    early = bench.new_key(0);
-    refused = bench.new_key(0);
-    bench.send(early, 32'd7000, 0, 2'd1, 1, 1);
+    for (int t = 0; t < 4; t++) begin
+      early[t] = bench.new_key(t);
+      refused[t] = bench.new_key(t);
+      bench.send(early[t], 32'd7000, 0, 2'd1, 1, 1);
+    end
     bench.pause(100);
-    bench.send(refused, 32'd9000, 0, 2'd1, 1, 0);
-    bench.expect_decision(TABLE_FULL, -1, "retention: new key with no free index");
+    for (int t = 0; t < 4; t++) begin
+      bench.send(refused[t], 32'd9000, 0, 2'd1, 1, 0);
+      bench.expect_decision(TABLE_FULL, -1, $sformatf("retention: new key with no free index, slice %0d", t));
+    end
     bench.pause(100);
-    bench.send(early, 32'd7000, 0, 2'd1, 1, 1);
-    bench.expect_decision(DROP_DUP, -1, "retention: retransmission 200 cycles after the close");
+    for (int t = 0; t < 4; t++) begin
+      bench.send(early[t], 32'd7000, 0, 2'd1, 1, 1);
+      bench.expect_decision(DROP_DUP, -1, $sformatf("retention: retransmission 200 cycles after the close, slice %0d", t));
+    end
     drain_plans();
     touched = last_hdr_cycle;
     while (cycle_count < touched + period - 100) @(core_tick);
-    bench.send(early, 32'd7000, 0, 2'd1, 1, 1);
-    bench.expect_decision(DROP_DUP, -1, "retention: retransmission T - 100 cycles after the last");
+    for (int t = 0; t < 4; t++) begin
+      bench.send(early[t], 32'd7000, 0, 2'd1, 1, 1);
+      bench.expect_decision(DROP_DUP, -1, $sformatf("retention: retransmission T - 100 cycles after the last, slice %0d", t));
+    end
     drain_plans();
     touched = last_hdr_cycle;
     while (cycle_count < touched + period - 40) @(core_tick);
-    bench.send(refused, 32'd9000, 0, 2'd1, 1, 0);
-    bench.expect_decision(TABLE_FULL, -1, "retention: new key T - 40 cycles after the last event");
+    for (int t = 0; t < 4; t++) begin
+      bench.send(refused[t], 32'd9000, 0, 2'd1, 1, 0);
+      bench.expect_decision(TABLE_FULL, -1, $sformatf("retention: new key T - 40 cycles after the last event, slice %0d", t));
+    end
     drain_plans();
     while (cycle_count < touched + 2 * period + 200) @(core_tick);
-    bench.send(refused, 32'd9000, 0, 2'd1, 1, 0);
-    bench.expect_decision(DELIVER, -1, "retention: new key 2T + 200 cycles after the last event");
+    for (int t = 0; t < 4; t++) begin
+      bench.send(refused[t], 32'd9000, 0, 2'd1, 1, 0);
+      bench.expect_decision(DELIVER, -1, $sformatf("retention: new key 2T + 200 cycles after the last event, slice %0d", t));
+    end
     settle();
     check_registers();
   endtask
