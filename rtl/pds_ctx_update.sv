@@ -128,6 +128,13 @@ module pds_ctx_update
     logic          previous_wrap;                        // the same, just above -2^31
     logic          previous_negative;
     logic          previous_big;
+    logic          restart_small;                        // the same against the previous event's start PSN
+    logic          restart_wrap;
+    logic          restart_negative;
+    logic          restart_big;
+    logic          previous_close;                       // previous event is a header with the close flag
+    logic          beyond_previous_psn;                  // start PSN beyond the previous event's PSN
+    logic          beyond_previous_base;                 // start PSN beyond the previous base's close PSN
   } read_t;
 
   typedef struct packed {
@@ -203,21 +210,22 @@ module pds_ctx_update
   endfunction
 
   // Whether a start PSN lies beyond the close PSN of a closed context. The close PSN is
-  // within 128 of the cumulative PSN and keeps only its low byte in the row, so it is
-  // rebuilt from the offset to the next PSN. Without a close PSN the cumulative PSN counts.
+  // within 128 of the next PSN and keeps only its low byte in the row, so it is rebuilt
+  // from that offset and compared over all 32 bits. Without a close PSN the cumulative
+  // PSN counts.
   function automatic logic beyond_close(input logic [31:0] start, input logic [31:0] next_psn,
                                         input logic close_held, input logic [7:0] close_low);
-    logic [31:0] start_offset;                           // start less the next PSN
     logic [7:0]  close_offset;                           // close PSN less the next PSN, -128 to 127
-    logic [9:0]  margin;
-    logic        far_ahead;
-    logic        far_behind;
-    start_offset = start - next_psn;
+    logic [31:0] distance;                               // start less the close PSN
     close_offset = close_held ? close_low - next_psn[7:0] : 8'hFF;
-    far_ahead = ~start_offset[31] & (start_offset[30:8] != '0);
-    far_behind = start_offset[31] & (start_offset[30:8] != '1);
-    margin = {start_offset[8], start_offset[8:0]} - {{2{close_offset[7]}}, close_offset};
-    return far_ahead | (~far_behind & ~margin[9] & (margin != '0));
+    distance = start - next_psn - {{24{close_offset[7]}}, close_offset};
+    return ~distance[31] & (distance != '0);
+  endfunction
+
+  function automatic logic beyond_psn(input logic [31:0] start, input logic [31:0] psn);
+    logic [31:0] distance;
+    distance = start - psn;
+    return ~distance[31] & (distance != '0);
   endfunction
 
   // EDGE 4 TO 5: STATE READ ADDRESS
@@ -303,6 +311,8 @@ module pds_ctx_update
   logic [31:0] row_offset;
   logic [31:0] previous_base_next;
   logic [31:0] previous_offset;
+  logic [31:0] restart_offset;
+  context_t previous_base;
 
   always_comb begin
     row_state.next_psn = state_read_data[31:0];
@@ -383,6 +393,27 @@ module pds_ctx_update
     read_d.previous_wrap = previous_offset[31] & (previous_offset[30:LW+1] == '0);
     read_d.previous_negative = previous_offset[31] & ~read_d.previous_wrap;
     read_d.previous_big = ~previous_offset[31] & ~read_d.previous_small;
+
+    // The same against the previous event's start PSN, taken instead when that event
+    // reopens. A reopening leaves the next PSN at most one past its start PSN.
+    restart_offset = address_q.psn - read_q.start_psn;
+    read_d.restart_small = (restart_offset[31:LW+1] == '0);
+    read_d.restart_wrap = restart_offset[31] & (restart_offset[30:LW+1] == '0);
+    read_d.restart_negative = restart_offset[31] & ~read_d.restart_wrap;
+    read_d.restart_big = ~restart_offset[31] & ~read_d.restart_small;
+
+    // Close PSN tests for a reopening on the previous event's result, taken here from
+    // registers. That result holds the previous event's PSN as close PSN if the event
+    // retired it with its own close flag, and its base's close PSN otherwise.
+    if (read_q.from_update) begin
+      previous_base = update_q.state;
+    end else begin
+      previous_base = read_q.other;
+    end
+    read_d.previous_close = read_q.close & ~read_q.send & ~read_q.reclaim;
+    read_d.beyond_previous_psn = beyond_psn(address_q.fresh_next_psn, read_q.psn);
+    read_d.beyond_previous_base = beyond_close(address_q.fresh_next_psn, previous_base.next_psn,
+                                               previous_base.close_held, previous_base.close_low);
   end
 
   pds_clock_gate u_gate_read (
@@ -417,6 +448,10 @@ module pds_ctx_update
   logic          low_negative;
   logic          low_zero;
   logic          low_beyond;
+  logic          previous_small;
+  logic          previous_wrap;
+  logic          previous_negative;
+  logic          previous_big;
   logic [LW-1:0] position;
   logic          bit_set;
   logic [W-1:0]  position_mark;
@@ -466,13 +501,26 @@ module pds_ctx_update
     low_negative = low_offset[DW-1];
     low_zero = (read_q.psn[DW-1:0] == update_q.state.next_psn[DW-1:0]);
     low_beyond = ~low_negative & (low_offset[DW-2:LW] != '0);
+    // A reopening moves the next PSN arbitrarily far, so the offset then counts from its
+    // start PSN. The choice is made on registers, beside the low subtraction.
+    if (update_q.reopen) begin
+      previous_small = read_q.restart_small;
+      previous_wrap = read_q.restart_wrap;
+      previous_negative = read_q.restart_negative;
+      previous_big = read_q.restart_big;
+    end else begin
+      previous_small = read_q.previous_small;
+      previous_wrap = read_q.previous_wrap;
+      previous_negative = read_q.previous_negative;
+      previous_big = read_q.previous_big;
+    end
     if (read_q.from_update) begin
-      offset_class.negative = read_q.previous_negative | (read_q.previous_wrap & ~low_negative)
-                              | (read_q.previous_small & low_negative);
-      offset_class.zero = read_q.previous_small & low_zero;
-      offset_class.window = read_q.previous_small & ~low_negative & ~low_zero & ~low_beyond;
-      offset_class.beyond = read_q.previous_big | (read_q.previous_wrap & low_negative)
-                            | (read_q.previous_small & low_beyond);
+      offset_class.negative = previous_negative | (previous_wrap & ~low_negative)
+                              | (previous_small & low_negative);
+      offset_class.zero = previous_small & low_zero;
+      offset_class.window = previous_small & ~low_negative & ~low_zero & ~low_beyond;
+      offset_class.beyond = previous_big | (previous_wrap & low_negative)
+                            | (previous_small & low_beyond);
       bit_set = update_q.state.bitmap[position];
     end else begin
       offset_class = read_q.other_class;
@@ -585,7 +633,9 @@ module pds_ctx_update
   // REOPENING
   // An open header beyond the close PSN of a closed context is processed against a fresh
   // state instead. That result needs nothing from the loop, so only the final select
-  // joins it, and the test of the close PSN runs beside the loop.
+  // joins it. The test of the close PSN starts from registers only: on the stored base
+  // here, and on the previous event's result a stage earlier.
+  logic          beyond;
   logic          reopen;
   logic          start_ordered;
   logic          start_deliver_next;
@@ -598,8 +648,15 @@ module pds_ctx_update
   logic          start_coalesce;
 
   always_comb begin
-    reopen = header & read_q.open & read_q.context_found & ~read_q.alloc & base.closed
-             & beyond_close(read_q.start_psn, base.next_psn, base.close_held, base.close_low);
+    if (~read_q.from_update) begin
+      beyond = beyond_close(read_q.start_psn, read_q.other.next_psn, read_q.other.close_held,
+                            read_q.other.close_low);
+    end else if (update_q.retire & read_q.previous_close) begin
+      beyond = read_q.beyond_previous_psn;
+    end else begin
+      beyond = read_q.beyond_previous_base;
+    end
+    reopen = header & read_q.open & read_q.context_found & ~read_q.alloc & base.closed & beyond;
 
     start_ordered = (read_q.start_mode == MODE_ORDERED);
     start_deliver_next = read_q.start_class.zero;
