@@ -78,6 +78,96 @@ proc clear_reserved_tracks {} {
   puts "supply shapes keep off the reserved tracks ($removed vias of channel straps taken out)"
 }
 
+# Each stack from M5 to M8 takes its M6 track wherever it stands, and the
+# stacks under one M8 strap share one track. In the spine, whose M6 carries
+# the nets that cross it, only one M8 strap of a net in spine_stack_every
+# keeps its stacks, except over a register file, whose current the M5 straps
+# cannot carry far. There one in the master's own count keeps them.
+proc thin_spine_stacks {} {
+  global block_master pdn_macro_masters macro_halo spine_stack_every register_file_stack_every
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set south_top [$die yMin]
+  set north_bottom [$die yMax]
+  set kept_areas {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq $block_master} {
+      if {([$box yMin] + [$box yMax]) / 2 < $middle} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+      } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+      }
+    } elseif {$master in $pdn_macro_masters} {
+      set halo [dbu $macro_halo]
+      lappend kept_areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [dict get $register_file_stack_every $master]]
+    }
+  }
+  set removed 0
+  foreach net_name {VDD VSS} {
+    # Stack shapes in the spine: cuts from V5 to V7 and the M6 and M7 pads
+    set shapes {}
+    set rows {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {$y <= $south_top || $y >= $north_bottom} {
+          continue
+        }
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          set cuts {}
+          foreach via_box [$via getBoxes] {
+            set layer [$via_box getTechLayer]
+            if {[$layer getType] eq "CUT"} {
+              lappend cuts [$layer getName]
+            }
+          }
+          if {[llength [lsearch -all -inline -regexp $cuts {^V[567]$}]] == 0} {
+            continue
+          }
+          if {"V7" in $cuts} {
+            dict set rows $y 1
+          }
+        } elseif {[[$sbox getTechLayer] getName] ni {M6 M7}} {
+          continue
+        }
+        lappend shapes [list $sbox [expr {([$sbox xMin] + [$sbox xMax]) / 2}] $y]
+      }
+    }
+
+    # Rows are the M8 straps' centres, counted from the south
+    set rows [lsort -integer [dict keys $rows]]
+    foreach item $shapes {
+      lassign $item sbox x y
+      set row 0
+      set distance {}
+      for {set index 0} {$index < [llength $rows]} {incr index} {
+        set gap [expr {abs($y - [lindex $rows $index])}]
+        if {$distance eq "" || $gap < $distance} {
+          set distance $gap
+          set row $index
+        }
+      }
+      set every $spine_stack_every
+      foreach area $kept_areas {
+        lassign $area x0 y0 x1 y1 area_every
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set every [expr {min($every, $area_every)}]
+        }
+      }
+      if {$row % $every != 0} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+  puts "spine stacks thinned: $removed shapes taken out"
+}
+
 # STANDARD-CELL GRID
 set strap_spacing [expr {[microns [expr {$reserved_every * [lindex [track_pattern M7] 1]}]] - $pdn_strap_width}]
 set strap_offset [strap_offset]
@@ -91,28 +181,30 @@ add_pdn_connect -grid core -layers [list M2 $pdn_strap_layer]
 
 # UPPER GRID
 # The top feeds the spine's M5 and the slices' M5 straps from M8 and M9. The
-# stacks from M5 to M8 are one cut row high with M6 and M7 pads of minimum
-# width, on the track midway between two reserved tracks, so they keep off
-# the reserved tracks. The cut pitches keep the V6 and V8 arrays within the
-# kit's spacing rules.
+# M8 straps are centred midway between two reserved M6 tracks, so the stacks
+# from M5 to M8 under them, two cut rows high in the spine and three on the
+# slices' pins, keep their M6 and M7 pads off the reserved tracks. The cut
+# pitches keep the V6 and V8 arrays within the kit's spacing rules.
 if {$level_kind eq "top"} {
   lassign [track_pattern M6] m6_origin m6_step
   set period [expr {$reserved_every * $m6_step}]
   set core_y [[$block getCoreArea] yMin]
-  set upper_offset [microns [expr {($m6_origin + ($reserved_every / 2) * $m6_step - $core_y) % $period}]]
+  set upper_offset [microns [expr {($m6_origin + $period / 2 - $core_y) % $period}]]
   set upper_spacing [expr {$pdn_upper_pitch / 2 - $pdn_upper_width}]
   add_pdn_stripe -grid core -layer M8 -width $pdn_upper_width -spacing $upper_spacing \
     -pitch $pdn_upper_pitch -offset [expr {$upper_offset + 2 * [microns $period]}]
   add_pdn_stripe -grid core -layer M9 -width $pdn_upper_width -spacing $upper_spacing \
     -pitch $pdn_upper_pitch -offset [expr {$pdn_upper_pitch / 4}]
-  add_pdn_connect -grid core -layers [list $pdn_strap_layer M8] -max_rows 1 -cut_pitch 0.078 \
-    -min_width_layers {M6 M7}
+  add_pdn_connect -grid core -layers [list $pdn_strap_layer M8] -max_rows $pdn_stack_rows -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   # The slices' M5 strap pins are joined to the M8 straps that cross them.
-  define_pdn_grid -name slices -voltage_domains CORE -macro -cells $block_master -halo {0 0 0 0}
-  add_pdn_connect -grid slices -layers [list $pdn_strap_layer M8] -max_rows 1 -cut_pitch 0.078 \
-    -min_width_layers {M6 M7}
+  # The halo keeps the spine's M5 straps back from the slices' pin edges, as
+  # the M8 straps beside those edges would otherwise draw them up to the
+  # pins.
+  define_pdn_grid -name slices -voltage_domains CORE -macro -cells $block_master \
+    -halo [list $block_halo $block_halo $block_halo $block_halo]
+  add_pdn_connect -grid slices -layers [list $pdn_strap_layer M8] -max_rows $pdn_block_stack_rows -cut_pitch 0.078
 
 }
 
@@ -129,6 +221,7 @@ pdngen
 # Laid after the grid, whose shapes keep off them by construction: the grid
 # builder would take them for blockages of its via stacks.
 if {$level_kind eq "top"} {
+  thin_spine_stacks
   clear_reserved_tracks
   reserve_tracks
 }

@@ -66,13 +66,21 @@ set reroute_rounds 3
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # POWER
+# M8 and M9 straps repeat every 3.2 um, which puts an M8 strap near the
+# middle of every slice strap pin and several M9 straps under every bump.
 set pdn_strap_layer M5
 set pdn_strap_width 0.12
 set pdn_strap_pitch 2.56
 set pdn_pin_layers M9
 set pdn_macro_masters {fakeregfile_128x64 fakeregfile_64x64}
-set pdn_upper_width 1.6
-set pdn_upper_pitch 25.6
+set pdn_upper_width 0.96
+set pdn_upper_pitch 3.2
+set pdn_stack_rows 2
+set pdn_block_stack_rows 3
+# In the spine only one M8 strap of a net in four keeps its stacks to M5,
+# and over the register files one in the master's count here.
+set spine_stack_every 4
+set register_file_stack_every {fakeregfile_64x64 1 fakeregfile_128x64 1}
 
 # PLACEMENT
 # Timing-driven placement weights nets only and leaves the netlist to the
