@@ -38,11 +38,9 @@ set chain 0
 set handle [open $stage_dir/scan_chains.txt w]
 puts $handle "# Each SDFH passes QN to the next SI, so every stage inverts the shifted data."
 foreach {domain count} $counts {
-  foreach order [order_chains [dict get $domains $domain] [dict get $chain_counts $domain] [dbu $chain_band]] {
-    # A chain must not end on a synchronizer's first stage.
-    for {set k [expr {[llength $order] - 1}]} {$k > 0 && [is_sync_first_stage [lindex $order end] $domain]} {incr k -1} {
-      set order [linsert [lrange $order 0 end-1] [expr {$k - 1}] [lindex $order end]]
-    }
+  set chains [order_chains [dict get $domains $domain] [dict get $chain_counts $domain] [dbu $chain_band]]
+  foreach order [pair_synchronizer_stages $chains] {
+    set order [clear_chain_end $order $domain]
     set index [lindex $free_ports $chain]
     stitch_chain $order $index
     puts $handle "chain $index clock $domain length [llength $order] from scan_in\[$index\] to scan_out\[$index\]"

@@ -198,6 +198,68 @@ proc order_chains {flops chain_count band} {
   return $chains
 }
 
+# A synchronizer's second stage follows its own first stage on the chain, so
+# that no other flop samples the first stage's output in shift mode.
+proc pair_synchronizer_stages {chains} {
+  set flops [dict create]
+  foreach chain $chains {
+    foreach inst $chain {
+      dict set flops [$inst getName] $inst
+    }
+  }
+  foreach name [dict keys $flops] {
+    if {![regexp {^(.*)first_stage} $name -> prefix]} {
+      continue
+    }
+    set seconds {}
+    dict for {other inst} $flops {
+      if {$other ne $name && [string first $prefix $other] == 0 && ![string match *first_stage* $other]} {
+        lappend seconds $inst
+      }
+    }
+    if {[llength $seconds] != 1} {
+      error "synchronizer ${prefix}: [llength $seconds] second stages on the chains of its clock"
+    }
+    set second [lindex $seconds 0]
+    set first [dict get $flops $name]
+    set moved {}
+    foreach chain $chains {
+      set k [lsearch -exact $chain $second]
+      if {$k >= 0} {
+        set chain [lreplace $chain $k $k]
+      }
+      set k [lsearch -exact $chain $first]
+      if {$k >= 0} {
+        set chain [linsert $chain [expr {$k + 1}] $second]
+      }
+      lappend moved $chain
+    }
+    set chains $moved
+  }
+  return $chains
+}
+
+# A chain must not end on a synchronizer's first stage. If it does, the last
+# flop that is neither a first stage nor the second stage behind one moves to
+# the end, so no pair is split.
+proc clear_chain_end {order domain} {
+  set last [lindex $order end]
+  if {![is_sync_first_stage $last $domain] && ![string match *first_stage* [$last getName]]} {
+    return $order
+  }
+  for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
+    set inst [lindex $order $k]
+    if {[is_sync_first_stage $inst $domain] || [string match *first_stage* [$inst getName]]} {
+      continue
+    }
+    if {$k > 0 && [string match *first_stage* [[lindex $order [expr {$k - 1}]] getName]]} {
+      continue
+    }
+    return [concat [lreplace $order $k $k] [list $inst]]
+  }
+  error "no flop of the chain may end it"
+}
+
 # Joins a chain: scan_in to the first SI, each QN to the next SI, and the last
 # QN to scan_out, whose tie cell from the RTL goes. The port buffer comes with
 # the others at placement.
