@@ -178,3 +178,108 @@ and adds rows here.
        8 PSNs. PSNs beyond it are reported by later acknowledgments.
      - ``test=selective``: a gap with arrivals more than 32 PSNs past it
      - pass: ``test=selective`` in ``signoff run --only bench``
+
+Second review of the plan
+-------------------------
+
+A second review read the plan and the statement of work and raised six cases
+against the context rules, the acknowledgment merge and the register port
+reset. Each was turned into a directed check in the bench and run first on the
+design as it stood (commit ``9b5f113``), then on the changed design. The rows
+are numbered S1 to S6 in the review's order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 16 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - A source reuses its PDC identifier for a new connection after the old
+       one closed. The open packet hits the closed context, which only a
+       reclaim removes, so it is dropped as a duplicate and answered with the
+       old final acknowledgment for as long as the slice has free indices.
+     - serious
+     - An open packet whose start PSN lies beyond the closed context's close
+       PSN reopens the context in place (interface, Header processing,
+       rule 2). Any other header to a closed context is still a duplicate.
+     - ``test=reclaim``, case reuse: close at PSN 109, reopen at 5000, the
+       next PSNs at each distance, a start PSN 2\ :sup:`31` ahead, and a
+       context closed by a close request
+     - failed on the old design (every reopen gave ``DROP_DUP``); see the
+       status in ``runs/runs.rst``, run 08
+   * - S2
+     - With ``ack_ready`` high and coalescing at 1, a header to one slice and
+       an acknowledgment request to another each cycle bring two records a
+       cycle to a merge that drains one, so the skids could overflow while
+       the queue behind them stays nearly empty.
+     - serious if it held
+     - None needed. Dispatch pairs an event with a header only while the
+       skids have room for the pair (``pds_dispatch``, pair room), so the
+       event waits in its own skid and ``evt_ready`` falls.
+     - ``test=ack_space``, paired records: the case above for acknowledgments
+       and for close records, with the merge skid's overrun assertion on
+     - held on the old design: 0.80 headers and 0.20 requests accepted a
+       cycle, 0.99 acknowledgments out a cycle, no record lost and no
+       assertion; with the pair limit raised in a copy, the assertion fires
+   * - S3
+     - After 128 short connections every context of a slice is closed and
+       none is free. Each new connection's first packet is refused and
+       reclaims one context, so every new connection waits for a
+       retransmission, even on an idle slice.
+     - serious
+     - The slice keeps a reserve: while fewer than 8 indices are free and a
+       closed context is reclaimable, it reclaims one without waiting for a
+       refusal.
+     - ``test=reclaim``, case refill: 128 closed connections, then new keys
+       back to back
+     - failed on the old design (8 new keys in a row refused); passes on the
+       new one (24 of 24 new keys get a context)
+   * - S4
+     - A new key whose two hash slots are held by closed contexts, with the
+       stash full and one index free, is refused for want of a slot. Only a
+       refusal for want of an index reclaimed, so its retransmissions were
+       refused for good.
+     - serious
+     - A refusal for want of a slot reclaims the closed context in the key's
+       way-0 slot, else in its way-1 slot, else the lowest-numbered
+       reclaimable one in the stash.
+     - ``test=reclaim``, case slot_reclaim: way 0, way 1 and stash choices,
+       and nothing freed while no candidate is reclaimable
+     - failed on the old design (the key was refused for good); passes on
+       the new one
+   * - S5
+     - A context reclaimed a few cycles after it closed lets the source's
+       retransmitted first packet, sent because the final acknowledgment was
+       lost, create a second context and be delivered twice without a
+       duplicate flag.
+     - serious
+     - A closed context is reclaimable only after a retention time set in
+       the new ``RETAIN`` register (default 64 x 1,024 cycles), counted from
+       its retirement or the last event that found it.
+     - ``test=reclaim``, case retention: resends before and after the
+       retention time in all four slices, at ``RETAIN_TIME`` 1
+     - failed on the old design (the resend 200 cycles after the close was
+       delivered again); passes on the new one
+   * - S6
+     - ``rst_reg_n`` falling near the ``clk_reg`` edge that registers a write
+       request. In the reviewed plan some address and data flops could see
+       the reset and others not. In the design as built the core took
+       address and data straight from the pins a few cycles after the
+       request, so a requester that changed its pins as the reset fell had
+       its write land with the wrong address or data.
+     - serious
+     - The port registers direction, word address and data on ``clk_reg``
+       with the request, without reset, and the core takes those. The
+       port's synchronous resets come from a copy whose assertion is also
+       on a ``clk_reg`` edge, and the immediate reset only gates
+       ``reg_ack`` and ``reg_rdata``.
+     - ``test=reset_reg``: 43 writes with the reset falling from 2.25 ns
+       before to 4.75 ns after the edge, and the requester moving its pins
+       to zero or to another register as it falls
+     - failed on the old design (11 of 43 writes landed wrong); passes on
+       the new one (0 of 43)

@@ -752,11 +752,13 @@ Power grid
 ----------
 
 Rails run on M1 and M2, with vertical straps on M5 in the slices and the
-spine. At the top, M8 and M9 straps cover the die and join the slices' M5
-straps by via stacks through M6 and M7, placed off the reserved tracks. Supply
-enters on M9 at bump sites 50 um apart for each rail, and these are the
-sign-off sources, each given as points over its pad area rather than as one
-point.
+spine. At the top, M8 and M9 straps 0.96 um wide repeat every 3.2 um for each
+rail over the whole die, and join the M5 straps by via stacks through M6 and
+M7. The M8 straps are centred midway between two reserved M6 tracks, so the
+stacks' M6 and M7 pads keep off the reserved tracks: two cut rows in the
+spine and three on the slices' strap pins. Supply enters on M9 at bump sites
+50 um apart for each rail, and these are the sign-off sources, each given as
+points on every M9 strap of the rail under its 16 um pad.
 
 Static IR drop, with 1.5 mW per macro, is split so that the two levels add to
 the 2.5% limit.
@@ -768,10 +770,20 @@ slice 0.5%  3.2 mV, fed over the slice's own M5 straps
 top   2.0%  12.6 mV, from the bumps through M9 and M8 to the slice pins
 ===== ===== ===========================================================
 
-The sign-off command measures the drop at each level. The slice's whole
-sign-off at RTL freeze measured 0.20% on VDD and on VSS. The top's measured
-12.4% on VDD and 9.7% on VSS, worst at the spine's register files, against
-its 2.0%, so the top's grid is open.
+Sign-off's analysis feeds each slice and each register file at its pins'
+centres, so a slice's 62 mA reaches it through the stacks nearest the middle
+of its M5 strap pins, and a register file's 10 mA (1.5 mW added to its
+Liberty power) through the stacks over its own footprint. The first grid had
+M8 straps 25.6 um apart and one-cut stacks (28 ohm each), and dropped 12.4%
+at the close queue's register file. The stacks, not the straps, carried the
+drop, which is why the first guesses at the M5 straps showed nothing.
+
+Every stack takes its M6 track, and stacks under one M8 strap share one
+track, so the spine, whose M6 carries the nets that cross it, keeps the
+stacks of only one M8 strap in four of each rail, except over the register
+files, where every strap keeps them. The spine's M5 straps stop 2 um short of
+the slices' pin edges (a halo on the slices' grid), since the M8 straps
+beside those edges would otherwise draw them onto the slices' pins.
 
 Timing
 ------
