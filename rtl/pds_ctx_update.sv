@@ -64,6 +64,7 @@ module pds_ctx_update
   localparam int W = BITMAP_WINDOW;
   localparam int LW = $clog2(W);
   localparam int DW = LW + 3;                            // low PSN difference, holds -W to 2W - 1
+  localparam int CW = 9;                                 // low bits of the close PSN test
 
   typedef struct packed {
     logic         closed;
@@ -103,6 +104,16 @@ module pds_ctx_update
     logic         op;
   } address_t;
 
+  // Upper bits of an offset, as the close PSN test adds -1, 0 or 1 to them.
+  typedef struct packed {
+    logic         negative;
+    logic         zero;
+    logic         one;
+    logic         all_ones;
+    logic         largest;                               // largest positive value
+    logic         smallest;                              // most negative value
+  } high_class_t;
+
   typedef struct packed {
     logic          send;
     logic          reclaim;
@@ -123,6 +134,9 @@ module pds_ctx_update
     logic          from_update;                          // base state is the update register
     context_t      other;                                // base state otherwise
     offset_class_t other_class;
+    high_class_t   other_high;                           // this PSN less the base's next PSN, upper bits
+    logic [CW-1:0] other_low;                            // the same, low bits
+    logic [7:0]    psn_offset;
     logic          other_bit;
     logic          previous_small;                       // offset to the previous event's base, 0 to 2W - 1
     logic          previous_wrap;                        // the same, just above -2^31
@@ -206,6 +220,17 @@ module pds_ctx_update
     result.zero = (offset == '0);
     result.window = ~offset[31] & (offset[31:LW] == '0) & ~result.zero;
     result.beyond = ~offset[31] & (offset[31:LW] != '0);
+    return result;
+  endfunction
+
+  function automatic high_class_t classify_high(input logic [31:0] offset);
+    high_class_t result;
+    result.negative = offset[31];
+    result.zero = (offset[31:CW] == '0);
+    result.one = (offset[31:CW] == (32 - CW)'(1));
+    result.all_ones = (offset[31:CW] == '1);
+    result.largest = (offset[31:CW] == {1'b0, {(31 - CW){1'b1}}});
+    result.smallest = (offset[31:CW] == {1'b1, {(31 - CW){1'b0}}});
     return result;
   endfunction
 
@@ -312,7 +337,6 @@ module pds_ctx_update
   logic [31:0] previous_base_next;
   logic [31:0] previous_offset;
   logic [31:0] restart_offset;
-  context_t previous_base;
 
   always_comb begin
     row_state.next_psn = state_read_data[31:0];
@@ -352,6 +376,7 @@ module pds_ctx_update
     read_d.start_psn = address_q.fresh_next_psn;
     read_d.start_mode = address_q.mode;
     read_d.start_class = classify({24'd0, address_q.psn_offset});
+    read_d.psn_offset = address_q.psn_offset;
     read_d.close = address_q.close;
     read_d.tag = address_q.tag;
     read_d.op = address_q.op;
@@ -366,18 +391,26 @@ module pds_ctx_update
     if (address_q.alloc) begin
       read_d.other = fresh_state;
       read_d.other_class = classify({24'd0, address_q.psn_offset});
+      read_d.other_high = classify_high(row_offset);
+      read_d.other_low = row_offset[CW-1:0];
       read_d.other_bit = 1'b0;
     end else if (match_update) begin
       read_d.other = update_q.state;
       read_d.other_class = classify(update_offset);
+      read_d.other_high = classify_high(update_offset);
+      read_d.other_low = update_offset[CW-1:0];
       read_d.other_bit = update_q.state.bitmap[next_position];
     end else if (match_delayed) begin
       read_d.other = delayed_q;
       read_d.other_class = classify(delayed_offset);
+      read_d.other_high = classify_high(delayed_offset);
+      read_d.other_low = delayed_offset[CW-1:0];
       read_d.other_bit = delayed_q.bitmap[next_position];
     end else begin
       read_d.other = row_state;
       read_d.other_class = classify(row_offset);
+      read_d.other_high = classify_high(row_offset);
+      read_d.other_low = row_offset[CW-1:0];
       read_d.other_bit = bitmap_read_data[next_position];
     end
 
@@ -404,16 +437,17 @@ module pds_ctx_update
 
     // Close PSN tests for a reopening on the previous event's result, taken here from
     // registers. That result holds the previous event's PSN as close PSN if the event
-    // retired it with its own close flag, and its base's close PSN otherwise.
-    if (read_q.from_update) begin
-      previous_base = update_q.state;
-    end else begin
-      previous_base = read_q.other;
-    end
+    // retired it with its own close flag, and its base's close PSN otherwise. Both bases
+    // are tested and chosen last, to keep load off the loop's own base select.
     read_d.previous_close = read_q.close & ~read_q.send & ~read_q.reclaim;
     read_d.beyond_previous_psn = beyond_psn(address_q.fresh_next_psn, read_q.psn);
-    read_d.beyond_previous_base = beyond_close(address_q.fresh_next_psn, previous_base.next_psn,
-                                               previous_base.close_held, previous_base.close_low);
+    if (read_q.from_update) begin
+      read_d.beyond_previous_base = beyond_close(address_q.fresh_next_psn, update_q.state.next_psn,
+                                                 update_q.state.close_held, update_q.state.close_low);
+    end else begin
+      read_d.beyond_previous_base = beyond_close(address_q.fresh_next_psn, read_q.other.next_psn,
+                                                 read_q.other.close_held, read_q.other.close_low);
+    end
   end
 
   pds_clock_gate u_gate_read (
@@ -633,8 +667,13 @@ module pds_ctx_update
   // REOPENING
   // An open header beyond the close PSN of a closed context is processed against a fresh
   // state instead. That result needs nothing from the loop, so only the final select
-  // joins it. The test of the close PSN starts from registers only: on the stored base
-  // here, and on the previous event's result a stage earlier.
+  // joins it. The test of the close PSN starts from registers only. On a stored base it
+  // takes the upper bits of the PSN offset from the stage before, and on the previous
+  // event's result the whole test comes from there.
+  logic [7:0]    close_offset;                           // close PSN less the base's next PSN
+  logic [CW+1:0] close_low_distance;                     // start less the close PSN, low bits and carry
+  logic          close_negative;
+  logic          close_high_zero;
   logic          beyond;
   logic          reopen;
   logic          start_ordered;
@@ -648,9 +687,28 @@ module pds_ctx_update
   logic          start_coalesce;
 
   always_comb begin
+    // The start less the close PSN is the PSN offset to the next PSN, less the header's
+    // offset and the close PSN's own offset. The low sum carries -1, 0 or 1 upwards.
+    close_offset = read_q.other.close_held ? read_q.other.close_low - read_q.other.next_psn[7:0] : 8'hFF;
+    close_low_distance = {2'b00, read_q.other_low} - {3'b000, read_q.psn_offset}
+                         - {{(CW - 6){close_offset[7]}}, close_offset};
+    case (close_low_distance[CW+1:CW])
+      2'b01: begin
+        close_negative = (read_q.other_high.negative & ~read_q.other_high.all_ones) | read_q.other_high.largest;
+        close_high_zero = read_q.other_high.all_ones;
+      end
+      2'b11: begin
+        close_negative = (read_q.other_high.negative & ~read_q.other_high.smallest) | read_q.other_high.zero;
+        close_high_zero = read_q.other_high.one;
+      end
+      default: begin
+        close_negative = read_q.other_high.negative;
+        close_high_zero = read_q.other_high.zero;
+      end
+    endcase
+
     if (~read_q.from_update) begin
-      beyond = beyond_close(read_q.start_psn, read_q.other.next_psn, read_q.other.close_held,
-                            read_q.other.close_low);
+      beyond = ~close_negative & (~close_high_zero | (close_low_distance[CW-1:0] != '0));
     end else if (update_q.retire & read_q.previous_close) begin
       beyond = read_q.beyond_previous_psn;
     end else begin
