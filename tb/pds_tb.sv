@@ -2447,6 +2447,9 @@ module pds_tb;
 
   task automatic test_refill();
     bit [47:0] refill_keys[$];
+    int reopened[$];
+    int found_at[$];
+    int sweep;
     reset_all();
     set_retain(0);
     for (int j = 0; j < 128; j++) begin
@@ -2455,14 +2458,52 @@ module pds_tb;
     end
     settle();
     cycles(300);
-    for (int j = 0; j < 8; j++) begin
-      bench.send(bench.new_key(0), rng.word(), 0, 2'd1, 1, 0);
-      bench.expect_decision(DELIVER, -1, $sformatf("refill: new key %0d after 128 closings, back to back", j));
+
+    // Each closed context takes a one-packet connection of its own in index order, so that a
+    // reopening that clears the closed bit of a later context shows in the sweep below.
+    for (int i = 0; i < 128; i++) begin
+      if (!model.contexts[0][i].valid) continue;
+      bench.send(model.contexts[0][i].key, model.contexts[0][i].close_psn + 32'd500, 0, 2'd0, 1, 1);
+      bench.expect_decision(DELIVER, i, $sformatf("refill: one-packet connection on closed context %0d", i));
     end
-    for (int j = 0; j < 16; j++) begin
-      bench.pause(40);
+    settle();
+
+    // Contexts reopened at spread indices must drop out of the reserve, and no other closed
+    // context with them. Requests find closed contexts at high indices.
+    reopened = '{20, 23, 31, 36, 40, 47, 53, 59, 61, 66, 70, 77, 80, 86, 91, 95, 99, 108, 111, 116, 118, 124, 127};
+    found_at = '{97, 104, 112, 119, 125};
+    foreach (found_at[k]) bench.request(model.contexts[0][found_at[k]].key, 0);
+    foreach (reopened[k]) begin
+      int i = reopened[k];
+      if (!model.contexts[0][i].closed) mismatch($sformatf("bench: context %0d of slice 0 is not closed", i));
+      bench.send(model.contexts[0][i].key, model.contexts[0][i].close_psn + 32'd1000 + 32'(k), 0, 2'd1, 1, 0);
+      bench.expect_decision(DELIVER, i, $sformatf("refill: reopening of closed context %0d", i));
+    end
+    settle();
+
+    // New keys until every closed context has been reclaimed, lowest first, and its index taken.
+    sweep = RESERVE;
+    for (int i = 0; i < 128; i++) if (model.contexts[0][i].valid && model.contexts[0][i].closed) sweep++;
+    // Past the reserve, keys 40 cycles apart must find an index, and those 12 cycles apart follow
+    // the reference model, which knows which reclaims they may see.
+    for (int j = 0; j < sweep; j++) begin
+      if (j >= RESERVE) bench.pause(j < 3 * RESERVE ? 40 : 11);
       bench.send(bench.new_key(0), rng.word(), 0, 2'd1, 1, 0);
-      bench.expect_decision(DELIVER, -1, $sformatf("refill: new key %0d, 40 cycles apart", 8 + j));
+      if (j < RESERVE) bench.expect_decision(DELIVER, -1, $sformatf("refill: new key %0d after 128 closings, back to back", j));
+      else if (j < 3 * RESERVE) bench.expect_decision(DELIVER, -1, $sformatf("refill: new key %0d, 40 cycles apart", j));
+    end
+    settle();
+
+    // With every index in use, one context of each pair closes, in rising order 21 cycles apart,
+    // and a new key 41 cycles after each closing must take its index.
+    for (int k = 0; k <= 64; k++) begin
+      if (k < 64) bench.request(model.contexts[0][2 * k + k % 2].key, 1);
+      bench.pause(20);
+      if (k > 0) begin
+        bench.send(bench.new_key(0), rng.word(), 0, 2'd1, 1, 0);
+        bench.expect_decision(DELIVER, 2 * k - 2 + (k - 1) % 2, $sformatf("refill: new key after the closing of context %0d", 2 * k - 2 + (k - 1) % 2));
+      end
+      drain_plans();
     end
     settle();
 
@@ -2476,10 +2517,31 @@ module pds_tb;
     check_registers();
   endtask
 
+  // A new key of the slice whose way-0 set no other key of the test uses.
+  bit [127:0] way0_taken;
+
+  function automatic bit [47:0] key_alone(int slice);
+    for (int tries = 0; tries < 20000; tries++) begin
+      bit [47:0] key = bench.new_key(slice);
+      bit [15:0] hash = key_hash(key);
+      if (!way0_taken[hash[8:2]]) begin
+        way0_taken[hash[8:2]] = 1'b1;
+        return key;
+      end
+    end
+    mismatch("bench: no key alone in its way-0 set");
+    return '0;
+  endfunction
+
   task automatic test_slot_reclaim();
     bit [47:0] family[$];
     bit [47:0] keys[$];
     bit [47:0] closing[$];
+    bit [47:0] slice0[$];
+    int stash_at[$];
+    int victims[$];
+    int member;
+    bit [15:0] family_hash;
     reset_all();
     set_retain(0);
 
@@ -2504,26 +2566,58 @@ module pds_tb;
     bench.expect_decision(DELIVER, -1, "slot: its retransmission 41 cycles later");
     settle();
 
-    // Victims in order: way 0, way 1, then the lowest context in the stash.
-    colliding_keys(bench.new_key(0), 40, family);
-    for (int j = 0; j < 34; j++) bench.send(family[j], 32'h100, 0, 2'd1, 1, 0);
+    // Slice 0 holds 128 contexts. One family of keys holds way 0 (index 0), way 1 (index 2) and
+    // the stash at spread indices, and every other context is alone in its way-0 set.
+    colliding_keys(bench.new_key(0), 43, family);
+    stash_at = '{4, 9, 13, 17, 22, 28, 33, 39, 44, 50, 55, 58, 61, 63, 65, 66, 70, 72, 77, 82, 88, 91, 93, 97,
+                 102, 106, 110, 113, 117, 120, 123, 126};
+    family_hash = key_hash(family[0]);
+    way0_taken = '0;
+    way0_taken[family_hash[8:2]] = 1'b1;
+    member = 2;
+    for (int i = 0; i < 128; i++) begin
+      bit [47:0] key;
+      if (i == 0 || i == 2) key = family[i / 2];
+      else if (member < 34 && stash_at[member - 2] == i) key = family[member++];
+      else key = key_alone(0);
+      slice0.push_back(key);
+      bench.send(key, 32'h100, 0, 2'd1, 1, 0);
+    end
     settle();
-    closing = '{family[0], family[1], family[5], family[10]};
+
+    // Ten contexts outside the family close, and the reserve takes back the eight lowest. The
+    // closed ones at 60 and 127 stay reclaimable, outside the stash.
+    closing = '{slice0[1], slice0[3], slice0[5], slice0[6], slice0[7], slice0[8], slice0[10], slice0[11],
+                slice0[60], slice0[127]};
     foreach (closing[j]) bench.request(closing[j], 1);
     drain_plans();
+    cycles(400);
+
+    // Victims in order: way 0, way 1, then the lowest closed context in the stash, at rising
+    // indices. The last refusal finds closed contexts outside the stash alone.
+    victims = '{0, 2, 13, 66, 72, 93, 102, 126};
+    foreach (victims[j]) bench.request(slice0[victims[j]], 1);
+    drain_plans();
     cycles(40);
-    for (int j = 0; j < 5; j++) begin
-      int victims[4] = '{0, 1, 5, 10};
+    for (int j = 0; j <= victims.size(); j++) begin
       bench.send(family[34 + j], 32'h300, 0, 2'd1, 1, 0);
       bench.expect_decision(TABLE_FULL, -1, $sformatf("slot: family key %0d refused", 34 + j));
       bench.pause(40);
       bench.send(family[34 + j], 32'h300, 0, 2'd1, 1, 0);
-      if (j < 4) bench.expect_decision(DELIVER, victims[j], $sformatf("slot: family key %0d after its victim's reclaim", 34 + j));
-      else bench.expect_decision(TABLE_FULL, -1, "slot: family key 38 with nothing reclaimable");
+      if (j < victims.size()) begin
+        bench.expect_decision(DELIVER, -1, $sformatf("slot: family key %0d after the reclaim of context %0d", 34 + j, victims[j]));
+        bench.send(slice0[victims[j]], 32'h101, 0, 2'd1, 0, 0);
+        bench.expect_decision(NO_CONTEXT, -1, $sformatf("slot: packet of reclaimed context %0d", victims[j]));
+      end else begin
+        bench.expect_decision(TABLE_FULL, -1, "slot: family key 42 with no closed context in its slots or the stash");
+      end
       bench.pause(4);
     end
-    bench.send(family[0], 32'h101, 0, 2'd1, 0, 0);
-    bench.expect_decision(NO_CONTEXT, -1, "slot: packet of the reclaimed way-0 key");
+    bench.send(slice0[60], 32'h101, 0, 2'd1, 0, 0);
+    bench.expect_decision(DROP_DUP, 60, "slot: closed context 60 outside the stash kept");
+    bench.send(slice0[127], 32'h101, 0, 2'd1, 0, 0);
+    bench.expect_decision(DROP_DUP, 127, "slot: closed context 127 outside the stash kept");
+    for (int i = 0; i < 128; i++) bench.send(slice0[i], 32'h102, 0, 2'd1, 0, 0);
     settle();
     check_registers();
   endtask
@@ -2531,6 +2625,10 @@ module pds_tb;
   task automatic test_retention();
     bit [47:0] early[4];
     bit [47:0] refused[4];
+    bit [47:0] closings[$];
+    bit [47:0] live_header;
+    bit [47:0] live_event;
+    int retire_at[$];
     int touched;
     int period = RETAIN_UNIT;
     reset_all();
@@ -2560,6 +2658,15 @@ module pds_tb;
     end
     drain_plans();
     touched = last_hdr_cycle;
+
+    // Slice 0 also retires contexts at spread indices, in index order, by close requests that end
+    // just before the retransmissions.
+    retire_at = '{5, 14, 27, 38, 44, 51, 60, 64, 72, 79, 86, 91, 93, 100, 102, 105, 113, 118, 121, 126};
+    foreach (retire_at[k]) closings.push_back(model.contexts[0][retire_at[k]].key);
+    live_header = model.contexts[0][3].key;
+    live_event = model.contexts[0][125].key;
+    while (cycle_count < touched + period - 100 - closings.size() - 4) @(core_tick);
+    foreach (closings[k]) bench.request(closings[k], 1);
     while (cycle_count < touched + period - 100) @(core_tick);
     for (int t = 0; t < 4; t++) begin
       bench.send(early[t], 32'd7000, 0, 2'd1, 1, 1);
@@ -2577,6 +2684,24 @@ module pds_tb;
     for (int t = 0; t < 4; t++) begin
       bench.send(refused[t], 32'd9000, 0, 2'd1, 1, 0);
       bench.expect_decision(DELIVER, -1, $sformatf("retention: new key 2T + 200 cycles after the last event, slice %0d", t));
+    end
+
+    // New keys 12 cycles apart take the other retired indices of slice 0 in index order, as the
+    // reference model follows them, while a packet and a request find live contexts before each.
+    // A found context restarts its own retention alone. Once every reclaim is surely done, the
+    // retired keys find nothing.
+    for (int k = 0; k < closings.size(); k++) begin
+      bench.send(live_header, rng.word(), 0, 2'd1, 0, 0);
+      bench.request(live_event, 0);
+      bench.event_pause(11);
+      bench.pause(10);
+      bench.send(bench.new_key(0), rng.word(), 0, 2'd1, 1, 0);
+    end
+    settle();
+    cycles(300);
+    foreach (closings[k]) begin
+      bench.send(closings[k], 32'd9000, 0, 2'd1, 0, 0);
+      bench.expect_decision(NO_CONTEXT, -1, $sformatf("retention: retired context %0d of slice 0 reclaimed", retire_at[k]));
     end
     settle();
     check_registers();
