@@ -1972,6 +1972,19 @@ module pds_tb;
       bench.request(key, 0);
     end
     settle();
+
+    // In slice 0, runs that stop at one missing PSN at every ring position 2 modulo 4: PSNs 2 to
+    // 20 ahead without the 10th, then the next PSN, then the missing one.
+    key = bench.new_key(0);
+    p = rng.word() & ~32'(window - 1);
+    bench.send(key, p, 0, 2'd1, 1, 0);
+    for (int k = 0; k < 32; k++) begin
+      for (int n = 2; n <= 20; n++) if (n != 10) bench.send(key, p + 32'(n), 0, 2'd1, 0, 0);
+      bench.send(key, p + 1, 0, 2'd1, 0, 0);
+      bench.send(key, p + 10, 0, 2'd1, 0, 0);
+      p += 20;
+    end
+    settle();
     check_registers();
   endtask
 
