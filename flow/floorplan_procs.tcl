@@ -111,6 +111,28 @@ proc strap_offset {} {
   return [microns $offset]
 }
 
+# Distance from a pin edge to the nearest M5 strap on either side (um), the
+# second rail's straps taken on both sides of the first's. A strap just
+# inside a register file's pin edge lands its vias on the supply rows among
+# the pins.
+proc strap_clearance {edge} {
+  global pdn_strap_pitch pdn_strap_width reserved_every
+  set core_x [microns [[[ord::get_db_block] getCoreArea] xMin]]
+  set first [expr {$core_x + [strap_offset]}]
+  set apart [expr {$reserved_every * [microns [lindex [track_pattern M7] 1]]}]
+  set clearance {}
+  foreach centre [list [expr {$first - $apart}] $first [expr {$first + $apart}]] {
+    set k [expr {int(floor(($edge - $centre) / $pdn_strap_pitch))}]
+    foreach step [list $k [expr {$k + 1}]] {
+      set gap [expr {abs($centre + $step * $pdn_strap_pitch - $edge) - $pdn_strap_width / 2}]
+      if {$clearance eq "" || $gap < $clearance} {
+        set clearance $gap
+      }
+    }
+  }
+  return $clearance
+}
+
 # Free M5 between a pin edge and the nearest strap on its outer side (um),
 # direction -1 looking west and 1 looking east. The two straps of a pitch
 # stand one reserved-track period apart, as the grid lays them.
@@ -478,9 +500,43 @@ proc place_top_macros {} {
   set positions [list $x [expr {$x + $step}]]
   set second_width [microns [[[$block findInst [lindex $macros 1]] getMaster] getWidth]]
   lappend positions [expr {$x + $step + $second_width + $min_channel_width + 2 * $macro_halo}]
+  # The pair moves by whole sites within half a strap pitch, and the close
+  # queue by up to eight sites more, to where an M5 track crosses each pin
+  # edge's pins at least min_pin_track_depth in and the spine's M5 straps
+  # stand furthest from the three pin edges (the west edge of the first
+  # macro, the east edges of the two mirrored ones), on either side of them.
+  set widths {}
+  foreach name $macros {
+    lappend widths [microns [[[$block findInst $name] getMaster] getWidth]]
+  }
+  set reach [expr {int(ceil($::pdn_strap_pitch / 2 / $site_width))}]
+  set best {}
+  for {set shift -$reach} {$shift <= $reach} {incr shift} {
+    for {set extra 0} {$extra <= 8} {incr extra} {
+      set moved {}
+      foreach x $positions more [list 0 0 $extra] {
+        lappend moved [expr {[microns $core_x] + (ceil(($x - [microns $core_x]) / $site_width) + $shift + $more) * $site_width}]
+      }
+      set west [lindex $moved 0]
+      set east_pair [expr {[lindex $moved 1] + [lindex $widths 1]}]
+      set east_close [expr {[lindex $moved 2] + [lindex $widths 2]}]
+      if {[pin_track_depth $west 1] < $::min_pin_track_depth || [pin_track_depth $east_pair -1] < $::min_pin_track_depth
+          || [pin_track_depth $east_close -1] < $::min_pin_track_depth} {
+        continue
+      }
+      set room [expr {min([strap_clearance $west], [strap_clearance $east_pair], [strap_clearance $east_close])}]
+      if {$best eq "" || $room > [lindex $best 0] + 1e-6} {
+        set best [list $room $moved]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no place for the top macros puts an M5 track inside every pin edge"
+  }
+  lassign $best room positions
+  puts [format "top macros from %.3f um, straps %.2f um or more from their pin edges" [lindex $positions 0] $room]
   foreach name $macros orient $orients x $positions {
     set master [[$block findInst $name] getMaster]
-    set x [expr {[microns $core_x] + ceil(($x - [microns $core_x]) / $site_width) * $site_width}]
     set y [macro_origin_below $master $top_edge]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [$block findInst $name] setPlacementStatus FIRM

@@ -82,9 +82,10 @@ proc clear_reserved_tracks {} {
 # stacks under one M8 strap share one track. In the spine, whose M6 carries
 # the nets that cross it, only one M8 strap of a net in spine_stack_every
 # keeps its stacks, except over a register file, whose current the M5 straps
-# cannot carry far. There one in the master's own count keeps them.
+# cannot carry far. There one in the master's own count keeps them, and
+# none in the halo, where the router reaches the macro's pins.
 proc thin_spine_stacks {} {
-  global block_master pdn_macro_masters macro_halo spine_stack_every register_file_stack_every
+  global block_master pdn_macro_masters spine_stack_every register_file_stack_every
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set middle [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -101,9 +102,8 @@ proc thin_spine_stacks {} {
         set north_bottom [expr {min($north_bottom, [$box yMin])}]
       }
     } elseif {$master in $pdn_macro_masters} {
-      set halo [dbu $macro_halo]
-      lappend kept_areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [dict get $register_file_stack_every $master]]
+      lappend kept_areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [dict get $register_file_stack_every $master]]
     }
   }
   set removed 0

@@ -29,6 +29,9 @@ set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 set macro_halo 2.0
 set block_halo 2.0
 set min_channel_width 14.0
+# An M5 track crosses the register files' edge pins at least this far in
+# (um), so the router can drop onto them.
+set min_pin_track_depth 0.030
 
 # PINS
 # West and east carry the same slot plan, so each payload bit crosses the
@@ -78,9 +81,10 @@ set pdn_upper_pitch 3.2
 set pdn_stack_rows 2
 set pdn_block_stack_rows 3
 # In the spine only one M8 strap of a net in four keeps its stacks to M5,
-# and over the register files one in the master's count here.
+# and over the register files one in the master's count here. The
+# acknowledgment queue's two macros lie under the spine's most crowded M6.
 set spine_stack_every 4
-set register_file_stack_every {fakeregfile_64x64 1 fakeregfile_128x64 1}
+set register_file_stack_every {fakeregfile_64x64 1 fakeregfile_128x64 2}
 
 # PLACEMENT
 # Timing-driven placement weights nets only and leaves the netlist to the
