@@ -58,6 +58,14 @@ proc is_sync_first_stage {inst domain} {
       return 1
     }
   }
+  return [from_other_clock $inst $domain]
+}
+
+proc from_other_clock {inst domain} {
+  set net [iterm_net $inst D]
+  if {$net eq "NULL"} {
+    return 0
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
@@ -247,15 +255,22 @@ proc clear_chain_end {order domain} {
   if {![is_sync_first_stage $last $domain] && ![string match *first_stage* [$last getName]]} {
     return $order
   }
-  for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
-    set inst [lindex $order $k]
-    if {[is_sync_first_stage $inst $domain] || [string match *first_stage* [$inst getName]]} {
-      continue
+  # A flop fed straight from an input port may end it when no other can, as
+  # in a chain of the payload's first stage.
+  foreach strict {1 0} {
+    for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
+      set inst [lindex $order $k]
+      if {[string match *first_stage* [$inst getName]] || [from_other_clock $inst $domain]} {
+        continue
+      }
+      if {$strict && [is_sync_first_stage $inst $domain]} {
+        continue
+      }
+      if {$k > 0 && [string match *first_stage* [[lindex $order [expr {$k - 1}]] getName]]} {
+        continue
+      }
+      return [concat [lreplace $order $k $k] [list $inst]]
     }
-    if {$k > 0 && [string match *first_stage* [[lindex $order [expr {$k - 1}]] getName]]} {
-      continue
-    }
-    return [concat [lreplace $order $k $k] [list $inst]]
   }
   error "no flop of the chain may end it"
 }
