@@ -2641,7 +2641,9 @@ module pds_tb;
     bit [47:0] closings[$];
     bit [47:0] live_header;
     bit [47:0] live_event;
+    bit [47:0] others[4][$];
     int retire_at[$];
+    int others_at[4][$];
     int touched;
     int period = RETAIN_UNIT;
     reset_all();
@@ -2673,13 +2675,21 @@ module pds_tb;
     touched = last_hdr_cycle;
 
     // Slice 0 also retires contexts at spread indices, in index order, by close requests that end
-    // just before the retransmissions.
+    // just before the retransmissions. The other slices retire eight each by their next PSN with
+    // the close flag, in the same cycles.
     retire_at = '{5, 14, 27, 38, 44, 51, 60, 64, 72, 79, 86, 91, 93, 100, 102, 105, 113, 118, 121, 126};
+    others_at[1] = '{9, 30, 47, 74, 88, 101, 115, 122};
+    others_at[2] = '{12, 33, 50, 67, 81, 94, 108, 119};
+    others_at[3] = '{7, 20, 41, 58, 71, 89, 103, 117};
     foreach (retire_at[k]) closings.push_back(model.contexts[0][retire_at[k]].key);
+    for (int t = 1; t < 4; t++) foreach (others_at[t][k]) others[t].push_back(model.contexts[t][others_at[t][k]].key);
     live_header = model.contexts[0][3].key;
     live_event = model.contexts[0][125].key;
     while (cycle_count < touched + period - 100 - closings.size() - 4) @(core_tick);
     foreach (closings[k]) bench.request(closings[k], 1);
+    for (int k = 0; k < 8; k++) begin
+      for (int t = 1; t < 4; t++) bench.send(others[t][k], bench.next_psn(others[t][k]), 0, 2'd1, 0, 1);
+    end
     while (cycle_count < touched + period - 100) @(core_tick);
     for (int t = 0; t < 4; t++) begin
       bench.send(early[t], 32'd7000, 0, 2'd1, 1, 1);
@@ -2709,12 +2719,22 @@ module pds_tb;
       bench.event_pause(11);
       bench.pause(10);
       bench.send(bench.new_key(0), rng.word(), 0, 2'd1, 1, 0);
+      for (int t = 1; t < 4 && k < 8; t++) begin
+        bench.send(model.contexts[t][3].key, rng.word(), 0, 2'd1, 0, 0);
+        bench.send(bench.new_key(t), rng.word(), 0, 2'd1, 1, 0);
+      end
     end
     settle();
     cycles(300);
     foreach (closings[k]) begin
       bench.send(closings[k], 32'd9000, 0, 2'd1, 0, 0);
       bench.expect_decision(NO_CONTEXT, -1, $sformatf("retention: retired context %0d of slice 0 reclaimed", retire_at[k]));
+    end
+    for (int t = 1; t < 4; t++) begin
+      foreach (others[t][k]) begin
+        bench.send(others[t][k], 32'd9000, 0, 2'd1, 0, 0);
+        bench.expect_decision(NO_CONTEXT, -1, $sformatf("retention: retired context %0d of slice %0d reclaimed", others_at[t][k], t));
+      end
     end
     settle();
     check_registers();
