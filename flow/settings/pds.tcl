@@ -81,10 +81,9 @@ set pdn_upper_pitch 3.2
 set pdn_stack_rows 2
 set pdn_block_stack_rows 3
 # In the spine only one M8 strap of a net in four keeps its stacks to M5,
-# and over the register files one in the master's count here. The
-# acknowledgment queue's two macros lie under the spine's most crowded M6.
+# and over the register files one in the master's count here.
 set spine_stack_every 4
-set register_file_stack_every {fakeregfile_64x64 1 fakeregfile_128x64 2}
+set register_file_stack_every {fakeregfile_64x64 1 fakeregfile_128x64 1}
 
 # PLACEMENT
 # Timing-driven placement weights nets only and leaves the netlist to the
