@@ -4,7 +4,7 @@ from pathlib import Path
 
 STAGES = ("final", "route", "cts", "place", "gplace")
 ROUTED_STAGES = ("final", "route")
-TREE_STAGES = ("final", "route", "cts")
+TREE_STAGES = ("eco", "final", "route", "cts")
 
 
 class CannotRun(Exception):
