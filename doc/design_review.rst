@@ -154,9 +154,10 @@ and adds rows here.
      - The split is 0.5% in each slice and 2.0% at the top, and each bump is
        given to sign-off as points over its pad.
      - run: sign-off's static IR check at both levels
-     - slice passes at 0.20% (whole sign-off of the slice at RTL freeze);
-       the top fails at 12.4% on VDD and 9.7% on VSS, worst at the spine's
-       register files, so the top's grid is still open
+     - slice passes at 0.20% and the top at 1.78% on VDD and 1.65% on VSS
+       (whole sign-off of both levels, run 08), after the top's grid was
+       rebuilt; run 07's grid dropped 12.4% at the spine's register files
+       through one-cut via stacks
    * - R10
      - With a synchronizer of plain flops, ``rst_core_n`` falling 0.2 ns
        before an edge with ``hdr_valid`` and ``hdr_ready`` high lets the
@@ -210,8 +211,10 @@ are numbered S1 to S6 in the review's order.
      - ``test=reclaim``, case reuse: close at PSN 109, reopen at 5000, the
        next PSNs at each distance, a start PSN 2\ :sup:`31` ahead, and a
        context closed by a close request
-     - failed on the old design (every reopen gave ``DROP_DUP``); see the
-       status in ``runs/runs.rst``, run 08
+     - failed on the old design (every reopen gave ``DROP_DUP``); the first
+       new design failed twice (a header right behind a reopening, and a
+       start PSN 2\ :sup:`31` ahead), both mended in the update stage;
+       passes on the design signed off in run 08
    * - S2
      - With ``ack_ready`` high and coalescing at 1, a header to one slice and
        an acknowledgment request to another each cycle bring two records a

@@ -1,8 +1,8 @@
 PDS engine integration notes
 ============================
 
-The PDS engine is delivered as one hard block (``pds``) on ASAP7, 381.72 x
-236.25 um as routed, with four hardened context slices (178.2 x 69.39 um
+The PDS engine is delivered as one hard block (``pds``) on ASAP7, 378.02 x
+240.57 um as routed, with four hardened context slices (176.42 x 71.55 um
 each) and 27 register files inside. It routes signals on M1 to M7 and
 carries its supplies up to M9. The ports, fields, registers and outcomes are
 specified in the PDS engine interface, and the floorplan, clocks and budgets
@@ -97,8 +97,8 @@ chip's bumps must match. The block's static IR drop is signed off with these
 sites as sources, each as points over its pad area, at 1.5 mW per register
 file. The block takes 2.5% of the supply from bump to cell (0.5% in a slice
 and 2.0% at the top), so drop upstream of the bumps is the chip's own. The
-slice measures 0.20%. The top measures 12.4% on VDD and 9.7% on VSS, worst
-at the spine's register files, and its grid is still being mended.
+slice measures 0.20%, and the top 1.78% on VDD and 1.65% on VSS, worst at
+the close queue's register file.
 
 Scan
 ----

@@ -579,8 +579,9 @@ Every flop outside the reset synchronizers is an RVT scan flop of the SDFH
 family. SDFHx1 has only an inverted output, so a chain inverts at some
 stages, and the shift simulation allows for it. Chains stay within one clock
 and hold at most 400 flops each. They are stitched by location after the
-first global placement. The reset synchronizers are off the chains, and no
-chain ends on the first stage of a ``pds_sync``.
+first global placement. The reset synchronizers are off the chains, the
+second stage of every ``pds_sync`` follows its first stage on its chain, and
+no chain ends on a first stage.
 
 The chain counts are set in the package (``SLICE_SCAN_CHAINS`` and the top's
 counts for each clock) and give the width N of ``scan_in`` and ``scan_out``.
@@ -592,15 +593,16 @@ the last flop of a chain drives its port in both modes.
 
 The counts below are those of the routed netlists, as the project's scan
 check traces them (``scripts/check_scan.py`` on ``build/pds_slice/final`` and
-``build/pds/final``). The top's four reset synchronizer flops are not counted.
+``build/pds/eco``, run 08). The top's four reset synchronizer flops are not
+counted.
 
 ============= ============ ===== ====== ===============
 Level         Clock        Flops Chains Flops a chain
 ============= ============ ===== ====== ===============
-``pds_slice`` ``clk_core`` 6,386 16     386 to 400
-``pds``       ``clk_core`` 3,433 12     276 to 287
+``pds_slice`` ``clk_core`` 6,005 16     365 to 376
+``pds``       ``clk_core`` 3,476 12     286 to 290
 ``pds``       ``clk_mac``  2,112 6      352
-``pds``       ``clk_reg``  36    1      36
+``pds``       ``clk_reg``  77    1      77
 ============= ============ ===== ====== ===============
 
 N is therefore 83 at the top, of which the slices' chains take 64. The same
@@ -641,10 +643,13 @@ again from measured area.
   slice's edges. The flow picks the height, in whole rows, that brings the
   die nearest 1.6:1, and the width follows from the core area.
 
-This gives a slice of 178.2 x 69.39 um with a core of 11,835 um2, at 52.8%
-with the growth above. The routed slice is at 52.5% (4,468 um2 of cells,
-54 um2 of taps and 1,685 um2 of macros), by the project's utilization check
-on ``build/pds_slice/final``.
+This gave a slice of 178.2 x 69.39 um with a core of 11,835 um2. The
+context rules of the second review (retention, reopening and the two kinds
+of reclaim) brought the slice to 24,592 cells at synthesis, and the same
+derivation now gives 176.42 x 71.55 um with a core of 12,092 um2. The routed
+slice is at 51.7% (4,515 um2 of cells, 54 um2 of taps and 1,685 um2 of
+macros), by the project's utilization check on ``build/pds_slice/final``
+in run 08.
 
 The six macros stand upright along the outer long edge in back-to-back pairs
 (R0 then MY), in pipeline order from west to east (hash, state, bitmap), so
@@ -655,8 +660,8 @@ order the spine needs them. Signals and supplies stay on M1 to M5.
 Top
 ~~~
 
-The die is 381.72 x 236.25 um (1.62:1). The slices sit at the four corners,
-about 6 um from the die edges, with a vertical channel of 11.88 um between
+The die is 378.02 x 240.57 um (1.57:1). The slices sit at the four corners,
+about 6 um from the die edges, with a vertical channel of 11.74 um between
 the west and east slices and a spine of 85.05 um. The gaps come out at 6.72
 and 6.21 um once the slice origins are put on the M5 and reserved M7 pitch.
 The north slices are placed R0 and the south slices MX, so every slice faces
@@ -777,6 +782,9 @@ Liberty power) through the stacks over its own footprint. The first grid had
 M8 straps 25.6 um apart and one-cut stacks (28 ohm each), and dropped 12.4%
 at the close queue's register file. The stacks, not the straps, carried the
 drop, which is why the first guesses at the M5 straps showed nothing.
+
+The whole sign-off of run 08 measured 1.78% on VDD and 1.65% on VSS at the
+top, worst at the register files, and 0.20% in the slice.
 
 Every stack takes its M6 track, and stacks under one M8 strap share one
 track, so the spine, whose M6 carries the nets that cross it, keeps the
@@ -909,7 +917,9 @@ bits, so its base goes up to W/8 - 4 (12 for 128, 4 for 64).
 W was to be set to whichever of 64 and 128 brings a slice nearest 22,000
 cells at synthesis. The slice's synthesis gives 22,390 cells at 128, and
 19,321 at 64 (the same synthesis run with the package's value set to 64).
-W stays at 128, 390 cells above the estimate against 2,679 below it.
+W stays at 128, 390 cells above the estimate against 2,679 below it. The
+later context rules of the second review add about 2,200 cells (24,592 at
+128 in run 08).
 
 What the models check
 ---------------------

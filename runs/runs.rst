@@ -23,6 +23,8 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 06  Whole sign-off (FAIL)        top     41a8111   +42.8 0      +2.7     n/a   0                381.72 x 236.25
 07  Whole sign-off (PASS)        slice   f27dd4e   +29.5 0      +8.8     39    0                178.2 x 69.39
 07  Whole sign-off (FAIL, ir)    top     5e8ff1a   +10.2 0      +3.1     215   0                381.72 x 236.25
+08  Whole sign-off (PASS)        slice   108a06a   +49.1 0      +6.6     156   0                176.42 x 71.55
+08  Whole sign-off (PASS)        top     108a06a   +37.7 0      +6.4     814   0                378.02 x 240.57
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 Each run that decided something has a record beside this table:
@@ -35,3 +37,5 @@ Each run that decided something has a record beside this table:
 - 06, First whole sign-off of both levels: the gate-level reset fault and
   the workload's register clock.
 - 07, Sign-off of both levels at RTL freeze.
+- 08, The second review's cases, the top's new power grid, and sign-off of
+  both levels.
