@@ -45,6 +45,7 @@ module pds_ack_build
   // R[i] is the bit of PSN C + 1 + i, which sits at ring position C + 1 + i.
   logic [W-1:0]     received;
   logic [W-1:0]     received_q;
+  logic [W+31:0]    received_padded;
   logic [W-1:0]     rotated;
   logic [W-1:0]     step;
   logic [GROUPS-1:0] group_any;
@@ -105,6 +106,9 @@ module pds_ack_build
   end
 
   // EDGE 8 TO 9: SELECTIVE FIELD
-  assign build_sack = received_q[8*build_sack_base +: 32];
+  // The base never passes LAST_BASE, but the select is four bits wide, so the
+  // field is cut from a copy padded with zeros past the window's end.
+  assign received_padded = {32'd0, received_q};
+  assign build_sack = received_padded[8*build_sack_base +: 32];
 
 endmodule
