@@ -25,6 +25,15 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.sv"]
 
+# SLICE BENCH
+# The slice's counters at its own pins. In the top the counter write strobe
+# never meets a reset of one edge, so only this bench shows that the reset
+# wins over a write in the same cycle.
+[[extra_bench]]
+top = "pds_slice_counter_tb"
+files = ["tb/pds_slice_counter_tb.sv"]
+plusargs = ["+test=slice_counters"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

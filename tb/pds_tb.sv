@@ -2401,6 +2401,105 @@ module pds_tb;
     check_registers();
   endtask
 
+  // A context is created in its own index a few cycles behind the reclaim that freed it. All
+  // contexts are open, so each close request makes the reserve reclaim that context at once.
+  task automatic test_reclaim_create();
+    bit [47:0] fresh[$];
+    int created = 0;
+    reset_all();
+    set_retain(0);
+    for (int s = 0; s < 4; s++) for (int i = 0; i < 128; i++) set_claimed[s][i] = 0;
+    for (int j = 0; j < 128; j++) bench.send(key_with_free_slot(0), 32'h1000, 0, 2'd1, 1, 0);
+    settle();
+    for (int round = 0; round < 4; round++) begin
+      int victim = 3 + 17 * round;
+      bit [47:0] victim_key = model.contexts[0][victim].key;
+      fresh.delete();
+      for (int j = 0; j < 12; j++) fresh.push_back(bench.new_key(0));
+      bench.request(victim_key, 1);
+      bench.pause(2 + round);
+      foreach (fresh[j]) bench.send(fresh[j], 32'h2000 + j, 0, 2'd1, 1, 0);
+      foreach (fresh[j]) bench.send(fresh[j], 32'h2001 + j, 0, 2'd1, 0, 0);
+      settle();
+      foreach (fresh[j]) if (pdc_of(fresh[j]) == victim) created++;
+      expect_equal($sformatf("create: key of reclaimed context %0d without a context", victim), pdc_of(victim_key), -1);
+    end
+    if (created == 0) mismatch("bench: no context was created in a reclaimed index");
+    check_registers();
+  endtask
+
+  // EVERY INDEX OF EVERY SLICE
+  // A closed context is reclaimable from its second retention tick on, for good. The tested
+  // indices close just after a write of RETAIN has restarted the period, so that they share
+  // their ticks, and are reclaimed between their fourth and sixth ticks. Indices 8 to 127 are
+  // tested first, with 0 to 7 free, and then 0 to 7, with 8 to 15 free.
+  task automatic close_context(int slice, int index);
+    bench.send(model.contexts[slice][index].key, bench.next_psn(model.contexts[slice][index].key), 0, 2'd1, 0, 1);
+  endtask
+
+  task automatic sweep_ages(int first, int last, int spare);
+    int restart;
+    for (int i = spare; i < spare + 8; i++) for (int t = 0; t < 4; t++) close_context(t, i);
+    settle();
+    cycles(2 * RETAIN_UNIT + 8 * (RETIRE_LAG + RECLAIM_BOUND) + 100);
+    for (int t = 0; t < 4; t++) begin
+      if (model.free_indices(t) != 8) mismatch($sformatf("bench: sweep expects 8 free indices in slice %0d", t));
+    end
+    set_retain(1);
+    restart = cycle_count;
+    for (int i = first; i <= last; i++) for (int t = 0; t < 4; t++) close_context(t, i);
+    drain_plans();
+    if (cycle_count > restart + RETAIN_UNIT - 50) mismatch("bench: sweep closings outlast one period");
+    while (cycle_count < restart + 4 * RETAIN_UNIT + 50) @(core_tick);
+    for (int j = 0; j < last - first + 9; j++) begin
+      for (int t = 0; t < 4; t++) bench.send(bench.new_key(t), rng.word(), 0, 2'd1, 1, 0);
+      bench.pause(10);
+    end
+    drain_plans();
+    if (cycle_count > restart + 6 * RETAIN_UNIT - 50) mismatch("bench: sweep reclaims outlast two periods");
+    settle();
+    for (int t = 0; t < 4; t++) begin
+      for (int i = first; i <= last; i++) begin
+        if (!model.contexts[t][i].valid || model.contexts[t][i].closed) mismatch($sformatf("bench: index %0d of slice %0d not taken again", i, t));
+      end
+    end
+  endtask
+
+  task automatic test_sweep();
+    reset_all();
+    set_retain(1);
+    for (int s = 0; s < 4; s++) for (int i = 0; i < 128; i++) set_claimed[s][i] = 0;
+    for (int j = 0; j < 128; j++) begin
+      for (int t = 0; t < 4; t++) bench.send(key_with_free_slot(t), 32'h100 + j, 0, 2'd1, 1, 0);
+    end
+    settle();
+    for (int t = 0; t < 4; t++) begin
+      if (model.live_contexts(t) != 128) mismatch($sformatf("bench: sweep opened %0d contexts in slice %0d", model.live_contexts(t), t));
+    end
+    sweep_ages(8, 127, 0);
+    sweep_ages(0, 7, 8);
+
+    // Every context closes by its next PSN and reopens within the period, so none is reclaimed.
+    for (int i = 0; i < 128; i++) for (int t = 0; t < 4; t++) close_context(t, i);
+    settle();
+    for (int i = 0; i < 128; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        bench.send(model.contexts[t][i].key, model.contexts[t][i].cumulative + 32'd100, 0, 2'd1, 1, 0);
+        bench.expect_decision(DELIVER, 128 * t + i, $sformatf("sweep: reopening of context %0d of slice %0d", i, t));
+      end
+    end
+    settle();
+    cycles(2 * RETAIN_UNIT + 100);
+    for (int i = 0; i < 128; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        bench.send(model.contexts[t][i].key, bench.next_psn(model.contexts[t][i].key), 0, 2'd1, 0, 0);
+        bench.expect_decision(DELIVER, 128 * t + i, $sformatf("sweep: reopened context %0d of slice %0d after 2T", i, t));
+      end
+    end
+    settle();
+    check_registers();
+  endtask
+
   task automatic test_ack_pairs();
     bit [47:0] header_keys[4];
     bit [47:0] event_keys[4];
@@ -2876,11 +2975,15 @@ module pds_tb;
       "slot_reclaim": test_slot_reclaim();
       "retention": test_retention();
       "reset_reg_write": test_reset_reg_write();
+      "reclaim_create": test_reclaim_create();
+      "sweep": test_sweep();
       "reclaim": begin
         test_refill();
         test_slot_reclaim();
         test_retention();
         test_reuse();
+        test_reclaim_create();
+        test_sweep();
       end
       default: mismatch($sformatf("unknown run %s", name));
     endcase
