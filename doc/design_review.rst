@@ -286,3 +286,66 @@ are numbered S1 to S6 in the review's order.
        to zero or to another register as it falls
      - failed on the old design (11 of 43 writes landed wrong); passes on
        the new one (0 of 43)
+
+Review of the parts built after the plan
+----------------------------------------
+
+Four parts that the design added beyond the plan had no review of their own:
+the acknowledgment and close merge skids with the queue space rules, the
+dispatch rule that pairs an event with a header, the reclaim accounting of
+the free list, and the state-row layout with its forwarding. A review read
+them against the interface and the specification, and ran the bench's runs
+in a scratch copy with monitors added for skid depth, reclaim outcomes and
+forwarding sources (the monitors are not kept). It found no lost, reordered
+or doubly allocated record or index. The rows below are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 16 18
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - T1
+     - With ``ack_ready`` low, a close record can reach its port while its
+       final acknowledgment still waits in the acknowledgment merge skid.
+       The interface said the record leaves no earlier than the
+       acknowledgment enters the queue.
+     - wording
+     - The interface now counts the skid as part of the queue, as
+       ``STATUS`` already does.
+     - reasoning; skid depth in ``test=ack_space`` reached 8 of 8
+     - interface changed; design unchanged
+   * - T2
+     - With ``RETAIN_TIME`` = 0, a reclaim goes ahead although its context
+       was found after the choice, when the find lies more than four
+       lookups ahead of the reclaim. The interface said such a reclaim is
+       dropped; the specification, the RTL and the reference model drop it
+       only for a find among the four lookups ahead.
+     - wording
+     - The interface now gives the narrower rule. With retention on, any
+       find makes the context young again, so the reclaim is dropped.
+     - a directed run in the scratch copy: finds 1 to 4 headers after the
+       choice let the reclaim go ahead, 5 to 8 stopped it
+     - interface changed; design unchanged
+   * - T3
+     - The specification said reclaims take part in forwarding with an
+       invalid row. In the RTL they never match, since a reclaim never marks
+       its index found.
+     - wording
+     - Safe as built: within three slots behind a reclaim only a creation
+       can name the index, and it starts from a fresh row. The
+       specification now says so.
+     - ``test=reclaim``, case reclaim_create
+     - specification changed; design unchanged
+   * - T4
+     - No run created a context in an index within three slots behind the
+       reclaim that freed it, a case the specification names.
+     - coverage
+     - New case in the bench.
+     - ``test=reclaim``, case reclaim_create: four close requests on a full
+       slice, each followed 2 to 5 cycles later by twelve new keys
+     - passes; the case requires at least one such creation

@@ -175,7 +175,10 @@ Port                Dir   Width  Description
 =================== ===== ====== ==============================================
 
 One close record is posted at each retirement, no earlier than the final
-acknowledgment of the same context enters the acknowledgment queue.
+acknowledgment of the same context enters the acknowledgment queue. The
+queue includes its merge skid, which ``STATUS`` counts with it, so with
+``ack_ready`` held low a close record can leave while its final
+acknowledgment still waits in the skid.
 Records leave in retirement order, two in one cycle ordered by slice number.
 No record is ever dropped.
 
@@ -360,9 +363,12 @@ A refusal for want of an index is served by the reserve. A slot refusal goes
 ahead of the reserve, and one slot refusal waits at a time, so a later one
 is not remembered and its retransmission asks again. A slice has at most one
 reclaim in flight. A reclaim takes a cycle in which the slice receives no
-event, and the top gives it one within 8 cycles. A reclaim whose context has
-been found by an event or reopened since it was chosen is dropped and not
-counted.
+event, and the top gives it one within 8 cycles. A reclaim is checked again
+when it reaches its context, and is dropped and not counted if the context
+has been reopened since it was chosen or is no longer reclaimable. With
+``RETAIN_TIME`` above 0, any event that found the context since the choice
+makes it so. With ``RETAIN_TIME`` = 0 only an event among the four just
+ahead of the reclaim stops it.
 
 With no other open packet to that slice in between, a header with the same
 key accepted 32 or more cycles after a slot refusal finds its slot free, if a

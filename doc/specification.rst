@@ -167,8 +167,9 @@ macros. All but the
 first are chosen in the address stage, between edges 5 and 6, and the read
 register holds the chosen row. Whether the event one ahead has the same
 context is decided there too, and the update stage then takes that event's
-result straight from the update register. Reclaims take part like events,
-with an invalid row as their new state.
+result straight from the update register. Reclaims take no part, since
+their index is never marked found. Within three slots behind a reclaim only a
+creation can name its index, and a creation starts from a fresh row.
 
 A creation ignores both the macro read and forwarding and starts from a fresh
 row. The index it takes can have been freed by a reclaim one or two cycles
@@ -553,7 +554,10 @@ while the clock runs. The payload stages have no reset.
   has 550 ps to bring the copy to the slices' pins. After release
   ``pds_slice_init`` writes every hash and state row invalid, one address a
   cycle in 128 cycles, and fills the free list. ``hdr_ready`` and
-  ``evt_ready`` stay low until all four slices report ``init_done``.
+  ``evt_ready`` stay low until all four slices report ``init_done``. In a
+  slice the reset wins over a counter write at the same edge. The top never
+  drives the write strobe into a reset of one edge, so a bench of the slice
+  alone (``tb/pds_slice_counter_tb.sv``) checks that rule.
 - ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port. The
   synchronizer output only gates ``reg_ack`` and ``reg_rdata``. The port's
   registers take their synchronous reset from a copy that passes the
