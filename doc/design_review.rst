@@ -349,3 +349,20 @@ or doubly allocated record or index. The rows below are what it found.
      - ``test=reclaim``, case reclaim_create: four close requests on a full
        slice, each followed 2 to 5 cycles later by twelve new keys
      - passes; the case requires at least one such creation
+   * - T5
+     - Found by the protocol model. The second packet of a connection arrives
+       first and creates the context without moving C; a close request
+       retires it with P = C. The late first packet has start PSN C + 1,
+       beyond P, so it reopened the context and was delivered after the
+       close. In unordered mode the early packet's retransmission was then
+       delivered a second time.
+     - serious
+     - A close request on a context whose C has not moved since its start
+       takes P = C + 1 for the reopening test. The state row carries one
+       more bit, set when C moves.
+     - ``test=reclaim``, case reuse: the case in ordered and unordered mode,
+       with a new connection at the next start PSN, and a close request
+       after a delivery
+     - failed on the old design (the late first packet and the resent PSN
+       were delivered); passes on the new one
+

@@ -291,7 +291,10 @@ left, exactly as if the slice handled one event at a time. Then:
    C = S - 1, an empty bitmap, no close PSN and a coalescing count of zero.
    It is no longer closed, ``OPENED`` counts it, and the header is processed
    against it as below. A context closed by a close request without a close
-   PSN takes P = C.
+   PSN takes P = C, or P = C + 1 if C has not moved since the context was
+   created or reopened. C + 1 is then the closed connection's own start PSN,
+   so its late first packets and retransmissions stay duplicates. A source
+   starts a new connection beyond every PSN that the old one sent.
 3. With d = ``hdr_psn`` - C - 1 and the context's mode (the header's mode
    field is used only at creation):
 

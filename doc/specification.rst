@@ -356,8 +356,9 @@ close PSN held                                       57              1
 mode                                                 59:58           2
 closed                                               60              1
 valid                                                61              1
+C has moved since the start                          62              1
 source key                                           111:64          48
-spare, written as zero                               63:62, 127:112  18
+spare, written as zero                               63, 127:112     17
 ==================================================== =============== ====
 
 The source key is kept so that any event, a send event or a late duplicate,

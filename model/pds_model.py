@@ -173,6 +173,7 @@ class Context:
     cumulative: int = 0
     close_psn: int = 0
     close_held: bool = False
+    advanced: bool = False      # cumulative PSN moved since the start
     coalesce_count: int = 0
     bitmap: int = 0             # ring, bit (psn mod window)
     closed: bool = False
@@ -292,6 +293,7 @@ class Slice:
         context.bitmap = 0
         context.close_psn = 0
         context.close_held = False
+        context.advanced = False
         context.coalesce_count = 0
         context.closed = False
         self.count("OPENED")
@@ -301,9 +303,10 @@ class Slice:
         context.bitmap = 0
         context.age = 0
         # A close request without a close PSN ends the connection at the cumulative PSN, which a
-        # reopening header's start PSN must then pass.
+        # reopening header's start PSN must then pass. While the cumulative PSN has not moved, the
+        # start PSN itself must be passed, so that a late first packet stays a duplicate.
         if not context.close_held:
-            context.close_psn = context.cumulative
+            context.close_psn = context.cumulative if context.advanced else (context.cumulative + 1) & PSN_MASK
         self.table.close(index)
         self.count("RETIRED")
         return CloseRecord(src_addr=context.key >> 16, src_pdc=context.key & 0xFFFF,
@@ -315,6 +318,7 @@ class Slice:
         while (context.bitmap >> ((context.cumulative + 1) % window)) & 1:
             context.cumulative = (context.cumulative + 1) & PSN_MASK
             context.bitmap &= ~(1 << (context.cumulative % window))
+            context.advanced = True
         context.coalesce_count += 1
 
     def header(self, key, set0, set1, psn, psn_offset, mode, open_flag, close_flag,

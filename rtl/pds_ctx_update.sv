@@ -72,6 +72,7 @@ module pds_ctx_update
     logic [31:0]  next_psn;                              // cumulative PSN plus one
     logic         close_held;
     logic [7:0]   close_low;                             // close PSN modulo 256
+    logic         advanced;                              // next PSN moved since the start
     logic [7:0]   count;
     logic [47:0]  key;
     logic [8:0]   location;
@@ -237,12 +238,23 @@ module pds_ctx_update
   // Whether a start PSN lies beyond the close PSN of a closed context. The close PSN is
   // within 128 of the next PSN and keeps only its low byte in the row, so it is rebuilt
   // from that offset and compared over all 32 bits. Without a close PSN the cumulative
-  // PSN counts.
+  // PSN counts, or the next PSN while it has not moved since the start: the start PSN of
+  // the closed connection itself is then not beyond, so its late first packets stay
+  // duplicates.
+  function automatic logic [7:0] close_offset_of(input logic [31:0] next_psn, input logic close_held,
+                                                 input logic [7:0] close_low, input logic advanced);
+    if (close_held) begin
+      return close_low - next_psn[7:0];
+    end
+    return advanced ? 8'hFF : 8'h00;
+  endfunction
+
   function automatic logic beyond_close(input logic [31:0] start, input logic [31:0] next_psn,
-                                        input logic close_held, input logic [7:0] close_low);
+                                        input logic close_held, input logic [7:0] close_low,
+                                        input logic advanced);
     logic [7:0]  close_offset;                           // close PSN less the next PSN, -128 to 127
     logic [31:0] distance;                               // start less the close PSN
-    close_offset = close_held ? close_low - next_psn[7:0] : 8'hFF;
+    close_offset = close_offset_of(next_psn, close_held, close_low, advanced);
     distance = start - next_psn - {{24{close_offset[7]}}, close_offset};
     return ~distance[31] & (distance != '0);
   endfunction
@@ -344,6 +356,7 @@ module pds_ctx_update
     row_state.count = state_read_data[47:40];
     row_state.location = state_read_data[56:48];
     row_state.close_held = state_read_data[57];
+    row_state.advanced = state_read_data[62];
     row_state.mode = state_read_data[59:58];
     row_state.closed = state_read_data[60];
     row_state.key = state_read_data[111:64];
@@ -354,6 +367,7 @@ module pds_ctx_update
     fresh_state.next_psn = address_q.fresh_next_psn;
     fresh_state.close_held = 1'b0;
     fresh_state.close_low = '0;
+    fresh_state.advanced = 1'b0;
     fresh_state.count = '0;
     fresh_state.key = address_q.key;
     fresh_state.location = address_q.location;
@@ -443,10 +457,12 @@ module pds_ctx_update
     read_d.beyond_previous_psn = beyond_psn(address_q.fresh_next_psn, read_q.psn);
     if (read_q.from_update) begin
       read_d.beyond_previous_base = beyond_close(address_q.fresh_next_psn, update_q.state.next_psn,
-                                                 update_q.state.close_held, update_q.state.close_low);
+                                                 update_q.state.close_held, update_q.state.close_low,
+                                                 update_q.state.advanced);
     end else begin
       read_d.beyond_previous_base = beyond_close(address_q.fresh_next_psn, read_q.other.next_psn,
-                                                 read_q.other.close_held, read_q.other.close_low);
+                                                 read_q.other.close_held, read_q.other.close_low,
+                                                 read_q.other.advanced);
     end
   end
 
@@ -600,6 +616,7 @@ module pds_ctx_update
     // New state
     update_kept.state = base;
     update_kept.state.closed = base.closed | retire_close_psn | retire_request;
+    update_kept.state.advanced = base.advanced | deliver_next;
     if (deliver_next) begin
       update_kept.state.bitmap = base.bitmap & ~run_mask;
       update_kept.state.next_psn = {wraps ? read_q.psn_high_next : read_q.psn[31:LW], run_end};
@@ -689,7 +706,8 @@ module pds_ctx_update
   always_comb begin
     // The start less the close PSN is the PSN offset to the next PSN, less the header's
     // offset and the close PSN's own offset. The low sum carries -1, 0 or 1 upwards.
-    close_offset = read_q.other.close_held ? read_q.other.close_low - read_q.other.next_psn[7:0] : 8'hFF;
+    close_offset = close_offset_of(read_q.other.next_psn, read_q.other.close_held, read_q.other.close_low,
+                                   read_q.other.advanced);
     close_low_distance = {2'b00, read_q.other_low} - {3'b000, read_q.psn_offset}
                          - {{(CW - 6){close_offset[7]}}, close_offset};
     case (close_low_distance[CW+1:CW])
@@ -739,6 +757,7 @@ module pds_ctx_update
     update_reopened.state.bitmap = start_deliver_later ? position_mark : '0;
     update_reopened.state.close_held = start_deliver & read_q.close;
     update_reopened.state.close_low = (start_deliver & read_q.close) ? read_q.psn[7:0] : 8'd0;
+    update_reopened.state.advanced = start_deliver_next;
     update_reopened.state.count = (start_gap | start_coalesce) ? 8'd0 : {7'd0, start_deliver};
 
     update_reopened.ack = start_retire | start_gap | start_coalesce;
@@ -810,7 +829,7 @@ module pds_ctx_update
 
   assign state_write_enable = update_valid & (update_found | update_q.reclaim);
   assign state_write_address = update_q.index;
-  assign state_write_data = update_q.reclaim ? '0 : {16'd0, update_q.state.key, 2'd0, 1'b1, update_q.state.closed,
+  assign state_write_data = update_q.reclaim ? '0 : {16'd0, update_q.state.key, 1'b0, update_q.state.advanced, 1'b1, update_q.state.closed,
                                                      update_q.state.mode, update_q.state.close_held,
                                                      update_q.state.location, update_q.state.count,
                                                      update_q.state.close_low, update_q.state.next_psn};

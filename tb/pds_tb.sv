@@ -2398,6 +2398,36 @@ module pds_tb;
     bench.send(key, 32'd61, 0, 2'd2, 0, 0);
     bench.expect_decision(DROP_DUP, -1, "reuse: packet after a close request on the reopened context");
     settle();
+
+    // A close request before the cumulative PSN moves: the connection's own late first packet
+    // and retransmissions stay duplicates, and only a start PSN past the old start reopens.
+    // After a close request that follows a delivery, the next PSN reopens.
+    for (int mode = 0; mode < 2; mode++) begin
+      key = bench.new_key(2 * mode);
+      bench.send(key, 32'd1001, 1, 2'(mode), 1, 0);
+      bench.expect_decision(mode == 0 ? DROP_ORDER : DELIVER, -1, $sformatf("reuse: PSN 1001 first, mode %0d", mode));
+      drain_plans();
+      cycles(12);
+      bench.request(key, 1);
+      drain_plans();
+      cycles(12);
+      bench.send(key, 32'd1000, 0, 2'(mode), 1, 0);
+      bench.expect_decision(DROP_DUP, -1, $sformatf("reuse: late first PSN 1000 after an early close request, mode %0d", mode));
+      bench.send(key, 32'd1001, 1, 2'(mode), 1, 0);
+      bench.expect_decision(DROP_DUP, -1, $sformatf("reuse: PSN 1001 again after an early close request, mode %0d", mode));
+      bench.send(key, 32'd1002, 0, 2'(mode), 1, 0);
+      bench.expect_decision(DELIVER, -1, $sformatf("reuse: new connection at 1002 after an early close request, mode %0d", mode));
+    end
+    key = bench.new_key(3);
+    bench.send(key, 32'd1000, 0, 2'd1, 1, 0);
+    drain_plans();
+    cycles(12);
+    bench.request(key, 1);
+    drain_plans();
+    cycles(12);
+    bench.send(key, 32'd1001, 0, 2'd1, 1, 0);
+    bench.expect_decision(DELIVER, -1, "reuse: new connection at 1001 after a close request at cumulative PSN 1000");
+    settle();
     check_registers();
   endtask
 

@@ -310,6 +310,7 @@ package pds_tb_pkg;
     bit [31:0] cumulative;
     bit [31:0] close_psn;
     bit close_held;
+    bit advanced;                 // cumulative PSN moved since the start
     int unsigned count;
     bit [47:0] key;
     int touched;                  // acceptance edge of its retirement or of the last event that found it
@@ -698,17 +699,19 @@ package pds_tb_pkg;
       decision.pdc = {slice[1:0], index[6:0]};
       if (hit) touch(slice, index, cycle);
 
-      // A start PSN beyond the close PSN (the cumulative PSN without one) reopens in place.
+      // A start PSN beyond the close PSN reopens in place. Without a close PSN the cumulative
+      // PSN counts, or the start PSN itself while the cumulative PSN has not moved.
       if (hit && contexts[slice][index].closed && h.open_flag) begin
         bit [31:0] start = h.psn - 32'(h.psn_offset);
         bit [31:0] close_psn = contexts[slice][index].close_held ? contexts[slice][index].close_psn
-                                                                 : contexts[slice][index].cumulative;
+                               : contexts[slice][index].cumulative + (contexts[slice][index].advanced ? 0 : 1);
         if (int'(start - close_psn) > 0) begin
           contexts[slice][index].closed = 0;
           contexts[slice][index].mode = h.mode;
           contexts[slice][index].cumulative = start - 1;
           contexts[slice][index].close_psn = 0;
           contexts[slice][index].close_held = 0;
+          contexts[slice][index].advanced = 0;
           contexts[slice][index].count = 0;
           bitmaps[slice][index] = '0;
           counters[slice][COUNTER_OPENED]++;
@@ -760,6 +763,7 @@ package pds_tb_pkg;
           if (!bitmaps[slice][index][next_psn % window]) break;
           bitmaps[slice][index][next_psn % window] = 1'b0;
           contexts[slice][index].cumulative = next_psn;
+          contexts[slice][index].advanced = 1;
         end
         contexts[slice][index].count++;
         if (h.close_flag) begin

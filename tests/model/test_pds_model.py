@@ -429,6 +429,17 @@ def test_reopen_after_close_request_passes_cumulative_psn():
     assert open_header(model, KEY, psn=1002).code == DELIVER
 
 
+
+@pytest.mark.parametrize("mode, first", [(ORDERED, DROP_ORDER), (UNORDERED, DELIVER)])
+def test_close_request_before_the_cumulative_psn_moves(mode, first):
+    model = PdsModel()
+    assert open_header(model, KEY, psn=1001, offset=1, mode=mode).code == first
+    model.event(*source(KEY), CLOSE_REQUEST)
+    assert open_header(model, KEY, psn=1000, mode=mode).code == DROP_DUP
+    assert open_header(model, KEY, psn=1001, offset=1, mode=mode).code == DROP_DUP
+    assert open_header(model, KEY, psn=1002, mode=mode).code == DELIVER
+
+
 # RETENTION
 
 def test_retain_register():
