@@ -576,6 +576,22 @@ proc place_at_slot {port edge slot} {
   place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
 }
 
+# A clock pin sits on one of its trunk layers, so that its trunk leaves the pin
+# there. From slot k, the first such slot in the given direction (1 or -1), or
+# with 0 the nearest one either way.
+proc trunk_slot {slots k direction} {
+  set steps [expr {$direction == 0 ? [list 0 -1 1] : [list $direction]}]
+  for {set distance 0} {$distance < [llength $slots]} {incr distance} {
+    foreach sign $steps {
+      set j [expr {$k + $sign * $distance}]
+      if {$j >= 0 && $j < [llength $slots] && [lindex $slots $j 1] in $::clock_pin_layers} {
+        return $j
+      }
+    }
+  }
+  error "no pin slot on [join $::clock_pin_layers { or }] from slot $k"
+}
+
 proc place_top_pins {} {
   global spine_pin_layers edge_pin_layers west_groups east_groups north_groups
   global south_west_groups south_east_groups clock_port pin_corner_keepout
@@ -605,6 +621,9 @@ proc place_top_pins {} {
   foreach {side head payload} [list left $west_head $west_payload right $east_head $east_payload] {
     set k $start
     foreach port $head {
+      if {$port in $::clock_ports} {
+        set k [trunk_slot $slots $k 1]
+      }
       place_at_slot $port $side [lindex $slots $k]
       incr k
     }
@@ -635,9 +654,13 @@ proc place_top_pins {} {
   # South: the register port west of the clock, resets and scan east of it.
   set south_west [port_order [lsearch -all -inline -regexp $ports [join $south_west_groups |]] $south_west_groups]
   set south_east [port_order [lsearch -all -inline -regexp $ports [join $south_east_groups |]] $south_east_groups]
+  set middle [trunk_slot $slots $middle 0]
   place_at_slot $clock_port bottom [lindex $slots $middle]
   set k [expr {$middle - 1}]
   foreach port [lreverse $south_west] {
+    if {$port in $::clock_ports} {
+      set k [trunk_slot $slots $k -1]
+    }
     place_at_slot $port bottom [lindex $slots $k]
     incr k -1
   }

@@ -44,6 +44,7 @@ set north_groups {{^evt_} {^ack_} {^cls_}}
 set south_west_groups {{^reg_} {^clk_reg$} {^rst_reg_n$}}
 set south_east_groups {{^rst_core_n$} {^scan_en$} {^scan_(in|out)}}
 set clock_port clk_core
+set clock_pin_layers {M6 M7}
 set pin_corner_keepout 2.0
 
 # RESERVED TRACKS
