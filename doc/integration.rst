@@ -1,8 +1,8 @@
 PDS engine integration notes
 ============================
 
-The PDS engine is delivered as one hard block (``pds``) on ASAP7, 378.02 x
-240.57 um as routed, with four hardened context slices (176.42 x 71.55 um
+The PDS engine is delivered as one hard block (``pds``) on ASAP7, 378.13 x
+240.57 um as routed, with four hardened context slices (176.53 x 71.55 um
 each) and 27 register files inside. It routes signals on M1 to M7 and
 carries its supplies up to M9. The ports, fields, registers and outcomes are
 specified in the PDS engine interface, and the floorplan, clocks and budgets

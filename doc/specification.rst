@@ -598,13 +598,13 @@ the last flop of a chain drives its port in both modes.
 
 The counts below are those of the routed netlists, as the project's scan
 check traces them (``scripts/check_scan.py`` on ``build/pds_slice/final`` and
-``build/pds/eco``, run 08). The top's four reset synchronizer flops are not
+``build/pds/eco``, run 09). The top's four reset synchronizer flops are not
 counted.
 
 ============= ============ ===== ====== ===============
 Level         Clock        Flops Chains Flops a chain
 ============= ============ ===== ====== ===============
-``pds_slice`` ``clk_core`` 6,005 16     365 to 376
+``pds_slice`` ``clk_core`` 6,007 16     367 to 376
 ``pds``       ``clk_core`` 3,476 12     286 to 290
 ``pds``       ``clk_mac``  2,112 6      352
 ``pds``       ``clk_reg``  77    1      77
@@ -650,11 +650,11 @@ again from measured area.
 
 This gave a slice of 178.2 x 69.39 um with a core of 11,835 um2. The
 context rules of the second review (retention, reopening and the two kinds
-of reclaim) brought the slice to 24,592 cells at synthesis, and the same
-derivation now gives 176.42 x 71.55 um with a core of 12,092 um2. The routed
-slice is at 51.7% (4,515 um2 of cells, 54 um2 of taps and 1,685 um2 of
-macros), by the project's utilization check on ``build/pds_slice/final``
-in run 08.
+of reclaim) and the close-request rule of T5 brought the slice to 24,747
+cells at synthesis, and the same derivation now gives 176.53 x 71.55 um with
+a core of 12,099 um2. The routed slice is at 51.7% (4,517 um2 of cells,
+54 um2 of taps and 1,685 um2 of macros), by the project's utilization check
+on ``build/pds_slice/final`` in run 09.
 
 The six macros stand upright along the outer long edge in back-to-back pairs
 (R0 then MY), in pipeline order from west to east (hash, state, bitmap), so
@@ -665,8 +665,8 @@ order the spine needs them. Signals and supplies stay on M1 to M5.
 Top
 ~~~
 
-The die is 378.02 x 240.57 um (1.57:1). The slices sit at the four corners,
-about 6 um from the die edges, with a vertical channel of 11.74 um between
+The die is 378.13 x 240.57 um (1.57:1). The slices sit at the four corners,
+about 6 um from the die edges, with a vertical channel of 11.63 um between
 the west and east slices and a spine of 85.05 um. The gaps come out at 6.72
 and 6.21 um once the slice origins are put on the M5 and reserved M7 pitch.
 The north slices are placed R0 and the south slices MX, so every slice faces
@@ -788,7 +788,7 @@ M8 straps 25.6 um apart and one-cut stacks (28 ohm each), and dropped 12.4%
 at the close queue's register file. The stacks, not the straps, carried the
 drop, which is why the first guesses at the M5 straps showed nothing.
 
-The whole sign-off of run 08 measured 1.78% on VDD and 1.65% on VSS at the
+The whole sign-off of run 09 measured 1.78% on VDD and 1.65% on VSS at the
 top, worst at the register files, and 0.20% in the slice.
 
 Every stack takes its M6 track, and stacks under one M8 strap share one
@@ -923,8 +923,8 @@ W was to be set to whichever of 64 and 128 brings a slice nearest 22,000
 cells at synthesis. The slice's synthesis gives 22,390 cells at 128, and
 19,321 at 64 (the same synthesis run with the package's value set to 64).
 W stays at 128, 390 cells above the estimate against 2,679 below it. The
-later context rules of the second review add about 2,200 cells (24,592 at
-128 in run 08).
+later context rules of the second review add about 2,350 cells (24,747 at
+128 in run 09).
 
 What the models check
 ---------------------

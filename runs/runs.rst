@@ -25,6 +25,8 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 07  Whole sign-off (FAIL, ir)    top     5e8ff1a   +10.2 0      +3.1     215   0                381.72 x 236.25
 08  Whole sign-off (PASS)        slice   108a06a   +49.1 0      +6.6     156   0                176.42 x 71.55
 08  Whole sign-off (PASS)        top     108a06a   +37.7 0      +6.4     814   0                378.02 x 240.57
+09  Whole sign-off (PASS)        slice   7ae9f56   +29.3 0      +5.9     147   0                176.53 x 71.55
+09  Whole sign-off (PASS)        top     30dfedc   +74.5 0      +1.5     588   0                378.13 x 240.57
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 Each run that decided something has a record beside this table:
@@ -39,3 +41,6 @@ Each run that decided something has a record beside this table:
 - 07, Sign-off of both levels at RTL freeze.
 - 08, The second review's cases, the top's new power grid, and sign-off of
   both levels.
+- 09, Tests for the three surviving mutants, the review of the parts built
+  after the plan, the early close request found by the protocol model, and
+  sign-off of both levels.
