@@ -293,8 +293,15 @@ left, exactly as if the slice handled one event at a time. Then:
    against it as below. A context closed by a close request without a close
    PSN takes P = C, or P = C + 1 if C has not moved since the context was
    created or reopened. C + 1 is then the closed connection's own start PSN,
-   so its late first packets and retransmissions stay duplicates. A source
-   starts a new connection beyond every PSN that the old one sent.
+   so its late first packets and retransmissions stay duplicates.
+
+   A source starts a new connection on an identifier at least two beyond the
+   last PSN that the old one sent, so that one PSN stays unused between
+   them. It ignores an acknowledgment whose PSN is below its start PSN less
+   1, and a ``FINAL`` one at or below the old connection's last PSN, as late
+   answers to the old connection. Without the unused PSN, a close request on
+   the new connection before its first PSN arrives gives a ``FINAL`` at the
+   old connection's last PSN, which the source cannot tell from a late one.
 3. With d = ``hdr_psn`` - C - 1 and the context's mode (the header's mode
    field is used only at creation):
 

@@ -936,50 +936,40 @@ outside CI, and ``make model-mutant`` runs their deliberate faults, each of
 which must give a counterexample.
 
 The message-level model takes one source key against one slice. The source
-sends a connection through a fabric that loses, duplicates and reorders
-packets and acknowledgments within a bounded number in flight. It checks that
-a connection gets exactly one context, that the cumulative PSN and bitmap
-equal a sequential reference, that a complete connection is delivered exactly
-once, that no acknowledgment covers a PSN not accepted, and that the
-connection always makes progress. It leaves out a second key, PSN wrap, the
-width of the selective field and back-pressure inside the block (no record
-is dropped there, so only fabric loss is modeled).
+sends up to two connections on the key through a fabric that loses,
+duplicates and reorders packets and acknowledgments within a bounded number
+in flight, and a closed context is either reopened in place or reclaimed
+once its retention has run out. It checks that a connection gets exactly one
+context, that the cumulative PSN and bitmap equal a sequential reference,
+that every PSN is delivered at most once and a complete connection exactly
+once, that no acknowledgment covers a PSN not accepted, and that the last
+connection can always finish. It leaves out a second key, PSN wrap, the
+width of the selective field, time itself and back-pressure inside the block
+(no record is dropped there, so only fabric loss is modeled).
 
 The pipeline model runs the slice cycle by cycle from the input register to
 the second delayed copy of the update register, with both hash ways, the
-stash, the free and closed lists and the state rows. Each event is also
-handed at the input register to a sequential reference with tables of its
-own. The decision and new state row must equal the reference's at the update
-register, the tables must be equal whenever the pipeline is empty, and a key
-never has two contexts. It leaves out acknowledgments, close records, the
-coalescing count, the stages after edge 8, initialization and reset. Each
-connection starts at PSN 1 with the open flag on PSN 1 only, and send events
-are close requests only, in a run of their own.
+stash, the free list, the closed bits with their two-bit ages, the reclaim
+candidates, slot refusals, the reserve and the state rows. A retention tick
+may come at any edge. Each event is also handed to a sequential reference
+with tables of its own, which takes the slice's choice of each reclaim and
+checks that the rules allow it. The decision and new state row must equal
+the reference's at the update register, the tables must be equal whenever
+the pipeline is empty, a key never has two contexts, no reclaim takes a
+retained or open context, and one reclaim at most is in flight. It leaves
+out acknowledgments, close records, the coalescing count, the stages after
+edge 8, initialization, reset and the top's 8-cycle bound for the empty
+cycle.
 
 Deadlock is checked as a progress property: from every state, a state can be
 reached in which the connection has finished, or the pipeline is empty and no
-reclaim is owed. The figures below are from a ``make model`` run on 4 threads,
-which took about 10 minutes with compilation. ``make model-mutant`` caught all
-seven faults in 3 minutes 18 seconds.
-
-================= ================================================= ========= =====
-Run               Size                                                 States Time
-================= ================================================= ========= =====
-protocol_w2       window 2, PSNs 1 to 3, 2 packets and 2               70,401 3 s
-                  acknowledgments in flight
-protocol_w3       window 3, PSNs 1 to 4, 3 packets and 2              725,496 72 s
-                  acknowledgments in flight
-pipeline_reclaim  3 keys, 2 contexts, 2 sets a way, 1 stash entry,  3,226,063 75 s
-                  window 2, PSNs 1 to 2, 6 events
-pipeline_stash    as pipeline_reclaim with 3 contexts               3,408,634 73 s
-pipeline_close    2 contexts, close requests, 5 events              3,050,061 53 s
-pipeline_window   2 contexts, PSNs 1 to 3, 5 events                 2,532,120 39 s
-pipeline_progress 2 contexts, 5 events, progress property             692,937 57 s
-================= ================================================= ========= =====
-
-The protocol model at window 4 did not finish in 300 s, so the protocol is
-checked at windows 2 and 3. The pipeline model proves progress at 5 events
-only, since the proof takes about five times as long as the search.
+reclaim is owed, and a key refused while a closed context could serve it can
+get a context on a later retry. The 19 runs of ``make model``, with a
+twentieth that is now a fault of the source rules, took 28 minutes on 4
+threads with compilation and pass, and ``make model-mutant`` caught all 19
+faults, each with an error. The runs, their sizes and the faults are
+listed in "Murphi models of the receive protocol and the slice pipeline"
+(``model/murphi``).
 
 The models forced these decisions, which the sections above carry.
 
@@ -1007,17 +997,24 @@ The models forced these decisions, which the sections above carry.
   less 1 even when it is itself dropped (``DROP_ORDER`` or ``DROP_WINDOW``),
   since every packet sent before the first acknowledgment carries the open
   flag and any of them can arrive first.
+- A close request on a context whose C has not moved since its start takes
+  C + 1 as the close PSN for reopening, since otherwise the connection's own
+  late first packet reopens it (interface, Header processing, rule 2). The
+  state row carries a bit for it.
+- A source leaves one PSN unused between two connections on an identifier,
+  since a close request on the new connection before its first PSN arrives
+  otherwise gives a ``FINAL`` at the old connection's last PSN, which the
+  source cannot tell from a late one.
+- A find restarts a closed context's retention, and a reclaim is judged again
+  at its lookup against the closed bit, the age and the four lookups ahead.
 
-The pipeline model counts reclaim requests at the lookup stage, without a
-limit, against closed contexts retired by events that entered the slice five
-or more cycles earlier. A refusal one to four cycles after the only
-retirement there asks for no reclaim. The RTL counts refusals at the update
-stage instead, where every earlier retirement is visible, and owes a reclaim
-only while the closed contexts outnumber the reclaims owed, which bounds the
-count. The model has not been rerun with that rule.
+The pipeline model now follows the RTL's free list register by register,
+with the reclaim candidates, slot refusals and the reserve, in place of the
+earlier count of reclaim requests at the lookup stage.
 
-Each counterexample became a test case in ``tests/cases/`` that the bench
-runs (``test=cases``): the open pair at distance 3, a duplicate open five
-cycles after an open and close, a reopen right after a reclaim, the reclaim
-visibility rule above, a close request followed by late packets, a late
-packet after a reclaim, and a sender beyond the window.
+Each early counterexample became a test case in ``tests/cases/`` that the
+bench runs (``test=cases``): the open pair at distance 3, a duplicate open
+five cycles after an open and close, a reopen right after a reclaim, the
+reclaim visibility rule of the first models, a close request followed by late
+packets, a late packet after a reclaim, and a sender beyond the window. The
+early close request is a directed case of ``test=reclaim`` (case reuse).

@@ -10,23 +10,47 @@ MURPHI_LIMIT   := 300
 # VARIANTS
 # name, model, constants
 MURPHI_CHECKS := \
-  protocol_w2:pds_protocol:WINDOW=2,PACKETS=3,SELECTIVE_CODES=2 \
-  protocol_w3:pds_protocol: \
-  pipeline_reclaim:pds_pipeline:EVENTS=6 \
-  pipeline_stash:pds_pipeline:EVENTS=6,CONTEXTS=3 \
+  protocol_w2:pds_protocol:WINDOW=2,PACKETS=3,SELECTIVE_CODES=2,CLOSE_REQUESTS=2 \
+  protocol_w3:pds_protocol:CLOSE_REQUESTS=2 \
+  protocol_early_close:pds_protocol:WINDOW=2,PACKETS=3,SELECTIVE_CODES=2 \
+  protocol_early_close_gap:pds_protocol:WINDOW=2,PACKETS=3,SELECTIVE_CODES=2,NEXT=2,SKIP=1 \
+  pipeline_reclaim:pds_pipeline:EVENTS=6,RETAIN=0 \
+  pipeline_retain:pds_pipeline:EVENTS=5 \
+  pipeline_stash:pds_pipeline:EVENTS=6,CONTEXTS=3,RETAIN=0 \
+  pipeline_refusal:pds_pipeline:EVENTS=5,CONTEXTS=3,STASH=0 \
+  pipeline_refusal_stash:pds_pipeline:EVENTS=5,KEYS=4,CONTEXTS=4,SETS=1,RETAIN=0 \
+  pipeline_reserve:pds_pipeline:EVENTS=5,CONTEXTS=3,STASH=0,RESERVE=2 \
   pipeline_close:pds_pipeline:EVENTS=5,SEND_EVENTS=1 \
+  pipeline_early_close:pds_pipeline:EVENTS=4,SEND_EVENTS=1,OPENS=2 \
+  pipeline_early_reopen:pds_pipeline:EVENTS=4,SEND_EVENTS=1,OPENS=2,REUSE=1 \
   pipeline_window:pds_pipeline:EVENTS=5,PSNS=3 \
-  pipeline_progress:pds_pipeline:EVENTS=5,PROGRESS=1
+  pipeline_reopen:pds_pipeline:EVENTS=4,PSNS=1,REUSE=2 \
+  pipeline_reopen_off:pds_pipeline:EVENTS=5,PSNS=1,REUSE=2,RETAIN=0 \
+  pipeline_reopen_close:pds_pipeline:EVENTS=4,PSNS=1,REUSE=1 \
+  pipeline_progress:pds_pipeline:EVENTS=4,PROGRESS=1 \
+  pipeline_progress_refusal:pds_pipeline:EVENTS=4,CONTEXTS=3,STASH=0,PROGRESS=1
 
 # Each mutant must be caught with an error, not a timeout.
 MURPHI_MUTANTS := \
-  protocol_retire_deletes_hash:pds_protocol:MUTANT=1 \
-  protocol_early_reclaim:pds_protocol:MUTANT=2 \
-  protocol_wide_sender:pds_protocol:MUTANT=3 \
-  pipeline_no_d2_forwarding:pds_pipeline:EVENTS=6,MUTANT=1 \
-  pipeline_no_d1_compare:pds_pipeline:EVENTS=6,MUTANT=2 \
-  pipeline_reclaim_not_compared:pds_pipeline:EVENTS=6,MUTANT=3 \
-  pipeline_create_forwards:pds_pipeline:EVENTS=6,MUTANT=4
+  protocol_retire_deletes_hash:pds_protocol:WINDOW=2,PACKETS=3,SELECTIVE_CODES=2,CLOSE_REQUESTS=2,MUTANT=1 \
+  protocol_reclaim_retained:pds_protocol:WINDOW=2,PACKETS=3,SELECTIVE_CODES=2,CLOSE_REQUESTS=2,MUTANT=2 \
+  protocol_wide_sender:pds_protocol:WINDOW=2,PACKETS=3,SELECTIVE_CODES=2,CLOSE_REQUESTS=2,MUTANT=3 \
+  protocol_reopen_any:pds_protocol:WINDOW=2,PACKETS=3,SELECTIVE_CODES=2,CLOSE_REQUESTS=2,MUTANT=4 \
+  protocol_close_unmoved:pds_protocol:WINDOW=2,PACKETS=3,SELECTIVE_CODES=2,MUTANT=5 \
+  protocol_no_gap:pds_protocol:WINDOW=2,PACKETS=3,SELECTIVE_CODES=2,NEXT=2 \
+  pipeline_no_d2_forwarding:pds_pipeline:EVENTS=6,RETAIN=0,MUTANT=1 \
+  pipeline_no_d1_compare:pds_pipeline:EVENTS=6,RETAIN=0,MUTANT=2 \
+  pipeline_reclaim_not_compared:pds_pipeline:EVENTS=6,RETAIN=0,MUTANT=3 \
+  pipeline_create_forwards:pds_pipeline:EVENTS=6,RETAIN=0,MUTANT=4 \
+  pipeline_reopen_any:pds_pipeline:EVENTS=5,MUTANT=5 \
+  pipeline_reopen_stays_closed:pds_pipeline:EVENTS=5,PSNS=1,REUSE=2,MUTANT=6 \
+  pipeline_reclaim_young:pds_pipeline:EVENTS=5,MUTANT=7 \
+  pipeline_find_keeps_age:pds_pipeline:EVENTS=5,MUTANT=8 \
+  pipeline_recheck_blind:pds_pipeline:EVENTS=5,MUTANT=9 \
+  pipeline_refusal_open_holder:pds_pipeline:EVENTS=4,CONTEXTS=3,STASH=0,PROGRESS=1,MUTANT=10 \
+  pipeline_two_reclaims:pds_pipeline:EVENTS=5,MUTANT=11 \
+  pipeline_no_reserve:pds_pipeline:EVENTS=4,PROGRESS=1,MUTANT=12 \
+  pipeline_close_unmoved:pds_pipeline:EVENTS=4,SEND_EVENTS=1,OPENS=2,MUTANT=13
 
 murphi_field = $(word $(2),$(subst :, ,$(1)) -)
 murphi_name  = $(call murphi_field,$(1),1)
@@ -55,7 +79,7 @@ murphi_run_check = { timeout $(MURPHI_LIMIT) ./$(1) > run.log 2>&1; status=$$$$?
     echo "$(1): FAILED (exit $$$$status), see $(MURPHI_BUILD)/$(1)/run.log" >&2; exit 1; fi
 
 murphi_run_mutant = { timeout $(MURPHI_LIMIT) ./$(1) > run.log 2>&1; status=$$$$?; }; \
-  grep -m 1 -A 2 'error trace for' run.log | tail -n 1 | sed 's/^\s*/$(1): caught: /'; \
+  { grep -m 1 -A 2 'error trace for' run.log | tail -n 1; grep -m 1 'liveness property' run.log; } | head -n 1 | sed 's/^\s*/$(1): caught: /'; \
   if [ $$$$status -ne 1 ] || ! grep -q 'error(s) found' run.log; then \
     echo "$(1): NOT CAUGHT (exit $$$$status), see $(MURPHI_BUILD)/$(1)/run.log" >&2; exit 1; fi
 

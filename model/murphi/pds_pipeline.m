@@ -1,10 +1,14 @@
 -- LEFT OUT
--- Each key's connection starts at PSN 1, PSN 1 alone carries the open flag and
--- PSN PSNS the close flag, and the mode is fixed by key (0 ordered, 1
--- unordered, 2 idempotent). Send-side events are close requests, and only when
--- SEND_EVENTS is 1. Acknowledgments, close records, the coalescing count, the
--- output stages (edges 9 to 11), initialization and reset are not modeled. At
--- most EVENTS headers and events enter one run, with idle cycles unbounded.
+-- A key's first connection runs over PSNs 1 to PSNS and its second, when
+-- REUSE is above 0, over the next REUSE PSNs. The first OPENS PSNs of a
+-- connection carry the open flag and only its last the close flag, and the
+-- mode is fixed by key (0 ordered, 1 unordered, 2 idempotent).
+-- Send-side events are close requests, and only when SEND_EVENTS is 1.
+-- Acknowledgments, close records, the coalescing count, the output stages
+-- (edges 9 to 11), initialization and reset are not modeled. At most EVENTS
+-- headers and events enter one run, with idle cycles unbounded. The
+-- retention age is the slice's own count of ticks, and a tick may fall at
+-- any edge, so the spacing of RETAIN_TIME is not modeled.
 
 const
   KEYS : 3;
@@ -12,24 +16,42 @@ const
   SETS : 2;                     -- per hash way
   STASH : 1;
   WINDOW : 2;                   -- BITMAP_WINDOW
-  PSNS : 2;
+  PSNS : 2;                     -- first connection of each key
+  REUSE : 0;                    -- PSNs of a second connection on the same key, 0 none
+  OPENS : 1;                    -- PSNs at the start of a connection with the open flag, 1 or 2
   EVENTS : 5;
   SEND_EVENTS : 0;
-  REQUESTS : EVENTS;            -- reclaim requests held, never saturates
-  PROGRESS : 0;                 -- 1 proves the progress property, at about five times the run time
-  VISIBLE_AGE : 5;              -- cycles from a retiring event's I2 to its closed-list entry being seen at L4
-  MUTANT : 0;                   -- 0 correct; 1 no forwarding from D2; 2 no pending compare against D1; 3 lookup ignores pending reclaims; 4 creation takes a forwarded row of its index
+  RESERVE : 1;                  -- free indices below which the slice reclaims
+  RETAIN : 1;                   -- 0 retention off, 1 ticks at any edge
+  PROGRESS : 0;                 -- 1 proves the progress properties, at about five times the run time
+  MUTANT : 0;                   -- 0 correct; 1 to 13 below
+
+-- MUTANTS
+--  1 no forwarding from D2
+--  2 no pending compare against D1
+--  3 lookup ignores pending reclaims
+--  4 creation takes a forwarded row of its index
+--  5 reopen without checking the close PSN
+--  6 reopening leaves the context on the closed list
+--  7 reclaim ignores the retention age
+--  8 a lookup that finds a closed context leaves its age
+--  9 reclaim recheck ignores the four lookups ahead of it
+-- 10 slot refusal names its way-0 holder even when that one is open
+-- 11 a reclaim is chosen while another is in flight
+-- 12 no reserve refill
+-- 13 a close request takes P = C even if C never moved
 
 type
   key_t : 0..KEYS-1;
   index_t : 0..CONTEXTS-1;
   victim_t : 0..CONTEXTS;       -- CONTEXTS: none
+  waiting_t : 0..KEYS;          -- KEYS: none
   set_t : 0..SETS-1;
   place_t : 0..2*SETS+STASH-1;  -- way 0 sets, way 1 sets, stash entries
-  psn_t : 1..PSNS;
-  cumulative_t : 0..PSNS;
-  slot_t : 0..WINDOW-1;
-  age_t : 0..VISIBLE_AGE;
+  psn_t : 1..PSNS+REUSE;
+  cumulative_t : 0..PSNS+REUSE;
+  connection_t : 1..2;
+  age_t : 0..2;
   mode_t : enum { ORDERED, UNORDERED, IDEMPOTENT };
   decision_t : enum { DELIVER, DELIVER_DUP, DROP_DUP, DROP_ORDER, DROP_WINDOW, NO_CONTEXT, TABLE_FULL };
   kind_t : enum { EMPTY, HEADER, CLOSE_REQUEST, RECLAIM };
@@ -45,13 +67,11 @@ type
     valid : boolean;
     closed : boolean;
     cumulative : cumulative_t;  -- C, every PSN up to it received
-    close_held : boolean;       -- close PSN is PSNS
-    bitmap : array [slot_t] of boolean;
-  end;
-
-  home_t : record
-    place : place_t;
-    key : key_t;
+    advanced : boolean;         -- C moved since creation or reopening
+    close_held : boolean;
+    close_psn : cumulative_t;   -- 0 unless held
+    bitmap : array [0..WINDOW-1] of boolean;
+    connection : connection_t;  -- not in the RTL row, used by the checks only
   end;
 
   stage_t : record
@@ -60,15 +80,18 @@ type
     psn : psn_t;
     way0 : entry_t;             -- hash read data, H3 only
     way1 : entry_t;
-    outcome : outcome_t;
+    outcome : outcome_t;        -- a reclaim: HIT goes ahead, REFUSE is dropped
     decision : decision_t;
     index : index_t;
     place : place_t;
+    slot_full : boolean;        -- L4 only
+    holder0 : victim_t;
+    holder1 : victim_t;
     row : row_t;                -- read data at S5 and R6, new row from U7
     retire : boolean;
-    expect : decision_t;        -- reference, until U7
+    reopen : boolean;
+    expect : decision_t;        -- reference, from L4 to U7
     expect_row : row_t;
-    expect_victim : victim_t;
   end;
 
   pipe_t : record
@@ -86,22 +109,38 @@ type
     slots : array [place_t] of entry_t;
     rows : array [index_t] of row_t;
     free : array [index_t] of boolean;
-    home : array [index_t] of home_t;
-    closed_count : 0..CONTEXTS;
-    closed : array [index_t] of index_t;      -- oldest first
-    closed_age : array [index_t] of age_t;    -- reference only
-    requests : 0..REQUESTS;
+    home : array [index_t] of place_t;
+    age : array [index_t] of age_t;     -- 0 unless closed
+  end;
+
+  -- free list registers of the slice
+  reclaim_t : record
+    closed : array [index_t] of boolean;
+    candidate : victim_t;       -- lowest reclaimable, a cycle old
+    stash_candidate : victim_t; -- lowest reclaimable in the stash, a cycle old
+    refusal : boolean;
+    holder0 : victim_t;
+    holder1 : victim_t;
+    request : boolean;
+    flight : boolean;
+    settle : boolean;
+    target : index_t;
+    from_refusal : boolean;
   end;
 
 var
   pipe : pipe_t;
   slice : tables_t;
+  free_list : reclaim_t;
   reference : tables_t;
+  delivered : array [key_t] of array [psn_t] of boolean;   -- since the key's last reclaim
+  waiting : waiting_t;          -- refused key owed a context, progress runs only
+  waiting_psn : psn_t;
   budget : 0..EVENTS;
 
 -- KEYS TO SLOTS
--- Every key shares its way-0 slot; keys 1 and 2 also share their way-1 slot,
--- so a third live key goes to the stash.
+-- Every key shares its way-0 slot; keys 1 and up also share their way-1
+-- slot, so a third live key goes to the stash.
 
 function set_of(k : key_t; way : 0..1) : set_t;
 begin
@@ -131,20 +170,45 @@ begin
   return IDEMPOTENT;
 end;
 
+-- CONNECTIONS
+
+function connection_of(p : psn_t) : connection_t;
+begin
+  return (p <= PSNS ? 1 : 2);
+end;
+
+function start_of(p : psn_t) : psn_t;
+begin
+  return (p <= PSNS ? 1 : PSNS + 1);
+end;
+
+function is_open(p : psn_t) : boolean;
+begin
+  return p - start_of(p) < OPENS;
+end;
+
+function is_close(p : psn_t) : boolean;
+begin
+  return p = PSNS | p = PSNS + REUSE;
+end;
+
 -- PROCESSING OF ONE HEADER ON ONE ROW
 -- Shared by the update stage and the reference, so the check is on the
 -- pipeline's plumbing and not on this rule.
 
-function fresh_row() : row_t;
+function fresh_row(p : psn_t) : row_t;
 var row : row_t;
 begin
   row.valid := true;
   row.closed := false;
-  row.cumulative := 0;
+  row.cumulative := start_of(p) - 1;
+  row.advanced := false;
   row.close_held := false;
-  for s : slot_t do
+  row.close_psn := 0;
+  for s : 0..WINDOW-1 do
     row.bitmap[s] := false;
   end;
+  row.connection := connection_of(p);
   return row;
 end;
 
@@ -153,24 +217,51 @@ var row : row_t;
 begin
   row := old;
   row.closed := true;
-  for s : slot_t do
+  for s : 0..WINDOW-1 do
     row.bitmap[s] := false;
   end;
   return row;
 end;
 
-function process_decision(row : row_t; mode : mode_t; psn : psn_t) : decision_t;
-var d : -PSNS..PSNS;
+-- Without a close PSN the close PSN is C, or C + 1 while C has not moved.
+function reopens(row : row_t; p : psn_t) : boolean;
+var close : 0..PSNS+REUSE+1;
 begin
+  if !row.closed | !is_open(p) then
+    return false;
+  end;
+  if row.close_held then
+    close := row.close_psn;
+  elsif row.advanced | MUTANT = 13 then
+    close := row.cumulative;
+  else
+    close := row.cumulative + 1;
+  end;
+  return MUTANT = 5 | start_of(p) > close;
+end;
+
+function base_of(row : row_t; p : psn_t) : row_t;
+begin
+  if reopens(row, p) then
+    return fresh_row(p);
+  end;
+  return row;
+end;
+
+function process_decision(old : row_t; mode : mode_t; p : psn_t) : decision_t;
+var d : -(PSNS+REUSE)..PSNS+REUSE;
+var row : row_t;
+begin
+  row := base_of(old, p);
   if row.closed then
     return DROP_DUP;
   end;
-  d := psn - row.cumulative - 1;
+  d := p - row.cumulative - 1;
   if d < 0 then
     return (mode = IDEMPOTENT ? DELIVER_DUP : DROP_DUP);
   end;
   if d < WINDOW then
-    if row.bitmap[psn % WINDOW] then
+    if row.bitmap[p % WINDOW] then
       return (mode = IDEMPOTENT ? DELIVER_DUP : DROP_DUP);
     end;
   end;
@@ -180,22 +271,24 @@ begin
   return (d < WINDOW ? DELIVER : DROP_WINDOW);
 end;
 
-function process_row(old : row_t; mode : mode_t; psn : psn_t) : row_t;
+function process_row(old : row_t; mode : mode_t; p : psn_t) : row_t;
 var row : row_t;
 begin
-  row := old;
-  if process_decision(old, mode, psn) != DELIVER then
+  row := base_of(old, p);
+  if process_decision(old, mode, p) != DELIVER then
     return row;
   end;
-  row.bitmap[psn % WINDOW] := true;
-  while row.cumulative < PSNS & row.bitmap[(row.cumulative + 1) % WINDOW] do
+  row.bitmap[p % WINDOW] := true;
+  while row.cumulative < PSNS + REUSE & row.bitmap[(row.cumulative + 1) % WINDOW] do
     row.bitmap[(row.cumulative + 1) % WINDOW] := false;
     row.cumulative := row.cumulative + 1;
+    row.advanced := true;
   end;
-  if psn = PSNS then
+  if is_close(p) then
     row.close_held := true;
+    row.close_psn := p;
   end;
-  if row.close_held & row.cumulative = PSNS then
+  if row.close_held & row.cumulative >= row.close_psn then
     row := closed_row(row);
   end;
   return row;
@@ -221,24 +314,16 @@ begin
   return CONTEXTS;
 end;
 
-procedure push_closed(var t : tables_t; x : index_t);
+function free_count(t : tables_t) : 0..CONTEXTS;
+var n : 0..CONTEXTS;
 begin
-  t.closed[t.closed_count] := x;
-  t.closed_age[t.closed_count] := 0;
-  t.closed_count := t.closed_count + 1;
-end;
-
-procedure pop_closed(var t : tables_t);
-begin
-  for i : index_t do
-    if i + 1 < t.closed_count then
-      t.closed[i] := t.closed[i + 1];
-      t.closed_age[i] := t.closed_age[i + 1];
+  n := 0;
+  for x : index_t do
+    if t.free[x] then
+      n := n + 1;
     end;
   end;
-  t.closed_count := t.closed_count - 1;
-  undefine t.closed[t.closed_count];
-  undefine t.closed_age[t.closed_count];
+  return n;
 end;
 
 procedure clear_row(var t : tables_t; x : index_t);
@@ -254,16 +339,36 @@ begin
 end;
 
 -- REFERENCE
--- The closed list ages by one per cycle; an entry counts for a reclaim or a
--- reclaim request once VISIBLE_AGE cycles have passed since its retiring
--- event entered, which is when the slice's L4 first sees it.
+-- Each event is processed alone and at once when it enters L4, the stage
+-- that decides a reclaim. The reference takes the slice's choice of reclaim
+-- and checks that the rules allow it.
 
-procedure reference_header(var s : stage_t);
+function ref_closed(x : index_t) : boolean;
+begin
+  return reference.rows[x].valid & reference.rows[x].closed;
+end;
+
+function slot_candidate(k : key_t) : boolean;
+begin
+  for p : place_t do
+    if p = slot_place(k, 0) | p = slot_place(k, 1) | is_stash(p) then
+      if reference.slots[p].valid then
+        if ref_closed(reference.slots[p].index) then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure reference_event(var s : stage_t);
 var found : boolean;
 var x : victim_t;
 var place : place_t;
 var have_place : boolean;
 var row : row_t;
+var mode : mode_t;
 begin
   found := false;
   for p : place_t do
@@ -276,23 +381,34 @@ begin
     end;
   end;
 
+  -- progress bookkeeping: any event but a retry of the waiting key ends the wait
+  if PROGRESS = 1 & waiting < KEYS then
+    if s.kind != HEADER | s.key != waiting | s.psn != waiting_psn then
+      waiting := KEYS;
+      undefine waiting_psn;
+    elsif found then
+      waiting := KEYS;
+      undefine waiting_psn;
+    end;
+  end;
+
   if s.kind = CLOSE_REQUEST then
     if !found then
       s.expect := NO_CONTEXT;
       return;
     end;
+    reference.age[x] := 0;
     row := reference.rows[x];
     s.expect := DROP_DUP;       -- no decision leaves; used as a label only
     if !row.closed then
       reference.rows[x] := closed_row(row);
-      push_closed(reference, x);
     end;
     s.expect_row := reference.rows[x];
     return;
   end;
 
   if !found then
-    if s.psn != 1 then
+    if !is_open(s.psn) then
       s.expect := NO_CONTEXT;
       return;
     end;
@@ -311,56 +427,71 @@ begin
         end;
       end;
     end;
-    if x = CONTEXTS then
-      if reference.closed_count > 0 then
-        if reference.closed_age[0] >= VISIBLE_AGE & reference.requests < REQUESTS then
-          reference.requests := reference.requests + 1;
+    if x = CONTEXTS | !have_place then
+      s.expect := TABLE_FULL;
+      if PROGRESS = 1 then
+        if (x = CONTEXTS & have_place & exists y : index_t do ref_closed(y) end)
+           | (x != CONTEXTS & slot_candidate(s.key)) then
+          waiting := s.key;
+          waiting_psn := s.psn;
+        else
+          waiting := KEYS;
+          undefine waiting_psn;
         end;
       end;
-      s.expect := TABLE_FULL;
-      return;
-    end;
-    if !have_place then
-      s.expect := TABLE_FULL;
       return;
     end;
     reference.free[x] := false;
     reference.slots[place].valid := true;
     reference.slots[place].key := s.key;
     reference.slots[place].index := x;
-    reference.home[x].place := place;
-    reference.home[x].key := s.key;
-    reference.rows[x] := fresh_row();
+    reference.home[x] := place;
+    reference.rows[x] := fresh_row(s.psn);
+    if PROGRESS = 1 & waiting = s.key then
+      waiting := KEYS;
+      undefine waiting_psn;
+    end;
+  else
+    reference.age[x] := 0;
   end;
 
+  mode := mode_of(s.key);
   row := reference.rows[x];
-  s.expect := process_decision(row, mode_of(s.key), s.psn);
-  reference.rows[x] := process_row(row, mode_of(s.key), s.psn);
-  if !row.closed & reference.rows[x].closed then
-    push_closed(reference, x);
+  if reopens(row, s.psn) then
+    assert connection_of(s.psn) > row.connection "context reopened by a packet of its own connection";
+  end;
+  s.expect := process_decision(row, mode, s.psn);
+  reference.rows[x] := process_row(row, mode, s.psn);
+  if s.expect = DELIVER & reference.rows[x].connection = connection_of(s.psn) then
+    assert !delivered[s.key][s.psn] "packet of a retained connection delivered again";
+    delivered[s.key][s.psn] := true;
+  end;
+  if reference.rows[x].closed then
+    reference.age[x] := 0;
   end;
   s.expect_row := reference.rows[x];
 end;
 
-procedure reference_reclaim(var s : stage_t);
+procedure reference_reclaim(s : stage_t);
 var x : index_t;
+var k : key_t;
 begin
-  assert reference.requests > 0 "reclaim without a request";
-  reference.requests := reference.requests - 1;
-  s.expect_victim := CONTEXTS;
-  if reference.closed_count = 0 then
+  if s.outcome != HIT then
     return;
   end;
-  if reference.closed_age[0] < VISIBLE_AGE then
-    return;
+  x := s.index;
+  assert ref_closed(x) "reclaim of an open context";
+  assert RETAIN = 0 | reference.age[x] = 2 "reclaim of a retained context";
+  assert reference.home[x] = s.place "reclaim of another place";
+  k := reference.slots[s.place].key;
+  for p : psn_t do
+    delivered[k][p] := false;
   end;
-  x := reference.closed[0];
-  pop_closed(reference);
-  clear_slot(reference, reference.home[x].place);
+  clear_slot(reference, s.place);
   clear_row(reference, x);
   reference.free[x] := true;
   undefine reference.home[x];
-  s.expect_victim := x;
+  reference.age[x] := 0;
 end;
 
 -- LOOKUP STAGE
@@ -377,6 +508,20 @@ begin
     case 3: return pipe.s5;
   end;
   return pipe.l4;
+end;
+
+function touched(p : place_t) : boolean;
+var op : stage_t;
+begin
+  for n : 0..4 do
+    op := pending(n);
+    if !(n = 0 & MUTANT = 2) & op.kind != EMPTY then
+      if (op.outcome = CREATE | (op.kind = RECLAIM & op.outcome = HIT)) & op.place = p then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function pending_entry(base : entry_t; p : place_t) : entry_t;
@@ -414,6 +559,42 @@ begin
   return pending_entry(s.way1, p);
 end;
 
+-- Holder of a slot as read from the macro; a slot with an operation in
+-- flight holds a new context or none.
+function holder(s : stage_t; way : 0..1) : victim_t;
+var e : entry_t;
+begin
+  e := (way = 0 ? s.way0 : s.way1);
+  if !e.valid | touched(slot_place(s.key, way)) then
+    return CONTEXTS;
+  end;
+  return e.index;
+end;
+
+function reclaimable(x : index_t) : boolean;
+begin
+  return free_list.closed[x] & (RETAIN = 0 | slice.age[x] = 2 | MUTANT = 7);
+end;
+
+-- An event ahead of the reclaim that found its context in one of the last
+-- four lookups may still reopen it.
+function found_ahead(x : index_t) : boolean;
+var op : stage_t;
+begin
+  if MUTANT = 9 then
+    return false;
+  end;
+  for n : 1..4 do
+    op := pending(n);
+    if (op.kind = HEADER | op.kind = CLOSE_REQUEST) & op.outcome = HIT then
+      if op.index = x then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function lookup(s : stage_t) : stage_t;
 var r : stage_t;
 var e : entry_t;
@@ -425,21 +606,14 @@ begin
   r := s;
   undefine r.way0;
   undefine r.way1;
+  r.slot_full := false;
 
   if s.kind = RECLAIM then
-    if slice.closed_count = 0 then
+    if reclaimable(free_list.target) & !found_ahead(free_list.target) then
+      r.outcome := HIT;
+    else
       r.outcome := REFUSE;
-      assert s.expect_victim = CONTEXTS "reclaim victim differs from the reference";
-      undefine r.expect_victim;
-      return r;
     end;
-    x := slice.closed[0];
-    assert s.expect_victim = x "reclaim victim differs from the reference";
-    r.outcome := HIT;
-    r.index := x;
-    r.place := slice.home[x].place;
-    r.key := slice.home[x].key;
-    undefine r.expect_victim;
     return r;
   end;
 
@@ -462,13 +636,11 @@ begin
     return r;
   end;
 
+  r.outcome := REFUSE;
+  r.decision := NO_CONTEXT;
   if s.kind = CLOSE_REQUEST then
-    r.outcome := REFUSE;
-    r.decision := NO_CONTEXT;
     return r;
-  elsif s.psn != 1 then
-    r.outcome := REFUSE;
-    r.decision := NO_CONTEXT;
+  elsif !is_open(s.psn) then
     return r;
   end;
 
@@ -491,8 +663,12 @@ begin
     end;
   end;
   if x = CONTEXTS | !have_place then
-    r.outcome := REFUSE;
     r.decision := TABLE_FULL;
+    if x != CONTEXTS then
+      r.slot_full := true;
+      r.holder0 := holder(s, 0);
+      r.holder1 := holder(s, 1);
+    end;
     return r;
   end;
   r.outcome := CREATE;
@@ -533,6 +709,7 @@ end;
 function update(s : stage_t) : stage_t;
 var r : stage_t;
 var base : row_t;
+var opened : row_t;
 begin
   r := s;
   if s.kind = RECLAIM then
@@ -555,7 +732,7 @@ begin
   end;
 
   if s.outcome = CREATE then
-    base := fresh_row();
+    base := fresh_row(s.psn);
     if MUTANT = 4 then
       r.row := base;
       base := forwarded(r);
@@ -567,15 +744,18 @@ begin
 
   if s.kind = CLOSE_REQUEST then
     r.decision := DROP_DUP;
+    r.reopen := false;
     r.row := (base.closed ? base : closed_row(base));
   else
+    r.reopen := reopens(base, s.psn);
     r.decision := process_decision(base, mode_of(s.key), s.psn);
     r.row := process_row(base, mode_of(s.key), s.psn);
     if mode_of(s.key) = ORDERED & r.decision = DELIVER then
-      assert s.psn = base.cumulative + 1 "ordered delivery out of order";
+      opened := base_of(base, s.psn);
+      assert s.psn = opened.cumulative + 1 "ordered delivery out of order";
     end;
   end;
-  r.retire := !base.closed & r.row.closed;
+  r.retire := (!base.closed | r.reopen) & r.row.closed;
 
   assert r.decision = s.expect "decision differs from the reference";
   assert r.row = s.expect_row "state row differs from the reference";
@@ -592,27 +772,36 @@ end;
 -- written from U7 at the edge that loads D1 (edge 8). A macro read and a write
 -- of one address at one edge return the old data.
 --
--- Each event is also handed at I2 to a reference that processes it alone and
--- at once, with tables of its own. Decision and new row must equal the
--- reference's at U7, and all tables must be equal whenever the pipeline is
--- empty.
+-- The free list follows its registers: a reclaim is chosen while none is in
+-- flight, requested, launched into I2 in a cycle without an event, judged
+-- again in the lookup stage, and followed by one settling cycle. Retirement
+-- and reopening reach the closed bits from U7, a lookup that finds a context
+-- clears its age from L4, and a tick ages every context by one up to 2.
 
-procedure clock(kind : kind_t; k : key_t; psn : psn_t);
+procedure clock(kind : kind_t; k : key_t; psn : psn_t; tick : boolean; counted : boolean);
 var incoming : stage_t;
 var next_h3 : stage_t;
 var next_l4 : stage_t;
 var next_s5 : stage_t;
 var next_u7 : stage_t;
+var launch : boolean;
+var done : boolean;
+var idle : boolean;
+var judged : boolean;
+var capture : boolean;
+var refusal_found : boolean;
+var refusal_target : victim_t;
+var start_refusal : boolean;
+var start_reserve : boolean;
+var candidate_now : victim_t;
+var stash_now : victim_t;
+var retire_at : victim_t;
+var reopen_at : victim_t;
+var found_at : victim_t;
+var returned : victim_t;
 begin
-  for i : index_t do
-    if i < reference.closed_count then
-      if reference.closed_age[i] < VISIBLE_AGE then
-        reference.closed_age[i] := reference.closed_age[i] + 1;
-      end;
-    end;
-  end;
-
-  -- input register, reference processing
+  -- input register
+  launch := kind = EMPTY & free_list.request;
   incoming := empty_stage();
   if kind != EMPTY then
     incoming.kind := kind;
@@ -620,12 +809,13 @@ begin
     if kind = HEADER then
       incoming.psn := psn;
     end;
-    reference_header(incoming);
-    budget := budget - 1;
-  elsif slice.requests > 0 then
+    if counted then
+      budget := budget - 1;
+    end;
+  elsif launch then
     incoming.kind := RECLAIM;
-    slice.requests := slice.requests - 1;
-    reference_reclaim(incoming);
+    incoming.index := free_list.target;
+    incoming.place := slice.home[free_list.target];
   end;
 
   -- hash read at edge 3
@@ -635,15 +825,28 @@ begin
     next_h3.way1 := slice.slots[slot_place(next_h3.key, 1)];
   end;
 
-  -- lookup at edge 4
+  -- lookup at edge 4, and the reference at the same point
+  done := pipe.h3.kind = RECLAIM;
   next_l4 := pipe.h3;
   if next_l4.kind != EMPTY then
     next_l4 := lookup(pipe.h3);
   end;
+  if tick then
+    for x : index_t do
+      if ref_closed(x) & reference.age[x] < 2 then
+        reference.age[x] := reference.age[x] + 1;
+      end;
+    end;
+  end;
+  if next_l4.kind = HEADER | next_l4.kind = CLOSE_REQUEST then
+    reference_event(next_l4);
+  elsif next_l4.kind = RECLAIM then
+    reference_reclaim(next_l4);
+  end;
 
   -- state read at edge 5
   next_s5 := pipe.l4;
-  if next_s5.kind != EMPTY & next_s5.kind != RECLAIM then
+  if next_s5.kind = HEADER | next_s5.kind = CLOSE_REQUEST then
     if next_s5.outcome = HIT then
       next_s5.row := slice.rows[next_s5.index];
     end;
@@ -652,35 +855,129 @@ begin
   -- update at edge 7
   next_u7 := update(pipe.r6);
 
-  -- lookup side effects at edge 4
-  if next_l4.kind = RECLAIM & next_l4.outcome = HIT then
-    pop_closed(slice);
-    slice.free[next_l4.index] := true;
-  elsif next_l4.kind != EMPTY & next_l4.outcome = CREATE then
-    slice.free[next_l4.index] := false;
-    slice.home[next_l4.index].place := next_l4.place;
-    slice.home[next_l4.index].key := next_l4.key;
-  elsif next_l4.kind = HEADER & next_l4.outcome = REFUSE & next_l4.decision = TABLE_FULL then
-    if lowest_free(slice) = CONTEXTS & slice.closed_count > 0 & slice.requests < REQUESTS then
-      slice.requests := slice.requests + 1;
+  -- free list inputs from L4 and U7
+  found_at := CONTEXTS;
+  if (pipe.l4.kind = HEADER | pipe.l4.kind = CLOSE_REQUEST) & pipe.l4.outcome = HIT then
+    found_at := pipe.l4.index;
+  end;
+  retire_at := CONTEXTS;
+  reopen_at := CONTEXTS;
+  if (pipe.u7.kind = HEADER | pipe.u7.kind = CLOSE_REQUEST) & pipe.u7.outcome != REFUSE then
+    if pipe.u7.retire then
+      retire_at := pipe.u7.index;
+    end;
+    if pipe.u7.reopen & MUTANT != 6 then
+      reopen_at := pipe.u7.index;
     end;
   end;
+  returned := CONTEXTS;
+  if next_l4.kind = RECLAIM & next_l4.outcome = HIT then
+    returned := next_l4.index;
+  end;
+
+  -- reclaim choice, from the registers before this edge
+  idle := !(free_list.request | free_list.flight | free_list.settle);
+  judged := free_list.refusal
+            & (idle | (free_list.request & !free_list.from_refusal & !launch));
+  capture := pipe.l4.kind = HEADER & pipe.l4.outcome = REFUSE & pipe.l4.slot_full
+             & (!free_list.refusal | judged);
+  refusal_target := CONTEXTS;
+  if free_list.refusal then
+    if free_list.holder0 != CONTEXTS & ((MUTANT = 10 & !slice.free[free_list.holder0]) | reclaimable(free_list.holder0)) then
+      refusal_target := free_list.holder0;
+    elsif free_list.holder1 != CONTEXTS & reclaimable(free_list.holder1) then
+      refusal_target := free_list.holder1;
+    else
+      refusal_target := free_list.stash_candidate;
+    end;
+  end;
+  refusal_found := refusal_target != CONTEXTS;
+  start_refusal := judged & refusal_found;
+  start_reserve := (idle | (MUTANT = 11 & !free_list.request)) & !start_refusal
+                   & free_count(slice) < RESERVE & free_list.candidate != CONTEXTS & MUTANT != 12;
+
+  candidate_now := CONTEXTS;
+  stash_now := CONTEXTS;
+  for x : index_t do
+    if reclaimable(x) then
+      if candidate_now = CONTEXTS then
+        candidate_now := x;
+      end;
+      if stash_now = CONTEXTS & is_stash(slice.home[x]) then
+        stash_now := x;
+      end;
+    end;
+  end;
+
+  -- lookup side effects at edge 4
+  if returned != CONTEXTS then
+    slice.free[returned] := true;
+    undefine slice.home[returned];
+  elsif next_l4.kind != EMPTY & next_l4.outcome = CREATE then
+    slice.free[next_l4.index] := false;
+    slice.home[next_l4.index] := next_l4.place;
+  end;
+
+  -- closed bits and ages
+  for x : index_t do
+    if x = retire_at then
+      free_list.closed[x] := true;
+    elsif x = reopen_at | x = returned then
+      free_list.closed[x] := false;
+    end;
+    if x = retire_at | (x = found_at & MUTANT != 8) then
+      slice.age[x] := 0;
+    elsif tick & slice.age[x] < 2 then
+      slice.age[x] := slice.age[x] + 1;
+    end;
+    if !free_list.closed[x] | RETAIN = 0 then
+      slice.age[x] := 0;
+    end;
+  end;
+  for x : index_t do
+    if !ref_closed(x) | RETAIN = 0 then
+      reference.age[x] := 0;
+    end;
+  end;
+
+  -- reclaim registers
+  if capture then
+    free_list.refusal := true;
+    free_list.holder0 := pipe.l4.holder0;
+    free_list.holder1 := pipe.l4.holder1;
+  elsif judged then
+    free_list.refusal := false;
+    free_list.holder0 := CONTEXTS;
+    free_list.holder1 := CONTEXTS;
+  end;
+  free_list.settle := free_list.flight & done;
+  free_list.flight := (free_list.flight & !done) | (free_list.request & launch);
+  free_list.request := (free_list.request & !launch) | start_refusal | start_reserve;
+  if start_refusal then
+    free_list.target := refusal_target;
+    free_list.from_refusal := true;
+  elsif start_reserve then
+    free_list.target := free_list.candidate;
+    free_list.from_refusal := false;
+  end;
+  if !free_list.request & !free_list.flight then
+    undefine free_list.target;
+    undefine free_list.from_refusal;
+  end;
+  free_list.candidate := candidate_now;
+  free_list.stash_candidate := stash_now;
 
   -- writes at edge 8
   alias w : pipe.u7 do
     if w.kind = RECLAIM & w.outcome = HIT then
       clear_slot(slice, w.place);
       clear_row(slice, w.index);
-      undefine slice.home[w.index];
     elsif (w.kind = HEADER | w.kind = CLOSE_REQUEST) & w.outcome != REFUSE then
       slice.rows[w.index] := w.row;
       if w.outcome = CREATE then
         slice.slots[w.place].valid := true;
         slice.slots[w.place].key := w.key;
         slice.slots[w.place].index := w.index;
-      end;
-      if w.retire then
-        push_closed(slice, w.index);
       end;
     end;
   end;
@@ -695,7 +992,12 @@ begin
   pipe.h3 := next_h3;
   pipe.i2 := incoming;
 
-  -- the delayed copies keep only what forwarding and the pending compare use
+  -- each stage keeps only what later stages, forwarding and the compares use
+  if pipe.s5.kind != EMPTY then
+    undefine pipe.s5.slot_full;
+    undefine pipe.s5.holder0;
+    undefine pipe.s5.holder1;
+  end;
   if pipe.d2.kind = RECLAIM | pipe.d2.kind = EMPTY | pipe.d2.outcome = REFUSE then
     pipe.d2 := empty_stage();
   else
@@ -703,12 +1005,14 @@ begin
     undefine pipe.d2.key;
     undefine pipe.d2.decision;
     undefine pipe.d2.retire;
+    undefine pipe.d2.reopen;
   end;
   if pipe.d1.kind = EMPTY | pipe.d1.outcome = REFUSE then
     pipe.d1 := empty_stage();
   else
     undefine pipe.d1.decision;
     undefine pipe.d1.retire;
+    undefine pipe.d1.reopen;
   end;
 end;
 
@@ -733,51 +1037,83 @@ begin
   for x : index_t do
     clear_row(slice, x);
     slice.free[x] := true;
+    slice.age[x] := 0;
   end;
-  slice.closed_count := 0;
-  slice.requests := 0;
   reference := slice;
+
+  undefine free_list;
+  for x : index_t do
+    free_list.closed[x] := false;
+  end;
+  free_list.candidate := CONTEXTS;
+  free_list.stash_candidate := CONTEXTS;
+  free_list.refusal := false;
+  free_list.holder0 := CONTEXTS;
+  free_list.holder1 := CONTEXTS;
+  free_list.request := false;
+  free_list.flight := false;
+  free_list.settle := false;
+
+  for k : key_t do
+    for p : psn_t do
+      delivered[k][p] := false;
+    end;
+  end;
+  waiting := KEYS;
+  undefine waiting_psn;
   budget := EVENTS;
 end;
 
 -- CLOCK RULES
+-- A tick may come with any edge while retention is on.
 
-ruleset k : key_t; p : psn_t do
+ruleset k : key_t; p : psn_t; tick : boolean do
   rule "header"
-    budget > 0
+    budget > 0 & (RETAIN = 1 | !tick)
   ==>
   begin
-    clock(HEADER, k, p);
+    clock(HEADER, k, p, tick, true);
   end;
 end;
 
-ruleset k : key_t do
+ruleset k : key_t; tick : boolean do
   rule "close request"
-    budget > 0 & SEND_EVENTS = 1
+    budget > 0 & SEND_EVENTS = 1 & (RETAIN = 1 | !tick)
   ==>
   begin
-    clock(CLOSE_REQUEST, k, 1);
+    clock(CLOSE_REQUEST, k, 1, tick, true);
   end;
 end;
 
-rule "idle cycle"
-  true
-==>
-begin
-  clock(EMPTY, 0, 1);
+ruleset tick : boolean do
+  rule "idle cycle"
+    RETAIN = 1 | !tick
+  ==>
+  begin
+    clock(EMPTY, 0, 1, tick, false);
+  end;
+
+  -- outside the budget, so that a refused key can always try again
+  rule "retry"
+    PROGRESS = 1 & waiting < KEYS & (RETAIN = 1 | !tick)
+  ==>
+  begin
+    clock(HEADER, waiting, waiting_psn, tick, false);
+  end;
 end;
 
 -- OWNERSHIP
 
 invariant "one context per key"
-  forall k : key_t do
-    forall p : place_t do
-      forall q : place_t do
-        (slice.slots[p].valid & slice.slots[q].valid & p != q) ->
-          (slice.slots[p].key != slice.slots[q].key & slice.slots[p].index != slice.slots[q].index)
-      end
+  forall p : place_t do
+    forall q : place_t do
+      (slice.slots[p].valid & slice.slots[q].valid & p != q) ->
+        (slice.slots[p].key != slice.slots[q].key & slice.slots[p].index != slice.slots[q].index)
     end
   end;
+
+invariant "one reclaim in flight"
+  (pipe.i2.kind = RECLAIM ? 1 : 0) + (pipe.h3.kind = RECLAIM ? 1 : 0) + (free_list.request ? 1 : 0) <= 1;
 
 -- DATA
 
@@ -804,19 +1140,14 @@ begin
       return false;
     end;
     if slice.rows[x].valid then
-      if slice.rows[x] != reference.rows[x] then
+      if slice.rows[x] != reference.rows[x] | slice.home[x] != reference.home[x] then
         return false;
       end;
-    end;
-  end;
-  if slice.closed_count != reference.closed_count | slice.requests != reference.requests then
-    return false;
-  end;
-  for i : index_t do
-    if i < slice.closed_count then
-      if slice.closed[i] != reference.closed[i] then
+      if free_list.closed[x] != reference.rows[x].closed then
         return false;
       end;
+    elsif free_list.closed[x] then
+      return false;
     end;
   end;
   return true;
@@ -827,5 +1158,16 @@ invariant "tables equal the reference when the pipeline is empty"
 
 -- PROGRESS
 
-liveness "pipeline drains and reclaim requests are served"
-  PROGRESS = 0 | (pipe_empty() & slice.requests = 0);
+function reclaim_owed() : boolean;
+begin
+  if free_list.request | free_list.flight | free_list.settle | free_list.refusal then
+    return true;
+  end;
+  return free_count(slice) < RESERVE & exists x : index_t do free_list.closed[x] end;
+end;
+
+liveness "pipeline drains and owed reclaims are served"
+  PROGRESS = 0 | (pipe_empty() & !reclaim_owed());
+
+liveness "a refused key with a closed candidate gets a context"
+  PROGRESS = 0 | waiting = KEYS;

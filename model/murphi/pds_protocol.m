@@ -1,20 +1,27 @@
 -- LEFT OUT
--- One key only, no PSN wrap, no 32-bit limit on the selective field, and no
--- back-pressure inside the block, which drops no acknowledgment, so only the
--- fabric loses them.
+-- One key only, with at most two connections on it, no PSN wrap, no 32-bit
+-- limit on the selective field, and no back-pressure inside the block, which
+-- drops no acknowledgment, so only the fabric loses them. Retention is a flag:
+-- it expires only once the source has finished the closed connection and no
+-- packet of it or of an earlier connection is left in the fabric, which
+-- stands for a retention time longer than the packet lifetime.
 
 const
   WINDOW : 3;                   -- BITMAP_WINDOW, 2 to 4
-  PACKETS : 4;
+  PACKETS : 4;                  -- first connection, PSNs 1 to PACKETS
+  NEXT : 1;                     -- second connection on the same key, PSNs after PACKETS + SKIP; 0 none
+  SKIP : 0;                     -- PSNs left unused between the two connections
   ACK_COALESCE : 2;
   IN_FLIGHT : 3;
   ACKS_IN_FLIGHT : 2;
   SELECTIVE_CODES : 4;          -- 2 ** (WINDOW - 1), at least 2
-  MUTANT : 0;                   -- 0 correct; 1 retire deletes the hash entry; 2 reclaim ignores packet lifetime; 3 sender window above the bitmap window
+  CLOSE_REQUESTS : 1;           -- 0 none; 1 at any time; 2 once the cumulative PSN has passed the start PSN
+  MUTANT : 0;                   -- 0 correct; 1 retire deletes the hash entry; 2 reclaim ignores retention; 3 sender window above the bitmap window; 4 reopen without checking the close PSN; 5 close request takes P = C even if C never moved
 
 type
-  psn_t : 1..PACKETS;
-  count_t : 0..PACKETS;         -- C, the last PSN up to which all are received
+  psn_t : 1..PACKETS+SKIP+NEXT;
+  count_t : 0..PACKETS+SKIP+NEXT; -- C, the last PSN up to which all are received
+  connection_t : 1..2;
   slot_t : 0..WINDOW-1;
   depth_t : 0..IN_FLIGHT;
   ack_depth_t : 0..ACKS_IN_FLIGHT;
@@ -32,16 +39,21 @@ type
     valid : boolean;
     closed : boolean;
     cumulative : count_t;
+    advanced : boolean;         -- C moved since creation or reopening
     close_held : boolean;
+    close_psn : count_t;        -- P, 0 while open without a close PSN
     bitmap : bitmap_t;          -- ring, indexed by PSN modulo WINDOW
     coalesce : 0..ACK_COALESCE;
+    retained : boolean;         -- closed, and retention not yet expired
+    connection : connection_t;  -- not in the block, used by the checks only
   end;
 
 var
   mode : mode_t;
 
   -- source
-  sent : 1..PACKETS+1;          -- next PSN to send for the first time
+  connection : connection_t;
+  sent : 1..PACKETS+SKIP+NEXT+1; -- next PSN to send for the first time
   acked : array [psn_t] of boolean;
   heard : boolean;              -- an acknowledgment has arrived, so open flags stop
   finished : boolean;
@@ -60,13 +72,35 @@ var
   -- sequential reference
   accepted : array [psn_t] of boolean;
   delivered : array [psn_t] of 0..2;
-  contexts_made : 0..2;
-  next_in_order : 1..PACKETS+1;
+  contexts_made : array [connection_t] of 0..2;   -- creations and reopenings
+  next_in_order : 1..PACKETS+SKIP+NEXT+1;
+
+-- CONNECTIONS
+
+function first_psn(c : connection_t) : psn_t;
+begin
+  return (c = 1 ? 1 : PACKETS + SKIP + 1);
+end;
+
+function last_psn(c : connection_t) : psn_t;
+begin
+  return (c = 1 ? PACKETS : PACKETS + SKIP + NEXT);
+end;
+
+function connection_of(p : psn_t) : connection_t;
+begin
+  return (p <= PACKETS ? 1 : 2);
+end;
+
+function belongs(p : psn_t; c : connection_t) : boolean;
+begin
+  return p >= first_psn(c) & p <= last_psn(c);
+end;
 
 -- HELPERS
 
-function wire_count() : 0..PACKETS*2*IN_FLIGHT;
-var total : 0..PACKETS*2*IN_FLIGHT;
+function wire_count() : 0..(PACKETS+SKIP+NEXT)*2*IN_FLIGHT;
+var total : 0..(PACKETS+SKIP+NEXT)*2*IN_FLIGHT;
 begin
   total := 0;
   for p : psn_t do
@@ -77,8 +111,23 @@ begin
   return total;
 end;
 
-function back_count() : 0..ACKS_IN_FLIGHT*(PACKETS+1)*SELECTIVE_CODES*2;
-var total : 0..ACKS_IN_FLIGHT*(PACKETS+1)*SELECTIVE_CODES*2;
+-- packets of connection c or an earlier one
+function wire_count_upto(c : connection_t) : 0..(PACKETS+SKIP+NEXT)*2*IN_FLIGHT;
+var total : 0..(PACKETS+SKIP+NEXT)*2*IN_FLIGHT;
+begin
+  total := 0;
+  for p : psn_t do
+    if connection_of(p) <= c then
+      for o : boolean do
+        total := total + wire[p][o];
+      end;
+    end;
+  end;
+  return total;
+end;
+
+function back_count() : 0..ACKS_IN_FLIGHT*(PACKETS+SKIP+NEXT+1)*SELECTIVE_CODES*2;
+var total : 0..ACKS_IN_FLIGHT*(PACKETS+SKIP+NEXT+1)*SELECTIVE_CODES*2;
 begin
   total := 0;
   for c : count_t do
@@ -91,29 +140,30 @@ begin
   return total;
 end;
 
--- last PSN up to which every PSN is acknowledged at the source
+-- last PSN of the current connection up to which every PSN is acknowledged
+-- at the source
 function source_base() : count_t;
 var base : count_t;
 begin
-  base := PACKETS;
+  base := last_psn(connection);
   for p : psn_t do
-    if !acked[p] & base = PACKETS then
+    if belongs(p, connection) & !acked[p] & base = last_psn(connection) then
       base := p - 1;
     end;
   end;
   return base;
 end;
 
-function reference_cumulative() : count_t;
-var c : count_t;
+function reference_cumulative(c : connection_t) : count_t;
+var cumulative : count_t;
 begin
-  c := PACKETS;
+  cumulative := last_psn(c);
   for p : psn_t do
-    if !accepted[p] & c = PACKETS then
-      c := p - 1;
+    if belongs(p, c) & !accepted[p] & cumulative = last_psn(c) then
+      cumulative := p - 1;
     end;
   end;
-  return c;
+  return cumulative;
 end;
 
 -- ACKNOWLEDGMENT
@@ -131,7 +181,7 @@ begin
   if !context.closed then
     weight := 1;
     for i : 1..WINDOW-1 do
-      if c + 1 + i <= PACKETS then
+      if c + 1 + i <= PACKETS + SKIP + NEXT then
         if context.bitmap[(c + 1 + i) % WINDOW] then
           code := code + weight;
         end;
@@ -145,9 +195,20 @@ begin
   end;
 end;
 
+-- Without a close PSN the close PSN is C, or C + 1 while C has not moved, so
+-- that the closed connection's own start PSN does not reopen the context.
 procedure retire();
 begin
   context.closed := true;
+  context.retained := true;
+  if !context.close_held then
+    if context.advanced | MUTANT = 5 then
+      context.close_psn := context.cumulative;
+    else
+      context.close_psn := context.cumulative + 1;
+    end;
+  end;
+  undefine context.advanced;
   undefine context.bitmap;
   undefine context.coalesce;
   if MUTANT = 1 then
@@ -155,29 +216,45 @@ begin
   end;
 end;
 
+procedure open_context(c : connection_t);
+begin
+  context.valid := true;
+  context.closed := false;
+  context.cumulative := first_psn(c) - 1;
+  context.advanced := false;
+  context.close_held := false;
+  context.close_psn := 0;
+  for s : slot_t do
+    context.bitmap[s] := false;
+  end;
+  context.coalesce := 0;
+  context.retained := false;
+  context.connection := c;
+  contexts_made[c] := contexts_made[c] + 1;
+end;
+
 -- RECEIVER
 -- A packet that the receiving state does not expect stops the check.
 
 procedure receive(psn : psn_t; open : boolean);
 var slot : slot_t;
-var d : -PACKETS..PACKETS;
+var d : -(PACKETS+SKIP+NEXT)..PACKETS+SKIP+NEXT;
+var c : connection_t;
 begin
   last_decision := NONE;
   undefine last_reason;
+  c := connection_of(psn);
 
   -- lookup and creation
   if !hashed then
     assert open "packet without open flag finds no context";
-    context.valid := true;
-    context.closed := false;
-    context.cumulative := 0;
-    context.close_held := false;
-    for s : slot_t do
-      context.bitmap[s] := false;
-    end;
-    context.coalesce := 0;
+    open_context(c);
     hashed := true;
-    contexts_made := contexts_made + 1;
+  elsif context.closed then
+    context.retained := true;
+    if open & (MUTANT = 4 | first_psn(c) > context.close_psn) then
+      open_context(c);
+    end;
   end;
 
   -- late packet on a closed context
@@ -206,6 +283,7 @@ begin
 
   -- deliver
   last_decision := DELIVER;
+  assert c = context.connection "packet delivered into another connection's context";
   assert !accepted[psn] "accepted twice";
   accepted[psn] := true;
   assert delivered[psn] = 0 "delivered twice";
@@ -216,16 +294,18 @@ begin
   end;
 
   context.bitmap[slot] := true;
-  while context.cumulative < PACKETS & context.bitmap[(context.cumulative + 1) % WINDOW] do
+  while context.cumulative < PACKETS + SKIP + NEXT & context.bitmap[(context.cumulative + 1) % WINDOW] do
     context.bitmap[(context.cumulative + 1) % WINDOW] := false;
     context.cumulative := context.cumulative + 1;
+    context.advanced := true;
   end;
   context.coalesce := context.coalesce + 1;
-  if psn = PACKETS then
+  if psn = last_psn(c) then
     context.close_held := true;
+    context.close_psn := psn;
   end;
 
-  if context.close_held & context.cumulative = PACKETS then
+  if context.close_held & context.cumulative >= context.close_psn then
     retire();
     post_ack(FINAL);
   elsif d > 0 then
@@ -236,16 +316,24 @@ begin
 end;
 
 -- SOURCE
--- PSNs 1 to PACKETS with start PSN 1, so C starts at 0 and an open packet's
--- offset is its PSN less 1. Every packet sent before the first acknowledgment
--- arrives carries the open flag, and PSN PACKETS carries the close flag.
+-- The first connection sends PSNs 1 to PACKETS with start PSN 1, so C starts
+-- at 0 and an open packet's offset is its PSN less 1; the second starts at
+-- PACKETS + SKIP + 1. Every packet sent before the first acknowledgment of its
+-- connection arrives carries the open flag, and the last PSN of a connection
+-- carries the close flag.
 
+-- An acknowledgment below the start PSN less 1, or a FINAL one up to the last
+-- PSN of the first connection, may belong to that connection and is ignored
+-- by the second.
 procedure take_ack(cumulative : count_t; code : selective_t; final : boolean);
 var rest : selective_t;
 begin
-  assert cumulative < sent | cumulative = 0 "acknowledgment beyond the last PSN sent";
+  if cumulative + 1 < first_psn(connection) | (final & connection = 2 & cumulative <= last_psn(1)) then
+    return;
+  end;
+  assert cumulative < sent | cumulative = first_psn(connection) - 1 "acknowledgment beyond the last PSN sent";
   for p : psn_t do
-    if p <= cumulative then
+    if p <= cumulative & belongs(p, connection) then
       acked[p] := true;
     end;
   end;
@@ -258,11 +346,11 @@ begin
     rest := rest / 2;
   end;
   heard := true;
-  if final & cumulative < PACKETS then
+  if final & cumulative < last_psn(connection) then
     assert aborted "final acknowledgment before the close PSN";
     finished := true;
   end;
-  if source_base() = PACKETS then
+  if source_base() = last_psn(connection) then
     finished := true;
   end;
 end;
@@ -278,6 +366,7 @@ ruleset m : mode_t do
   startstate "connection"
   begin
     mode := m;
+    connection := 1;
     sent := 1;
     for p : psn_t do
       acked[p] := false;
@@ -302,7 +391,9 @@ ruleset m : mode_t do
     hashed := false;
     last_decision := NONE;
     undefine last_reason;
-    contexts_made := 0;
+    for c : connection_t do
+      contexts_made[c] := 0;
+    end;
     next_in_order := 1;
   end;
 end;
@@ -310,7 +401,7 @@ end;
 -- SOURCE RULES
 
 rule "send next PSN"
-  !finished & sent <= PACKETS & wire_count() < IN_FLIGHT
+  !finished & sent <= last_psn(connection) & wire_count() < IN_FLIGHT
   & sent <= source_base() + WINDOW + (MUTANT = 3 ? 1 : 0)
 ==>
 begin
@@ -320,11 +411,23 @@ end;
 
 ruleset p : psn_t do
   rule "retransmit"
-    !finished & p < sent & !acked[p] & wire_count() < IN_FLIGHT
+    !finished & belongs(p, connection) & p < sent & !acked[p] & wire_count() < IN_FLIGHT
   ==>
   begin
     send(p);
   end;
+end;
+
+rule "next connection"
+  NEXT > 0 & connection = 1 & finished
+==>
+begin
+  connection := 2;
+  sent := first_psn(2);
+  heard := false;
+  finished := false;
+  aborted := false;
+  next_in_order := first_psn(2);
 end;
 
 -- FABRIC RULES
@@ -386,11 +489,15 @@ rule "acknowledgment request"
 ==>
 begin
   last_decision := NONE;
+  if context.closed then
+    context.retained := true;
+  end;
   post_ack(context.closed ? FINAL : REQUEST);
 end;
 
 rule "close request"
   hashed & context.valid & !context.closed
+  & (CLOSE_REQUESTS = 1 | (CLOSE_REQUESTS = 2 & context.cumulative >= first_psn(context.connection)))
 ==>
 begin
   last_decision := NONE;
@@ -399,13 +506,20 @@ begin
   post_ack(FINAL);
 end;
 
--- RECLAIM
--- Allowed only after the source has finished and the fabric holds no packet
--- of the connection, which stands for the maximum packet lifetime.
+-- RETENTION AND RECLAIM
+-- Retention expires only after the source has finished the closed connection
+-- and the fabric holds no packet of it or of an earlier one.
+
+rule "retention expires"
+  context.valid & context.closed & context.retained
+  & (connection > context.connection | finished) & wire_count_upto(context.connection) = 0
+==>
+begin
+  context.retained := false;
+end;
 
 rule "reclaim closed context"
-  context.valid & context.closed & hashed
-  & (MUTANT = 2 | (finished & wire_count() = 0))
+  context.valid & context.closed & hashed & (MUTANT = 2 | !context.retained)
 ==>
 begin
   hashed := false;
@@ -416,12 +530,13 @@ end;
 -- OWNERSHIP
 
 invariant "one context per connection"
-  contexts_made <= 1;
+  forall c : connection_t do contexts_made[c] <= 1 end;
 
 -- DATA
+-- A reopened context starts at the new start PSN, so these hold for it too.
 
 invariant "cumulative PSN equals the reference"
-  (context.valid & !context.closed) -> context.cumulative = reference_cumulative();
+  (context.valid & !context.closed) -> context.cumulative = reference_cumulative(context.connection);
 
 invariant "bitmap equals the reference"
   (context.valid & !context.closed) ->
@@ -435,12 +550,13 @@ invariant "bitmap equals the reference"
 -- ORDER
 
 invariant "complete connection delivered exactly once"
-  (finished & !aborted) -> forall p : psn_t do delivered[p] = 1 end;
+  (finished & !aborted) ->
+    forall p : psn_t do belongs(p, connection) -> delivered[p] = 1 end;
 
 invariant "no acknowledgment for an unaccepted PSN"
   forall p : psn_t do acked[p] -> accepted[p] end;
 
 -- PROGRESS
 
-liveness "connection can finish"
-  finished;
+liveness "last connection can finish"
+  finished & (NEXT = 0 | connection = 2);
