@@ -2246,11 +2246,59 @@ module pds_tb;
     play(keys);
   endtask
 
+  // With RETAIN_TIME at 1 a tick falls a little before every 1,024 cycles from the write, so the
+  // first case is played right after it.
+  task automatic test_retained_cases();
+    bit [47:0] keys[$];
+    bit [47:0] more[$];
+
+    // find between the first and second tick
+    distinct_keys(1, 2, keys);
+    fill_around(1, 126, keys);
+    settle();
+    set_retain(1);
+    step(0, 0, 0, 1000, 0, 2, 1, 0);
+    step(1, 0, 0, 1001, 0, 2, 0, 1);
+    step(3, 0, 1, 5000, 0, 0, 1, 0);
+    step(1536, 0, 0, 1000, 0, 2, 1, 0);
+    step(2248, 0, 0, 1000, 0, 2, 1, 0);
+    step(4608, 0, 0, 1000, 0, 2, 1, 0);
+    play(keys);
+
+    // late duplicate just ahead of a reserve reclaim
+    // Key b leaves seven indices free, and the reserve asks for the reclaim of a five edges after
+    // b is accepted. The late packet of a reaches the input register at that edge, so the
+    // reclaim follows it by one cycle. In slice 3 the late packet comes a cycle later and holds
+    // the reclaim back by one cycle, which again puts it right behind.
+    distinct_keys(2, 2, keys);
+    distinct_keys(3, 2, more);
+    fill_around(2, 119, keys);
+    fill_around(3, 119, more);
+    settle();
+    keys = {keys, more};
+    step(0, 0, 0, 1000, 0, 0, 1, 0);
+    step(1, 0, 0, 1001, 0, 0, 0, 1);
+    step(2, 0, 2, 3000, 0, 0, 1, 0);
+    step(3, 0, 2, 3001, 0, 0, 0, 1);
+    step(2560, 0, 1, 5000, 0, 1, 1, 0);
+    step(2563, 0, 0, 1000, 0, 0, 1, 0);
+    step(2576, 0, 3, 6000, 0, 1, 1, 0);
+    step(2580, 0, 2, 3000, 0, 0, 1, 0);
+    step(2620, 0, 0, 1000, 0, 0, 1, 0);
+    step(2621, 0, 2, 3000, 0, 0, 1, 0);
+    step(4960, 0, 0, 1000, 0, 0, 1, 0);
+    step(4961, 0, 2, 3000, 0, 0, 1, 0);
+    play(keys);
+    check_registers();
+  endtask
+
   task automatic test_cases();
     reset_all();
     set_retain(0);
     test_model_cases();
     test_registers();
+    reset_all();
+    test_retained_cases();
   endtask
 
   // MIXED TRAFFIC WITH BACK-PRESSURE

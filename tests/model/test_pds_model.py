@@ -478,6 +478,29 @@ def test_event_that_finds_closed_context_restarts_retention():
     assert model.counters(0)["RECLAIMED"] == 1
 
 
+def test_find_between_ticks_clears_the_age():
+    model = PdsModel()
+    model.write(0x24, 1)
+    fill_rows(model, 0, 126)
+    late_key = key_for(0, 126, 5)
+    assert open_header(model, late_key, mode=IDEMPOTENT).code == DELIVER
+    assert header(model, late_key, 1001, close=True).closes
+    assert open_header(model, key_for(0, 127, 6), psn=5000).pdc == 127
+
+    # Ticks at 1,024 and 2,048 with a find between them leave the context one tick old.
+    model.advance(1536)
+    assert open_header(model, late_key, mode=IDEMPOTENT).code == DROP_DUP
+    model.advance(712)
+    late = open_header(model, late_key, mode=IDEMPOTENT)
+    assert (late.code, late.pdc) == (DROP_DUP, 126)
+    assert model.counters(0)["RECLAIMED"] == 0
+
+    model.advance(2360)
+    assert model.counters(0)["RECLAIMED"] == 1
+    late = open_header(model, late_key, mode=IDEMPOTENT)
+    assert (late.code, late.pdc) == (DELIVER, 126)
+
+
 def test_retention_blocks_double_delivery():
     model = PdsModel()
     fill_rows(model, 0, 127)
@@ -646,6 +669,30 @@ def test_reclaim_cancelled_when_an_event_finds_its_context():
     assert model.reclaim(0) == 5
     assert model.slices[0].table.rows[3].closed
     assert model.counters(0)["RECLAIMED"] == 1
+
+
+def test_late_packet_ahead_of_reserve_reclaim():
+    model = PdsModel()
+    model.write(0x24, 1)
+    fill_rows(model, 0, 119)
+    late_key = key_for(0, 119, 5)
+    assert open_header(model, late_key).pdc == 119
+    assert header(model, late_key, 1001, close=True).closes
+    model.advance(2560)
+    assert model.reclaim_victim(0) is None
+
+    assert open_header(model, key_for(0, 120, 6), psn=5000, mode=UNORDERED).pdc == 120
+    assert model.reclaim_victim(0) == 119
+    late = open_header(model, late_key)
+    assert (late.code, late.pdc) == (DROP_DUP, 119)
+    assert model.reclaim(0) is None
+    model.advance(57)
+    assert open_header(model, late_key).code == DROP_DUP
+    assert model.counters(0)["RECLAIMED"] == 0
+
+    model.advance(2340)
+    assert model.counters(0)["RECLAIMED"] == 1
+    assert open_header(model, late_key).code == DELIVER
 
 
 def test_reclaim_cancelled_when_its_context_reopens():
