@@ -289,3 +289,55 @@ proc balance_block_clocks {clock scene lib_file buffer_master buffer_delay allow
   }
   puts [format "block clock pins delayed by %d buffers, registers' mean %.1f ps at %s" $added $target $scene]
 }
+
+# Wire of a net on routing layers below the given routing level (microns).
+proc wire_below {net level} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+  set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+  set vias [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+  set total 0
+  set previous {}
+  set below 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $paths} {
+      set previous {}
+      set below [expr {[[$decoder getLayer] getRoutingLevel] < $level}]
+    } elseif {$op in $points} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$below && $previous ne {}} {
+        set total [expr {$total + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    } elseif {$op in $vias} {
+      set below [expr {[[$decoder getLayer] getRoutingLevel] < $level}]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return [microns $total]
+}
+
+# Trunk nets with more wire below the trunk layers than the ways into their
+# pins take, at half a micron a pin.
+proc trunk_stubs {ports layers} {
+  set tech [[ord::get_db] getTech]
+  set level [[$tech findLayer [lindex [split $layers -] 0]] getRoutingLevel]
+  set found {}
+  set total 0.0
+  foreach port $ports {
+    foreach net [trunk_nets $port] {
+      set below [wire_below $net $level]
+      set total [expr {$total + $below}]
+      if {$below > 0.5 * [llength [$net getITerms]]} {
+        lappend found [$net getName]
+      }
+    }
+  }
+  puts [format "trunk wire below %s: %.1f um, %d nets over the pin allowance" [lindex [split $layers -] 0] $total [llength $found]]
+  return $found
+}

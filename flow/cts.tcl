@@ -29,6 +29,58 @@ set_wire_rc -clock -layer $clock_wire_layer
 apply_padding
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[clock_tree_options $clock_max_skew] \
   -apply_ndr $clock_ndr
+
+# GATED BRANCHES
+# A clock gate with a few registers behind it drives them itself, one size
+# up to keep the branch's latency. The builder's root buffer there adds only
+# a short net between two cells, which the router could not keep on the
+# trunk layers in the free list's dense rows of gates.
+if {[info exists gate_direct_fanout]} {
+  set direct {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set gated [$output getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [$gated getITerms] $output]
+    if {[llength $loads] != 1 || [llength [$gated getBTerms]] > 0} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match clkbuf_* [$buffer getName]]} {
+      continue
+    }
+    set branch [[$buffer findITerm Y] getNet]
+    set sinks [lsearch -all -inline -not -exact [$branch getITerms] [$buffer findITerm Y]]
+    if {[llength $sinks] > $gate_direct_fanout || [llength [$branch getBTerms]] > 0} {
+      continue
+    }
+    set registers 1
+    foreach sink $sinks {
+      if {[regexp {^(BUF|INV|ICG|HB)} [[[$sink getInst] getMaster] getName]]} {
+        set registers 0
+      }
+    }
+    if {$registers} {
+      lappend direct [list $output $buffer $branch]
+    }
+  }
+  foreach change $direct {
+    lassign $change output buffer branch
+    set gated [$output getNet]
+    odb::dbInst_destroy $buffer
+    $output disconnect
+    odb::dbNet_destroy $gated
+    $output connect $branch
+    [$output getInst] swapMaster [[ord::get_db] findMaster $gate_direct_master]
+  }
+  puts "clock gates that drive their registers directly: [llength $direct]"
+}
+
 estimate_parasitics -placement
 set hung [hang_on_register_tree $detached $register_file_clock_buffer $register_file_buffer_delay]
 puts "register files hung on the register tree: $hung"

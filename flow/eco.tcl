@@ -45,22 +45,82 @@ foreach end [find_timing_paths -path_delay max -from [all_inputs] -slack_max $ec
 set swapped [lsort -unique $swapped]
 puts "eco: [llength $swapped] cells on input paths moved to LVT"
 
+# HOLD ON EXTRACTED PARASITICS
+# Hold repaired on global routes reads up to 20 ps less at FF once the
+# layout is extracted, most of it on the payload inputs. Paths under the
+# margin get delay cells here. Only the new cells are placed, and only the
+# nets they split are routed again.
+remove_fillers
+set placed {}
+set standing {}
+foreach inst [$block getInsts] {
+  dict set standing [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+hold_trunk_layers $clock_ports $clock_layers
+global_route -start_incremental
+free_hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $standing [$inst getName]]} {
+    lappend added $inst
+  }
+}
+puts "eco: [llength $added] cells added for hold"
+apply_padding
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+set violations [router_violations $stage_dir/drc.rpt]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+# RESULTS
+# Written before extraction, which drops the router's patches.
+save_stage eco
+write_verilog -remove_cells $fill_cells $stage_dir/$design_top.v
+
 # CHECKS
-# The swap keeps every pin where it was, so the routing and the parasitics
-# stand. Hold is judged again at both corners, since the faster cells take
-# some of it.
+# The swap keeps every pin where it was, and the hold cells change only the
+# nets they split, so the layout is extracted once more and judged at both
+# corners.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/$design_top.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $stage_dir/$design_top.spef
+}
 set setup [worst_slack max]
 set hold [worst_slack min]
 set handle [open $stage_dir/eco.txt w]
 report_line $handle "cells moved to LVT" [llength $swapped]
+report_line $handle "hold cells added" [llength $added]
+report_line $handle "router violations" $violations
 report_line $handle "worst setup slack (ps)" $setup
 report_line $handle "worst hold slack (ps)" $hold
 close $handle
-if {$hold < 0} {
-  error "the swap left hold at $hold ps"
-}
-check_placement -verbose
-save_stage eco
-write_verilog -remove_cells $fill_cells $stage_dir/$design_top.v
-file copy -force $input_spef $stage_dir/$design_top.spef
 write_timing_reports 1
+if {$violations > 0} {
+  error "$violations router violations are left: see $stage_dir/drc.rpt"
+}
+if {$hold < 0} {
+  error "the eco left hold at $hold ps"
+}

@@ -54,6 +54,12 @@ free_hold_cells
 repair_timing -hold -hold_margin $hold_margin
 repair_design
 repair_timing -hold -hold_margin $hold_margin
+
+# The last hold repair can leave a delay cell driving a long net into the
+# register files beyond the slew limit, so design and hold repair take one
+# more turn each.
+repair_design
+repair_timing -hold -hold_margin $hold_margin
 apply_padding
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
@@ -113,8 +119,25 @@ for {set round 0} {$round < $reroute_rounds && $violations > 0} {incr round} {
   detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
   set violations [router_violations $stage_dir/drc.rpt]
 }
+
+# TRUNK LAYERS
+# The router leaves some trunk nets with runs on M3 or M2 beyond the ways
+# into their pins, most of them where gated trees start in crowded rows.
+# Those nets lose their wires and are routed again around what stands, for
+# as many rounds as it takes.
+set stubs [trunk_stubs $clock_ports $clock_layers]
+for {set round 0} {$round < $trunk_reroute_rounds && [llength $stubs] > 0 && $violations == 0} {incr round} {
+  foreach name $stubs {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 0
+  set violations [router_violations $stage_dir/drc.rpt]
+  set stubs [trunk_stubs $clock_ports $clock_layers]
+}
+
 set handle [open $stage_dir/route.txt w]
 report_line $handle "global route overflow (gcell edges)" $overflow
 report_line $handle "router violations" $violations
+report_line $handle "trunk nets below the trunk layers" [llength $stubs]
 close $handle
 save_stage route

@@ -63,6 +63,7 @@ set route_adjustment 0.25
 # is at least this (ps).
 set route_least_slack -20
 set reroute_rounds 3
+set trunk_reroute_rounds 8
 
 # FILL
 # Fillers of each threshold voltage, since the placer matches the implant of
@@ -113,6 +114,12 @@ set block_clock_allowance 15
 set setup_margin 5
 set hold_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ECO
+# Hold margin on extracted parasitics, for the few ps by which flat timing
+# across the hierarchy reads the top's inputs worse. The repair takes the
+# paths it mends well past it, to 10.6 ps at FF in run 10.
+set eco_hold_margin 5
 
 # SCAN
 set max_chain_length 400

@@ -60,6 +60,7 @@ set route_adjustment 0.20
 # is at least this (ps).
 set route_least_slack -20
 set reroute_rounds 3
+set trunk_reroute_rounds 8
 
 # FILL
 # Fillers of each threshold voltage, since the placer matches the implant of
@@ -90,6 +91,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_ndr root_only
+set gate_direct_fanout 12
+set gate_direct_master ICGx2_ASAP7_75t_R
 set register_file_clock_buffer BUFx12f_ASAP7_75t_L
 set register_file_buffer_delay 45
 set setup_margin 5
