@@ -31,10 +31,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[c
   -apply_ndr $clock_ndr
 
 # GATED BRANCHES
-# A clock gate with a few registers behind it drives them itself, one size
-# up to keep the branch's latency. The builder's root buffer there adds only
-# a short net between two cells, which the router could not keep on the
-# trunk layers in the free list's dense rows of gates.
+# A clock gate with a few registers behind it drives them itself. The
+# builder's root buffer there adds only a short net between two cells, which
+# the router could not keep on the trunk layers in the free list's dense rows
+# of gates. The gate is sized up so that the registers' clock slew stays
+# within sign-off's limit (ICGx2 gave 94 ps at TT against 60).
 if {[info exists gate_direct_fanout]} {
   set direct {}
   foreach inst [$block getInsts] {

@@ -118,7 +118,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # ECO
 # Hold margin on extracted parasitics, for the few ps by which flat timing
 # across the hierarchy reads the top's inputs worse. The repair takes the
-# paths it mends well past it, to 10.6 ps at FF in run 10.
+# paths it mends well past it.
 set eco_hold_margin 5
 
 # SCAN
