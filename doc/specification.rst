@@ -652,9 +652,9 @@ This gave a slice of 178.2 x 69.39 um with a core of 11,835 um2. The
 context rules of the second review (retention, reopening and the two kinds
 of reclaim) and the close-request rule of T5 brought the slice to 24,747
 cells at synthesis, and the same derivation now gives 176.53 x 71.55 um with
-a core of 12,099 um2. The routed slice is at 51.7% (4,517 um2 of cells,
+a core of 12,099 um2. The routed slice is at 51.6% (4,506 um2 of cells,
 54 um2 of taps and 1,685 um2 of macros), by the project's utilization check
-on ``build/pds_slice/final`` in run 09.
+on ``build/pds_slice/final`` in run 10.
 
 The six macros stand upright along the outer long edge in back-to-back pairs
 (R0 then MY), in pipeline order from west to east (hash, state, bitmap), so
@@ -754,6 +754,15 @@ Clock trees
 - ``clk_reg`` enters on the south edge beside the register port.
 - Macro clock pins are taken off the net while the tree is built and hung on
   the register tree afterwards, so they are clocked with the flops around them.
+- A clock gate with 12 registers or fewer behind it drives them itself,
+  without a root buffer of the tree, and is an ICGx5 so that their clock slew
+  stays within 60 ps at TT. In a slice this holds for 113 of the free list's
+  128 location gates. The short net from such a gate to a root buffer was
+  where the router left most trunk wire below M4 in the free list's dense
+  rows.
+- After detailed routing, trunk nets with more wire below their layers than
+  half a micron for each pin lose their wires and are routed again, until
+  none is left or eight rounds have passed.
 
 The port budgets count from the mean clock arrival at the port registers, so
 the port registers of each interface are kept close to that mean.
@@ -788,7 +797,7 @@ M8 straps 25.6 um apart and one-cut stacks (28 ohm each), and dropped 12.4%
 at the close queue's register file. The stacks, not the straps, carried the
 drop, which is why the first guesses at the M5 straps showed nothing.
 
-The whole sign-off of run 09 measured 1.78% on VDD and 1.65% on VSS at the
+The whole sign-off of run 10 measured 1.79% on VDD and 1.65% on VSS at the
 top, worst at the register files, and 0.20% in the slice.
 
 Every stack takes its M6 track, and stacks under one M8 strap share one

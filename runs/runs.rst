@@ -27,6 +27,9 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 08  Whole sign-off (PASS)        top     108a06a   +37.7 0      +6.4     814   0                378.02 x 240.57
 09  Whole sign-off (PASS)        slice   7ae9f56   +29.3 0      +5.9     147   0                176.53 x 71.55
 09  Whole sign-off (PASS)        top     30dfedc   +74.5 0      +1.5     588   0                378.13 x 240.57
+10  Sign-off (FAIL, clocks)      slice   de50c25   +32.8 0      +4.3     134   0                176.53 x 71.55
+10  Whole sign-off (PASS)        slice   91bd539   +42.3 0      +7.9     153   0                176.53 x 71.55
+10  Whole sign-off (PASS)        top     91bd539   +54.4 0      +12.2    641   0                378.13 x 240.57
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 Each run that decided something has a record beside this table:
@@ -44,3 +47,6 @@ Each run that decided something has a record beside this table:
 - 09, Tests for the three surviving mutants, the review of the parts built
   after the plan, the early close request found by the protocol model, and
   sign-off of both levels.
+- 10, Slice trunks on their layers (clock gates that drive their registers,
+  trunk reroute rounds), a hold ECO at the top, the two remaining model
+  cases, and sign-off of both levels.
