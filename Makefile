@@ -170,7 +170,7 @@ ci-place: $(BUILD)/pds_slice/gplace/pds_slice.odb $(BUILD)/pds_slice/equiv/passe
 # TARGETS
 .PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice cts-slice route-slice finish-slice abstract-slice views-slice \
         synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top route-top finish-top equiv-slice ci-place \
-        signoff clean FORCE
+        handoff signoff clean FORCE
 
 synth-slice:     $(BUILD)/pds_slice/synth/pds_slice.v
 floorplan-slice: $(BUILD)/pds_slice/floorplan/pds_slice.odb
@@ -195,10 +195,45 @@ cts-top:         $(BUILD)/pds/cts/pds.odb
 route-top:       $(BUILD)/pds/route/pds.odb
 finish-top:      $(BUILD)/pds/eco/pds.gds
 
+# HAND-OFF
+# What chip integration takes from the routed top: its GDS, LEF abstract and
+# timing model at each corner, the netlists and parasitics of both levels, the
+# slice's own views, each mode's constraints as the layout resolves them, and
+# the rule report of both routed databases, which must show no violation.
+TOP_FINAL = $(BUILD)/pds/eco/pds
+HANDOFF   = $(BUILD)/pds/handoff
+HANDOFF_VIEWS = $(HANDOFF)/pds.lef $(foreach corner,$(CORNERS),$(HANDOFF)/pds_$(corner).lib) \
+                $(HANDOFF)/pds.func.sdc $(HANDOFF)/pds.shift.sdc
+
+$(HANDOFF)/inputs.sha256: $(TOP_FINAL).odb FORCE
+	@mkdir -p $(@D)
+	@$(HASH) $@ $(TOP_FINAL).odb $(TOP_FINAL).spef flow/handoff.tcl $(call FLOW_COMMON,pds) $(call sdc_inputs,pds) constraints/pds.shift.sdc
+
+$(HANDOFF)/pds.lef: $(HANDOFF)/inputs.sha256
+	$(call stage_env,pds,handoff) INPUT_DB=$(TOP_FINAL).odb VIEW=lef \
+	  $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/log_lef.txt
+
+$(HANDOFF)/pds_%.lib: $(HANDOFF)/inputs.sha256
+	$(call stage_env,pds,handoff) INPUT_DB=$(TOP_FINAL).odb SPEF_FILE=$(TOP_FINAL).spef VIEW=$* \
+	  $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/log_$*.txt
+
+$(HANDOFF)/pds.%.sdc: $(HANDOFF)/inputs.sha256
+	$(call stage_env,pds,handoff) SDC_FILE=constraints/pds.$*.sdc INPUT_DB=$(TOP_FINAL).odb SPEF_FILE=$(TOP_FINAL).spef VIEW=$* \
+	  $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/log_$*.txt
+
+handoff: $(HANDOFF_VIEWS) $(TOP_FINAL).gds $(SLICE_FINAL).gds abstract-slice
+	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(HANDOFF)/
+	mkdir -p $(HANDOFF)/pds_slice
+	cp $(SLICE_FINAL).gds $(SLICE_FINAL).v $(SLICE_FINAL).spef $(BUILD)/pds_slice/abstract/pds_slice.lef \
+	  $(foreach corner,$(CORNERS),$(BUILD)/pds_slice/abstract/pds_slice_$(corner).lib) $(HANDOFF)/pds_slice/
+	$(PYTHON) scripts/check_rules.py pds_slice --def $(SLICE_FINAL).def --pending /dev/null > $(HANDOFF)/rules.txt
+	$(PYTHON) scripts/check_rules.py pds --def $(TOP_FINAL).def --block-lef $(BUILD)/pds_slice/abstract/pds_slice.lef --pending /dev/null >> $(HANDOFF)/rules.txt
+	@cat $(HANDOFF)/rules.txt
+
 # SIGN-OFF
 # Both levels from their final layouts, one whole run at a time, then the
 # project's own checks. Every part runs, and the target fails if any failed.
-signoff: finish-slice views-slice finish-top
+signoff: finish-slice views-slice finish-top handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/pds_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/pds.toml || status=1; \

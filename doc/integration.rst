@@ -12,22 +12,30 @@ and what the block expects around it.
 Views
 -----
 
-The Makefile builds every view from a clean checkout. The top and the slice
-are built as two levels, and the slice's views are used inside the top's.
+``make handoff`` builds every view from a clean checkout into
+``build/pds/handoff``. The top and the slice are built as two levels, and the
+slice's views are used inside the top's and handed over beside them.
 
 =================== ===========================================================
 View                Contents
 =================== ===========================================================
 GDS                 the routed top with the four slices merged in
-LEF abstract        outline, pins, obstructions on M1 to M7, supply pins on M9,
-                    with the reserved M6 and M7 tracks left free
+LEF abstract        outline and pins; M1 to M8 closed but for a band along the
+                    edges for the pins and, on M6 and M7, a corridor on every
+                    reserved track; supply pins on the M9 straps, with the gaps
+                    between them closed
 Liberty             SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C),
                     each written in its own session from constraints without a
                     driving cell
 Netlist             Verilog of the top and of ``pds_slice``, scan stitched
 SPEF                extracted parasitics of each level, the slice's applied to
                     each of ``u_slice0`` to ``u_slice3``
-SDC                 one set for each mode, ``func`` and ``shift``
+SDC                 one set for each mode, ``func`` and ``shift``, as the routed
+                    layout resolves the port budgets (each against a named
+                    register clock pin)
+Rule report         reserved tracks, padding and clock trunk layers of both
+                    routed databases (``rules.txt``); the target fails on any
+                    violation
 =================== ===========================================================
 
 The register files of the kit have typical views only. Timing through them

@@ -2,8 +2,8 @@ import os
 import re
 from pathlib import Path
 
-STAGES = ("final", "route", "cts", "place", "gplace")
-ROUTED_STAGES = ("final", "route")
+STAGES = ("eco", "final", "route", "cts", "place", "gplace")
+ROUTED_STAGES = ("eco", "final", "route")
 TREE_STAGES = ("eco", "final", "route", "cts")
 
 
