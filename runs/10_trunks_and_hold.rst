@@ -3,8 +3,9 @@ Slice trunks, top hold at FF, two model cases, and sign-off
 
 Run 09 left two layout items: 124 um of the slice's clock trunk below M4 on
 14 nets, and hold at FF on the top's payload inputs at +1.5 ps in sign-off.
-Both are mended in the flow. The bench also gained the two pipeline-model
-counterexamples that had no case of their own. Both levels were built again
+Both are mended in the flow. The Makefile now builds the hand-off views of
+the top, and the bench gained the two pipeline-model counterexamples that had
+no case of their own. Both levels were built again
 from RTL and signed off in full, the slice first and then the top, each with
 ``--record``.
 
@@ -76,6 +77,24 @@ nets they split. With a margin of 5 ps it added 171 cells and the flow's
 report went from +0.4 to +13.4 ps, with setup at +39.3 ps. A margin of 10 ps
 had added 724 cells on run 09's top, since the repair takes every path it
 mends well past its margin.
+
+Hand-off
+--------
+
+``make handoff`` now writes what chip integration takes into
+``build/pds/handoff``: the top's GDS, its LEF abstract, its timing model at
+SS, TT and FF, each mode's constraints with the port budgets resolved to
+named register clock pins, the netlists, parasitics and views of both
+levels, and the rule report of both routed databases. The top's LEF closes
+M1 to M8 but for a band of 0.2 um along the edges for the pins and a
+corridor of 0.096 um on every reserved M6 and M7 track, and leaves the M9
+supply straps open. The models read the delays of their own corner (the
+``dec_valid`` clock-to-output arc starts at 610 ps at SS, 444 ps at TT and
+349 ps at FF), since each is written in a session of its own from the
+constraints without port drivers. The top's common constraints gained the
+same switch as the slice's for that, which changes nothing in the flow's
+own runs, and the top was signed off again at commit ``00b2a67`` with the
+same figures as below. The rule report shows no violation at either level.
 
 Model cases
 -----------

@@ -30,6 +30,7 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 10  Sign-off (FAIL, clocks)      slice   de50c25   +32.8 0      +4.3     134   0                176.53 x 71.55
 10  Whole sign-off (PASS)        slice   91bd539   +42.3 0      +7.9     153   0                176.53 x 71.55
 10  Whole sign-off (PASS)        top     91bd539   +54.4 0      +12.2    641   0                378.13 x 240.57
+10  Whole sign-off (PASS)        top     00b2a67   +54.4 0      +12.2    641   0                378.13 x 240.57
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 Each run that decided something has a record beside this table:
@@ -48,5 +49,5 @@ Each run that decided something has a record beside this table:
   after the plan, the early close request found by the protocol model, and
   sign-off of both levels.
 - 10, Slice trunks on their layers (clock gates that drive their registers,
-  trunk reroute rounds), a hold ECO at the top, the two remaining model
-  cases, and sign-off of both levels.
+  trunk reroute rounds), a hold ECO at the top, the hand-off views, the two
+  remaining model cases, and sign-off of both levels.
