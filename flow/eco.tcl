@@ -61,7 +61,9 @@ foreach inst [$block getInsts] {
   }
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layers adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 hold_trunk_layers $clock_ports $clock_layers
 global_route -start_incremental
 free_hold_cells

@@ -5,7 +5,9 @@ read_constraints_with_tree
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layers adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 hold_trunk_layers $clock_ports $clock_layers
 
 # PIN BAND

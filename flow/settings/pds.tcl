@@ -57,7 +57,10 @@ set reserved_every 5
 set signal_layers M2-M7
 set clock_layers M6-M7
 set signal_wire_layers {M4 M5 M6 M7}
-set route_adjustment 0.25
+# The global router keeps a quarter of each layer in hand up to M5, where pin
+# access and vias take tracks, and a tenth on M6 and M7, whose reserved
+# tracks and supply stacks stand as obstructions already.
+set route_adjustment {M2-M5 0.25 M6-M7 0.10}
 
 # Detailed routing starts only from global routes whose worst setup slack
 # is at least this (ps).

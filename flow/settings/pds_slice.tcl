@@ -54,7 +54,7 @@ set pin_groups {
 set signal_layers M2-M5
 set clock_layers M4-M5
 # The global router keeps a fifth of each layer in hand.
-set route_adjustment 0.20
+set route_adjustment {M2-M5 0.20}
 
 # Detailed routing starts only from global routes whose worst setup slack
 # is at least this (ps).
