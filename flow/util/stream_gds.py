@@ -58,7 +58,11 @@ def main():
     for index in list(design.each_top_cell()):
         if index != top.cell_index():
             design.delete_cell_rec(index)
-    design.write(args.out)
+    # Without dates the stream repeats byte for byte, so a level's GDS that
+    # was judged stays the one that the level above reads.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    design.write(args.out, save)
     print(f"wrote {args.out}: top {args.top}, {len(list(top.called_cells()))} cells below it")
     return 0
 
