@@ -74,7 +74,8 @@ layout read +0.4 ps on the payload inputs at FF (``pld_in`` to
 step of the ECO stage repairs hold on the extracted parasitics with the
 standing cells locked, places only the new delay cells, and routes again the
 nets they split. With a margin of 5 ps it added 171 cells and the flow's
-report went from +0.4 to +13.4 ps, with setup at +39.3 ps. A margin of 10 ps
+report went from +0.4 to +13.4 ps, with setup at +39.3 ps (156 cells and
++13.3 ps after the routing change below, with setup at +56.4 ps). A margin of 10 ps
 had added 724 cells on run 09's top, since the repair takes every path it
 mends well past its margin.
 
@@ -94,7 +95,7 @@ supply straps open. The models read the delays of their own corner (the
 constraints without port drivers. The top's common constraints gained the
 same switch as the slice's for that, which changes nothing in the flow's
 own runs, and the top was signed off again at commit ``00b2a67`` with the
-same figures as below. The rule report shows no violation at either level.
+same figures. The rule report shows no violation at either level.
 
 Model cases
 -----------
@@ -108,39 +109,40 @@ grew from 15 to 32 us of simulated time.
 Slice
 -----
 
-Built and signed off at commit ``91bd539``. The verdict was ``SIGNOFF PASS
-pds_slice: 27 passed``::
+Built and signed off at commit ``91bd539``, and again at ``d2b31f2`` (below)
+once the GDS stream had lost its dates, with the same DEF and figures. The
+verdict was ``SIGNOFF PASS pds_slice: 27 passed``::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 17 s
-    PASS  size         2 of 2 items passed, 22 s
-    PASS  structure    6 of 6 items passed, 25 s
-    PASS  grid         7 of 7 items passed, 30 s
-    PASS  design       14 of 14 items passed, 37 s
-    PASS  macros       7 of 7 items passed, 41 s
+    PASS  placement    4 of 4 items passed, 20 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    6 of 6 items passed, 27 s
+    PASS  grid         7 of 7 items passed, 32 s
+    PASS  macros       7 of 7 items passed, 39 s
+    PASS  design       14 of 14 items passed, 44 s
     PASS  crossings    2 of 2 items passed, 61 s
-    PASS  parasitics   3 of 3 items passed, 77 s
-    PASS  equiv        6 of 6 items passed, 78 s
-    PASS  electrical   13 of 13 items passed, 78 s
-    PASS  slack        36 of 36 items passed, 79 s
+    PASS  parasitics   3 of 3 items passed, 79 s
+    PASS  electrical   13 of 13 items passed, 80 s
+    PASS  equiv        6 of 6 items passed, 80 s
     PASS  corners      11 of 11 items passed, 80 s
-    PASS  bench        15 of 15 items passed, 89 s
-    PASS  coverage     3 of 3 items passed, 92 s
-    PASS  routing      6 of 6 items passed, 114 s
-    PASS  lvs          7 of 7 items passed, 126 s
-    PASS  exceptions   3 of 3 items passed, 170 s
-    PASS  constrained  19 of 19 items passed, 170 s
-    PASS  clocks       10 of 10 items passed, 170 s
-    PASS  sdc          20 of 20 items passed, 170 s
-    PASS  rtl          6 of 6 items passed, 171 s
-    PASS  gatesim      24 of 24 items passed, 232 s
-    PASS  drc          3 of 3 items passed, 243 s
-    PASS  power        3 of 3 items passed, 261 s
-    PASS  mutants      2 of 2 items passed, 261 s
-    PASS  ir           2 of 2 items passed, 305 s
+    PASS  slack        36 of 36 items passed, 82 s
+    PASS  bench        15 of 15 items passed, 82 s
+    PASS  coverage     3 of 3 items passed, 83 s
+    PASS  routing      6 of 6 items passed, 133 s
+    PASS  lvs          7 of 7 items passed, 134 s
+    PASS  rtl          6 of 6 items passed, 161 s
+    PASS  exceptions   3 of 3 items passed, 186 s
+    PASS  clocks       10 of 10 items passed, 187 s
+    PASS  constrained  19 of 19 items passed, 187 s
+    PASS  sdc          20 of 20 items passed, 187 s
+    PASS  gatesim      24 of 24 items passed, 246 s
+    PASS  drc          3 of 3 items passed, 258 s
+    PASS  power        3 of 3 items passed, 260 s
+    PASS  mutants      2 of 2 items passed, 280 s
+    PASS  ir           2 of 2 items passed, 303 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
@@ -165,39 +167,64 @@ Mutants                        30 of 30, and 20 of 20 in control logic
 Top
 ---
 
-Built at commit ``91bd539`` on the slice views above, and signed off after
-the slice's PASS. The verdict was ``SIGNOFF PASS pds: 29 passed``::
+The top was signed off four times in this run, each after a PASS of the
+slice:
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
+=========== ======================================= ======= ==================
+Commit      Change                                  Verdict Setup, hold at FF
+=========== ======================================= ======= ==================
+``91bd539`` the slice above, hold ECO               PASS    +54.4, +12.2 ps
+``00b2a67`` switch for the hand-off timing model    PASS    +54.4, +12.2 ps
+``7093891`` a tenth of M6 and M7 kept in hand in    FAIL    +71.0, +14.1 ps
+            global routing (levels failed)
+``d2b31f2`` GDS stream without dates                PASS    +71.0, +14.1 ps
+=========== ======================================= ======= ==================
+
+Global routing of the top had kept a quarter of every layer in hand. On M6
+and M7 the reserved tracks and the supply stacks already stand as
+obstructions, and the spine centre showed 641 overflowing gcell edges, 446
+of them on M6, while detailed routing ended clean. With a tenth on M6 and
+M7 the count fell to 174 (70 on M6), setup in the flow's report rose from
++39.3 to +56.4 ps, and detailed routing stayed clean. A twentieth gave the
+same routes.
+
+That change rebuilt the slice from its settings file, with the same DEF, but
+its GDS was streamed again with new dates, and the top's sign-off at
+``7093891`` failed its levels check: no run of the slice had judged that
+GDS. The GDS is now written without dates, so it repeats byte for byte, and
+both levels were signed off again at ``d2b31f2``. The verdict of the last
+run was ``SIGNOFF PASS pds: 29 passed``::
+
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 31 s
-    PASS  structure    7 of 7 items passed, 31 s
-    PASS  design       14 of 14 items passed, 43 s
-    PASS  crossings    6 of 6 items passed, 60 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  design       14 of 14 items passed, 42 s
+    PASS  crossings    6 of 6 items passed, 61 s
     N/A   antenna      the kit has no antenna rules
-    PASS  equiv        6 of 6 items passed, 62 s
-    PASS  bench        17 of 17 items passed, 83 s
+    PASS  equiv        6 of 6 items passed, 64 s
+    PASS  bench        17 of 17 items passed, 80 s
     PASS  coverage     3 of 3 items passed, 91 s
+    PASS  placement    4 of 4 items passed, 160 s
     PASS  gatesim      24 of 24 items passed, 170 s
-    PASS  placement    4 of 4 items passed, 214 s
-    PASS  grid         7 of 7 items passed, 230 s
-    PASS  power        5 of 5 items passed, 231 s
-    PASS  rtl          7 of 7 items passed, 234 s
-    PASS  parasitics   3 of 3 items passed, 247 s
-    PASS  electrical   13 of 13 items passed, 248 s
-    PASS  corners      11 of 11 items passed, 249 s
-    PASS  slack        48 of 48 items passed, 249 s
-    PASS  mutants      2 of 2 items passed, 312 s
-    PASS  macros       15 of 15 items passed, 349 s
-    PASS  lvs          7 of 7 items passed, 373 s
-    PASS  ir           2 of 2 items passed, 505 s
-    PASS  clocks       22 of 22 items passed, 563 s
-    PASS  exceptions   3 of 3 items passed, 563 s
-    PASS  constrained  19 of 19 items passed, 564 s
-    PASS  sdc          22 of 22 items passed, 569 s
-    PASS  routing      6 of 6 items passed, 628 s
-    PASS  drc          3 of 3 items passed, 658 s
+    PASS  grid         7 of 7 items passed, 233 s
+    PASS  rtl          7 of 7 items passed, 264 s
+    PASS  power        5 of 5 items passed, 265 s
+    PASS  electrical   13 of 13 items passed, 281 s
+    PASS  parasitics   3 of 3 items passed, 282 s
+    PASS  corners      11 of 11 items passed, 282 s
+    PASS  slack        48 of 48 items passed, 287 s
+    PASS  macros       15 of 15 items passed, 393 s
+    PASS  mutants      2 of 2 items passed, 394 s
+    PASS  lvs          7 of 7 items passed, 426 s
+    PASS  ir           2 of 2 items passed, 539 s
+    PASS  exceptions   3 of 3 items passed, 607 s
+    PASS  clocks       22 of 22 items passed, 607 s
+    PASS  constrained  19 of 19 items passed, 607 s
+    PASS  sdc          22 of 22 items passed, 612 s
+    PASS  routing      6 of 6 items passed, 659 s
+    PASS  drc          3 of 3 items passed, 707 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -207,12 +234,12 @@ the slice's PASS. The verdict was ``SIGNOFF PASS pds: 29 passed``::
 ============================== =========================================
 Figure                         Value
 ============================== =========================================
-Setup, SS, func                +54.4 ps (``cls_ready`` to the close
-                               queue's read pointer)
-Hold, SS and FF                +29.5 ps and +12.2 ps (payload inputs)
+Setup, SS, func                +71.0 ps (``ack_ready`` to an
+                               acknowledgment-queue register file)
+Hold, SS and FF                +32.4 ps and +14.1 ps (payload inputs)
 Static IR drop                 1.79% on VDD, 1.65% on VSS (limit 2.0%),
                                at the close queue's register file
-Power, workload at SS          190.2 mW
+Power, workload at SS          190.1 mW
 Cells                          15,135 synthesized at the top, 114,123
                                over all levels
 Die                            378.13 x 240.57 um
@@ -220,23 +247,23 @@ Coverage                       100% of lines (1,108) and branches (342)
 Mutants                        30 of 30, and 20 of 20 in control logic
 ============================== =========================================
 
-Setup at the top fell from +74.5 to +54.4 ps, with ``cls_ready`` into the
-close queue's read pointer as the worst path. In the flow's report the worst
-path is ``ack_ready`` into the acknowledgment queue's register files, which
-now carries three delay cells from hold repair on global routes and one from
-the ECO. The loss was not traced further. Global routing of the top left 641
-overflowing edges against the router's adjusted capacity, with detailed
-routing clean.
+At ``91bd539`` setup at the top had fallen from +74.5 to +54.4 ps, with
+``cls_ready`` into the close queue's read pointer as the worst path, and the
+flow's worst path, ``ack_ready`` into the acknowledgment queue's register
+files, carried three delay cells from hold repair on global routes and one
+from the ECO. With the global-routing change setup came back to +71.0 ps on
+that path. The cause of the earlier loss was not traced further.
 
 Project checks
 --------------
 
-``make checks`` on the routed levels passes: flat timing at SS and FF
-(worst setup +35.6 ps on ``clk_core``, worst hold +7.8 ps on ``clk_core`` at
-FF at a stash scan input in slice 0, and +15.1 ps on ``clk_mac`` at FF),
-flat ``clk_core`` skew of 57.6 ps at SS and 40.7 ps at FF over 27,535 clock
-pins, all 16 slice chains and 83 top chains, the four-state reset run, SLVT
-at 2.4% of the slice's cells and 5.0% of the top's, slice utilization at
-51.6%, channels of 11.63 um, and clock trunks on their layers at both
-levels (slice 51 of 6,834 um and top 40 of 6,361 um below them, all within
-the pin allowance). Nothing is pending.
+``make checks`` on the routed levels of ``d2b31f2`` passes: flat timing at
+SS and FF (worst setup +35.6 ps on ``clk_core``, worst hold +7.8 ps on
+``clk_core`` at FF at a stash scan input in slice 1, and +14.9 ps on
+``clk_mac`` at FF), flat ``clk_core`` skew of 58.3 ps at SS and 41.6 ps at FF
+over 27,535 clock pins, all 16 slice chains and 83 top chains, the
+four-state reset run, SLVT at 2.4% of the slice's cells and 5.0% of the
+top's, slice utilization at 51.6%, channels of 11.63 um, and clock trunks
+on their layers at both levels (slice 51 of 6,834 um and top 40 of 6,335 um
+below them, all within the pin allowance). ``make handoff`` writes its rule
+report with no violation at either level. Nothing is pending.

@@ -1,19 +1,19 @@
 name,figure,value
 pds,bench_decision_latency_cycles,11
 pds,bench_header_mpps,850.3
-pds,cell_area_um2,3790.25
+pds,cell_area_um2,3791.53
 pds,core_area_um2,83210
 pds,die_area_um2,90965.8
 pds,excepted_endpoints,308
 pds,exceptions,8
-pds,hold_slack_ns,0.012205
+pds,hold_slack_ns,0.014104
 pds,max_delays_ns,1.176
 pds,period_ns,1.176
-pds,power_mw,190.155
-pds,setup_slack_ns,0.054446
+pds,power_mw,190.134
+pds,setup_slack_ns,0.071033
 pds,synth_cells,15135
 pds,timed_endpoints,27500
-pds,wire_length_um,800386
+pds,wire_length_um,797609
 pds_slice,bench_decision_latency_cycles,11
 pds_slice,bench_header_mpps,850.3
 pds_slice,cell_area_um2,4506.02
