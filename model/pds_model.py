@@ -542,9 +542,10 @@ class PdsModel:
     def advance(self, cycles):
         """Let cycles of clk_core pass without headers or events.
 
-        A retention tick falls every retention period from reset. Every reclaim
-        owed is served as soon as it arises, which is within the 32 cycles that
-        a reclaim may take, so a test that checks for one advances 32 or more."""
+        A retention tick falls every retention period from reset or from the
+        last write of RETAIN. Every reclaim owed is served as soon as it
+        arises, which is within the 32 cycles that a reclaim may take, so a
+        test that checks for one advances 32 or more."""
         self.settle()
         period = self.retention_period
         if period == 0:
@@ -593,6 +594,7 @@ class PdsModel:
             self.event_count = value
         elif address == 0x24:
             self.retain = value & 0xFFFF
+            self.since_tick = 0
             for slice_ in self.slices:
                 slice_.retention_off = self.retain == 0
                 slice_.request_reclaim()

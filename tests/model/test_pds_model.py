@@ -463,6 +463,21 @@ def test_retention_bounds(phase):
     assert model.slices[0].table.rows[50] is None
 
 
+def test_retain_write_restarts_the_tick_period():
+    model = PdsModel()
+    model.write(0x24, 1)
+    keys = fill_rows(model, 0, 128)
+    model.advance(700)
+    model.event(*source(keys[50]), CLOSE_REQUEST)
+    model.write(0x24, 1)
+
+    # Ticks now fall 1,024 and 2,048 cycles after the write, not after reset.
+    model.advance(2047)
+    assert model.counters(0)["RECLAIMED"] == 0
+    model.advance(1 + 32)
+    assert model.counters(0)["RECLAIMED"] == 1
+
+
 def test_event_that_finds_closed_context_restarts_retention():
     model = PdsModel()
     model.write(0x24, 1)
