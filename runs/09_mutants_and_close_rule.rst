@@ -95,9 +95,10 @@ left out. Padding every clock-tree cell by three sites after the tree moved
 the stubs to seven other nets and cost 31 ps of setup (+11.5 ps against
 +42.8 ps in the flow's report). Giving the trunk nets the router's priority
 changed nothing. On the rebuilt slice 14 nets hold 124 of 7,114 um below M4,
-ten of them roots of the stash entries' gated trees, whose 32 clock gates and
-root buffers sit within about 15 x 10 um. Their lower-layer wire is partly
-pin access in that cluster and partly vertical runs on M3. The item stays
+ten of them roots of gated trees: six of the stash entries', whose 32 clock
+gates and root buffers sit within about 15 x 10 um, and four of the free
+list's location gates. Their lower-layer wire is partly pin access in those
+clusters and partly vertical runs on M3. The item stays
 open.
 
 Slice
