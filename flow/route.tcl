@@ -137,9 +137,107 @@ for {set round 0} {$round < $trunk_reroute_rounds && [llength $stubs] > 0 && $vi
   set stubs [trunk_stubs $clock_ports $clock_layers]
 }
 
+# MACRO CUT
+# At the top, the nets that cross the spine through the middle of each
+# register file, against the horizontal tracks of that cut. Tracks count
+# where the macro leaves their layer open and off the reserved tracks.
+set cuts {}
+if {$level_kind eq "top"} {
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set spine_low [$die yMin]
+  set spine_high [$die yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $block_master} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $middle} {
+      set spine_low [expr {max($spine_low, [$box yMax])}]
+    } else {
+      set spine_high [expr {min($spine_high, [$box yMin])}]
+    }
+  }
+
+  set tech [[ord::get_db] getTech]
+  lassign [split $signal_layers -] lowest highest
+  set lowest [[$tech findLayer $lowest] getRoutingLevel]
+  set highest [[$tech findLayer $highest] getRoutingLevel]
+  set horizontal {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= $lowest && $level <= $highest && [$layer getDirection] eq "HORIZONTAL"} {
+      lappend horizontal $layer
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $macro_masters} continue
+    set box [$inst getBBox]
+    set closed {}
+    foreach obstruction [$master getObstructions] {
+      lappend closed [[$obstruction getTechLayer] getName]
+    }
+    set tracks {}
+    foreach layer $horizontal {
+      set name [$layer getName]
+      set count 0
+      set index 0
+      foreach y [[$block findTrackGrid $layer] getGridY] {
+        set reserved [expr {$name in $reserved_layers && $index % $reserved_every == 0}]
+        set covered [expr {$name in $closed && $y >= [$box yMin] && $y <= [$box yMax]}]
+        if {$y > $spine_low && $y < $spine_high && !$reserved && !$covered} {
+          incr count
+        }
+        incr index
+      }
+      lappend tracks "$name $count"
+    }
+    lappend cuts [list [expr {([$box xMin] + [$box xMax]) / 2}] $tracks [$inst getName]]
+  }
+}
+
+# Horizontal segments that span a cut's line inside the spine
+set crossing [dict create]
+set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+set point_codes [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$cuts eq {} || [$net isSpecial] || $wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code in $path_codes} {
+      set previous {}
+    } elseif {$code in $point_codes} {
+      lassign [$decoder getPoint] x y
+      if {$previous ne {}} {
+        lassign $previous x0 y0
+        if {$y == $y0 && $y > $spine_low && $y < $spine_high} {
+          foreach cut $cuts {
+            set line [lindex $cut 0]
+            if {min($x, $x0) < $line && max($x, $x0) > $line} {
+              dict set crossing $line [$net getName] 1
+            }
+          }
+        }
+      }
+      set previous [list $x $y]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+}
+
 set handle [open $stage_dir/route.txt w]
 report_line $handle "global route overflow (gcell edges)" $overflow
 report_line $handle "router violations" $violations
 report_line $handle "trunk nets below the trunk layers" [llength $stubs]
+foreach cut [lsort -real -index 0 $cuts] {
+  lassign $cut line tracks name
+  set nets [expr {[dict exists $crossing $line] ? [dict size [dict get $crossing $line]] : 0}]
+  set total [tcl::mathop::+ {*}[lmap pair $tracks {lindex $pair 1}]]
+  report_line $handle [format "nets across the spine at x = %.2f um" [microns $line]] \
+    "$nets on $total tracks ([join $tracks {, }]) through $name"
+}
 close $handle
 save_stage route
