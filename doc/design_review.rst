@@ -114,10 +114,12 @@ and adds rows here.
        About 1,460 nets then cross a cut of about 2,100 tracks.
      - run: global-route congestion of the first top placement, and the
        crossing count against the tracks at the macro cut
-     - routed: global route left 306 gcell edges over capacity, around the
-       acknowledgment-queue macros, judged routable, and detailed routing
-       ended with 0 violations (route and final reports of ``pds``). The
-       crossing count at the macro cut was not measured
+     - routed (run 10, counted in run 11): 1,954 nets cross the spine
+       through the acknowledgment queue's high half, on 2,135 tracks of M4
+       and M6 and 1,332 of M2. Of 1,856 at the pair's middle, 349 are the
+       spine's own wiring, which the plan left out. Global route leaves 174 gcell edges there
+       one track over its adjusted capacity, within the real tracks, and
+       detailed routing ends with 0 violations
    * - R6
      - A header every cycle to one slice leaves a send event for that slice
        waiting without bound, and a second such event fills the skid and

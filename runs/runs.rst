@@ -54,3 +54,5 @@ Each run that decided something has a record beside this table:
 - 10, Slice trunks on their layers (clock gates that drive their registers,
   trunk reroute rounds), a hold ECO at the top, the hand-off views, the two
   remaining model cases, and sign-off of both levels.
+- 11, The nets crossing the spine at the top's register files, three trials
+  against the top's global-route overflow, none kept.
