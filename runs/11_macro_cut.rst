@@ -67,6 +67,20 @@ The overflow stays as a known item in the README. Detailed routing starts
 on the routability check against the real tracks, which passes, and ends
 with no violation.
 
+Sign-off
+--------
+
+The cut count changed the routing script, so both levels were built again
+at 8 threads. Their DEF and GDS files came out byte for byte as in run 10,
+and both levels were signed off in full at commit ``1c7a2ab``, the slice
+first, with the same figures as run 10::
+
+    SIGNOFF PASS pds_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS pds: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks passed on the same build (flat setup +35.6 ps and hold
++7.8 ps, flat ``clk_core`` skew 58.3 ps at SS and 41.6 ps at FF).
+
 What was not checked
 --------------------
 

@@ -34,6 +34,8 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 10  Sign-off (FAIL, levels)      top     7093891   +71.0 0      +14.1    174   0                378.13 x 240.57
 10  Whole sign-off (PASS)        slice   d2b31f2   +42.3 0      +7.9     153   0                176.53 x 71.55
 10  Whole sign-off (PASS)        top     d2b31f2   +71.0 0      +14.1    174   0                378.13 x 240.57
+11  Whole sign-off (PASS)        slice   1c7a2ab   +42.3 0      +7.9     153   0                176.53 x 71.55
+11  Whole sign-off (PASS)        top     1c7a2ab   +71.0 0      +14.1    174   0                378.13 x 240.57
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 Each run that decided something has a record beside this table:
