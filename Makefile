@@ -198,8 +198,9 @@ finish-top:      $(BUILD)/pds/eco/pds.gds
 # HAND-OFF
 # What chip integration takes from the routed top: its GDS, LEF abstract and
 # timing model at each corner, the netlists and parasitics of both levels, the
-# slice's own views, each mode's constraints as the layout resolves them, and
-# the rule report of both routed databases, which must show no violation.
+# slice's own views, each mode's constraints as the layout resolves them, the
+# rule report of both routed databases, which must show no violation, and a
+# check of each level's views against its netlist and each other.
 TOP_FINAL = $(BUILD)/pds/eco/pds
 HANDOFF   = $(BUILD)/pds/handoff
 HANDOFF_VIEWS = $(HANDOFF)/pds.lef $(foreach corner,$(CORNERS),$(HANDOFF)/pds_$(corner).lib) \
@@ -229,6 +230,17 @@ handoff: $(HANDOFF_VIEWS) $(TOP_FINAL).gds $(SLICE_FINAL).gds abstract-slice
 	$(PYTHON) scripts/check_rules.py pds_slice --def $(SLICE_FINAL).def --pending /dev/null > $(HANDOFF)/rules.txt
 	$(PYTHON) scripts/check_rules.py pds --def $(TOP_FINAL).def --block-lef $(BUILD)/pds_slice/abstract/pds_slice.lef --pending /dev/null >> $(HANDOFF)/rules.txt
 	@cat $(HANDOFF)/rules.txt
+	$(PYTHON) scripts/check_views.py pds_slice --verilog $(HANDOFF)/pds_slice/pds_slice.v --lef $(HANDOFF)/pds_slice/pds_slice.lef \
+	  --def $(SLICE_FINAL).def --liberty $(foreach corner,$(CORNERS),$(HANDOFF)/pds_slice/pds_slice_$(corner).lib) \
+	  $(UNTIMED_pds_slice) --pending /dev/null | tee $(HANDOFF)/views.txt
+	$(PYTHON) scripts/check_views.py pds --verilog $(HANDOFF)/pds.v --lef $(HANDOFF)/pds.lef \
+	  --def $(TOP_FINAL).def --liberty $(foreach corner,$(CORNERS),$(HANDOFF)/pds_$(corner).lib) \
+	  $(UNTIMED_pds) --pending /dev/null | tee -a $(HANDOFF)/views.txt
+
+# Ports that the views may leave without a timing arc
+UNTIMED_pds_slice = --untimed 'scan_en=held at 0 by case analysis in the functional mode'
+UNTIMED_pds       = $(UNTIMED_pds_slice) --untimed 'hdr_dst_pdc=not used by the block' \
+                    --untimed 'reg_addr[1:0]=not used, since registers are word aligned'
 
 # SIGN-OFF
 # Both levels from their final layouts, one whole run at a time, then the

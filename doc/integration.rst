@@ -36,7 +36,16 @@ SDC                 one set for each mode, ``func`` and ``shift``, as the routed
 Rule report         reserved tracks, padding and clock trunk layers of both
                     routed databases (``rules.txt``); the target fails on any
                     violation
+View check          each level's netlist, LEF and three Liberty views against
+                    each other (``views.txt``): the same ports and directions,
+                    the LEF size equal to the routed die, a timing arc on every
+                    port but the listed ones, and every delay falling from SS
+                    to TT to FF; the target fails on any miss
 =================== ===========================================================
+
+The timing models have no arc on ``scan_en``, which the functional mode
+holds at 0, on ``hdr_dst_pdc``, which the block does not use, or on
+``reg_addr[1:0]``, since registers are word aligned.
 
 The register files of the kit have typical views only. Timing through them
 carries a 10% derate each way and is an estimate at SS and FF. The kit ships
