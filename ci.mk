@@ -9,11 +9,12 @@ CI_OUT   := $(BUILD)/signoff_ci
 ci: ci-function ci-tests ci-place ci-floorplan ci-early
 	@echo "ci: all steps passed"
 
-# Testbench and mutants at both levels; the slice is tested where it stands.
+# Testbench, coverage and mutants at both levels; the slice is tested where it
+# stands.
 ci-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/pds_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/pds_slice.function
-	$(SIGNOFF) run signoff/pds.toml --only lock,design,bench,mutants --out $(CI_OUT)/pds.function
+	$(SIGNOFF) run signoff/pds_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pds_slice.function
+	$(SIGNOFF) run signoff/pds.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pds.function
 
 ci-tests:
 	$(PYTHON) scripts/run_tests.py tests
