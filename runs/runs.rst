@@ -36,6 +36,8 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 10  Whole sign-off (PASS)        top     d2b31f2   +71.0 0      +14.1    174   0                378.13 x 240.57
 11  Whole sign-off (PASS)        slice   1c7a2ab   +42.3 0      +7.9     153   0                176.53 x 71.55
 11  Whole sign-off (PASS)        top     1c7a2ab   +71.0 0      +14.1    174   0                378.13 x 240.57
+12  Clean-clone sign-off (PASS)  slice   b719327   +42.3 0      +7.9     153   0                176.53 x 71.55
+12  Clean-clone sign-off (PASS)  top     b719327   +71.0 0      +14.1    174   0                378.13 x 240.57
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 Each run that decided something has a record beside this table:
@@ -58,3 +60,5 @@ Each run that decided something has a record beside this table:
   remaining model cases, and sign-off of both levels.
 - 11, The nets crossing the spine at the top's register files, three trials
   against the top's global-route overflow, none kept.
+- 12, ``make signoff`` from a clean clone, and the release bars of both
+  levels.
