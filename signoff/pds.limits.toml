@@ -106,3 +106,9 @@ min = 850.0
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 14
+
+# Outline from four slices within their outline goal, the specification's
+# edge gaps, 12 um channel and 85 um spine, nearest 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 90500

@@ -29,3 +29,10 @@ macro_mw.fakeregfile_128x64 = 1.5
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at the specification's 53% utilization: 6,245 um2 of routed cells,
+# taps and macros at RTL freeze need a core of 11,783 um2, and half a point
+# is left for the routed area's movement (52.5%, a die of 12,420 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 12420
