@@ -8,7 +8,7 @@ from pathlib import Path
 
 # PLAN TARGETS
 TARGET_UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.005
 MIN_CHANNEL_UM = 14.0
 MAX_CHAIN_FLOPS = 400
 TOP_CHANNEL_UM = 12.0
@@ -299,7 +299,7 @@ def check_utilization(report, layout, masters, settings, stage, netlist):
         text += f" when placed, {100 * projected:.1f}% with the synthesized cells grown {100 * (growth - 1):.0f}%"
     passed = abs(projected - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
     report.item("utilization", passed, f"{text} (target {100 * TARGET_UTILIZATION:.0f}% within "
-                f"{100 * UTILIZATION_TOLERANCE:.0f} points)")
+                f"{100 * UTILIZATION_TOLERANCE:.1f} points)")
 
 
 def check_macros(report, level, layout, masters, settings):

@@ -8,7 +8,7 @@ import check_floorplan as floorplan
 from check_common import CannotRun, Report, kit_lefs, latest, run, stage_of, ROUTED_STAGES
 
 TARGET = 0.53
-TOLERANCE = 0.02
+TOLERANCE = 0.005
 CHANNEL_UM = 12.0
 
 
@@ -23,7 +23,7 @@ def check_slice(report, layout, masters):
     report.item("utilization", abs(used / core_area - TARGET) <= TOLERANCE,
                 f"{100 * used / core_area:.1f}% ({areas['cell']:.0f} um2 of cells, {areas['tap']:.0f} of taps and "
                 f"{areas['macro']:.0f} of macros over a {core_area:.0f} um2 core; fill left out; target "
-                f"{100 * TARGET:.0f}% within {100 * TOLERANCE:.0f} points)")
+                f"{100 * TARGET:.0f}% within {100 * TOLERANCE:.1f} points)")
 
 
 def check_top(report, layout, masters):

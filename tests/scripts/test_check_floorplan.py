@@ -28,6 +28,7 @@ def test_good_layout_passes(level, layout):
 
 @pytest.mark.parametrize("level, layout, check", [
     ("pds_slice", "bad_utilization.def", "utilization"),
+    ("pds_slice", "near_utilization.def", "utilization"),
     ("pds_slice", "bad_keep_out.def", "macros/keep_out"),
     ("pds_slice", "bad_orientation.def", "macros/orientation"),
     ("pds_slice", "bad_pin_side.def", "pins/sides"),

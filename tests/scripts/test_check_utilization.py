@@ -27,6 +27,7 @@ def test_good_layout_passes(level, layout):
 
 @pytest.mark.parametrize("level, layout, item", [
     ("pds_slice", "bad_slice.def", "utilization"),
+    ("pds_slice", "near_slice.def", "utilization"),
     ("pds", "bad_top.def", "channel/north"),
 ])
 def test_bad_layout_fails(level, layout, item):

@@ -177,6 +177,8 @@ def long_chain():
 CASES = {
     "good_slice.def": slice_layout(),
     "bad_utilization.def": slice_layout(width=140.0),
+    # about one point under the target: within two points, not within half a point
+    "near_utilization.def": slice_layout(width=116.0),
     "bad_keep_out.def": slice_layout(keep_out=True),
     "bad_pin_side.def": slice_layout(pin_moves={"in_valid": (30.0, 51.958)}),
     "bad_clock_pin.def": slice_layout(pin_moves={"clk_core": (12.0, 0.042)}),

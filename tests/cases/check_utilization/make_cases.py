@@ -32,6 +32,8 @@ def main():
     (HERE / "slice.lef").write_text("VERSION 5.8 ;\nMACRO pds_slice\n  CLASS BLOCK ;\n  SIZE 100 BY 50 ;\nEND pds_slice\nEND LIBRARY\n")
     (HERE / "good_slice.def").write_text(slice_layout(51))
     (HERE / "bad_slice.def").write_text(slice_layout(40))
+    # 52.2%: within two points of the target, but not within half a point
+    (HERE / "near_slice.def").write_text(slice_layout(50))
     (HERE / "good_top.def").write_text(top_layout(12000))
     (HERE / "bad_top.def").write_text(top_layout(15000))
 
