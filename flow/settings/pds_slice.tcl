@@ -3,15 +3,17 @@ set tap_master TAPCELL_ASAP7_75t_R
 set site_name asap7sc7p5t
 
 # OUTLINE
-# Core for 53% on routed area. The synthesized cells grew 19% to placement
-# (scan, port buffers, repair), and the clock tree and hold buffers add about
-# 8% more, so the outline counts 1.19 x 1.08 = 1.28 times the synthesized
-# cells and taps, plus the macros. The top die is two slices wide plus two
-# 6 um edge gaps and the 12 um channel, and two slices high plus two edge
-# gaps and the 85 um spine: the slice height is chosen so that this die
-# comes nearest 1.6:1, and the width follows from the area.
+# Core for 53% on routed area. The growth comes from the routed slice of the
+# frozen RTL (run 12): its 3,625.4 um2 of synthesized cells and 54.0 um2 of
+# taps were 4,560.0 um2 of cells and taps once routed (scan, port buffers,
+# repair, the clock tree and hold buffers), 1.24 times as much, and the
+# outline counts that many times the synthesized cells and taps, plus the
+# macros. The top die is two slices wide plus two 6 um edge gaps and the
+# 12 um channel, and two slices high plus two edge gaps and the 85 um spine:
+# the slice height is chosen so that this die comes nearest 1.6:1, and the
+# width follows from the area.
 set target_utilization 0.53
-set routed_growth 1.28
+set routed_growth 1.24
 set top_aspect 1.6
 set top_added_width 24.0
 set top_added_height 97.0
