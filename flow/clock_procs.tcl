@@ -341,3 +341,17 @@ proc trunk_stubs {ports layers} {
   puts [format "trunk wire below %s: %.1f um, %d nets over the pin allowance" [lindex [split $layers -] 0] $total [llength $found]]
   return $found
 }
+
+# Half-perimeter (um) of the box around the instances of some pins.
+proc sink_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+}

@@ -35,9 +35,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[c
 # builder's root buffer there adds only a short net between two cells, which
 # the router could not keep on the trunk layers in the free list's dense rows
 # of gates. The gate is sized up so that the registers' clock slew stays
-# within sign-off's limit (ICGx2 gave 94 ps at TT against 60).
+# within sign-off's limit (ICGx2 gave 94 ps at TT against 60). A gate whose
+# registers lie far apart keeps the builder's buffer among them: an ICGx5
+# whose box with its nine registers spanned 48.5 um (half-perimeter) gave
+# 62 ps at TT at the two far ones.
 if {[info exists gate_direct_fanout]} {
   set direct {}
+  set spread 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -60,6 +64,10 @@ if {[info exists gate_direct_fanout]} {
     if {[llength $sinks] > $gate_direct_fanout || [llength [$branch getBTerms]] > 0} {
       continue
     }
+    if {[sink_span [concat $sinks [list $output]]] > $gate_direct_span} {
+      incr spread
+      continue
+    }
     set registers 1
     foreach sink $sinks {
       if {[regexp {^(BUF|INV|ICG|HB)} [[[$sink getInst] getMaster] getName]]} {
@@ -79,7 +87,7 @@ if {[info exists gate_direct_fanout]} {
     $output connect $branch
     [$output getInst] swapMaster [[ord::get_db] findMaster $gate_direct_master]
   }
-  puts "clock gates that drive their registers directly: [llength $direct]"
+  puts "clock gates that drive their registers directly: [llength $direct]; kept with a buffer for their spread: $spread"
 }
 
 estimate_parasitics -placement

@@ -95,6 +95,7 @@ set clock_max_skew 30
 set clock_ndr root_only
 set gate_direct_fanout 12
 set gate_direct_master ICGx5_ASAP7_75t_R
+set gate_direct_span 40.0
 set register_file_clock_buffer BUFx12f_ASAP7_75t_L
 set register_file_buffer_delay 45
 set setup_margin 5
