@@ -472,6 +472,53 @@ proc macro_origin_below {master top_edge} {
   return [microns $y]
 }
 
+# NORTH CHANNEL
+# The acknowledgment queue halves stand one above the other in the channel
+# between the north slices, on the way from the merge in the spine to the
+# north-edge pins, so they close no layer across the spine. The high half is
+# flush with the core's north edge and turns its pins west, the low half
+# stands below it and turns them east. Each takes the x within the channel,
+# on the site grid and at least channel_macro_clearance from both slices,
+# that puts an M5 track over its pins and leaves most room to the nearest
+# strap; the close queue keeps its place in the spine.
+proc place_channel_macros {names} {
+  global site_width macro_halo channel_macro_clearance
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_x [microns [$core xMin]]
+  set west_edge [expr {[dict get $::block_origins west] + [microns [[[ord::get_db] findMaster $::block_master] getWidth]]}]
+  set east_edge [dict get $::block_origins east]
+  set top_edge [microns [$core yMax]]
+  foreach name $names orient {R0 MY} {
+    set master [[$block findInst $name] getMaster]
+    set width [microns [$master getWidth]]
+    set best {}
+    set k [expr {int(ceil(($west_edge + $channel_macro_clearance - $core_x) / $site_width))}]
+    while {1} {
+      set x [expr {$core_x + $k * $site_width}]
+      if {$x + $width > $east_edge - $channel_macro_clearance + 1e-6} break
+      set pin_edge [expr {$orient eq "R0" ? $x : $x + $width}]
+      set direction [expr {$orient eq "R0" ? 1 : -1}]
+      if {[pin_track_depth $pin_edge $direction] >= $::min_pin_track_depth} {
+        set room [strap_clearance $pin_edge]
+        if {$best eq "" || $room > [lindex $best 0] + 1e-6} {
+          set best [list $room $x]
+        }
+      }
+      incr k
+    }
+    if {$best eq ""} {
+      error "no place in the north channel for $name puts an M5 track over its pins"
+    }
+    set x [lindex $best 1]
+    set y [macro_origin_below $master $top_edge]
+    puts [format "%s %s in the north channel at %.3f %.3f, straps %.2f um from its pin edge" $name $orient $x $y [lindex $best 0]]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    set top_edge [expr {$y - 2 * $macro_halo}]
+  }
+}
+
 proc place_top_macros {} {
   global macro_masters macro_halo block_halo min_channel_width site_width
   set block [ord::get_db_block]
@@ -535,6 +582,12 @@ proc place_top_macros {} {
   }
   lassign $best room positions
   puts [format "top macros from %.3f um, straps %.2f um or more from their pin edges" [lindex $positions 0] $room]
+  if {[info exists ::register_file_site] && $::register_file_site eq "north_channel"} {
+    place_channel_macros [lrange $macros 0 1]
+    set macros [lrange $macros 2 end]
+    set orients [lrange $orients 2 end]
+    set positions [lrange $positions 2 end]
+  }
   foreach name $macros orient $orients x $positions {
     set master [[$block findInst $name] getMaster]
     set y [macro_origin_below $master $top_edge]

@@ -26,6 +26,12 @@ set routed_growth 1.15
 # close queue east of them, all upright against the spine's north border
 # under the north-edge exits.
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+# The acknowledgment queue halves stand in the spine. With north_channel
+# they stand one above the other in the channel between the north slices
+# instead, at least channel_macro_clearance from both (run 13's trial, not
+# kept: the overflow moved to the channel's foot and setup fell).
+set register_file_site spine
+set channel_macro_clearance 0.5
 set macro_halo 2.0
 set block_halo 2.0
 set min_channel_width 14.0
