@@ -100,6 +100,15 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),cts,place/$(level)
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),route,cts/$(level).odb,flow/clock_procs.tcl $(STAGE_REPORT))))
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level),final,route/$(level).odb,flow/clock_procs.tcl $(STAGE_REPORT),finish)))
 
+# Where each level's global routing overflows: layers, regions, nets and units.
+OVERFLOW_MAPS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/route/overflow.txt)
+define overflow_rule
+$(BUILD)/$(1)/route/overflow.txt: $(BUILD)/$(1)/route/$(1).odb scripts/overflow_map.py
+	$(PYTHON) scripts/overflow_map.py $$(@D) $(1) --block-lef $(BUILD)/pds_slice/abstract/pds_slice.lef > $$@.new
+	mv $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call overflow_rule,$(level))))
+
 # ECO
 # The top's last misses at sign-off are mended on the routed database.
 $(eval $(call layout_rules,pds,eco,final/pds.odb,flow/clock_procs.tcl $(STAGE_REPORT)))
@@ -169,7 +178,7 @@ ci-place: $(BUILD)/pds_slice/gplace/pds_slice.odb $(BUILD)/pds_slice/equiv/passe
 
 # TARGETS
 .PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice cts-slice route-slice finish-slice abstract-slice views-slice \
-        synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top route-top finish-top equiv-slice ci-place \
+        synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top route-top finish-top overflow-maps equiv-slice ci-place \
         handoff signoff clean FORCE
 
 synth-slice:     $(BUILD)/pds_slice/synth/pds_slice.v
@@ -194,6 +203,7 @@ place-top:       $(BUILD)/pds/place/pds.odb
 cts-top:         $(BUILD)/pds/cts/pds.odb
 route-top:       $(BUILD)/pds/route/pds.odb
 finish-top:      $(BUILD)/pds/eco/pds.gds
+overflow-maps:   $(OVERFLOW_MAPS)
 
 # HAND-OFF
 # What chip integration takes from the routed top: its GDS, LEF abstract and
@@ -245,7 +255,7 @@ UNTIMED_pds       = $(UNTIMED_pds_slice) --untimed 'hdr_dst_pdc=not used by the 
 # SIGN-OFF
 # Both levels from their final layouts, one whole run at a time, then the
 # project's own checks. Every part runs, and the target fails if any failed.
-signoff: finish-slice views-slice finish-top handoff
+signoff: finish-slice views-slice finish-top handoff overflow-maps
 	@status=0; \
 	$(SIGNOFF) run signoff/pds_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/pds.toml || status=1; \
