@@ -1,6 +1,63 @@
 source [file join [file dirname [info script]] common.tcl]
 set view $::env(VIEW)
 
+# Top of the signal pins on a layer (dbu).
+proc band_pin_top {block layer} {
+  set top 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          set top [expr {max($top, [$box yMax])}]
+        }
+      }
+    }
+  }
+  return $top
+}
+
+# Boxes of the signal wires and vias on a layer that start below a height,
+# leaving out those over a pin of their own net.
+proc band_wire_shapes {block layer height} {
+  set boxes {}
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set own {}
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend own [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    set itr [odb::dbWireShapeItr]
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {[$shape yMin] >= $height} continue
+      if {[$shape isVia]} {
+        set on_layer [expr {[[[$shape getTechVia] getTopLayer] getName] eq [$layer getName]
+                            || [[[$shape getTechVia] getBottomLayer] getName] eq [$layer getName]}]
+      } else {
+        set on_layer [expr {[[$shape getTechLayer] getName] eq [$layer getName]}]
+      }
+      if {!$on_layer} continue
+      set over_pin 0
+      foreach span $own {
+        if {[$shape xMin] < [lindex $span 1] && [lindex $span 0] < [$shape xMax]} {
+          set over_pin 1
+        }
+      }
+      if {!$over_pin} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  puts "wire shapes of other nets in the pin band of [$layer getName]: [llength $boxes]"
+  return $boxes
+}
+
 # LEF ABSTRACT
 # The slice routes and carries its supplies on M1 to M5, so M6 and M7 stay
 # free for the top.
@@ -9,6 +66,15 @@ if {$view eq "lef"} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set die [$block getDieArea]
+
+  # The slice's own wires on the strap layer may reach into the band of the
+  # pins, below the part of the layer that is closed further down (in run 13
+  # a wire 0.144 um from the edge shorted to a top wire). Each wire or via
+  # shape there on that layer, of a net other than the pin's own above it,
+  # stands as an obstruction.
+  set pin_layer [$tech findLayer $pdn_strap_layer]
+  set band_top [expr {[band_pin_top $block $pin_layer] + 2 * [$pin_layer getPitch]}]
+  set band_shapes [band_wire_shapes $block $pin_layer $band_top]
 
   # The layers below the strap layer are closed over the whole die in this
   # session. On the strap layer the gaps between straps are closed from two
@@ -26,7 +92,9 @@ if {$view eq "lef"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set pin_layer [$tech findLayer $pdn_strap_layer]
+  foreach box $band_shapes {
+    odb::dbObstruction_create $block $pin_layer {*}$box
+  }
   foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < [$pin_layer getRoutingLevel]} {
       odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
