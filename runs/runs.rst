@@ -38,7 +38,18 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 11  Whole sign-off (PASS)        top     1c7a2ab   +71.0 0      +14.1    174   0                378.13 x 240.57
 12  Clean-clone sign-off (PASS)  slice   b719327   +42.3 0      +7.9     153   0                176.53 x 71.55
 12  Clean-clone sign-off (PASS)  top     b719327   +71.0 0      +14.1    174   0                378.13 x 240.57
+13  Sign-off (FAIL, clocks)      slice   718d45c   +40.1 0      +8.2     59    0                178.2 x 69.39
+13  Sign-off (FAIL, levels)      top     718d45c   +48.8 0      +9.2     164   0                381.72 x 236.25
+13  Global route, trial          top     d63cb37*  +13.9 n/a    +19.3    179   n/a              381.72 x 236.25
+13  Sign-off (stopped, lvs)      top     e65c45f   +70.9 0      +14.5    139   1 short          381.72 x 236.25
+13  Detailed route (FAIL, DRC)   top     e65c45f*  +58.7 n/a    +19.1    146   3,625            381.72 x 236.25
+13  Whole sign-off (PASS)        slice   b2558eb   +23.0 0      +9.6     70    0                178.2 x 69.39
+13  Whole sign-off (PASS)        top     b2558eb   +75.9 0      +11.6    139   0                381.72 x 236.25
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
+
+A commit marked * ran with a change on top of it that the record describes:
+the acknowledgment queue in the north channel (``register_file_site``), and
+the slice abstract with the pin band closed but for the pin columns.
 
 Each run that decided something has a record beside this table:
 
@@ -62,3 +73,7 @@ Each run that decided something has a record beside this table:
   against the top's global-route overflow, none kept.
 - 12, ``make signoff`` from a clean clone, and the release bars of both
   levels.
+- 13, The outline at the specification's 53% and the die-area goals, the
+  clock slew of directly driven gates and the top's short into a slice
+  after it, the overflow of both levels located, and the acknowledgment
+  queue tried in the north channel (not kept); sign-off of both levels.
