@@ -95,11 +95,12 @@ and adds rows here.
          uncertainty
        * ``test=forward``: back-to-back updates of one context in every mode
        * ``test=workload``: one header per cycle with same-context bursts
-     - pass. Slack of the slice's update paths at SS: -529.9 ps at
-       synthesis on the forwarding select with its 134-load net unbuffered
-       (7.4 ps worst in the synthesis estimate), 61.8 ps at placement on the
-       loop itself, 28.7 ps at global route and 55.9 ps after detailed
-       routing (stage reports of ``pds_slice``). ``test=forward`` and
+     - pass. Slack of the slice's update paths at SS in run 13: -34.0 ps at
+       synthesis before any buffering (the synthesis estimate leaves the
+       slice 2 ps), 56.6 ps at placement, 19.9 ps at global route and
+       30.1 ps after detailed routing on the loop itself, from the read
+       register to the update register (stage reports of ``pds_slice``); at
+       the first placement the loop had 61.8 ps. ``test=forward`` and
        ``test=workload`` pass in ``signoff run --only bench``, at 850.3 Mpps
        and 11 cycles. The loop closed without SLVT cells
    * - R5
@@ -114,12 +115,15 @@ and adds rows here.
        About 1,460 nets then cross a cut of about 2,100 tracks.
      - run: global-route congestion of the first top placement, and the
        crossing count against the tracks at the macro cut
-     - routed (run 10, counted in run 11): 1,954 nets cross the spine
-       through the acknowledgment queue's high half, on 2,135 tracks of M4
-       and M6 and 1,332 of M2. Of 1,856 at the pair's middle, 349 are the
-       spine's own wiring, which the plan left out. Global route leaves 174 gcell edges there
-       one track over its adjusted capacity, within the real tracks, and
-       detailed routing ends with 0 violations
+     - routed (run 13): 1,876 nets cross the spine through the
+       acknowledgment queue's high half, on 2,135 tracks of M4 and M6 and
+       1,332 of M2; in run 11, of 1,856 at the pair's middle, 349 were the
+       spine's own wiring, which the plan left out. Global route leaves 139
+       gcell edges one to three tracks over its adjusted capacity, 113 at
+       the pair, within the real tracks, and detailed routing ends with 0
+       violations. The pair in the north channel instead moved the overflow
+       to the channel's foot (179 edges) and cost 29 ps of setup at global
+       route, so it stays
    * - R6
      - A header every cycle to one slice leaves a send event for that slice
        waiting without bound, and a second such event fills the skid and
@@ -137,8 +141,10 @@ and adds rows here.
      - The outline is set from routed area, and a change of area goes into
        width.
      - run: routed utilization of the slice by the project's own check
-     - pass: 52.5% on the routed slice by the project's utilization check,
-       which accepts 53% within 2 points. The floorplan projected 52.8%
+     - pass: 53.0% on the routed slice of run 13 by the project's
+       utilization check, which accepts 53% within half a point. The growth
+       (1.24) is taken from the routed slice of run 12, and the floorplan
+       projected 52.8%
    * - R8
      - The top's ``clk_core`` flops did not fit the planned chains. The
        acknowledgment skids alone held 2,048 flops.
@@ -146,9 +152,9 @@ and adds rows here.
      - Chains of at most about 400 flops within one clock, counted from the
        first synthesis, with their ports on the south edge.
      - run: the scan shift simulation through every chain
-     - pass: all 16 slice chains (386 to 400 flops) and all 83 top chains
+     - pass: all 16 slice chains (367 to 376 flops) and all 83 top chains
        shift their pattern on the routed netlists (the project's scan
-       check)
+       check, run 13)
    * - R9
      - At about 1.3 to 1.4 W/mm2 over the die, with one source point per bump,
        the top alone drops about 2.2 to 2.4%, against a share of 1.5%.
@@ -156,10 +162,10 @@ and adds rows here.
      - The split is 0.5% in each slice and 2.0% at the top, and each bump is
        given to sign-off as points over its pad.
      - run: sign-off's static IR check at both levels
-     - slice passes at 0.20% and the top at 1.78% on VDD and 1.65% on VSS
-       (whole sign-off of both levels, run 08), after the top's grid was
-       rebuilt; run 07's grid dropped 12.4% at the spine's register files
-       through one-cut via stacks
+     - slice passes at 0.20% and the top at 1.83% on VDD and 1.53% on VSS
+       (whole sign-off of both levels, run 13), with the top's grid as
+       rebuilt in run 08; run 07's grid dropped 12.4% at the spine's
+       register files through one-cut via stacks
    * - R10
      - With a synchronizer of plain flops, ``rst_core_n`` falling 0.2 ns
        before an edge with ``hdr_valid`` and ``hdr_ready`` high lets the
@@ -216,7 +222,8 @@ are numbered S1 to S6 in the review's order.
      - failed on the old design (every reopen gave ``DROP_DUP``); the first
        new design failed twice (a header right behind a reopening, and a
        start PSN 2\ :sup:`31` ahead), both mended in the update stage;
-       passes on the design signed off in run 08
+       passes on the design signed off in run 08 and in the bench of every
+       sign-off since (run 13 included)
    * - S2
      - With ``ack_ready`` high and coalescing at 1, a header to one slice and
        an acknowledgment request to another each cycle bring two records a

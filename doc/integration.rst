@@ -1,10 +1,12 @@
 PDS engine integration notes
 ============================
 
-The PDS engine is delivered as one hard block (``pds``) on ASAP7, 378.13 x
-240.57 um as routed, with four hardened context slices (176.53 x 71.55 um
-each) and 27 register files inside. It routes signals on M1 to M7 and
-carries its supplies up to M9. The ports, fields, registers and outcomes are
+The PDS engine is delivered as one hard block (``pds``) on ASAP7, 381.72 x
+236.25 um as routed (90,181 um2), with four hardened context slices (178.20
+x 69.39 um each) and 27 register files inside. It routes signals on M1 to M7
+and carries its supplies up to M9. The figures in these notes come from run
+13 (``runs/13_outline_closure.rst``), whose layouts both levels signed off
+in full. The ports, fields, registers and outcomes are
 specified in the PDS engine interface, and the floorplan, clocks and budgets
 in the PDS engine specification. These notes list what a chip team receives
 and what the block expects around it.
@@ -50,6 +52,12 @@ holds at 0, on ``hdr_dst_pdc``, which the block does not use, or on
 The register files of the kit have typical views only. Timing through them
 carries a 10% derate each way and is an estimate at SS and FF. The kit ships
 no layout for them, so the GDS holds them as empty cells of the same names.
+The figures that rest on them, and are therefore estimates, are: the
+Liberty arcs into and out of the register files (among them the worst
+setup path at the top, ``cls_ready`` into the close queue, +75.9 ps at SS),
+the block's power (189.5 mW at SS on the workload, with 1.5 mW added for
+each register file), the static IR drop, which is worst at the close
+queue's register file, and the register files' share of the clock skew.
 
 Clocks and resets
 -----------------
@@ -76,7 +84,10 @@ cycles, and ``hdr_ready`` and ``evt_ready`` stay low until they finish.
 Port timing counts from the mean clock arrival at the block's port registers.
 The Liberty view's arcs include the block's clock insertion delay, so the chip
 times the block from its clock pins. Inputs are characterized with a
-BUFx2 driving each port and outputs with a load of 4 fF.
+BUFx2 driving each port and outputs with a load of 4 fF. The insertion delay
+of ``clk_core`` from its pin, flat through the slices, is 392 to 453 ps at SS
+and 239 to 279 ps at FF, and its skew over all 27,535 register and register
+file clock pins 60.9 ps at SS and 40.1 ps at FF (run 13).
 
 Pins
 ----
@@ -113,9 +124,9 @@ grids below. Supply enters at bump sites 50 um apart for each rail, which the
 chip's bumps must match. The block's static IR drop is signed off with these
 sites as sources, each as points over its pad area, at 1.5 mW per register
 file. The block takes 2.5% of the supply from bump to cell (0.5% in a slice
-and 2.0% at the top), so drop upstream of the bumps is the chip's own. The
-slice measures 0.20%, and the top 1.78% on VDD and 1.65% on VSS, worst at
-the close queue's register file.
+and 2.0% at the top), so drop upstream of the bumps is the chip's own. In
+run 13 the slice measures 0.20% on each rail, and the top 1.83% on VDD and
+1.53% on VSS, worst at the close queue's register file.
 
 Scan
 ----
@@ -127,10 +138,10 @@ ports are timed on the clock of its flops.
 ======== ============ =============================== =============
 Chains   Clock        Flops of                        Flops a chain
 ======== ============ =============================== =============
-0 to 63  ``clk_core`` the four slices, 16 chains each 386 to 400
-64 to 75 ``clk_core`` the top                         276 to 287
+0 to 63  ``clk_core`` the four slices, 16 chains each 367 to 376
+64 to 75 ``clk_core`` the top                         286 to 290
 76 to 81 ``clk_mac``  the payload stages              352
-82       ``clk_reg``  the register port               36
+82       ``clk_reg``  the register port               77
 ======== ============ =============================== =============
 
 Slice s (``u_slice0`` to ``u_slice3``) holds chains 16s to 16s + 15.

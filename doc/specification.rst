@@ -58,7 +58,9 @@ Slice utilization           53% on the routed database
 Top channels                at most 12 um wide
 Static IR drop              2.5% per rail at 1.5 mW per macro, split 0.5% in each slice
                             and 2.0% at the top
-Size (estimate)             about 22,000 cells a slice, 15,000 at the top, 27 macros
+Size                        24,747 cells a slice and 15,135 at the top at synthesis,
+                            114,123 over all levels, and 27 macros (planned: about
+                            22,000 a slice and 103,000 in all; see Bitmap window)
 Routed database             no signal wire on a reserved track, no padding violation,
                             trunk clock wire on its layers
 =========================== =============================================================
@@ -244,8 +246,8 @@ check, the decision and the new state. The plan allowed SLVT cells for it
 within the 35% cap. It closed without them: at the first placement the loop's
 path (read register to update register) has 19 levels, 4 LVT and 15 RVT, and
 61.8 ps of slack at SS with scan flops, clock gates, OCV and uncertainty in.
-The routed slice has 2.2% SLVT cells. The figures of each stage are under
-Timing.
+The routed slice of run 13 has 1.0% SLVT cells. The figures of each stage
+are under Timing.
 
 Lookup path
 -----------
@@ -264,8 +266,8 @@ holds only wire and the macro setup of 50 ps.
 The lookup stage is the second path that sets the clock: the 240 ps read, a
 48-bit compare, the way select and the index mux. The plan let it take one of
 the spare cycles if it missed by more than 5% of the period after the first
-placement. It has 123.1 ps of slack there and 124.0 ps after routing, so it
-keeps its single cycle and the decision stays at edge 11.
+placement. It had 123.1 ps of slack there, and has 40.9 ps after routing in
+run 13, so it keeps its single cycle and the decision stays at edge 11.
 
 Free list, closed contexts and reclaim
 --------------------------------------
@@ -598,8 +600,8 @@ the last flop of a chain drives its port in both modes.
 
 The counts below are those of the routed netlists, as the project's scan
 check traces them (``scripts/check_scan.py`` on ``build/pds_slice/final`` and
-``build/pds/eco``, run 09). The top's four reset synchronizer flops are not
-counted.
+``build/pds/eco``, run 13). The top's six reset synchronizer flops (three
+synchronizers) are not on the chains.
 
 ============= ============ ===== ====== ===============
 Level         Clock        Flops Chains Flops a chain
@@ -638,23 +640,25 @@ average of 0.157 um2 a cell. The slice is mostly flops: its 6,386 flops are
 therefore both wider and taller than planned, and the outline was derived
 again from measured area.
 
-- The cells grew 19% from synthesis to placement (scan flops, port buffers
-  and repair), and the clock tree and hold buffers add about 8%, so the flow
-  counts 1.19 x 1.08 = 1.28 times the synthesized cells and taps.
-- With 3,511 um2 of cells, 54 um2 of taps and 1,685 um2 of macros, the core
-  is (1.28 x 3,565 + 1,685) / 0.53 = 11,790 um2.
+- The growth is taken from the routed slice of the frozen RTL (run 12): its
+  3,625.4 um2 of synthesized cells and 54.0 um2 of taps were 4,560.0 um2 of
+  cells and taps once routed (scan flops, port buffers, repair, the clock
+  tree and hold buffers), 1.24 times as much. The first placement's factor
+  (1.19 from synthesis to placement, times 1.08 for the tree and hold
+  buffers, 1.28 in all) overstated it and left the routed slice at 51.6%.
+- With 3,625.4 um2 of cells, 54.0 um2 of taps and 1,685.4 um2 of macros, the
+  core is (1.24 x 3,679.4 + 1,685.4) / 0.53 = 11,788 um2.
 - A slice of w x h um gives a die of 2w + 24 by 2h + 97 um (6 um gaps, the
   12 um channel and an 85 um spine), and the core lies 1.08 um inside the
-  slice's edges. The flow picks the height, in whole rows, that brings the
-  die nearest 1.6:1, and the width follows from the core area.
+  slice's edges. The flow picks the height, in whole rows with the register
+  files' pins on M4 tracks, that brings the die nearest 1.6:1, and the width
+  follows from the core area in whole sites.
 
-This gave a slice of 178.2 x 69.39 um with a core of 11,835 um2. The
-context rules of the second review (retention, reopening and the two kinds
-of reclaim) and the close-request rule of T5 brought the slice to 24,747
-cells at synthesis, and the same derivation now gives 176.53 x 71.55 um with
-a core of 12,099 um2. The routed slice is at 51.6% (4,506 um2 of cells,
-54 um2 of taps and 1,685 um2 of macros), by the project's utilization check
-on ``build/pds_slice/final`` in run 10.
+This gives a slice of 178.2 x 69.39 um (12,365 um2) with a core of 176.04 x
+67.23 um (11,835 um2), and a top of 381.72 x 236.25 um. The routed slice of
+run 13 holds 4,536.2 um2 of cells and 54.0 um2 of taps, at 53.0% with its
+1,685.4 um2 of macros by the project's utilization check on
+``build/pds_slice/final``, which holds the slice to 53% within half a point.
 
 The six macros stand upright along the outer long edge in back-to-back pairs
 (R0 then MY), in pipeline order from west to east (hash, state, bitmap), so
@@ -665,12 +669,12 @@ order the spine needs them. Signals and supplies stay on M1 to M5.
 Top
 ~~~
 
-The die is 378.13 x 240.57 um (1.57:1). The slices sit at the four corners,
-about 6 um from the die edges, with a vertical channel of 11.63 um between
-the west and east slices and a spine of 85.05 um. The gaps come out at 6.72
-and 6.21 um once the slice origins are put on the M5 and reserved M7 pitch.
-The north slices are placed R0 and the south slices MX, so every slice faces
-the spine with the same pin order.
+The die is 381.72 x 236.25 um (1.62:1, 90,181 um2). The slices sit at the
+four corners, about 6 um from the die edges, with a vertical channel of
+11.88 um between the west and east slices and a spine of 85.05 um. The gaps
+come out at 6.72 and 6.21 um once the slice origins are put on the M5 and
+reserved M7 pitch. The north slices are placed R0 and the south slices MX,
+so every slice faces the spine with the same pin order.
 
 The spine is laid out from west to east in three groups.
 
@@ -682,7 +686,8 @@ The spine is laid out from west to east in three groups.
 - At the east end stand the decision merge, the decision output registers and
   payload stage 2.
 
-The top's own cells (14,940 at synthesis, 3,869 um2 with taps after routing)
+The top's own cells (15,135 at synthesis, 3,938.5 um2 with taps after routing
+in run 13)
 and its macros (796 um2) fill about a seventh of the spine, which is sized by
 horizontal routing, not by logic.
 
@@ -705,8 +710,21 @@ We take a spine of about 85 um, and never below about 71 um. On the first
 routed top, global routing left 306 gcell edges over capacity (299
 horizontal), almost all between x = 180 and 200 um around the
 acknowledgment-queue macros, and judged the design routable within the real
-tracks. Detailed routing then finished with no violations. The crossing count
-at the macro cut was not measured.
+tracks. Detailed routing then finished with no violations.
+
+The routing stage counts the nets that cross the spine through the middle
+of each top register file. In run 13 they are 1,876 nets on 3,467 tracks
+(M2 1,332, M4 1,072 and M6 1,063) through the acknowledgment queue's high
+half, 1,803 through its low half and 1,715 on 3,728 tracks through the close
+queue: the spine's own wiring adds about 400 nets to the plan's 1,460.
+Global routing of run 13 leaves 139 gcell edges one to three tracks over the
+router's adjusted capacity, 113 of them over and beside the acknowledgment
+queue pair, where M6 is the only horizontal layer (70 of 82 on M6 before
+repair). Run 13 also tried the pair in the channel between the north
+slices, off the bus's path: the overflow moved to the channel's foot (179
+edges against 164 with the pair in the spine on the same build) and setup
+on global routes fell from +42.7 to +13.9 ps, so the pair stays in the
+spine (``runs/13_outline_closure.rst``).
 
 Pins
 ~~~~
@@ -756,10 +774,13 @@ Clock trees
   the register tree afterwards, so they are clocked with the flops around them.
 - A clock gate with 12 registers or fewer behind it drives them itself,
   without a root buffer of the tree, and is an ICGx5 so that their clock slew
-  stays within 60 ps at TT. In a slice this holds for 113 of the free list's
-  128 location gates. The short net from such a gate to a root buffer was
-  where the router left most trunk wire below M4 in the free list's dense
-  rows.
+  stays within 60 ps at TT, if its box with those registers spans at most
+  40 um (half-perimeter); a wider one keeps the tree's buffer among its
+  registers. The short net from such a gate to a root buffer was where the
+  router left most trunk wire below M4 in the free list's dense rows. At the
+  run 13 outline an ICGx5 over 48.5 um gave 62.2 ps at TT, and with the span
+  rule 86 gates drive their registers directly and the worst clock slew at
+  TT is 48.2 ps.
 - After detailed routing, trunk nets with more wire below their layers than
   half a micron for each pin lose their wires and are routed again, until
   none is left or eight rounds have passed.
@@ -797,8 +818,9 @@ M8 straps 25.6 um apart and one-cut stacks (28 ohm each), and dropped 12.4%
 at the close queue's register file. The stacks, not the straps, carried the
 drop, which is why the first guesses at the M5 straps showed nothing.
 
-The whole sign-off of run 10 measured 1.79% on VDD and 1.65% on VSS at the
-top, worst at the register files, and 0.20% in the slice.
+The whole sign-off of run 13 measured 1.83% on VDD and 1.53% on VSS at the
+top, worst at the close queue's register file, and 0.20% on each rail in the
+slice.
 
 Every stack takes its M6 track, and stacks under one M8 strap share one
 track, so the spine, whose M6 carries the nets that cross it, keeps the
@@ -878,47 +900,48 @@ uncertainty with ideal clocks, and the routing stages propagate the clocks on
 global-route estimates and on extracted wires. Timing through the register
 files rests on their typical-only views and is an estimate.
 
+Run 13 gave these figures.
+
 ============== ======= ====== ====== =====
 Slice stage    Worst   Update Lookup Hold
 ============== ======= ====== ====== =====
-synthesis      -529.9  -529.9 55.2
-placement      55.1    61.8   123.1
-global route   28.4    28.7   97.3   10.5
-detailed route 35.0    55.9   124.0  8.8
+synthesis      -169.8  -34.0  26.8
+placement      46.7    56.6   71.0
+global route   19.9    19.9   36.0   10.7
+detailed route 26.5    30.1   40.9   10.0
 ============== ======= ====== ====== =====
 
 ============== ======= ======== ===== =====
 Top stage      Worst   Dispatch Hash  Hold
 ============== ======= ======== ===== =====
-synthesis      -13.4   15.5     196.4
-placement      95.1    95.1     173.6
-global route   10.2    127.8    107.6 20.1
-detailed route 25.1    139.9    214.5 5.6
+synthesis      -81.2   43.9     187.5
+placement      98.6    205.3    179.2
+global route   58.7    101.7    142.7 19.9
+detailed route 70.9    111.4    177.2 13.3
+hold ECO       70.9    111.4    177.2 14.5
 ============== ======= ======== ===== =====
 
-- The slice's worst path at synthesis is the forwarding select, from the
-  update register to the read register (28 levels), with the update
-  register's fan-out of 134 left unbuffered. The synthesis estimate, which
-  times the wide nets with the buffers that layout adds, puts the slice's
-  worst path at 7.4 ps.
-- At placement the slice's update column is the loop itself, from the read
-  register to the update register (19 levels). After routing it is a path
-  from the update register to the acknowledgment build register, so the loop
-  has at least that slack.
-- The top's worst path at synthesis runs from ``ack_ready`` to the
-  acknowledgment queue's read pointer, and after routing from the
-  ``evt_src_pdc`` pins to the event port's slice-select register, inside
-  the send-event budget of 590 ps.
+- The slice's worst path at synthesis runs from the ``cnt_sel`` port to the
+  counter registers, and the top's from ``ack_ready`` to the acknowledgment
+  queue's read pointer, both before any buffering. The synthesis estimate,
+  which times the wide nets with the buffers that layout adds, leaves the
+  slice 2 ps and the top 24 ps.
+- After routing the slice's update column is the loop itself, from the read
+  register to the update register (24 levels). The slice's worst path runs
+  from ``cnt_sel`` to the counter registers, whose clock comes through a
+  clock gate with its own buffer and so arrives early.
+- The top's worst path after routing runs from ``cls_ready`` into the close
+  queue's register file, and rests on the register file's typical view.
 - The routed slice has no router or antenna violation, and neither has the
   routed top.
 
 Flat timing through the hierarchy (the project's check, on the routed top
 with the routed slices and each level's extracted parasitics, from the same
-databases as the tables) passes at SS and FF. Its worst ``clk_core`` setup
-slack is 6.7 ps at SS, at the event port's slice-select register, and its
-worst hold slack 2.0 ps at FF, on ``clk_mac`` into the first payload stage.
-Flat ``clk_core`` skew over all 29,007 register and register-file clock pins
-is 36.9 ps at SS and 32.2 ps at FF.
+databases as the tables, run 13) passes at SS and FF. Its worst setup slack
+is 30.1 ps at SS, on ``clk_core`` at a slice's update register, and its worst
+hold slack 10.0 ps at FF, on ``clk_core`` at a slice's stash register (scan
+input). Flat ``clk_core`` skew over all 27,535 register and register-file
+clock pins is 60.9 ps at SS and 40.1 ps at FF.
 
 Bitmap window
 -------------
@@ -931,9 +954,15 @@ bits, so its base goes up to W/8 - 4 (12 for 128, 4 for 64).
 W was to be set to whichever of 64 and 128 brings a slice nearest 22,000
 cells at synthesis. The slice's synthesis gives 22,390 cells at 128, and
 19,321 at 64 (the same synthesis run with the package's value set to 64).
-W stays at 128, 390 cells above the estimate against 2,679 below it. The
-later context rules of the second review add about 2,350 cells (24,747 at
-128 in run 09).
+W stays at 128, 390 cells above the estimate against 2,679 below it.
+
+The measured size is larger than planned. The context rules of the second
+review (retention, reopening in place and the two kinds of reclaim, with the
+reserve of free indices) and the close-request rule added about 2,350 cells
+to each slice, which holds 24,747 cells at synthesis (runs 09 to 13), and
+all levels hold 114,123 cells (four slices and 15,135 at the top) against
+the planned 103,000. W stays at 128, the planned window: 64 would cut the
+unordered window to meet a cell count.
 
 What the models check
 ---------------------
