@@ -45,6 +45,8 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 13  Detailed route (FAIL, DRC)   top     e65c45f*  +58.7 n/a    +19.1    146   3,625            381.72 x 236.25
 13  Whole sign-off (PASS)        slice   b2558eb   +23.0 0      +9.6     70    0                178.2 x 69.39
 13  Whole sign-off (PASS)        top     b2558eb   +75.9 0      +11.6    139   0                381.72 x 236.25
+14  Clean-clone sign-off (PASS)  slice   cc92b7c   +23.0 0      +9.6     70    0                178.2 x 69.39
+14  Clean-clone sign-off (PASS)  top     cc92b7c   +75.9 0      +11.6    139   0                381.72 x 236.25
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 A commit marked * ran with a change on top of it that the record describes:
@@ -77,3 +79,5 @@ Each run that decided something has a record beside this table:
   clock slew of directly driven gates and the top's short into a slice
   after it, the overflow of both levels located, and the acknowledgment
   queue tried in the north channel (not kept); sign-off of both levels.
+- 14, Release 1.0: ``make signoff`` from a clean clone at 4 threads, byte for
+  byte run 13's layouts, the release bars of both levels, and ``make model``.
