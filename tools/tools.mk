@@ -5,6 +5,7 @@
 SYNTHESIZE   = gatesyn tools/synth.tcl
 LAYOUT       = laypnr -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_HOOKS = tools/layout_hooks.tcl
+ECO_HOOKS    = tools/eco_hooks.tcl
 EQUIVALENCE  = $(PYTHON) tools/equiv.py
 SIMULATE     = tools/simulate.sh
 SYNTH_EFFORT ?= medium
