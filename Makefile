@@ -179,7 +179,7 @@ ci-place: $(BUILD)/pds_slice/gplace/pds_slice.odb $(BUILD)/pds_slice/equiv/passe
 # TARGETS
 .PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice cts-slice route-slice finish-slice abstract-slice views-slice \
         synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top route-top finish-top overflow-maps equiv-slice ci-place \
-        handoff signoff clean FORCE
+        handoff-1.0 signoff signoff-1.0 clean FORCE
 
 synth-slice:     $(BUILD)/pds_slice/synth/pds_slice.v
 floorplan-slice: $(BUILD)/pds_slice/floorplan/pds_slice.odb
@@ -232,7 +232,7 @@ $(HANDOFF)/pds.%.sdc: $(HANDOFF)/inputs.sha256
 	$(call stage_env,pds,handoff) SDC_FILE=constraints/pds.$*.sdc INPUT_DB=$(TOP_FINAL).odb SPEF_FILE=$(TOP_FINAL).spef VIEW=$* \
 	  $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/log_$*.txt
 
-handoff: $(HANDOFF_VIEWS) $(TOP_FINAL).gds $(SLICE_FINAL).gds abstract-slice
+handoff-1.0: $(HANDOFF_VIEWS) $(TOP_FINAL).gds $(SLICE_FINAL).gds abstract-slice
 	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(HANDOFF)/
 	mkdir -p $(HANDOFF)/pds_slice
 	cp $(SLICE_FINAL).gds $(SLICE_FINAL).v $(SLICE_FINAL).spef $(BUILD)/pds_slice/abstract/pds_slice.lef \
@@ -253,19 +253,30 @@ UNTIMED_pds       = $(UNTIMED_pds_slice) --untimed 'hdr_dst_pdc=not used by the 
                     --untimed 'reg_addr[1:0]=not used, since registers are word aligned'
 
 # SIGN-OFF
-# Both levels from their final layouts, one whole run at a time, then the
-# project's own checks. Every part runs, and the target fails if any failed.
-signoff: finish-slice views-slice finish-top handoff overflow-maps
+# Release 1.0's databases are rebuilt, then the ECO of release 1.1 on them.
+# Both levels of the ECO are signed off from their final layouts, one whole
+# run at a time, and the project's own checks run on the ECO's databases.
+# Every part runs, and the target fails if any failed. signoff-1.0 signs off
+# release 1.0's configurations and checks on the same build.
+signoff: finish-slice views-slice finish-top overflow-maps eco handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/pds_slice_eco.toml || status=1; \
+	$(SIGNOFF) run signoff/pds_eco.toml || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	exit $$status
+
+signoff-1.0: finish-slice views-slice finish-top handoff-1.0 overflow-maps
 	@status=0; \
 	$(SIGNOFF) run signoff/pds_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/pds.toml || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 FORCE:
 
 clean:
-	rm -rf $(BUILD)/pds_slice $(BUILD)/pds
+	rm -rf $(BUILD)/pds_slice $(BUILD)/pds $(BUILD)/eco
 
 include ci.mk
 include checks.mk
+include eco.mk

@@ -3,13 +3,17 @@
 # stage of each level, which is the routed one once it exists. Each check
 # prints PASS and FAIL lines and a verdict, and keeps its inputs and logs
 # under build/checks. 'make checks' runs them all and fails if one fails.
-CHECKS_OUT   := $(BUILD)/checks
+# CHECK_ROOT, CHECK_DESIGN and SLICE_LEF point the checks at another build
+# of the same levels, such as an ECO's.
+CHECK_ROOT   ?= $(BUILD)
+CHECK_DESIGN ?= design.json
+CHECKS_OUT   ?= $(BUILD)/checks
 CHECK_STAGES := eco final route cts place
 
-checked_db    = $(firstword $(foreach stage,$(CHECK_STAGES),$(wildcard $(BUILD)/$(1)/$(stage)/$(1).odb)))
+checked_db    = $(firstword $(foreach stage,$(CHECK_STAGES),$(wildcard $(CHECK_ROOT)/$(1)/$(stage)/$(1).odb)))
 checked_stage = $(notdir $(patsubst %/,%,$(dir $(call checked_db,$(1)))))
 def_argument  = $(if $(call checked_db,$(1)),--def $(patsubst %.odb,%.def,$(call checked_db,$(1))))
-SLICE_LEF     = $(BUILD)/pds_slice/abstract/pds_slice.lef
+SLICE_LEF    ?= $(BUILD)/pds_slice/abstract/pds_slice.lef
 
 CHECK_TARGETS := check-reset-unknown check-scan check-flat-timing check-skew check-slvt check-utilization check-rules
 .PHONY: checks $(CHECK_TARGETS)
@@ -28,7 +32,7 @@ checks:
 # placement before.
 define check_views
 $(CHECKS_OUT)/$(1)/views/$(1).spef: $(call checked_db,$(1)) scripts/write_parasitics.tcl
-	@test -n "$(call checked_db,$(1))" || { echo "FAIL  no finished layout stage of $(1) under $(BUILD)"; exit 1; }
+	@test -n "$(call checked_db,$(1))" || { echo "FAIL  no finished layout stage of $(1) under $(CHECK_ROOT)"; exit 1; }
 	@mkdir -p $$(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) STAGE=$(call checked_stage,$(1)) DATABASE=$(call checked_db,$(1)) \
 	  OUT_DIR=$$(@D) MACRO_LIBS="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_SS)" \
@@ -63,7 +67,7 @@ check-scan: $(CHECK_VIEWS)
 	exit $$status
 
 check-reset-unknown:
-	$(PYTHON) scripts/check_reset_unknown.py --simulator "$(SIMULATE)" --out $(CHECKS_OUT)/reset_unknown
+	$(PYTHON) scripts/check_reset_unknown.py --design $(CHECK_DESIGN) --simulator "$(SIMULATE)" --out $(CHECKS_OUT)/reset_unknown
 
 # LAYOUT TARGETS
 check-slvt:

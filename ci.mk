@@ -9,15 +9,18 @@ CI_OUT   := $(BUILD)/signoff_ci
 ci: ci-function ci-tests ci-place ci-floorplan ci-early
 	@echo "ci: all steps passed"
 
-# Testbench, coverage and mutants at both levels; the slice is tested where it
-# stands.
-ci-function:
+# Testbench, coverage and mutants at both levels, for release 1.0 and for the
+# patched copy of release 1.1; the slice is tested where it stands.
+ci-function: eco-source
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/pds_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pds_slice.function
 	$(SIGNOFF) run signoff/pds.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pds.function
+	$(SIGNOFF) run signoff/pds_slice_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pds_slice_eco.function
+	$(SIGNOFF) run signoff/pds_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pds_eco.function
 
-ci-tests:
+ci-tests: eco-source
 	$(PYTHON) scripts/run_tests.py tests
+	$(PYTHON) scripts/run_tests.py $(ECO_SRC)/tests/model
 
 ci-floorplan: $(BUILD)/pds_slice/place/pds_slice.odb
 	$(PYTHON) scripts/check_floorplan.py pds_slice --stage placed
@@ -28,5 +31,6 @@ ci-early: $(BUILD)/pds_slice/place/pds_slice.odb $(BUILD)/pds/synth/pds.v
 	$(SIGNOFF) run signoff/pds.toml --early $(BUILD)/pds/synth/pds.v --out $(CI_OUT)/pds.early
 
 # PROTOCOL AND PIPELINE MODELS
-# Outside CI: they take about ten minutes.
+# Outside CI: with their compilation they take about half an hour. The
+# patched copy's models run from eco.mk (eco-model, eco-model-mutant).
 include model/murphi/model.mk

@@ -28,3 +28,19 @@ pds_slice,setup_slack_ns,0.022981
 pds_slice,synth_cells,24747
 pds_slice,timed_endpoints,25780
 pds_slice,wire_length_um,238352
+pds_slice_eco,bench_decision_latency_cycles,11
+pds_slice_eco,bench_header_mpps,850.3
+pds_slice_eco,bench_reclaim_header_mpps,837.6
+pds_slice_eco,bench_reclaim_lost_cycles,2
+pds_slice_eco,cell_area_um2,4562.33
+pds_slice_eco,core_area_um2,11835.2
+pds_slice_eco,die_area_um2,12365.3
+pds_slice_eco,excepted_endpoints,0
+pds_slice_eco,exceptions,2
+pds_slice_eco,hold_slack_ns,0.009334
+pds_slice_eco,period_ns,1.176
+pds_slice_eco,power_mw,39.6563
+pds_slice_eco,setup_slack_ns,0.022199
+pds_slice_eco,synth_cells,24928
+pds_slice_eco,timed_endpoints,25784
+pds_slice_eco,wire_length_um,242864

@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+MACRO pds_slice
+  CLASS BLOCK ;
