@@ -4,9 +4,9 @@
 SIGNOFF  ?= signoff
 CI_OUT   := $(BUILD)/signoff_ci
 
-.PHONY: ci ci-function ci-tests ci-floorplan ci-early model model-mutant
+.PHONY: ci ci-function ci-tests ci-proofs ci-floorplan ci-early model model-mutant
 
-ci: ci-function ci-tests ci-place ci-floorplan ci-early
+ci: ci-function ci-tests ci-proofs ci-place ci-floorplan ci-early
 	@echo "ci: all steps passed"
 
 # Testbench, coverage and mutants at both levels, for release 1.0 and for the
@@ -21,6 +21,17 @@ ci-function: eco-source
 ci-tests: eco-source
 	$(PYTHON) scripts/run_tests.py tests
 	$(PYTHON) scripts/run_tests.py $(ECO_SRC)/tests/model
+
+# In the top no write to a slice's counters meets the last edge of a slice
+# reset, which is why only the slice's counter bench shows the reset winning
+# over a write. The control, on the raw reset pin, must fail.
+PROOF_DIR := $(abspath $(BUILD))/proofs
+ci-proofs:
+	@command -v sby > /dev/null || { echo "ci-proofs: sby is not on PATH"; exit 1; }
+	cd tests/formal/counter_reset && sby -f -d $(PROOF_DIR)/counter_reset_prove cone.sby prove
+	cd tests/formal/counter_reset && sby -f -d $(PROOF_DIR)/counter_reset_cover cone.sby cover
+	cd tests/formal/counter_reset && if sby -f -d $(PROOF_DIR)/counter_reset_control cone.sby control; then \
+	  echo "ci-proofs: the control passed, so the proof shows nothing"; exit 1; fi
 
 ci-floorplan: $(BUILD)/pds_slice/place/pds_slice.odb
 	$(PYTHON) scripts/check_floorplan.py pds_slice --stage placed
