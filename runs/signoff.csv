@@ -14,6 +14,23 @@ pds,setup_slack_ns,0.075861
 pds,synth_cells,15135
 pds,timed_endpoints,27500
 pds,wire_length_um,802134
+pds_eco,bench_decision_latency_cycles,11
+pds_eco,bench_header_mpps,850.3
+pds_eco,bench_reclaim_header_mpps,837.6
+pds_eco,bench_reclaim_lost_cycles,2
+pds_eco,cell_area_um2,3819.29
+pds_eco,core_area_um2,82444.2
+pds_eco,die_area_um2,90181.4
+pds_eco,excepted_endpoints,308
+pds_eco,exceptions,8
+pds_eco,hold_slack_ns,0.011627
+pds_eco,max_delays_ns,1.176
+pds_eco,period_ns,1.176
+pds_eco,power_mw,189.545
+pds_eco,setup_slack_ns,0.075861
+pds_eco,synth_cells,15135
+pds_eco,timed_endpoints,27500
+pds_eco,wire_length_um,802134
 pds_slice,bench_decision_latency_cycles,11
 pds_slice,bench_header_mpps,850.3
 pds_slice,cell_area_um2,4536.17
