@@ -375,3 +375,54 @@ or doubly allocated record or index. The rows below are what it found.
      - failed on the old design (the late first packet and the resent PSN
        were delivered); passes on the new one
 
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the free list as an ECO on release 1.0's
+layout. The change was read against the interface and the specification,
+run in the bench and the pipeline model, and proved at gate level against
+its synthesis. The rows below are the case it mends and what that reading
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 16 18
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - U1
+     - With ``RETAIN_TIME`` = 0 and the reserve short, a closed context that
+       headers find every few cycles has each reserve reclaim chosen for it
+       dropped at the recheck and then chosen again, since the reserve takes
+       the lowest reclaimable index every time. While it stays the lowest,
+       no other context is reclaimed and the slice loses a header cycle in
+       ten (release 1.0).
+     - minor
+     - A dropped reclaim sets a mark, and while it is set the reserve takes
+       the lowest reclaimable index above the dropped one. One flop and the
+       comparison with ``target_q`` ahead of the reserve tree, in
+       ``pds_free_list``.
+     - ``test=reclaim``, hot-context phase: context 5 found every third
+       header while eleven contexts above it close, headers every cycle;
+       pipeline model ``pipeline_found_again`` and fault
+       ``pipeline_reserve_repeats``
+     - failed on release 1.0 (0 reclaims, 113 header cycles lost in 1,139
+       cycles); passes on release 1.1 (8 reclaims, 16 cycles lost, 2.0 a
+       reclaim)
+   * - U2
+     - The first wording of the 1.1 rule said that the next reserve reclaim
+       after a drop always lies above the dropped index. A slot refusal
+       served in between ends the mark, and so does a cycle in which nothing
+       above the dropped index is reclaimable, after which the reserve takes
+       the lowest index again.
+     - wording
+     - The interface gives both ends of the mark.
+     - pipeline model check "reserve reclaim after a drop not above the
+       dropped index", which holds only while a context above stays
+       reclaimable
+     - interface changed; design unchanged

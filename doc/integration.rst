@@ -4,9 +4,12 @@ PDS engine integration notes
 The PDS engine is delivered as one hard block (``pds``) on ASAP7, 381.72 x
 236.25 um as routed (90,181 um2), with four hardened context slices (178.20
 x 69.39 um each) and 27 register files inside. It routes signals on M1 to M7
-and carries its supplies up to M9. The figures in these notes come from run
-13 (``runs/13_outline_closure.rst``), whose layouts both levels signed off
-in full. The ports, fields, registers and outcomes are
+and carries its supplies up to M9. These notes describe release 1.1, an ECO
+of release 1.0 that changes the slice's choice of reclaim after a dropped
+one (interface, Reclaim). Its figures come from run 15
+(``runs/15_release_1_1.rst``) where they moved, and otherwise from run 13
+(``runs/13_outline_closure.rst``), whose layouts both levels signed off in
+full. The ports, fields, registers and outcomes are
 specified in the PDS engine interface, and the floorplan, clocks and budgets
 in the PDS engine specification. These notes list what a chip team receives
 and what the block expects around it.
@@ -14,9 +17,17 @@ and what the block expects around it.
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into
-``build/pds/handoff``. The top and the slice are built as two levels, and the
-slice's views are used inside the top's and handed over beside them.
+``make handoff`` builds every view of release 1.1 from a clean checkout into
+``build/eco/pds/handoff``, and ``make handoff-1.0`` those of release 1.0
+into ``build/pds/handoff``. The top and the slice are built as two levels,
+and the slice's views are used inside the top's and handed over beside them.
+
+Release 1.1 leaves the top's layout, netlist and pins as release 1.0 routed
+them, and the slice's outline, pins and routing-layer obstructions as they
+were. Its slice LEF differs from 1.0's only in the threshold-voltage implant
+shapes over the cells, which a chip does not route on. The slice's GDS,
+netlist, SPEF and Liberty views, and the top's GDS and Liberty views, are
+new.
 
 =================== ===========================================================
 View                Contents
@@ -85,9 +96,9 @@ Port timing counts from the mean clock arrival at the block's port registers.
 The Liberty view's arcs include the block's clock insertion delay, so the chip
 times the block from its clock pins. Inputs are characterized with a
 BUFx2 driving each port and outputs with a load of 4 fF. The insertion delay
-of ``clk_core`` from its pin, flat through the slices, is 392 to 453 ps at SS
-and 239 to 279 ps at FF, and its skew over all 27,535 register and register
-file clock pins 60.9 ps at SS and 40.1 ps at FF (run 13).
+of ``clk_core`` from its pin, flat through the slices, is 392 to 455 ps at SS
+and 239 to 280 ps at FF, and its skew over all 27,539 register and register
+file clock pins 62.7 ps at SS and 40.5 ps at FF (run 15).
 
 Pins
 ----
@@ -138,7 +149,7 @@ ports are timed on the clock of its flops.
 ======== ============ =============================== =============
 Chains   Clock        Flops of                        Flops a chain
 ======== ============ =============================== =============
-0 to 63  ``clk_core`` the four slices, 16 chains each 367 to 376
+0 to 63  ``clk_core`` the four slices, 16 chains each 367 to 377
 64 to 75 ``clk_core`` the top                         286 to 290
 76 to 81 ``clk_mac``  the payload stages              352
 82       ``clk_reg``  the register port               77

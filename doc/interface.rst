@@ -380,6 +380,18 @@ has been reopened since it was chosen or is no longer reclaimable. With
 makes it so. With ``RETAIN_TIME`` = 0 only an event among the four just
 ahead of the reclaim stops it.
 
+After a reclaim is dropped, the next reserve reclaim takes the lowest
+reclaimable context numbered above the dropped one (release 1.1). The
+reserve goes back to the lowest reclaimable context once no context above
+the dropped one is reclaimable, or once a slot refusal has been served in
+between. With ``RETAIN_TIME`` = 0, one closed context that events keep
+finding therefore costs at most one dropped reclaim for each reclaim of
+another context above it: while the reserve is short and headers are
+offered every cycle, at most two header cycles are lost for each index
+freed. Release 1.0 chose the lowest reclaimable context again after every
+drop, so such a context held back every reserve reclaim for as long as
+events kept finding it, at a cost of one header cycle in ten.
+
 With no other open packet to that slice in between, a header with the same
 key accepted 32 or more cycles after a slot refusal finds its slot free, if a
 candidate was reclaimable at the refusal and no event has found it since.

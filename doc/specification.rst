@@ -60,7 +60,8 @@ Static IR drop              2.5% per rail at 1.5 mW per macro, split 0.5% in eac
                             and 2.0% at the top
 Size                        24,747 cells a slice and 15,135 at the top at synthesis,
                             114,123 over all levels, and 27 macros (planned: about
-                            22,000 a slice and 103,000 in all; see Bitmap window)
+                            22,000 a slice and 103,000 in all; see Bitmap window);
+                            release 1.1: 24,928 a slice, 114,847 over all levels
 Routed database             no signal wire on a reserved track, no padding violation,
                             trunk clock wire on its layers
 =========================== =============================================================
@@ -315,10 +316,23 @@ one settles, when the candidates are current again.
 For one slot refusal, the reclaim reaches the lookup register 9 cycles after
 the refusal in simulation when the top gives the slot at once, and the
 interface promises 32 cycles, which leaves room for the top's 8-cycle wait.
-With retention off, a closed context that is found every few cycles can
-cancel the reclaims chosen for it again and again, since the lowest
-reclaimable index is chosen each time. The rules allow this, and a retention
-time above zero removes it.
+A dropped reclaim sets a mark (``dropped_q``, release 1.1). While it is
+set, the reserve candidate is the lowest reclaimable index above the dropped
+one, which ``target_q`` still holds, so the 128-bit reclaimable vector is
+masked by a comparison with ``target_q`` ahead of the reserve tree. The mark
+ends at the next choice, by refusal or reserve, or once the registered
+reserve candidate shows nothing reclaimable above the dropped index. It is
+cleared from the registered candidate rather than from the tree itself,
+which keeps the tree off the mark's own input, and the fallback to the
+lowest index then comes two cycles later. The stash candidate and the slot
+holders of a refusal are not masked, since a refusal is judged once.
+
+In release 1.0 the reserve chose the lowest reclaimable index after every
+drop. With retention off, a closed context that events found every few
+cycles then cancelled the reclaims chosen for it again and again, and no
+other context was reclaimed while it stayed the lowest. With the mark, such
+a context costs one dropped reclaim before each reclaim of a context above
+it.
 
 Memories
 --------
@@ -1056,3 +1070,50 @@ five cycles after an open and close, a reopen right after a reclaim, the
 reclaim visibility rule of the first models, a close request followed by late
 packets, a late packet after a reclaim, and a sender beyond the window. The
 early close request is a directed case of ``test=reclaim`` (case reuse).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the reserve's choice after a dropped reclaim (Free list,
+closed contexts and reclaim) on release 1.0's routed layouts, as a block
+owner makes a late fix. Release 1.0's sources stay as they are and still
+build its databases. The change is ``eco/release_1.1.patch``, which make
+applies to a copy of the sources in ``build/eco/src`` with the RTL, the
+testbench, the reference model and the Murphi models. The slice's ports,
+pins and outline, and the whole top, stay as released.
+
+The ECO reaches the routed slice in four steps:
+
+- The patched RTL is synthesized with release 1.0's script, constraints and
+  libraries. It has 24,928 cells against 1.0's 24,747, with one more flop.
+- ``flow/util/eco_patch.py`` takes the gate-level difference. It simulates
+  the new netlist and 1.0's routed netlist over 512 random states, with the
+  registers paired by name, and compares the function at every register
+  input, clock-gate enable, register-file input and output port. Eight
+  register inputs differ (``reserve_any`` and ``reserve_index``). Their
+  cones are copied from the new netlist down to nets that the routed one
+  already has with the same function, a standing net that feeds three or
+  more new cells feeds them through one new buffer, and the routed gates
+  that then drive nothing are removed. Sign-off's equivalence check proves
+  the result against the new synthesis.
+- ``flow/eco_edit.tcl`` edits the routed database: it removes 202 cells,
+  adds 454 and reconnects the eight register inputs. The new register
+  becomes a scan flop on the clock leaf of the nearest free-list register,
+  and goes into that register's chain just ahead of it. New cells start at
+  the centre of their connections and are spread by incremental placement
+  over the free sites, with every standing cell locked, since the trees of
+  the new cone otherwise fall together into one crowded spot, where the
+  first try left over 5,000 router violations. Fillers clear of the new
+  cells stand again under their own names.
+- ``flow/eco_route.tcl`` repairs and routes. Only the touched nets lose
+  their wires and are routed again. Repair works with every standing cell
+  left untouched first, then lets standing cells on paths that still miss
+  change threshold voltage in their own footprint, and never removes a
+  buffer. Hold is repaired only where it misses. ``flow/finish.tcl`` then
+  fills, checks and extracts, as in release 1.0.
+
+The slice's LEF abstract keeps 1.0's outline, pins and obstructions on M1 to
+M5 (``scripts/check_abstract.py``). Only the threshold-voltage implant
+shapes that it lists over the cells differ, since the cells under them
+changed. The top's database, DEF and netlist are release 1.0's, and its GDS
+takes the new slice layout.

@@ -47,11 +47,17 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 13  Whole sign-off (PASS)        top     b2558eb   +75.9 0      +11.6    139   0                381.72 x 236.25
 14  Clean-clone sign-off (PASS)  slice   cc92b7c   +23.0 0      +9.6     70    0                178.2 x 69.39
 14  Clean-clone sign-off (PASS)  top     cc92b7c   +75.9 0      +11.6    139   0                381.72 x 236.25
+15  ECO route, trial (FAIL, DRC) slice   0f63086*  n/a   n/a    n/a      n/a   10,024           178.2 x 69.39
+15  ECO, whole sign-off (PASS)   slice   0f63086   +22.2 0      +9.3     185   0                178.2 x 69.39
+15  ECO, sign-off (OPEN, tool)   top     0f63086   +75.9 0      +11.6    139   0                381.72 x 236.25
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 A commit marked * ran with a change on top of it that the record describes:
-the acknowledgment queue in the north channel (``register_file_site``), and
-the slice abstract with the pin band closed but for the pin columns.
+the acknowledgment queue in the north channel (``register_file_site``), the
+slice abstract with the pin band closed but for the pin columns, and the
+ECO's new cells legalized at the centre of their connections. The ECO
+slice's overflow is that of its incremental global route, counted as for
+the flow's stages.
 
 Each run that decided something has a record beside this table:
 
@@ -81,3 +87,6 @@ Each run that decided something has a record beside this table:
   queue tried in the north channel (not kept); sign-off of both levels.
 - 14, Release 1.0: ``make signoff`` from a clean clone at 4 threads, byte for
   byte run 13's layouts, the release bars of both levels, and ``make model``.
+- 15, Release 1.1 as an ECO on release 1.0's routed layouts: the failing
+  test, the change and its models, the ECO stages and what they met, the
+  sign-off of both levels and the proof for the surviving control mutant.
