@@ -50,6 +50,10 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 15  ECO route, trial (FAIL, DRC) slice   0f63086*  n/a   n/a    n/a      n/a   10,024           178.2 x 69.39
 15  ECO, whole sign-off (PASS)   slice   0f63086   +22.2 0      +9.3     185   0                178.2 x 69.39
 15  ECO, sign-off (OPEN, tool)   top     0f63086   +75.9 0      +11.6    139   0                381.72 x 236.25
+16  Clean-clone ECO (PASS)       slice   b21bd30   +22.2 0      +9.3     185   0                178.2 x 69.39
+16  Clean-clone ECO (OPEN, tool) top     b21bd30   +75.9 0      +11.6    139   0                381.72 x 236.25
+16  Clean-clone 1.0 (PASS)       slice   b21bd30   +23.0 0      +9.6     70    0                178.2 x 69.39
+16  Clean-clone 1.0 (PASS)       top     b21bd30   +75.9 0      +11.6    139   0                381.72 x 236.25
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 A commit marked * ran with a change on top of it that the record describes:
@@ -90,3 +94,6 @@ Each run that decided something has a record beside this table:
 - 15, Release 1.1 as an ECO on release 1.0's routed layouts: the failing
   test, the change and its models, the ECO stages and what they met, the
   sign-off of both levels and the proof for the surviving control mutant.
+- 16, Release 1.1: ``make signoff`` from a clean clone at 4 threads, byte
+  for byte run 15's ECO and run 13's release 1.0, ``make signoff-1.0`` on
+  the same build, and the release bars of the ECO's configurations.
