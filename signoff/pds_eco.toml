@@ -13,9 +13,15 @@ def = "build/eco/pds/final/pds.def"
 gds = "build/eco/pds/final/pds.gds"
 
 # FROZEN LAYOUT
+# The top takes no ECO: its netlist and layout are release 1.0's. This check
+# compares the final netlist with release 1.0's routed top netlist and keeps
+# the ports, every cell and connection, the clock tree and the logic; a
+# netlist start has no layout, so placement, pins, pin order and outline are
+# kept by make check-eco-top-layout, which compares the final DEF with
+# release 1.0's byte for byte.
 [frozen]
-start = "build/pds/eco/pds.def"
-keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/pds/eco/pds.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 
 # MODES
 [[mode]]
