@@ -6,9 +6,9 @@ ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases" / "check_abstract"
 
 
-def run(changed):
+def run(changed, *options):
     command = [sys.executable, str(ROOT / "scripts" / "check_abstract.py"), str(CASES / "released.lef"),
-               str(CASES / changed), "--pending", "/dev/null"]
+               str(CASES / changed), "--pending", "/dev/null", *options]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout
 
@@ -42,3 +42,22 @@ def test_missing_macro_cannot_run():
     code, output = run("no_macro.lef")
     assert code == 2, output
     assert "cannot run" in output
+
+
+def test_wire_inside_pin_band_is_counted_only():
+    code, output = run("wire_changed.lef", "--pin-band", "0.7")
+    assert code == 0, output
+    assert "PASS  obstruction M5: area above the 0.7 um pin band as released" in output
+    assert "note: M5 in the pin band: 1 shapes, released 1, not judged" in output
+
+
+def test_wire_above_pin_band_fails():
+    code, output = run("wire_changed.lef", "--pin-band", "0.5")
+    assert code == 1, output
+    assert "FAIL  obstruction M5: area above the 0.5 um pin band differs from the release" in output
+
+
+def test_layers_without_pins_still_compare_exactly():
+    code, output = run("released.lef", "--pin-band", "0.5")
+    assert code == 0, output
+    assert "PASS  obstruction M4: 1 shapes, released 1" in output
