@@ -4,6 +4,9 @@ set design_top $::env(DESIGN_TOP)
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
 source $flow_dir/settings/$design_top.tcl
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 
 # GEOMETRY HELPERS
 proc dbu {microns} {

@@ -47,9 +47,12 @@ proc first_pin_offset {master} {
 # edges are flush with it to within a row and no row fits above them. The
 # tracks are read from a first, provisional floorplan. Of the heights that
 # this allows, the one whose top die comes nearest the aspect target is
-# taken, and the width follows from the area.
+# taken, and the width follows from the area, unless the settings fix it.
 proc slice_core_width {cell_area macro_area core_height} {
   global target_utilization routed_growth tap_distance site_width row_height
+  if {[info exists ::fixed_core_width]} {
+    return $::fixed_core_width
+  }
   set core_width 100.0
   for {set pass 0} {$pass < 3} {incr pass} {
     set rows [expr {int($core_height / $row_height)}]
@@ -327,6 +330,18 @@ proc place_slice_pins {} {
   set first [expr {int(ceil(double([$core xMin] - $origin) / $step))}]
   set last [expr {int(floor(double([$core xMax] - $origin) / $step))}]
   place_edge_pins $ordered $clock_port $pin_layer $pin_edge $first $last
+
+  # Settings may keep a layer's routing off the band along the pin edge.
+  global pin_edge_keepout
+  if {[info exists pin_edge_keepout]} {
+    if {$pin_edge ne "bottom"} {
+      error "pin_edge_keepout is written for pins on the bottom edge"
+    }
+    lassign $pin_edge_keepout layer height
+    set die [$block getDieArea]
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [dbu $height]}]
+  }
 }
 
 # CHECKS
