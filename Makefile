@@ -22,8 +22,9 @@ RTL_FILES := $(RTL_FILES)
 SDC_READ_DIR ?= /opt/signoff
 LEVELS := pds_slice pds
 
-SDC_pds_slice ?= constraints/pds_slice.func.sdc
-SDC_pds       ?= constraints/pds.func.sdc
+CONSTRAINTS   ?= constraints
+SDC_pds_slice ?= $(CONSTRAINTS)/pds_slice.func.sdc
+SDC_pds       ?= $(CONSTRAINTS)/pds.func.sdc
 
 # The functional constraints source a common file of their level.
 sdc_inputs = $(sort $(SDC_$(1)) $(wildcard $(dir $(SDC_$(1)))$(1).common.sdc))
@@ -52,11 +53,13 @@ REPORT_UNITS_pds       = dispatch u_dispatch.* hash u_hdr_in.*
 # ENVIRONMENT OF A STAGE
 # $(1) level, $(2) stage
 stage_env = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS_$(1)) \
   SDC_FILE=$(SDC_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
   MACRO_LIBS_SS="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_SS)" MACRO_LIBS_TT="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_TT)" \
   MACRO_LIBS_FF="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_FF)"
 
-FLOW_COMMON = flow/common.tcl flow/settings/$(1).tcl $(LAYOUT_HOOKS)
+# A speed grade adds a settings file of its own to each level's.
+FLOW_COMMON = flow/common.tcl flow/settings/$(1).tcl $(GRADE_SETTINGS_$(1)) $(LAYOUT_HOOKS)
 
 # SYNTHESIS
 define synth_rules
@@ -179,7 +182,7 @@ ci-place: $(BUILD)/pds_slice/gplace/pds_slice.odb $(BUILD)/pds_slice/equiv/passe
 # TARGETS
 .PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice cts-slice route-slice finish-slice abstract-slice views-slice \
         synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top route-top finish-top overflow-maps equiv-slice ci-place \
-        handoff-1.0 signoff signoff-1.0 clean FORCE
+        handoff-1.0 handoff-levels signoff signoff-1.0 clean FORCE
 
 synth-slice:     $(BUILD)/pds_slice/synth/pds_slice.v
 floorplan-slice: $(BUILD)/pds_slice/floorplan/pds_slice.odb
@@ -218,7 +221,7 @@ HANDOFF_VIEWS = $(HANDOFF)/pds.lef $(foreach corner,$(CORNERS),$(HANDOFF)/pds_$(
 
 $(HANDOFF)/inputs.sha256: $(TOP_FINAL).odb FORCE
 	@mkdir -p $(@D)
-	@$(HASH) $@ $(TOP_FINAL).odb $(TOP_FINAL).spef flow/handoff.tcl $(call FLOW_COMMON,pds) $(call sdc_inputs,pds) constraints/pds.shift.sdc
+	@$(HASH) $@ $(TOP_FINAL).odb $(TOP_FINAL).spef flow/handoff.tcl $(call FLOW_COMMON,pds) $(call sdc_inputs,pds) $(CONSTRAINTS)/pds.shift.sdc
 
 $(HANDOFF)/pds.lef: $(HANDOFF)/inputs.sha256
 	$(call stage_env,pds,handoff) INPUT_DB=$(TOP_FINAL).odb VIEW=lef \
@@ -229,10 +232,12 @@ $(HANDOFF)/pds_%.lib: $(HANDOFF)/inputs.sha256
 	  $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/log_$*.txt
 
 $(HANDOFF)/pds.%.sdc: $(HANDOFF)/inputs.sha256
-	$(call stage_env,pds,handoff) SDC_FILE=constraints/pds.$*.sdc INPUT_DB=$(TOP_FINAL).odb SPEF_FILE=$(TOP_FINAL).spef VIEW=$* \
+	$(call stage_env,pds,handoff) SDC_FILE=$(CONSTRAINTS)/pds.$*.sdc INPUT_DB=$(TOP_FINAL).odb SPEF_FILE=$(TOP_FINAL).spef VIEW=$* \
 	  $(LAYOUT) flow/handoff.tcl 2>&1 | tee $(@D)/log_$*.txt
 
-handoff-1.0: $(HANDOFF_VIEWS) $(TOP_FINAL).gds $(SLICE_FINAL).gds abstract-slice
+handoff-1.0: handoff-levels
+
+handoff-levels: $(HANDOFF_VIEWS) $(TOP_FINAL).gds $(SLICE_FINAL).gds abstract-slice
 	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(HANDOFF)/
 	mkdir -p $(HANDOFF)/pds_slice
 	cp $(SLICE_FINAL).gds $(SLICE_FINAL).v $(SLICE_FINAL).spef $(BUILD)/pds_slice/abstract/pds_slice.lef \
@@ -275,8 +280,9 @@ signoff-1.0: finish-slice views-slice finish-top handoff-1.0 overflow-maps
 FORCE:
 
 clean:
-	rm -rf $(BUILD)/pds_slice $(BUILD)/pds $(BUILD)/eco
+	rm -rf $(BUILD)/pds_slice $(BUILD)/pds $(BUILD)/eco $(BUILD)/1ghz
 
 include ci.mk
 include checks.mk
 include eco.mk
+include grade.mk

@@ -6,7 +6,7 @@ CI_OUT   := $(BUILD)/signoff_ci
 
 .PHONY: ci ci-function ci-tests ci-proofs ci-floorplan ci-early model model-mutant
 
-ci: ci-function ci-tests ci-proofs ci-place ci-floorplan ci-early
+ci: ci-function ci-tests ci-proofs ci-place ci-floorplan ci-early ci-grade
 	@echo "ci: all steps passed"
 
 # Testbench, coverage and mutants at both levels, for release 1.0 and for the
@@ -45,3 +45,15 @@ ci-early: $(BUILD)/pds_slice/place/pds_slice.odb $(BUILD)/pds/synth/pds.v
 # Outside CI: with their compilation they take about half an hour. The
 # patched copy's models run from eco.mk (eco-model, eco-model-mutant).
 include model/murphi/model.mk
+
+# 1 GHZ GRADE
+# The grade's RTL is release 1.1's, so its bench runs at the grade's period
+# and its constraints are checked: the slice through global placement with
+# the equivalence check, and the early sign-off of both levels.
+.PHONY: ci-grade
+ci-grade: grade-source
+	$(SIGNOFF) run signoff/pds_slice_1ghz.toml --only lock,design,bench --out $(CI_OUT)/pds_slice_1ghz.function
+	$(SIGNOFF) run signoff/pds_1ghz.toml --only lock,design,bench --out $(CI_OUT)/pds_1ghz.function
+	$(GRADE_MAKE) ci-place ci-floorplan $(GRADE)/pds/synth/pds.v
+	$(SIGNOFF) run signoff/pds_slice_1ghz.toml --early $(GRADE)/pds_slice/place/pds_slice.def --out $(CI_OUT)/pds_slice_1ghz.early
+	$(SIGNOFF) run signoff/pds_1ghz.toml --early $(GRADE)/pds/synth/pds.v --out $(CI_OUT)/pds_1ghz.early
