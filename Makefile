@@ -261,13 +261,15 @@ UNTIMED_pds       = $(UNTIMED_pds_slice) --untimed 'hdr_dst_pdc=not used by the 
 # Release 1.0's databases are rebuilt, then the ECO of release 1.1 on them.
 # Both levels of the ECO are signed off from their final layouts, one whole
 # run at a time, and the project's own checks run on the ECO's databases.
-# Every part runs, and the target fails if any failed. signoff-1.0 signs off
-# release 1.0's configurations and checks on the same build.
+# The 1 GHz grade follows, built and signed off by grade.mk. Every part runs,
+# and the target fails if any failed. signoff-1.0 signs off release 1.0's
+# configurations and checks on the same build.
 signoff: finish-slice views-slice finish-top overflow-maps eco handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/pds_slice_eco.toml || status=1; \
 	$(SIGNOFF) run signoff/pds_eco.toml || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-1ghz || status=1; \
 	exit $$status
 
 signoff-1.0: finish-slice views-slice finish-top handoff-1.0 overflow-maps

@@ -41,7 +41,7 @@ $(GRADE)/abstracts.txt: grade-layout scripts/check_abstract.py
 
 # BUILD, VIEWS AND SIGN-OFF
 # Release 1.1's views come first, since the abstract check compares with them.
-.PHONY: grade-layout handoff-1ghz checks-1ghz signoff-1ghz baseline-1ghz
+.PHONY: grade-layout handoff-1ghz checks-1ghz signoff-1ghz
 grade-layout: grade-source
 	$(GRADE_MAKE) finish-slice views-slice finish-top overflow-maps handoff-levels
 
@@ -60,51 +60,59 @@ signoff-1ghz: grade-layout handoff
 	$(MAKE) --no-print-directory checks-1ghz || status=1; \
 	exit $$status
 
-# 1 GHZ BASELINE
-# Release 1.1's routed databases timed at the grade's 1.0 ns with the grade's
-# constraints: the slice alone, and the top flat through the four slices.
-# Setup at SS, hold at SS and FF, one session a corner. The FF session of a
-# level waits for its SS session, so that two sessions run at most.
-BASELINE       := $(BUILD)/1ghz/baseline
-BASELINE_SDC   := constraints/1ghz
-BASELINE_BOUND := 30
-BASELINE_TOP    = $(ECO_TOP)/pds
-BASELINE_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+# ENDPOINTS BY CLASS
+# A release's routed databases timed with the grade's constraints: the slice
+# alone, and the top flat through the four slices. Setup at SS, hold at SS
+# and FF, one session a corner. The FF session of a level waits for its SS
+# session, so that two sessions run at most. baseline-1ghz times release
+# 1.1's databases, classes-1ghz the grade's own.
+ENDPOINT_SDC   := constraints/1ghz
+ENDPOINT_BOUND := 30
+ENDPOINT_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(filter-out $(BUILD)/%,$(MACRO_LEFS_pds))
-baseline_checks = $(if $(filter SS,$(1)),setup hold,hold)
+endpoint_checks = $(if $(filter SS,$(1)),setup hold,hold)
 
-$(BASELINE)/pds_slice_SS.json $(BASELINE)/pds_slice_FF.json: $(BASELINE)/pds_slice_%.json: $(ECO_SLICE_FINAL).odb scripts/endpoint_timing.tcl \
-  $(BASELINE_SDC)/pds_slice.func.sdc $(BASELINE_SDC)/pds_slice.common.sdc
-	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* CHECKS="$(call baseline_checks,$*)" SETUP_BOUND=$(BASELINE_BOUND) \
-	  DATABASE=$(ECO_SLICE_FINAL).odb SPEF=$(ECO_SLICE_FINAL).spef SDC=$(BASELINE_SDC)/pds_slice.func.sdc \
-	  MACRO_LIBS="$(MACRO_LIBS_pds_slice)" OUT_PREFIX=$(basename $@) \
-	  $(LAYOUT) scripts/endpoint_timing.tcl > $(basename $@).log 2>&1
+# $(1) output folder, $(2) routed slice, $(3) routed top (paths without suffix)
+define endpoint_rules
+$(1)/pds_slice_SS.json $(1)/pds_slice_FF.json: $(1)/pds_slice_%.json: $(2).odb scripts/endpoint_timing.tcl \
+  $(ENDPOINT_SDC)/pds_slice.func.sdc $(ENDPOINT_SDC)/pds_slice.common.sdc
+	@mkdir -p $$(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$* CHECKS="$$(call endpoint_checks,$$*)" SETUP_BOUND=$(ENDPOINT_BOUND) \
+	  DATABASE=$(2).odb SPEF=$(2).spef SDC=$(ENDPOINT_SDC)/pds_slice.func.sdc \
+	  MACRO_LIBS="$(MACRO_LIBS_pds_slice)" OUT_PREFIX=$$(basename $$@) \
+	  $(LAYOUT) scripts/endpoint_timing.tcl > $$(basename $$@).log 2>&1
 
 # The slice instances are read from the top's netlist, as the flat timing
 # check reads them.
-$(BASELINE)/pds_SS.json $(BASELINE)/pds_FF.json: $(BASELINE)/pds_%.json: $(BASELINE_TOP).odb $(ECO_SLICE_FINAL).odb scripts/endpoint_timing.tcl \
-  $(BASELINE_SDC)/pds.func.sdc $(BASELINE_SDC)/pds.common.sdc
-	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* CHECKS="$(call baseline_checks,$*)" SETUP_BOUND=$(BASELINE_BOUND) \
-	  LEFS="$(BASELINE_LEFS)" TOP=pds TOP_NETLIST=$(BASELINE_TOP).v TOP_SPEF=$(BASELINE_TOP).spef \
-	  BLOCK_NETLIST=$(ECO_SLICE_FINAL).v BLOCK_SPEF=$(ECO_SLICE_FINAL).spef \
-	  BLOCK_INSTANCES="$$(sed -nE 's/^\s*pds_slice\s+(\S+)\s*\(.*/\1/p' $(BASELINE_TOP).v)" \
-	  SDC=$(BASELINE_SDC)/pds.func.sdc MACRO_LIBS="$(MACRO_LIBS_pds)" OUT_PREFIX=$(basename $@) \
-	  $(LAYOUT) scripts/endpoint_timing.tcl > $(basename $@).log 2>&1
+$(1)/pds_SS.json $(1)/pds_FF.json: $(1)/pds_%.json: $(3).odb $(2).odb scripts/endpoint_timing.tcl \
+  $(ENDPOINT_SDC)/pds.func.sdc $(ENDPOINT_SDC)/pds.common.sdc
+	@mkdir -p $$(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$* CHECKS="$$(call endpoint_checks,$$*)" SETUP_BOUND=$(ENDPOINT_BOUND) \
+	  LEFS="$(ENDPOINT_LEFS)" TOP=pds TOP_NETLIST=$(3).v TOP_SPEF=$(3).spef \
+	  BLOCK_NETLIST=$(2).v BLOCK_SPEF=$(2).spef \
+	  BLOCK_INSTANCES="$$$$(sed -nE 's/^\s*pds_slice\s+(\S+)\s*\(.*/\1/p' $(3).v)" \
+	  SDC=$(ENDPOINT_SDC)/pds.func.sdc MACRO_LIBS="$(MACRO_LIBS_pds)" OUT_PREFIX=$$(basename $$@) \
+	  $(LAYOUT) scripts/endpoint_timing.tcl > $$(basename $$@).log 2>&1
 
-$(BASELINE)/pds_slice_FF.json: | $(BASELINE)/pds_slice_SS.json
-$(BASELINE)/pds_FF.json: | $(BASELINE)/pds_SS.json
+$(1)/pds_slice_FF.json: | $(1)/pds_slice_SS.json
+$(1)/pds_FF.json: | $(1)/pds_SS.json
 
-$(BASELINE)/pds_slice.txt: $(BASELINE)/pds_slice_SS.json $(BASELINE)/pds_slice_FF.json scripts/endpoint_classes.py
-	$(PYTHON) scripts/endpoint_classes.py --level slice $(filter %.json,$^) > $@.new
-	mv $@.new $@
+$(1)/pds_slice.txt: $(1)/pds_slice_SS.json $(1)/pds_slice_FF.json scripts/endpoint_classes.py
+	$(PYTHON) scripts/endpoint_classes.py --level slice $$(filter %.json,$$^) > $$@.new
+	mv $$@.new $$@
 
-$(BASELINE)/pds.txt: $(BASELINE)/pds_SS.json $(BASELINE)/pds_FF.json scripts/endpoint_classes.py
-	$(PYTHON) scripts/endpoint_classes.py --level top $(filter %.json,$^) > $@.new
-	mv $@.new $@
+$(1)/pds.txt: $(1)/pds_SS.json $(1)/pds_FF.json scripts/endpoint_classes.py
+	$(PYTHON) scripts/endpoint_classes.py --level top $$(filter %.json,$$^) > $$@.new
+	mv $$@.new $$@
+endef
 
-.PHONY: baseline-1ghz
-baseline-1ghz: $(BASELINE)/pds_slice.txt $(BASELINE)/pds.txt
+$(eval $(call endpoint_rules,$(GRADE)/baseline,$(ECO_SLICE_FINAL),$(ECO_TOP)/pds))
+$(eval $(call endpoint_rules,$(GRADE)/classes,$(GRADE)/pds_slice/final/pds_slice,$(GRADE)/pds/eco/pds))
+
+.PHONY: baseline-1ghz classes-1ghz
+baseline-1ghz: $(GRADE)/baseline/pds_slice.txt $(GRADE)/baseline/pds.txt
+	@cat $^
+
+classes-1ghz: $(GRADE)/classes/pds_slice.txt $(GRADE)/classes/pds.txt
 	@cat $^

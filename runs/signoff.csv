@@ -14,6 +14,23 @@ pds,setup_slack_ns,0.075861
 pds,synth_cells,15135
 pds,timed_endpoints,27500
 pds,wire_length_um,802134
+pds_1ghz,bench_decision_latency_cycles,11
+pds_1ghz,bench_header_mpps,1000
+pds_1ghz,bench_reclaim_header_mpps,986
+pds_1ghz,bench_reclaim_lost_cycles,2
+pds_1ghz,cell_area_um2,3861.72
+pds_1ghz,core_area_um2,82444.2
+pds_1ghz,die_area_um2,90181.4
+pds_1ghz,excepted_endpoints,308
+pds_1ghz,exceptions,8
+pds_1ghz,hold_slack_ns,0.006566
+pds_1ghz,max_delays_ns,1
+pds_1ghz,period_ns,1
+pds_1ghz,power_mw,221.133
+pds_1ghz,setup_slack_ns,0.017299
+pds_1ghz,synth_cells,15437
+pds_1ghz,timed_endpoints,27500
+pds_1ghz,wire_length_um,800635
 pds_eco,bench_decision_latency_cycles,11
 pds_eco,bench_header_mpps,850.3
 pds_eco,bench_reclaim_header_mpps,837.6
@@ -45,6 +62,22 @@ pds_slice,setup_slack_ns,0.022981
 pds_slice,synth_cells,24747
 pds_slice,timed_endpoints,25780
 pds_slice,wire_length_um,238352
+pds_slice_1ghz,bench_decision_latency_cycles,11
+pds_slice_1ghz,bench_header_mpps,1000
+pds_slice_1ghz,bench_reclaim_header_mpps,986
+pds_slice_1ghz,bench_reclaim_lost_cycles,2
+pds_slice_1ghz,cell_area_um2,4539.69
+pds_slice_1ghz,core_area_um2,11835.2
+pds_slice_1ghz,die_area_um2,12365.3
+pds_slice_1ghz,excepted_endpoints,0
+pds_slice_1ghz,exceptions,2
+pds_slice_1ghz,hold_slack_ns,0.00814
+pds_slice_1ghz,period_ns,1
+pds_slice_1ghz,power_mw,46.5817
+pds_slice_1ghz,setup_slack_ns,0.015227
+pds_slice_1ghz,synth_cells,25159
+pds_slice_1ghz,timed_endpoints,25784
+pds_slice_1ghz,wire_length_um,239695
 pds_slice_eco,bench_decision_latency_cycles,11
 pds_slice_eco,bench_header_mpps,850.3
 pds_slice_eco,bench_reclaim_header_mpps,837.6

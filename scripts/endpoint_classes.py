@@ -197,8 +197,11 @@ def main():
     for row in [header] + [row for _, row in rows]:
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     total = sum(len(group) for group in failing.values())
-    print(f"\n{total} failing setup endpoints at {setup['corner']}, worst "
-          f"{min((slack for group in failing.values() for slack, _ in group), default=0):+.1f} ps")
+    if total:
+        print(f"\n{total} failing setup endpoints at {setup['corner']}, worst "
+              f"{min(slack for group in failing.values() for slack, _ in group):+.1f} ps")
+    else:
+        print(f"\nno failing setup endpoint at {setup['corner']}")
 
     # Threshold-voltage share
     for scope, share in shares:
