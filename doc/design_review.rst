@@ -426,3 +426,83 @@ found.
        dropped index", which holds only while a context above stays
        reclaimable
      - interface changed; design unchanged
+
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade takes release 1.1's RTL, ports, registers and outlines to a
+1.0 ns core clock. Its plan was read against the requirements, the release
+records and the kit before any synthesis, and these rows are what that
+reading found, with the run or document that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 16 18
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - G1
+     - A path between two core registers loses the whole 176 ps at 1.0 ns,
+       a port path only the inside share that its scaled budget removes.
+       The top's dispatch choice (+111 ps in release 1.1) then fails by
+       about 65 ps, worse than the ready inputs, and the free list, the
+       hash columns and the event input are within 176 ps too.
+     - serious
+     - Release 1.1's routed databases were timed at 1.0 ns with the
+       grade's constraints and the failing endpoints listed by class
+       before any synthesis (``make baseline-1ghz``).
+     - run 18; ``make classes-1ghz`` on the grade's databases (run 19)
+     - release 1.1 at 1.0 ns: 498 slice and 1,359 flat endpoints fail,
+       worst -145.3 ps; the grade: none fails
+   * - G2
+     - The slice's outline is fixed and the specification's 53%
+       utilization is held within half a point, so about 36 um2 of cell
+       area is free. The floorplan derived the slice's width from the
+       synthesized area, so an unchanged flow would have moved the outline
+       and the pins.
+     - serious
+     - The grade's settings set release 1.1's core width, and closure
+       rests on synthesis at 1.0 ns and threshold-voltage choice. A wider
+       slice within the die-area goals stays the fallback after three
+       failed attempts.
+     - utilization, floorplan and abstract checks on the grade's routed
+       slice and top (``make checks-1ghz``, runs 19 and 20)
+     - 53.1% in release 1.1's outline, pins and pin order; a synthesis
+       at high effort gave 52.3% and was not taken
+   * - G3
+     - The top's IR drop scaled by power is 2.16% against its 2.2% share,
+       worst at the close queue, and strengthening the bump sites or the
+       M9 straps would change the chip's interface.
+     - serious
+     - A repair keeps the bumps and M9 and acts below them; a miss stays
+       listed with its figure; the chip notes state the grade's higher
+       supply current.
+     - sign-off's ir check at both levels of the grade (run 20)
+     - slice 0.23%, top 2.13% (VDD) and 1.79% (VSS) against 0.3% and
+       2.2%, with no repair
+   * - G4
+     - ``RETAIN_TIME`` counts units of 1,024 core cycles, so the default
+       64 units hold a closed context 77.1 us at 850 MHz and 65.5 us at
+       1 GHz. A source whose packets live 70 us would have its context
+       reclaimed early and a late open packet delivered twice, and the ID
+       and parameter registers are the same on both parts.
+     - serious
+     - The integration notes tell software to set the value for the
+       grade's clock (76 units for 77 us) and the chip to tell software
+       which part it has.
+     - integration notes, 1 GHz speed grade
+     - no test in the block, whose behaviour per cycle is unchanged
+   * - G5
+     - The workload gives 1,000.0 Mpps at 1 GHz only without a stall in
+       its 3,000-cycle window, and send events at coalescing 1 take header
+       cycles, so the line-rate claim holds without contention only.
+     - moderate
+     - The specification states 1,000 Mpps without contention, and the
+       goal stays one header per cycle.
+     - the workload at ``+period_ns=1.0`` in the grade's sign-off (run 20)
+     - 1,000.0 Mpps and 11 cycles in the grade's sign-off

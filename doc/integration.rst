@@ -186,3 +186,37 @@ What the block expects of its neighbors
   ``pld_out`` is unknown until two ``clk_mac`` cycles after ``pld_in`` is
   driven, and the receiving neighbor ignores it until then. No core reset
   touches the payload bus.
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is a second part of the block with release 1.1's function,
+ports, registers, cycle behaviour, outline, pins and pin order, so the chip
+places it where release 1.1 stands. ``make handoff-1ghz`` builds its views
+in ``build/1ghz/pds/handoff``, with the same contents, rule report and view
+check as release 1.1's. What changes for the chip:
+
+- Timing views. ``clk_core`` runs at 1 GHz (1,000 ps), and the core-clock
+  budgets keep the outside's share of the period: ``hdr_*`` 451 ps,
+  ``evt_*`` 502 ps, ``dec_*`` 400 ps, ``ack_*`` and ``cls_*`` 553 ps.
+  ``clk_mac``, ``clk_reg`` and their budgets are release 1.1's, and so is
+  shift mode.
+- Power views and supply current. The block takes 221.1 mW at SS on the
+  workload (release 1.1: 189.5 mW), about 17% more supply current through
+  the same bump sites and M9 straps, and its Liberty views carry its
+  power. Its static IR drop is 2.13% on VDD and 1.79% on VSS at the top and
+  0.23% in a slice, within the grade's split of 2.2% and 0.3%.
+- Retention. ``RETAIN_TIME`` counts units of 1,024 ``clk_core`` cycles, so
+  one value gives 15% less retention at 1 GHz: the default 64 units hold a
+  closed context 77.1 us at 850 MHz and 65.5 us at 1 GHz. Software must
+  set the value for the part's clock (76 units for 77 us on the grade),
+  and the chip must tell software which part it has, since the ID and
+  parameter registers are the same on both.
+- Neighbors. ``hdr_valid`` and ``evt_valid`` are needed 451 ps and 502 ps
+  after the clock, and the rules above on registered valids and readies
+  hold as before.
+
+The grade takes 1,000 Mpps of headers without contention, so an 800 Gb/s
+port keeps line rate down to 80-byte packets (100 bytes a packet with
+preamble and gap). Send-side events and dispatch bubbles take header cycles
+as in release 1.1.

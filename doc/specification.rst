@@ -1117,3 +1117,101 @@ M5 (``scripts/check_abstract.py``). Only the threshold-voltage implant
 shapes that it lists over the cells differ, since the cells under them
 changed. The top's database, DEF and netlist are release 1.0's, and its GDS
 takes the new slice layout.
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is the same design at a shorter core clock: release 1.1's
+RTL, ports, registers and cycle behaviour, in release 1.1's outlines, pins
+and pin order at both levels. One header per cycle is then 1,000 Mpps
+without contention, so an 800 Gb/s port keeps line rate down to 80-byte
+packets (100 bytes with preamble and gap, 800 bits a packet), against about
+98 bytes at 850 MHz. Send-side events and dispatch bubbles take header
+cycles as before.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk_core`` runs at 1,000 ps in functional mode. ``clk_mac``, ``clk_reg``
+and shift mode are as in release 1.1, and so are the uncertainties (35, 38
+and 300 ps for setup, 8 ps for hold), the 5% OCV and the 10% derate on the
+register files' views. The one-period bounds on the reset inputs and the
+register-port crossing become 1,000 ps.
+
+The outside keeps the share of the period that it has at 850 MHz, so every
+core-clock budget scales with the period. The payload bus and the register
+port keep theirs, since their clocks do not change.
+
+========================= ========== ====== ======== ================
+Interface                 850 MHz    Share  1 GHz    Left inside (ps)
+========================= ========== ====== ======== ================
+``hdr_*``                 530        45.1%  451      549
+``evt_*``                 590        50.2%  502      498
+``dec_*``                 470        40.0%  400      600
+``ack_*``, ``cls_*``      650        55.3%  553      447
+``pld_*``                 510               510      770
+``reg_*``                 5,000             5,000    5,000
+========================= ========== ====== ======== ================
+
+The slice ports keep the 60/40 split of the period: the top takes 600 ps
+and the slice keeps 400 ps, and for the reset the top takes 468 ps and the
+slice 532 ps. Shift mode keeps release 1.1's budgets at both levels.
+
+What sets the clock
+~~~~~~~~~~~~~~~~~~~
+
+A path between two core registers loses the whole 176 ps at 1.0 ns, and a
+port path only the inside share that its budget removes. Release 1.1's
+routed databases, timed at 1.0 ns with the grade's constraints (run 18),
+miss by 145.3 ps in the slice, with 498 failing endpoints:
+
+=================== ========= ======== ===========
+Class               Release   Failing  Grade, worst
+                    1.1 worst endpoints (run 19)
+=================== ========= ======== ===========
+update loop         -145.3    206      +28.0
+counters, ack build -144.2    37       +20.6
+lookup              -135.1    10       above +30
+free list           -118.7    79       above +30
+slice ports         -55.5     166      +14.6
+dispatch (top)      -64.5     3        above +30
+event input (top)   -39.8     9        above +30
+ready inputs (top)  -10.6     2        +16.2
+=================== ========= ======== ===========
+
+Threshold-voltage swaps on release 1.1's netlist left the update loop 32
+ps short even with its whole worst path in SLVT, so the grade is
+synthesized afresh at 1.0 ns, where synthesis maps every class for the
+shorter clock. The routed grade then has no failing endpoint, and no RTL
+change was needed. The slice's worst paths are now its ports (``cnt_sel``
+into the counters) and the top's the ready inputs into the queue macros'
+read enables; ``make classes-1ghz`` lists them by class.
+
+Threshold voltage, area and layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis and repair choose the threshold voltage by slack, with flops
+kept RVT as in release 1.1. The routed slice has 5.2% SLVT cells (release
+1.1: 1.3%) and the top's own cells 7.9% (2.8%), well inside the 35% cap.
+
+The slice's core width is fixed at release 1.1's 176.04 um rather than
+derived from the synthesized area, and the height, macro places, pins and
+the top's outline follow from it as in release 1.1. The slice has 25,159
+cells at synthesis (release 1.1: 24,928) and reaches 53.1% utilization
+routed, within half a point of the 53% target. Synthesis at its high effort
+met the clock in 84 um2 less area, but left the slice at 52.3%, and was not
+taken. The lowest M4 track along the slice's pin edge is kept clear, so
+that no via of another net lands on M5 level with a pin stub, where the
+top's via onto the pin would break the spacing.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. At SS on the workload the slice takes
+46.6 mW (release 1.1: 39.7 mW) and the block 221.1 mW (189.5 mW), with each
+register file taken at 1.77 mW (1.5 mW at 850 MHz, scaled by the access
+rate). The static IR drop is split afresh from release 1.1's measured drops
+scaled by power: 0.3% in each slice and 2.2% at the top, 2.5% a rail in
+all. The slice measures 0.23% and the top 2.13% on VDD and 1.79% on VSS, worst
+at the close queue's register file as before, with the same bump
+sites and M9 straps as release 1.1.

@@ -54,14 +54,27 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 16  Clean-clone ECO (OPEN, tool) top     b21bd30   +75.9 0      +11.6    139   0                381.72 x 236.25
 16  Clean-clone 1.0 (PASS)       slice   b21bd30   +23.0 0      +9.6     70    0                178.2 x 69.39
 16  Clean-clone 1.0 (PASS)       top     b21bd30   +75.9 0      +11.6    139   0                381.72 x 236.25
+17  Clean-clone ECO (PASS)       slice   826489c   +22.2 0      +9.3     185   0                178.2 x 69.39
+17  Clean-clone ECO (PASS)       top     826489c   +75.9 0      +11.6    139   0                381.72 x 236.25
+18  1.1 timed at 1.0 ns          slice   b40c5fe   -145  -25055 +9.7     n/a   n/a              178.2 x 69.39
+18  1.1 timed at 1.0 ns, flat    top     b40c5fe   -145  -85276 +9.7     n/a   n/a              381.72 x 236.25
+19  1 GHz A, routed (FAIL, util) slice   b40c5fe*  +14.1 0      +8.6     n/a   0                178.2 x 69.39
+19  1 GHz B, routed (FAIL, DRC)  top     b40c5fe*  +0.5  n/a    +19.2    69    2                381.72 x 236.25
+19  1 GHz C, routed (FAIL, rule) slice   b40c5fe*  +12.3 0      +7.0     23    0                178.2 x 69.39
+19  1 GHz D, routed              slice   b40c5fe   +15.5 0      +8.5     23    0                178.2 x 69.39
+19  1 GHz D, routed              top     b40c5fe   +15.3 0      +8.1     155   0                381.72 x 236.25
+20  1 GHz sign-off (PASS)        slice   b40c5fe   +15.2 0      +8.1     23    0                178.2 x 69.39
+20  1 GHz sign-off (PASS)        top     b40c5fe   +17.3 0      +6.6     155   0                381.72 x 236.25
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 A commit marked * ran with a change on top of it that the record describes:
 the acknowledgment queue in the north channel (``register_file_site``), the
 slice abstract with the pin band closed but for the pin columns, and the
-ECO's new cells legalized at the centre of their connections. The ECO
-slice's overflow is that of its incremental global route, counted as for
-the flow's stages.
+ECO's new cells legalized at the centre of their connections, and run
+19's builds A to C with the settings that its record lists in place of the
+commit's. The ECO slice's overflow is that of its incremental global route,
+counted as for the flow's stages. Run 18 timed release 1.1's databases, so
+its overflow is not its own.
 
 Each run that decided something has a record beside this table:
 
@@ -97,3 +110,13 @@ Each run that decided something has a record beside this table:
 - 16, Release 1.1: ``make signoff`` from a clean clone at 4 threads, byte
   for byte run 15's ECO and run 13's release 1.0, ``make signoff-1.0`` on
   the same build, and the release bars of the ECO's configurations.
+- 17, Release 1.1's top signed off with its frozen check on netlists:
+  ``make signoff`` from a clean clone of ``826489c``, ``make signoff-1.0``
+  on the same build, and the release bars of the ECO's configurations.
+- 18, The 1 GHz grade's first run: release 1.1's routed databases timed at
+  1.0 ns with the grade's constraints, failing endpoints by class.
+- 19, The 1 GHz grade synthesized and laid out in release 1.1's outline:
+  synthesis effort and utilization, a clear M4 track along the slice's pin
+  edge, trunk reroute rounds.
+- 20, Sign-off of the 1 GHz grade at both levels, and the project's checks
+  on its databases.
