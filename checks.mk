@@ -83,7 +83,8 @@ check-utilization check-rules: check-%:
 	exit $$status
 
 # PICTURES
-# Layout pictures of each level's checked stage, committed under doc/images.
+# Layout pictures of each level's checked stage, committed under doc/images
+# (with PICTURE_SUFFIX after the level's name, for another build).
 PICTURE_LEFS_pds_slice = $(MACRO_LEFS_pds_slice)
 PICTURE_LEFS_pds       = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_LEF)
 
@@ -91,5 +92,5 @@ PICTURE_LEFS_pds       = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_D
 pictures:
 	@mkdir -p doc/images
 	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen DEF=$(patsubst %.odb,%.def,$(call checked_db,$(level))) \
-	  IMAGE=doc/images/$(level).png WIDTH_PX=800 MACRO_LEFS="$(PICTURE_LEFS_$(level))" \
+	  IMAGE=doc/images/$(level)$(PICTURE_SUFFIX).png WIDTH_PX=800 MACRO_LEFS="$(PICTURE_LEFS_$(level))" \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(CHECKS_OUT)/picture_$(level).log 2>&1;)

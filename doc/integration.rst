@@ -9,7 +9,8 @@ of release 1.0 that changes the slice's choice of reclaim after a dropped
 one (interface, Reclaim). Its figures come from run 15
 (``runs/15_release_1_1.rst``) where they moved, and otherwise from run 13
 (``runs/13_outline_closure.rst``), whose layouts both levels signed off in
-full. The ports, fields, registers and outcomes are
+full. The 1 GHz speed grade, release 2.0, has a section of its own at
+the end. The ports, fields, registers and outcomes are
 specified in the PDS engine interface, and the floorplan, clocks and budgets
 in the PDS engine specification. These notes list what a chip team receives
 and what the block expects around it.
