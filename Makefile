@@ -79,10 +79,13 @@ endef
 
 # LAYOUT STAGES
 # $(1) level, $(2) stage folder, $(3) input stage, $(4) extra inputs, $(5)
-# script if other than the folder's name
+# script if other than the folder's name. Every stage of the top reads the
+# slice's views, which its database does not hold, so they are inputs of each.
+BLOCK_VIEWS_pds = $(BUILD)/pds_slice/abstract/pds_slice.lef $(foreach corner,$(CORNERS),$(BUILD)/pds_slice/abstract/pds_slice_$(corner).lib)
+
 define layout_rules
-$(BUILD)/$(1)/$(2)/inputs.sha256: $(BUILD)/$(1)/$(3) $(4) FORCE
-	@$$(HASH) $$@ $(BUILD)/$(1)/$(3) $(4) flow/$(or $(5),$(2)).tcl $(call FLOW_COMMON,$(1)) $(call sdc_inputs,$(1)) \
+$(BUILD)/$(1)/$(2)/inputs.sha256: $(BUILD)/$(1)/$(3) $(sort $(4) $(BLOCK_VIEWS_$(1))) FORCE
+	@$$(HASH) $$@ $(BUILD)/$(1)/$(3) $(sort $(4) $(BLOCK_VIEWS_$(1))) flow/$(or $(5),$(2)).tcl $(call FLOW_COMMON,$(1)) $(call sdc_inputs,$(1)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)"
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha256
