@@ -34,7 +34,8 @@ ci-proofs:
 	  echo "ci-proofs: the control passed, so the proof shows nothing"; exit 1; fi
 
 ci-floorplan: $(BUILD)/pds_slice/place/pds_slice.odb
-	$(PYTHON) scripts/check_floorplan.py pds_slice --stage placed
+	$(PYTHON) scripts/check_floorplan.py pds_slice --stage placed --def $(BUILD)/pds_slice/place/pds_slice.def \
+	  --netlist $(BUILD)/pds_slice/synth/pds_slice.v
 
 # Constraints and taps before routing: the placed slice, and the top's netlist.
 ci-early: $(BUILD)/pds_slice/place/pds_slice.odb $(BUILD)/pds/synth/pds.v
