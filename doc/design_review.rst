@@ -456,7 +456,8 @@ reading found, with the run or document that covers each.
      - Release 1.1's routed databases were timed at 1.0 ns with the
        grade's constraints and the failing endpoints listed by class
        before any synthesis (``make baseline-1ghz``).
-     - run 18; ``make classes-1ghz`` on the grade's databases (run 19)
+     - run 18; ``make classes-1ghz`` on the grade's databases (runs 19
+       and 21)
      - release 1.1 at 1.0 ns: 498 slice and 1,359 flat endpoints fail,
        worst -145.3 ps; the grade: none fails
    * - G2
@@ -471,7 +472,7 @@ reading found, with the run or document that covers each.
        slice within the die-area goals stays the fallback after three
        failed attempts.
      - utilization, floorplan and abstract checks on the grade's routed
-       slice and top (``make checks-1ghz``, runs 19 and 20)
+       slice and top (``make checks-1ghz``, runs 19 to 21)
      - 53.1% in release 1.1's outline, pins and pin order; a synthesis
        at high effort gave 52.3% and was not taken
    * - G3
@@ -482,7 +483,7 @@ reading found, with the run or document that covers each.
      - A repair keeps the bumps and M9 and acts below them; a miss stays
        listed with its figure; the chip notes state the grade's higher
        supply current.
-     - sign-off's ir check at both levels of the grade (run 20)
+     - sign-off's ir check at both levels of the grade (runs 20 and 21)
      - slice 0.23%, top 2.13% (VDD) and 1.79% (VSS) against 0.3% and
        2.2%, with no repair
    * - G4
@@ -504,5 +505,6 @@ reading found, with the run or document that covers each.
      - moderate
      - The specification states 1,000 Mpps without contention, and the
        goal stays one header per cycle.
-     - the workload at ``+period_ns=1.0`` in the grade's sign-off (run 20)
+     - the workload at ``+period_ns=1.0`` in the grade's sign-off (runs 20
+       and 21)
      - 1,000.0 Mpps and 11 cycles in the grade's sign-off

@@ -1167,7 +1167,7 @@ miss by 145.3 ps in the slice, with 498 failing endpoints:
 
 =================== ========= ======== ===========
 Class               Release   Failing  Grade, worst
-                    1.1 worst endpoints (run 19)
+                    1.1 worst endpoints (run 21)
 =================== ========= ======== ===========
 update loop         -145.3    206      +28.0
 counters, ack build -144.2    37       +20.6
@@ -1176,7 +1176,7 @@ free list           -118.7    79       above +30
 slice ports         -55.5     166      +14.6
 dispatch (top)      -64.5     3        above +30
 event input (top)   -39.8     9        above +30
-ready inputs (top)  -10.6     2        +16.2
+ready inputs (top)  -10.6     2        +16.4
 =================== ========= ======== ===========
 
 Threshold-voltage swaps on release 1.1's netlist left the update loop 32
@@ -1184,7 +1184,9 @@ ps short even with its whole worst path in SLVT, so the grade is
 synthesized afresh at 1.0 ns, where synthesis maps every class for the
 shorter clock. The routed grade then has no failing endpoint, and no RTL
 change was needed. The slice's worst paths are now its ports (``cnt_sel``
-into the counters) and the top's the ready inputs into the queue macros'
+into the counters, +15.2 ps), and the top's a slice chain's scan output at
+its 300 ps budget (+10.3 ps, flat), the close queue's pointer into the
+register read data (+15.6 ps) and the ready inputs into the queue macros'
 read enables; ``make classes-1ghz`` lists them by class.
 
 Threshold voltage, area and layout

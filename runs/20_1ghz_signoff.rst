@@ -67,11 +67,21 @@ hold +7.7 ps at FF (``ack_low`` read enable), ``clk_mac`` +235.2 ps and
 release 1.1's in size, all 2,757 pins and the obstructions of M1 to M9.
 The slice's equals release 1.1's in size, all 453 pins, M1 to M4 and the
 area that M5's obstructions cover above the first row; below it, in the
-pin band, lie the slice's own wires to its pins (584 shapes, release 1.1:
+pin band, lie the slice's own wires to its pins (576 shapes, release 1.1:
 585), which a new route places anew and which are counted, not compared.
 
 Not run or open
 ---------------
+
+- The top signed off here was placed on the slice's timing views of run
+  19's build C, not D. Builds C and D differ only in the slice's clock
+  trunk routes, their LEFs are equal, and the top's floorplan, whose inputs
+  held the views, came out the same, so the stages after it were not redone:
+  their inputs held only the floorplan's database. The slice's views of D
+  differ from C's in their delays. Run 21 rebuilt the top from a clean
+  clone on D's views, with another layout that also signs off, and its
+  figures are the grade's of record. The Makefile now hashes the slice's
+  views into every stage of the top.
 
 - The hold margins are thin: +6.6 ps at the top and +8.1 ps in the slice at
   FF, and +7.7 ps flat, against the 8 ps uncertainty already in them.

@@ -65,6 +65,10 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 19  1 GHz D, routed              top     b40c5fe   +15.3 0      +8.1     155   0                381.72 x 236.25
 20  1 GHz sign-off (PASS)        slice   b40c5fe   +15.2 0      +8.1     23    0                178.2 x 69.39
 20  1 GHz sign-off (PASS)        top     b40c5fe   +17.3 0      +6.6     155   0                381.72 x 236.25
+21  Clean-clone 1 GHz (PASS)     slice   85e806e   +15.2 0      +8.1     23    0                178.2 x 69.39
+21  Clean-clone 1 GHz (PASS)     top     85e806e   +11.6 0      +8.5     133   0                381.72 x 236.25
+21  Clean-clone ECO (PASS)       slice   85e806e   +22.2 0      +9.3     185   0                178.2 x 69.39
+21  Clean-clone ECO (PASS)       top     85e806e   +75.9 0      +11.6    139   0                381.72 x 236.25
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 A commit marked * ran with a change on top of it that the record describes:
@@ -120,3 +124,6 @@ Each run that decided something has a record beside this table:
   edge, trunk reroute rounds.
 - 20, Sign-off of the 1 GHz grade at both levels, and the project's checks
   on its databases.
+- 21, Release 2.0: ``make signoff`` from a clean clone, which builds and
+  signs off releases 1.1 and 2.0, ``make signoff-1.0`` on the same build,
+  and the release bars of the grade's configurations.
