@@ -1165,19 +1165,19 @@ port path only the inside share that its budget removes. Release 1.1's
 routed databases, timed at 1.0 ns with the grade's constraints (run 18),
 miss by 145.3 ps in the slice, with 498 failing endpoints:
 
-=================== ========= ======== ===========
-Class               Release   Failing  Grade, worst
-                    1.1 worst endpoints (run 21)
-=================== ========= ======== ===========
-update loop         -145.3    206      +28.0
-counters, ack build -144.2    37       +20.6
-lookup              -135.1    10       above +30
-free list           -118.7    79       above +30
-slice ports         -55.5     166      +14.6
-dispatch (top)      -64.5     3        above +30
-event input (top)   -39.8     9        above +30
-ready inputs (top)  -10.6     2        +16.4
-=================== ========= ======== ===========
+=================== =========== ========== ============
+Class               Release 1.1 Failing    Grade worst
+                    worst       endpoints  (run 21)
+=================== =========== ========== ============
+update loop         -145.3      206        +28.0
+counters, ack build -144.2      37         +20.6
+lookup              -135.1      10         above +30
+free list           -118.7      79         above +30
+slice ports         -55.5       166        +14.6
+dispatch (top)      -64.5       3          above +30
+event input (top)   -39.8       9          above +30
+ready inputs (top)  -10.6       2          +16.4
+=================== =========== ========== ============
 
 Threshold-voltage swaps on release 1.1's netlist left the update loop 32
 ps short even with its whole worst path in SLVT, so the grade is
