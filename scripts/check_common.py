@@ -90,6 +90,17 @@ def run(title, scope, body):
         return 2
 
 
+# SPARE CELLS
+# A spare is known by its name alone (spare_<level>_<group>_<cell>_<n>).
+SPARE_NAME = re.compile(r"spare_([st])_(r\d+c\d+)_([a-z][a-z0-9]*)_(\d+)")
+
+
+def spare_name(name):
+    """Level letter, group, cell and number of a spare's instance name, or None."""
+    match = SPARE_NAME.fullmatch(name)
+    return match.groups() if match else None
+
+
 def layer_number(layer):
     match = re.fullmatch(r"M(\d+)", layer)
     return int(match[1]) if match else None

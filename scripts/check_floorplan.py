@@ -6,6 +6,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from check_common import spare_name
+
 # PLAN TARGETS
 TARGET_UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.005
@@ -149,6 +151,7 @@ def read_def(path):
         layout["components"][match[1]] = {
             "master": match[2],
             "place": (float(place[2]) / units, float(place[3]) / units, place[4]) if place else None,
+            "status": place[1] if place else "UNPLACED",
         }
     for one in statements(text, "PINS"):
         name = one.split()[1]
@@ -559,9 +562,15 @@ def check_chains(report, level, layout, masters, package, first_stage):
     report.item("chains/count", not broken and dict(found) == {k: v for k, v in wanted.items() if v},
                 f"{counts} ({', '.join(f'{value} {key}' for key, value in wanted.items())})"
                 + (f"; broken: {some(broken)}" if broken else ""))
-    loose = [name for name, component in layout["components"].items()
-             if kind(masters, component["master"]) == "cell" and netlist.is_flop(name) and name not in on_chain]
-    report.item("chains/stitched", not loose, f"{len(loose)} scan flops on no chain" + (f": {some(loose)}" if loose else ""))
+    flops = [name for name, component in layout["components"].items()
+             if kind(masters, component["master"]) == "cell" and netlist.is_flop(name)]
+    spares = [name for name in flops if spare_name(name)]
+    loose = [name for name in flops if name not in on_chain and not spare_name(name)]
+    stitched_spares = [name for name in spares if name in on_chain]
+    report.item("chains/stitched", not loose and not stitched_spares,
+                f"{len(loose)} scan flops on no chain" + (f" ({some(loose)})" if loose else "")
+                + f"; {len(spares)} spare flops by name"
+                + (f", {len(stitched_spares)} of them on a chain ({some(stitched_spares)})" if stitched_spares else ""))
     report.item("chains/length", not long, f"at most {MAX_CHAIN_FLOPS} flops a chain" + (f", not {some(long)}" if long else ""))
     report.item("chains/clocks", not mixed, "one clock a chain" + (f", not {some(mixed)}" if mixed else ""))
     ends = []

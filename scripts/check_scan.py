@@ -9,7 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 import cell_models
-from check_common import CannotRun, Report, run, some
+from check_common import CannotRun, Report, run, some, spare_name
 
 # Cycles after the pattern first reaches a scan output that are left out, since
 # the clock gates' latches are unknown until the clock has fallen once.
@@ -98,6 +98,7 @@ class Chains:
 
     def __init__(self, module, kinds, blocks):
         self.module, self.kinds, self.blocks = module, kinds, blocks
+        self.flops = set()
         alias = {}
         for left, right in module["assigns"]:
             alias[left] = right
@@ -142,6 +143,7 @@ class Chains:
                 raise CannotRun(f"the chain from {port_bit} loops at {name}")
             seen.add(name)
             if what == "flop":
+                self.flops.add(name)
                 kind = self.kinds[self.masters[name]]
                 length, inverted = length + 1, inverted ^ kind[2]
                 net = self.pin_net.get((name, kind[1]))
@@ -263,9 +265,20 @@ def main():
             if broken:
                 raise CannotRun(f"the slice's chains are broken: {some(broken, 2)}")
             blocks[args.block] = {"module": modules[args.block], "chains": block_chains}
-        chains, broken = Chains(modules[args.level], cell_kinds, blocks).all()
+        traced = Chains(modules[args.level], cell_kinds, blocks)
+        chains, broken = traced.all()
         report.item("trace", not broken, f"{len(chains)} chains traced from scan_in to scan_out through scan flops, "
                     "buffers, inverters and the slices" + (f"; broken: {some(broken, 2)}" if broken else ""))
+
+        # Scan flops on no chain, spares aside
+        flops = [name for master, name, _ in modules[args.level]["instances"] if cell_kinds.get(master, ("",))[0] == "scan"]
+        spares = [name for name in flops if spare_name(name)]
+        loose = [name for name in flops if name not in traced.flops and not spare_name(name)]
+        stitched_spares = [name for name in spares if name in traced.flops]
+        report.item("stitched", not loose and not stitched_spares,
+                    f"{len(flops) - len(spares) - len(loose)} scan flops on the chains, {len(loose)} on no chain"
+                    + (f" ({some(loose)})" if loose else "") + f"; {len(spares)} spare flops by name"
+                    + (f", {len(stitched_spares)} of them on a chain ({some(stitched_spares)})" if stitched_spares else ""))
         if not chains:
             return report.finish("SCAN")
         width = len(bits(modules[args.level], "scan_in"))

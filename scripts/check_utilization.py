@@ -5,25 +5,37 @@ from collections import defaultdict
 from pathlib import Path
 
 import check_floorplan as floorplan
-from check_common import CannotRun, Report, kit_lefs, latest, run, stage_of, ROUTED_STAGES
+from check_common import CannotRun, Report, kit_lefs, latest, run, spare_name, stage_of, ROUTED_STAGES
 
 TARGET = 0.53
 TOLERANCE = 0.005
+WITHOUT_SPARES = 0.525
 CHANNEL_UM = 12.0
 
 
 def check_slice(report, layout, masters):
     core = floorplan.core_box(layout, masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    areas = defaultdict(float)
-    for component in layout["components"].values():
+    areas, spares = defaultdict(float), 0
+    for name, component in layout["components"].items():
         width, height = masters[component["master"]]["size"]
-        areas[floorplan.kind(masters, component["master"])] += width * height
+        kind = floorplan.kind(masters, component["master"])
+        areas[kind] += width * height
+        if kind == "cell" and spare_name(name):
+            areas["spare"] += width * height
+            spares += 1
     used = areas["cell"] + areas["tap"] + areas["macro"]
     report.item("utilization", abs(used / core_area - TARGET) <= TOLERANCE,
-                f"{100 * used / core_area:.1f}% ({areas['cell']:.0f} um2 of cells, {areas['tap']:.0f} of taps and "
+                f"{100 * used / core_area:.1f}% ({areas['cell']:.0f} um2 of cells{' with the spares' if spares else ''}, "
+                f"{areas['tap']:.0f} of taps and "
                 f"{areas['macro']:.0f} of macros over a {core_area:.0f} um2 core; fill left out; target "
                 f"{100 * TARGET:.0f}% within {100 * TOLERANCE:.1f} points)")
+
+    # Without spares
+    without = (used - areas["spare"]) / core_area
+    text = f"{areas['spare']:.1f} um2 of {spares} spares taken out" if spares else "no spares in the layout"
+    report.item("utilization/without_spares", without >= WITHOUT_SPARES,
+                f"{100 * without:.2f}% ({text}; {100 * WITHOUT_SPARES:.1f}% at least)")
 
 
 def check_top(report, layout, masters):

@@ -50,6 +50,18 @@ def test_bad_layout_fails(level, layout, check):
     assert output.splitlines()[-1].startswith(f"FLOORPLAN FAIL {level}")
 
 
+def test_spare_flops_on_no_chain_pass():
+    code, output = run("pds_slice", "good_spares.def")
+    assert code == 0, output
+    assert "PASS  chains/stitched: 0 scan flops on no chain; 2 spare flops by name" in output
+
+
+def test_unstitched_flop_beside_spares_fails():
+    code, output = run("pds_slice", "bad_unstitched_spares.def")
+    assert code == 1, output
+    assert "FAIL  chains/stitched: 1 scan flops on no chain (u_stage.loose_reg); 2 spare flops by name" in output
+
+
 def test_bad_settings_fail():
     code, output = run("pds_slice", "good_slice.def", "bad_settings_clock_layers.tcl")
     assert code == 1, output

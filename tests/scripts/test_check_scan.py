@@ -41,6 +41,23 @@ def test_chain_that_does_not_shift_fails(tmp_path, netlist, unknown):
     assert ("200 unknown" in output) == unknown
 
 
+def test_spare_flops_on_no_chain_pass(tmp_path):
+    code, output = run(tmp_path, "pds_slice", "spare_slice.v")
+    assert code == 0, output
+    assert "PASS  stitched: 3 scan flops on the chains, 0 on no chain; 2 spare flops by name" in output
+
+
+@pytest.mark.parametrize("netlist, text", [
+    ("bad_unstitched.v", "1 on no chain (loose_flop); 2 spare flops by name"),
+    ("bad_spare_on_chain.v", "2 spare flops by name, 1 of them on a chain (spare_s_r0c0_sdfh_2)"),
+])
+def test_flop_off_its_place_fails(tmp_path, netlist, text):
+    code, output = run(tmp_path, "pds_slice", netlist)
+    assert code == 1, output
+    assert "PASS  shift:" in output
+    assert "FAIL  stitched:" in output and text in output
+
+
 def test_slice_fault_fails_the_top(tmp_path):
     code, output = run(tmp_path, "pds", "good_top.v", "bad_enable.v")
     assert code == 1, output

@@ -18,7 +18,8 @@ def run(level, layout):
     return result.returncode, result.stdout
 
 
-@pytest.mark.parametrize("level, layout", [("pds_slice", "good_slice.def"), ("pds", "good_top.def")])
+@pytest.mark.parametrize("level, layout", [("pds_slice", "good_slice.def"), ("pds_slice", "good_spares_slice.def"),
+                                           ("pds", "good_top.def")])
 def test_good_layout_passes(level, layout):
     code, output = run(level, layout)
     assert code == 0, output
@@ -28,12 +29,25 @@ def test_good_layout_passes(level, layout):
 @pytest.mark.parametrize("level, layout, item", [
     ("pds_slice", "bad_slice.def", "utilization"),
     ("pds_slice", "near_slice.def", "utilization"),
+    ("pds_slice", "bad_spares_slice.def", "utilization/without_spares"),
     ("pds", "bad_top.def", "channel/north"),
 ])
 def test_bad_layout_fails(level, layout, item):
     code, output = run(level, layout)
     assert code == 1, output
     assert f"FAIL  {item}:" in output
+
+
+def test_utilization_with_and_without_spares():
+    _, output = run("pds_slice", "bad_spares_slice.def")
+    assert "PASS  utilization: 53.2% (19 um2 of cells with the spares," in output
+    assert "FAIL  utilization/without_spares: 52.17% (0.4 um2 of 1 spares taken out; 52.5% at least)" in output
+
+
+def test_no_spares_give_the_same_figure():
+    _, output = run("pds_slice", "good_slice.def")
+    assert "PASS  utilization: 53.2% " in output
+    assert "PASS  utilization/without_spares: 53.21% (no spares in the layout;" in output
 
 
 def test_missing_layout_cannot_pass():

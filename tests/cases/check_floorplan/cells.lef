@@ -92,6 +92,15 @@ MACRO ICGx1_ASAP7_75t_R
   END GCLK
 END ICGx1_ASAP7_75t_R
 
+MACRO TIELOx1_ASAP7_75t_R
+  CLASS CORE TIELOW ;
+  SIZE 0.162 BY 0.27 ;
+  PIN L
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+  END L
+END TIELOx1_ASAP7_75t_R
+
 MACRO fakeregfile_128x64
   CLASS BLOCK ;
   SIZE 8.360 BY 33.600 ;

@@ -64,7 +64,7 @@ def chain(layout, net, flops, clocks, out_port):
 
 def slice_layout(logic_blocks=43, chain_zero=3, synchronizer=("u_sync.first_stage", "u_sync.data_out"),
                  pin_moves=None, swap=None, keep_out=False, signal_layer="M3", loose_flop=False, drop_chain_one=False,
-                 width=113.0):
+                 spare_flops=0, width=113.0):
     layout = Layout("pds_slice", width, 52.0)
     layout.special = [("VDD", "POWER", "M5"), ("VSS", "GROUND", "M5")]
 
@@ -120,6 +120,16 @@ def slice_layout(logic_blocks=43, chain_zero=3, synchronizer=("u_sync.first_stag
     if loose_flop:
         layout.place("u_stage.loose_reg", "SDFHx1_ASAP7_75t_R", 72.0, 14.6)
         layout.connect("clk_core", ("u_stage.loose_reg", "CLK"))
+
+    # Spare flops, tied and on no chain
+    if spare_flops:
+        layout.place("spare_s_r0c0_tielo_1", "TIELOx1_ASAP7_75t_R", 74.0, 14.6, status="FIXED")
+        layout.connect("spare_s_r0c0_tie", ("spare_s_r0c0_tielo_1", "L"))
+    for index in range(1, spare_flops + 1):
+        name = f"spare_s_r0c0_sdfh_{index}"
+        layout.place(name, "SDFHx1_ASAP7_75t_R", 74.0 + 1.62 * index, 14.6, status="FIXED")
+        layout.connect("clk_core", (name, "CLK"))
+        layout.connect("spare_s_r0c0_tie", (name, "D"), (name, "SE"), (name, "SI"))
     return layout
 
 
@@ -188,6 +198,8 @@ CASES = {
     "bad_chain_count.def": slice_layout(drop_chain_one=True),
     "bad_chain_end.def": slice_layout(synchronizer=("u_sync.data_out", "u_sync.first_stage")),
     "bad_unstitched.def": slice_layout(loose_flop=True),
+    "good_spares.def": slice_layout(spare_flops=2),
+    "bad_unstitched_spares.def": slice_layout(spare_flops=2, loose_flop=True),
     "good_top.def": top_layout(),
     "bad_top_orientation.def": top_layout(orients=("N", "FS", "N", "N")),
     "bad_top_channel.def": top_layout(east_x=100.0),

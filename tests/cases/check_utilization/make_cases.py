@@ -15,10 +15,11 @@ def layout(name, die, rows, components):
     return "\n".join(lines)
 
 
-def slice_layout(flops):
+def slice_layout(flops, spares=()):
     # The core is 300 sites by 8 rows, 34.99 um2, and a flop takes 0.3645 um2.
     cells = [(f"flop_{k}", FLOP, 1080 + 1350 * (k % 12), 1080 + 270 * (k // 12), "N") for k in range(flops)]
     cells.append(("tap_0", "TAPCELL_ASAP7_75t_R", 17172, 1080, "N"))
+    cells += [(name, master, 17442 + 1350 * k, 1080, "N") for k, (name, master) in enumerate(spares)]
     return layout("pds_slice", (19800, 4320), 8, cells)
 
 
@@ -34,6 +35,9 @@ def main():
     (HERE / "bad_slice.def").write_text(slice_layout(40))
     # 52.2%: within two points of the target, but not within half a point
     (HERE / "near_slice.def").write_text(slice_layout(50))
+    # 53.2% with a spare flop, but 52.2% without it
+    (HERE / "bad_spares_slice.def").write_text(slice_layout(50, [("spare_s_r0c0_sdfh_1", FLOP)]))
+    (HERE / "good_spares_slice.def").write_text(slice_layout(51, [("spare_s_r0c0_tielo_1", "TIELOx1_ASAP7_75t_R")]))
     (HERE / "good_top.def").write_text(top_layout(12000))
     (HERE / "bad_top.def").write_text(top_layout(15000))
 
