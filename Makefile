@@ -58,8 +58,9 @@ stage_env = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(1) STAGE_DIR=$(BUILD)/$(1)
   MACRO_LIBS_SS="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_SS)" MACRO_LIBS_TT="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_TT)" \
   MACRO_LIBS_FF="$(MACRO_LIBS_$(1)) $(BLOCK_LIBS_$(1)_FF)"
 
-# A speed grade adds a settings file of its own to each level's.
-FLOW_COMMON = flow/common.tcl flow/settings/$(1).tcl $(GRADE_SETTINGS_$(1)) $(LAYOUT_HOOKS)
+# A speed grade adds a settings file of its own to each level's, which may
+# read further files (FLOW_EXTRA).
+FLOW_COMMON = flow/common.tcl flow/settings/$(1).tcl $(GRADE_SETTINGS_$(1)) $(FLOW_EXTRA_$(1)) $(LAYOUT_HOOKS)
 
 # SYNTHESIS
 define synth_rules
@@ -264,15 +265,16 @@ UNTIMED_pds       = $(UNTIMED_pds_slice) --untimed 'hdr_dst_pdc=not used by the 
 # Release 1.0's databases are rebuilt, then the ECO of release 1.1 on them.
 # Both levels of the ECO are signed off from their final layouts, one whole
 # run at a time, and the project's own checks run on the ECO's databases.
-# The 1 GHz grade follows, built and signed off by grade.mk. Every part runs,
-# and the target fails if any failed. signoff-1.0 signs off release 1.0's
-# configurations and checks on the same build.
+# Release 2.1, the 1 GHz grade with spare cells, follows (spares.mk). Every
+# part runs, and the target fails if any failed. signoff-1.0 signs off
+# release 1.0's configurations and checks on the same build, and signoff-2.0
+# builds and signs off release 2.0, the grade without spares (grade.mk).
 signoff: finish-slice views-slice finish-top overflow-maps eco handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/pds_slice_eco.toml || status=1; \
 	$(SIGNOFF) run signoff/pds_eco.toml || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-1ghz || status=1; \
+	$(MAKE) --no-print-directory signoff-2.1 || status=1; \
 	exit $$status
 
 signoff-1.0: finish-slice views-slice finish-top handoff-1.0 overflow-maps
@@ -291,3 +293,4 @@ include ci.mk
 include checks.mk
 include eco.mk
 include grade.mk
+include spares.mk

@@ -6,7 +6,7 @@ CI_OUT   := $(BUILD)/signoff_ci
 
 .PHONY: ci ci-function ci-tests ci-proofs ci-floorplan ci-early model model-mutant
 
-ci: ci-function ci-tests ci-proofs ci-place ci-floorplan ci-early ci-grade
+ci: ci-function ci-tests ci-proofs ci-place ci-floorplan ci-early ci-grade ci-spares
 	@echo "ci: all steps passed"
 
 # Testbench, coverage and mutants at both levels, for release 1.0 and for the
@@ -58,3 +58,13 @@ ci-grade: grade-source
 	$(GRADE_MAKE) ci-place ci-floorplan $(GRADE)/pds/synth/pds.v
 	$(SIGNOFF) run signoff/pds_slice_1ghz.toml --early $(GRADE)/pds_slice/place/pds_slice.def --out $(CI_OUT)/pds_slice_1ghz.early
 	$(SIGNOFF) run signoff/pds_1ghz.toml --early $(GRADE)/pds/synth/pds.v --out $(CI_OUT)/pds_1ghz.early
+
+# RELEASE 2.1
+# The grade's slice with spares through placement, after the grade's steps
+# whose synthesis it shares: the floorplan and chain check with the spare
+# flops counted by name, and the spare inventory of the placed slice.
+.PHONY: ci-spares
+ci-spares: ci-grade
+	$(MAKE) --no-print-directory spares-ci-floorplan
+	$(PYTHON) scripts/check_spares.py pds_slice --def $(SPARES)/pds_slice/place/pds_slice.def \
+	  --groups $(SPARE_GROUPS_pds_slice) --reach $(SPARE_REACH_pds_slice)

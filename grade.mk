@@ -41,11 +41,12 @@ $(GRADE)/abstracts.txt: grade-layout scripts/check_abstract.py
 
 # BUILD, VIEWS AND SIGN-OFF
 # Release 1.1's views come first, since the abstract check compares with them.
-.PHONY: grade-layout handoff-1ghz checks-1ghz signoff-1ghz
+# The grade as built here is release 2.0; release 2.1 adds spares (spares.mk).
+.PHONY: grade-layout handoff-1ghz handoff-2.0 checks-1ghz signoff-2.0
 grade-layout: grade-source
 	$(GRADE_MAKE) finish-slice views-slice finish-top overflow-maps handoff-levels
 
-handoff-1ghz: grade-layout
+handoff-1ghz handoff-2.0: grade-layout
 
 checks-1ghz: grade-layout handoff
 	@status=0; \
@@ -53,7 +54,7 @@ checks-1ghz: grade-layout handoff
 	$(GRADE_MAKE) checks || status=1; \
 	exit $$status
 
-signoff-1ghz: grade-layout handoff
+signoff-2.0: grade-layout handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/pds_slice_1ghz.toml || status=1; \
 	$(SIGNOFF) run signoff/pds_1ghz.toml || status=1; \

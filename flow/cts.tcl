@@ -23,6 +23,12 @@ foreach iterm [register_file_clock_pins] {
 }
 puts "register file clock pins detached: [expr {[llength $detached] / 2}]"
 
+# SPARE FLOPS
+if {[info exists spare_clock_after_tree] && $spare_clock_after_tree} {
+  source $flow_dir/spare_procs.tcl
+  set spare_clocks [detach_spare_clocks]
+}
+
 # TREE
 # Clock wires are estimated on the trunk layer, which carries most of them.
 set_wire_rc -clock -layer $clock_wire_layer
@@ -93,6 +99,9 @@ if {[info exists gate_direct_fanout]} {
 estimate_parasitics -placement
 set hung [hang_on_register_tree $detached $register_file_clock_buffer $register_file_buffer_delay]
 puts "register files hung on the register tree: $hung"
+if {[info exists spare_clocks]} {
+  puts "spare flops hung on leaf nets of the tree: [hang_spare_clocks $spare_clocks]"
+}
 
 # CONSTRAINTS AGAIN
 read_constraints_with_tree

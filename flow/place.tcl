@@ -29,6 +29,16 @@ detailed_placement
 # clock tree.
 estimate_parasitics -placement
 repair_timing -setup
+
+# SPARE CELLS
+# Where the level's settings ask for spares (flow/spare_procs.tcl): room
+# first, by downsizing where slack allows, then the fixed groups, which the
+# legalization below places the function's cells around.
+if {[info exists spare_groups]} {
+  source $flow_dir/spare_procs.tcl
+  make_room_for_spares
+  insert_spares
+}
 apply_padding
 detailed_placement
 check_placement -verbose

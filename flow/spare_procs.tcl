@@ -1,0 +1,569 @@
+# SPARE CELLS
+# A base that goes to the chip carries spare cells, so that a late logic fix
+# changes metal and via masks only. The placement stage inserts them after
+# the scan chains are stitched and after it clears dont_touch, so that no
+# chain takes a spare flop and the clear frees no spare. The level's
+# settings give the group places (spare_groups), the level's letter in the
+# names (spare_level) and the reach that the groups must give.
+#
+# One group, the same at both levels, all RVT: two rows of cells, left to
+# right. A cell with five or more signal pins (the flops, AOI22 and OAI22)
+# keeps a free site either side and never ends a row, so its padding holds
+# whatever the placer puts beside the group.
+set spare_rows {
+  {{tielo TIELOx1} {nand2 NAND2x1} {sdfh SDFHx1} {nand2 NAND2x1} {nand2 NAND2x1} {aoi22 AOI22x1}
+   {xor2 XOR2x1} {inv INVx2} {tiehi TIEHIx1}}
+  {{tielo TIELOx1} {nor2 NOR2x1} {sdfh SDFHx1} {nor2 NOR2x1} {nor2 NOR2x1} {oai22 OAI22x1}
+   {buf BUFx4f} {hb4 HB4xp67} {hb2 HB2xp67} {inv INVx2} {tiehi TIEHIx1}}
+}
+set spare_master_suffix _ASAP7_75t_R
+# The first TIELO ties every spare input of its group; the second TIELO and
+# both TIEHI are free constants for a fix.
+set spare_tie tielo_1
+
+proc spare_master {cell} {
+  set master [[ord::get_db] findMaster $cell$::spare_master_suffix]
+  if {$master eq "NULL"} {
+    error "no master $cell$::spare_master_suffix for the spare group"
+  }
+  return $master
+}
+
+proc signal_pin_count {master} {
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The group's cells as {tag master row x_offset} in dbu from the group's
+# left edge, and the group's width.
+proc spare_group_layout {} {
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set cells {}
+  set width 0
+  set counts [dict create]
+  set row 0
+  foreach cells_of_row $::spare_rows {
+    set x 0
+    set last [expr {[llength $cells_of_row] - 1}]
+    foreach item $cells_of_row index [lsearch -all $cells_of_row *] {
+      lassign $item kind cell
+      set master [spare_master $cell]
+      set padded [expr {[signal_pin_count $master] >= 5}]
+      if {$padded && ($index == 0 || $index == $last)} {
+        error "a padded spare ends a row of the group: $cell"
+      }
+      if {$padded} {
+        incr x $site_width
+      }
+      dict incr counts $kind
+      lappend cells [list ${kind}_[dict get $counts $kind] $master $row $x]
+      incr x [$master getWidth]
+      if {$padded} {
+        incr x $site_width
+      }
+    }
+    set width [expr {max($width, $x)}]
+    incr row
+  }
+  return [list $cells $width]
+}
+
+# Rows as {y_low x_low x_high orient} in dbu.
+proc spare_row_spans {} {
+  set spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend spans [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  return $spans
+}
+
+# Fixed instances and placement blockages that a group may not cover, as
+# {x0 y0 x1 y1} in dbu.
+proc spare_obstacles {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# The orientation of each of two stacked rows whose spans both hold
+# [x0, x1] at lower edge y, or {} if there are no such rows.
+proc spare_rows_at {spans_by_y row_height y x0 x1} {
+  set orients {}
+  foreach row_y [list $y [expr {$y + $row_height}]] {
+    if {![dict exists $spans_by_y $row_y]} {
+      return {}
+    }
+    set found {}
+    foreach span [dict get $spans_by_y $row_y] {
+      lassign $span low high orient
+      if {$low <= $x0 && $x1 <= $high} {
+        set found $orient
+        break
+      }
+    }
+    if {$found eq ""} {
+      return {}
+    }
+    lappend orients $found
+  }
+  return $orients
+}
+
+# The legal place nearest (Manhattan) to a target centre for a group of a
+# given width over two rows: {x0 y0 orient_low orient_high}.
+proc spare_group_place {target_x target_y width obstacles spans_by_y row_height site_width max_shift} {
+  set candidates {}
+  set window [list [expr {$target_x - $max_shift - $width}] [expr {$target_y - $max_shift - 2 * $row_height}] \
+                   [expr {$target_x + $max_shift + $width}] [expr {$target_y + $max_shift + 2 * $row_height}]]
+  set near {}
+  foreach box $obstacles {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < [lindex $window 2] && $bx1 > [lindex $window 0] && $by0 < [lindex $window 3] && $by1 > [lindex $window 1]} {
+      lappend near $box
+    }
+  }
+  foreach y [dict keys $spans_by_y] {
+    set dy [expr {abs($y + $row_height - $target_y)}]
+    if {$dy > $max_shift} {
+      continue
+    }
+    foreach span [dict get $spans_by_y $y] {
+      lassign $span low high
+      # Sites of this row nearest the target, within the shift.
+      set first [expr {$low + (($target_x - $width / 2 - $max_shift - $low) / $site_width) * $site_width}]
+      set first [expr {max($first, $low)}]
+      for {set x $first} {$x + $width <= $high && $x <= $target_x - $width / 2 + $max_shift} {incr x $site_width} {
+        set dx [expr {abs($x + $width / 2 - $target_x)}]
+        if {$dx + $dy <= $max_shift} {
+          lappend candidates [list [expr {$dx + $dy}] $x $y]
+        }
+      }
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance x y
+    set x1 [expr {$x + $width}]
+    set y1 [expr {$y + 2 * $row_height}]
+    set orients [spare_rows_at $spans_by_y $row_height $y $x $x1]
+    if {$orients eq ""} {
+      continue
+    }
+    set clear 1
+    foreach box $near {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 < $x1 && $bx1 > $x && $by0 < $y1 && $by1 > $y} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return [list $x $y {*}$orients]
+    }
+  }
+  return {}
+}
+
+# Each register of a clock, found from its port through buffers, inverters
+# and clock gates.
+proc spare_clock_sinks {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no net on clock port $port"
+  }
+  set sinks {}
+  set queue [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|INV|CKINV|ICG)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } else {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+proc spare_centre {insts} {
+  set xs 0.0
+  set ys 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]]
+}
+
+# INSERTION
+# Every spare input is tied to the group's first TIELO and every output is
+# left open. Spare flops hang on the ungated net of their clock port, so a
+# fix that uses one leaves the tree's cells and sinks as they are: clk_core,
+# and clk_reg for the second flop of each group within the reach of the
+# register port's registers. Combinational spares, ties and the tie nets
+# are dont_touch; spare flops are not, since the tree builder stops at a
+# dont_touch sink, and are kept by name. Every spare is fixed.
+proc insert_spares {} {
+  global spare_groups spare_level spare_clock spare_reg_clock spare_reach spare_max_shift spare_tie stage_dir
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  lassign [spare_group_layout] cells width
+
+  set spans_by_y [dict create]
+  foreach span [spare_row_spans] {
+    lassign $span y low high orient
+    dict lappend spans_by_y $y [list $low $high $orient]
+  }
+  set obstacles [spare_obstacles]
+
+  set core_net [[$block findBTerm $spare_clock] getNet]
+  set reg_clock ""
+  set reg_net NULL
+  set reg_centre {}
+  if {[info exists spare_reg_clock] && $spare_reg_clock ne ""} {
+    set reg_clock $spare_reg_clock
+    set reg_net [[$block findBTerm $reg_clock] getNet]
+    set reg_centre [spare_centre [spare_clock_sinks $reg_clock]]
+  }
+
+  set report [open $stage_dir/spares.txt w]
+  puts $report "# group, target centre, placed centre (um), shift (um), clock of the second flop"
+  set total 0
+  set area 0.0
+  foreach {group tx ty} $spare_groups {
+    set place [spare_group_place [dbu $tx] [dbu $ty] $width $obstacles $spans_by_y $row_height $site_width [dbu $spare_max_shift]]
+    if {$place eq ""} {
+      error "no room for spare group $group within $spare_max_shift um of $tx $ty"
+    }
+    lassign $place x0 y0 orient_low orient_high
+    set members {}
+    foreach cell $cells {
+      lassign $cell tag master row offset
+      set name spare_${spare_level}_${group}_$tag
+      if {[$block findInst $name] ne "NULL"} {
+        error "instance $name exists already"
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient [expr {[lindex [list $orient_low $orient_high] $row] eq "R0" ? "R0" : "MX"}]
+      $inst setLocation [expr {$x0 + $offset}] [expr {$y0 + $row * $row_height}]
+      $inst setPlacementStatus FIRM
+      dict set members $tag $inst
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      incr total
+    }
+    lappend obstacles [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + 2 * $row_height}]]
+
+    # Ties and clocks
+    set tie_inst [dict get $members $spare_tie]
+    set tie_net [odb::dbNet_create $block spare_${spare_level}_${group}_tie]
+    [$tie_inst findITerm L] connect $tie_net
+    set second_clock $spare_clock
+    set centre [spare_centre [dict values $members]]
+    if {$reg_net ne "NULL"} {
+      set distance [expr {abs([lindex $centre 0] - [lindex $reg_centre 0]) + abs([lindex $centre 1] - [lindex $reg_centre 1])}]
+      if {$distance <= [dbu $spare_reach]} {
+        set second_clock $reg_clock
+      }
+    }
+    dict for {tag inst} $members {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getName] eq "CLK"} {
+          set net [expr {$tag eq "sdfh_2" && $second_clock eq $reg_clock ? $reg_net : $core_net}]
+          $iterm connect $net
+        } elseif {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          $iterm connect $tie_net
+        }
+      }
+      if {![string match sdfh_* $tag]} {
+        $inst setDoNotTouch 1
+      }
+    }
+    $tie_net setDoNotTouch 1
+    puts $report [format "%-8s %8.2f %8.2f  %8.2f %8.2f  %5.2f  %s" $group $tx $ty \
+      [microns [lindex $centre 0]] [microns [lindex $centre 1]] \
+      [expr {abs([microns [lindex $centre 0]] - $tx) + abs([microns [lindex $centre 1]] - $ty)}] $second_clock]
+  }
+  set groups [expr {[llength $spare_groups] / 3}]
+  set dbu_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  puts $report [format "spare groups %d, spare cells %d, spare area %.1f um2" $groups $total [expr {$area / $dbu_area}]]
+  close $report
+  puts [format "spare groups: %d, cells: %d, area %.1f um2" $groups $total [expr {$area / $dbu_area}]]
+  return $total
+}
+
+# ROOM
+# The function's cells give up area before the spares go in, so that the
+# slice's utilization with spares stays near its target and without them
+# never rests on them. Every cell whose outputs have at least
+# spare_room_slack (ps) of setup slack takes the smallest size of its kind
+# and threshold voltage that the flow may use, and the design rules are then
+# repaired again. Port cells, the shift enable's tree, clock cells, flops,
+# ties and hold cells keep their sizes.
+proc smaller_masters {} {
+  set kinds [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^([A-Za-z0-9]+?)x\w+_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind vt]} {
+        dict lappend kinds "$kind $vt" $master
+      }
+    }
+  }
+  return $kinds
+}
+
+proc usable_master {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc pin_names {master} {
+  return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+}
+
+proc shift_enable_cells {} {
+  set cells [dict create]
+  set queue [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![dict exists $cells [$inst getName]]} {
+        dict set cells [$inst getName] 1
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc make_room_for_spares {} {
+  global spare_room_slack
+  if {![info exists spare_room_slack]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set kinds [smaller_masters]
+  set shift_enable [shift_enable_cells]
+  set before [instance_area_um2 cell]
+  estimate_parasitics -placement
+  set changes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [dict exists $shift_enable [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^([A-Za-z0-9]+?)x\w+_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind vt]} {
+      continue
+    }
+    if {[regexp {^(DFF|SDF|ICG|TIE|HB)} $kind]} {
+      continue
+    }
+    set slack 1e9
+    set outputs 0
+    set port 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
+        set port 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {![string is double -strict $value]} {
+          set value 1e9
+        }
+        set slack [expr {min($slack, $value)}]
+        incr outputs
+      }
+    }
+    if {$port || $outputs == 0 || $slack < $spare_room_slack || $slack >= 1e9} {
+      continue
+    }
+    set best $master
+    set best_area [expr {[$master getWidth] * [$master getHeight]}]
+    foreach other [dict get $kinds "$kind $vt"] {
+      set area [expr {[$other getWidth] * [$other getHeight]}]
+      if {$area < $best_area && [usable_master [$other getName]] && [pin_names $other] eq [pin_names $master]} {
+        set best $other
+        set best_area $area
+      }
+    }
+    if {$best ne $master} {
+      lappend changes $inst $best
+    }
+  }
+  set kept [dict create]
+  foreach {inst master} $changes {
+    dict set kept [$inst getName] [list $inst [$inst getMaster]]
+    $inst swapMaster $master
+  }
+
+  # A smaller cell can slow its neighbours' paths too: every downsized cell
+  # on a path left under spare_room_keep (ps) takes its old size back, for a
+  # few rounds.
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set restored 0
+    dict for {name item} $kept {
+      lassign $item inst original
+      set worst 1e9
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set value [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+        if {[string is double -strict $value]} {
+          set worst [expr {min($worst, $value)}]
+        }
+      }
+      if {$worst < $::spare_room_keep} {
+        $inst swapMaster $original
+        dict unset kept $name
+        incr restored
+      }
+    }
+    puts "room for spares, round $round: $restored cells take their size back"
+    if {$restored == 0} {
+      break
+    }
+  }
+  set downsized [instance_area_um2 cell]
+  estimate_parasitics -placement
+  repair_design
+  set after [instance_area_um2 cell]
+  puts [format "room for spares: %d cells downsized, cell area %.1f -> %.1f um2, %.1f after design rules" \
+    [dict size $kept] $before $downsized $after]
+  puts "worst setup slack after downsizing: [worst_slack max] ps"
+  return [expr {$before - $after}]
+}
+
+# SPARE CLOCKS AFTER THE TREE
+# Where spare_clock_after_tree is set, the spare flops' clock pins come off
+# their port nets before the tree is built, so that the tree is built for
+# the function's registers alone, and then go onto the nearest leaf net of
+# the same clock that is neither gated nor inverted.
+proc detach_spare_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set port {}
+    if {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        set port [$bterm getName]
+      }
+    }
+    if {$port eq ""} {
+      error "spare flop [$inst getName] is clocked from no port"
+    }
+    $iterm disconnect
+    lappend detached $iterm $port
+  }
+  puts "spare flop clock pins detached: [expr {[llength $detached] / 2}]"
+  return $detached
+}
+
+# A leaf net whose loads are all registers, not clock gates, buffers,
+# register files or blocks, whose nets come earlier.
+proc drives_registers_only {net} {
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|HB|INV|CKINV|ICG)} [$master getName]]} {
+      return 0
+    }
+    incr registers
+  }
+  return [expr {$registers > 0}]
+}
+
+proc hang_spare_clocks {detached} {
+  set leaves [dict create]
+  foreach {iterm port} $detached {
+    if {[dict exists $leaves $port]} {
+      continue
+    }
+    set nets {}
+    foreach item [clock_network $port] {
+      lassign $item net inverted gated
+      if {$inverted || $gated || ![drives_registers_only $net]} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lassign [$driver getAvgXY] ok x y
+          lappend nets [list $net $x $y]
+        }
+      }
+    }
+    if {[llength $nets] == 0} {
+      error "clock $port has no ungated leaf net for the spare flops"
+    }
+    dict set leaves $port $nets
+  }
+  set count 0
+  foreach {iterm port} $detached {
+    lassign [[$iterm getInst] getLocation] fx fy
+    set best {}
+    foreach leaf [dict get $leaves $port] {
+      lassign $leaf net x y
+      set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    $iterm connect [lindex $best 0]
+    incr count
+  }
+  return $count
+}
