@@ -13,8 +13,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_mac clk_reg}]
 # input and every clock gate follows its own enable.
 set_case_analysis 0 [get_ports scan_en]
 
-# Scan ports are still timed, at a quarter of the core period, because the last
-# flop of each chain drives its scan_out in this mode too.
+# Scan ports are still timed, with release 1.1's 300 ps outside (30% of the
+# grade's 1.0 ns period), because the last flop of each chain drives its
+# scan_out in this mode too.
 set scan_port_delay 300
 
 # Core-clock port budgets of the 1 GHz grade: the outside keeps the share of
