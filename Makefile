@@ -294,3 +294,4 @@ include checks.mk
 include eco.mk
 include grade.mk
 include spares.mk
+include trial.mk
