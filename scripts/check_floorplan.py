@@ -286,6 +286,8 @@ def check_utilization(report, layout, masters, settings, stage, netlist):
     for name, component in layout["components"].items():
         width, height = masters[component["master"]]["size"]
         areas[kind(masters, component["master"])] += width * height
+        if kind(masters, component["master"]) == "cell" and spare_name(name):
+            areas["spare"] += width * height
     now = (areas["cell"] + areas["tap"] + areas["macro"]) / core_area
     text = f"{100 * now:.1f}% of a {core_area:.0f} um2 core"
     projected = now
@@ -293,13 +295,16 @@ def check_utilization(report, layout, masters, settings, stage, netlist):
     # Scan, the clock tree, hold buffers and repair grow the synthesized cells
     # by the plan's allowance before routing. A placed layout has taken part of
     # that growth already, so it stands for the routed one by whichever is larger.
+    # Spares are not in the synthesized netlist and do not grow.
     if stage == "placed":
         growth = float(settings.get("routed_growth", "nan"))
         if growth != growth:
             raise CannotRun("the flow settings give no routed_growth")
-        grown = netlist_cell_area(netlist, masters) * growth
+        grown = netlist_cell_area(netlist, masters) * growth + areas["spare"]
         projected = (max(grown, areas["cell"]) + areas["tap"] + areas["macro"]) / core_area
         text += f" when placed, {100 * projected:.1f}% with the synthesized cells grown {100 * (growth - 1):.0f}%"
+        if areas["spare"]:
+            text += f" and {areas['spare']:.1f} um2 of spares"
     passed = abs(projected - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE
     report.item("utilization", passed, f"{text} (target {100 * TARGET_UTILIZATION:.0f}% within "
                 f"{100 * UTILIZATION_TOLERANCE:.1f} points)")
