@@ -100,7 +100,7 @@ estimate_parasitics -placement
 set hung [hang_on_register_tree $detached $register_file_clock_buffer $register_file_buffer_delay]
 puts "register files hung on the register tree: $hung"
 if {[info exists spare_clocks]} {
-  puts "spare flops hung on leaf nets of the tree: [hang_spare_clocks $spare_clocks]"
+  puts "spare flop clock buffers hung on the tree: [hang_spare_clocks $spare_clocks]"
 }
 
 # CONSTRAINTS AGAIN

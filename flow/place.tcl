@@ -38,6 +38,9 @@ if {[info exists spare_groups]} {
   source $flow_dir/spare_procs.tcl
   make_room_for_spares
   insert_spares
+  apply_padding
+  detailed_placement
+  repair_shift_enable_tree
 }
 apply_padding
 detailed_placement

@@ -484,8 +484,11 @@ proc make_room_for_spares {} {
 # SPARE CLOCKS AFTER THE TREE
 # Where spare_clock_after_tree is set, the spare flops' clock pins come off
 # their port nets before the tree is built, so that the tree is built for
-# the function's registers alone, and then go onto the nearest leaf net of
-# the same clock that is neither gated nor inverted.
+# the function's registers alone. Each group's flops of one clock then get a
+# clock buffer of their own at the group, driven from an ungated,
+# uninverted net of that clock whose late arrival plus the buffer's delay
+# comes nearest the registers' mean, weighed against its distance. Needs
+# propagated clocks and parasitics.
 proc detach_spare_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -510,60 +513,111 @@ proc detach_spare_clocks {} {
   return $detached
 }
 
-# A leaf net whose loads are all registers, not clock gates, buffers,
-# register files or blocks, whose nets come earlier.
-proc drives_registers_only {net} {
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [regexp {^(BUF|HB|INV|CKINV|ICG)} [$master getName]]} {
-      return 0
-    }
-    incr registers
-  }
-  return [expr {$registers > 0}]
-}
-
 proc hang_spare_clocks {detached} {
-  set leaves [dict create]
+  global spare_clock_buffer spare_clock_buffer_delay
+  set block [ord::get_db_block]
+  set sets [dict create]
   foreach {iterm port} $detached {
-    if {[dict exists $leaves $port]} {
-      continue
+    if {![regexp {^spare_[a-z]+_(r[0-9]+c[0-9]+)_} [[$iterm getInst] getName] -> group]} {
+      error "[[$iterm getInst] getName] is named as no spare group's"
     }
-    set nets {}
+    dict lappend sets "$group $port" $iterm
+  }
+  set targets [dict create]
+  set used [dict create]
+  set count 0
+  foreach key [lsort [dict keys $sets]] {
+    lassign $key group port
+    set pins [dict get $sets $key]
+    if {![dict exists $targets $port]} {
+      set latencies {}
+      foreach pin [all_registers -clock_pins -clock $port] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+          lappend latencies $arrival
+        }
+      }
+      dict set targets $port [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $spare_clock_buffer_delay}]
+    }
+    set target [dict get $targets $port]
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] ok px py
+      incr x $px
+      incr y $py
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+
+    # A ps of lateness weighs as much as a micron of wire, and a net takes
+    # one group's buffer at most, so that no net of the tree grows long.
+    set best {}
     foreach item [clock_network $port] {
       lassign $item net inverted gated
-      if {$inverted || $gated || ![drives_registers_only $net]} {
+      if {$inverted || $gated || [dict exists $used [$net getName]]} {
         continue
       }
       foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          lassign [$driver getAvgXY] ok x y
-          lappend nets [list $net $x $y]
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+          continue
+        }
+        lassign [$driver getAvgXY] ok dx dy
+        set cost [expr {abs($arrival - $target) + [microns [expr {abs($dx - $x) + abs($dy - $y)}]]}]
+        if {$best eq "" || $cost < [lindex $best 1]} {
+          set best [list $net $cost]
         }
       }
     }
-    if {[llength $nets] == 0} {
-      error "clock $port has no ungated leaf net for the spare flops"
+    if {$best eq ""} {
+      error "clock $port has no ungated buffer for the spares of $group"
     }
-    dict set leaves $port $nets
-  }
-  set count 0
-  foreach {iterm port} $detached {
-    lassign [[$iterm getInst] getLocation] fx fy
-    set best {}
-    foreach leaf [dict get $leaves $port] {
-      lassign $leaf net x y
-      set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $net $distance]
-      }
+    dict set used [[lindex $best 0] getName] 1
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] clock_buffer_spares_${group}_$port]
+    set branch [odb::dbNet_create $block clock_spares_${group}_$port]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $best 0]
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $pins {
+      $iterm connect $branch
     }
-    $iterm connect [lindex $best 0]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     incr count
   }
   return $count
+}
+
+# SHIFT ENABLE AFTER THE GROUPS
+# Cells that made way for the groups stretch the shift enable's tree, whose
+# slews only a repair without the case analysis sees. Every other net is
+# held for this repair, so that nothing else changes.
+proc repair_shift_enable_tree {} {
+  set block [ord::get_db_block]
+  set tree [dict create [[[$block findBTerm scan_en] getNet] getName] 1]
+  dict for {name flag} [shift_enable_cells] {
+    set out [[$block findInst $name] findITerm Y]
+    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+      dict set tree [[$out getNet] getName] 1
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $tree [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "shift enable tree repaired: [dict size $tree] nets"
 }

@@ -7,7 +7,9 @@ source [file join [file dirname [info script]] .. 1ghz pds.tcl]
 # axis, one in the far half of each channel between the slices, next to its
 # middle, and one between the acknowledgment and close queues' register
 # files (r2c11), since the upper middle group (r2c5) stands west of the
-# acknowledgment queue. Every top standard cell then lies within 40 um
+# acknowledgment queue. Both keep 10 um and more from the register files'
+# pin edges, whose input logic stands there: with r2c5 2 um from the
+# acknowledgment queue's pins, its read enable missed setup by 7.6 ps. Every top standard cell then lies within 40 um
 # (Manhattan) of a group's centre: on release 2.0's routed cells the
 # farthest was 38.9 um away, where two rows of ten and the two channel
 # groups (22 groups) left cells 40.4 um away; a first build of release 2.1
@@ -27,17 +29,20 @@ set spare_groups {
   r1c4  156.36 96.9  r1c5  190.86 96.9  r1c6  225.36 96.9  r1c7  259.86 96.9
   r1c8  294.36 96.9  r1c9  328.86 96.9  r1c10 363.36 96.9
   r2c0  18.36 139.4  r2c1  52.86 139.4  r2c2  87.36 139.4  r2c3  121.86 139.4
-  r2c4  156.36 139.4 r2c5  178.56 139.4 r2c6  225.36 139.4 r2c7  259.86 139.4
-  r2c8  294.36 139.4 r2c9  328.86 139.4 r2c10 363.36 139.4 r2c11 208.70 145.0
+  r2c4  156.36 139.4 r2c5  170.00 139.4 r2c6  225.36 139.4 r2c7  259.86 139.4
+  r2c8  294.36 139.4 r2c9  328.86 139.4 r2c10 363.36 139.4 r2c11 212.00 150.0
   r3c5  190.86 199.5
 }
 
 # The spine's registers stand near its middle, so spare flops along its
 # whole length, built into the tree, shortened the top's tree by 50 ps at SS
 # against the slices' pins, and their scan outputs missed their functional
-# budget by 21 ps on global routes. Their clock pins therefore join the
-# nearest ungated leaf net once the tree is built.
+# budget by 21 ps on global routes. Their clock pins therefore join the tree
+# once it is built, through a buffer at each group; hung straight on the
+# nearest leaf nets, the far ones had 125 ps of clock slew at TT.
 set spare_clock_after_tree 1
+set spare_clock_buffer BUFx4_ASAP7_75t_L
+set spare_clock_buffer_delay 18
 
 # ROOM
 # The top has no utilization target, so its spares are set by reach alone
