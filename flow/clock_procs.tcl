@@ -142,7 +142,8 @@ proc hang_on_register_tree {detached buffer_master buffer_delay} {
         continue
       }
       foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} {
+        # A spare group's clock buffer (release 2.1) feeds spares alone.
+        if {![$driver isOutputSignal] || [string match clock_buffer_spares_* [[$driver getInst] getName]]} {
           continue
         }
         set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]

@@ -97,11 +97,14 @@ if {[info exists gate_direct_fanout]} {
 }
 
 estimate_parasitics -placement
-set hung [hang_on_register_tree $detached $register_file_clock_buffer $register_file_buffer_delay]
-puts "register files hung on the register tree: $hung"
+# Spare flops go on first, so that the register files, whose paths are
+# timed, take their places on the tree as it finally stands.
 if {[info exists spare_clocks]} {
   puts "spare flop clock buffers hung on the tree: [hang_spare_clocks $spare_clocks]"
+  estimate_parasitics -placement
 }
+set hung [hang_on_register_tree $detached $register_file_clock_buffer $register_file_buffer_delay]
+puts "register files hung on the register tree: $hung"
 
 # CONSTRAINTS AGAIN
 read_constraints_with_tree

@@ -75,12 +75,54 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $added] cells added for hold"
+
+# HOLD CELLS OVER THEIR NEED
+# Where eco_trim_setup is set (release 2.1's top), a hold cell on a path
+# within eco_trim_setup ps of missing setup at SS steps down to the next
+# smaller hold cell as long as the hold slack through it at FF stays at
+# eco_trim_hold ps or more. Hold repair on global routes chose some of them
+# for more than extraction shows, and the repair above may add a cell ahead
+# of them on a shared input: on the acknowledgment queue's read enable an
+# HB4xp67 took 166 ps at SS and left 22 ps of hold at FF, and the input path
+# missed setup by 9.6 ps in flat timing. The smaller cells are narrower, so
+# they stay where they stand, and only their nets are routed again.
+set trimmed {}
+if {[info exists eco_trim_setup]} {
+  set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+  foreach end [find_timing_paths -path_delay max -slack_max $eco_trim_setup -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [lsearch -exact $trimmed $inst] >= 0} {
+        continue
+      }
+      while {[regexp {^(HB[0-9]xp67)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> base vt]
+             && [dict exists $smaller $base]} {
+        set before [$inst getMaster]
+        $inst swapMaster [$db findMaster [dict get $smaller $base]_ASAP7_75t_$vt]
+        set hold_slack [get_property $pin slack_min]
+        if {![string is double -strict $hold_slack] || $hold_slack < $eco_trim_hold} {
+          $inst swapMaster $before
+          break
+        }
+        if {[lsearch -exact $trimmed $inst] < 0} {
+          lappend trimmed $inst
+        }
+      }
+    }
+  }
+  puts "eco: [llength $trimmed] hold cells stepped down on paths near setup"
+}
 apply_padding
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
-foreach inst $added {
+foreach inst [concat $added $trimmed] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -115,6 +157,9 @@ set hold [worst_slack min]
 set handle [open $stage_dir/eco.txt w]
 report_line $handle "cells moved to LVT" [llength $swapped]
 report_line $handle "hold cells added" [llength $added]
+if {[info exists eco_trim_setup]} {
+  report_line $handle "hold cells stepped down" [llength $trimmed]
+}
 report_line $handle "router violations" $violations
 report_line $handle "worst setup slack (ps)" $setup
 report_line $handle "worst hold slack (ps)" $hold

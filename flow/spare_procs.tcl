@@ -486,9 +486,9 @@ proc make_room_for_spares {} {
 # their port nets before the tree is built, so that the tree is built for
 # the function's registers alone. Each group's flops of one clock then get a
 # clock buffer of their own at the group, driven from an ungated,
-# uninverted net of that clock whose late arrival plus the buffer's delay
-# comes nearest the registers' mean, weighed against its distance. Needs
-# propagated clocks and parasitics.
+# uninverted net of that clock whose arrival, with the buffer and the wire
+# to the group, comes nearest the registers' mean, weighed against the
+# wire's length. Needs propagated clocks and parasitics.
 proc detach_spare_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -514,7 +514,7 @@ proc detach_spare_clocks {} {
 }
 
 proc hang_spare_clocks {detached} {
-  global spare_clock_buffer spare_clock_buffer_delay
+  global spare_clock_buffer spare_clock_buffer_delay spare_clock_wire_delay spare_clock_distance_weight spare_clock_buffers_per_net
   set block [ord::get_db_block]
   set sets [dict create]
   foreach {iterm port} $detached {
@@ -537,7 +537,7 @@ proc hang_spare_clocks {detached} {
           lappend latencies $arrival
         }
       }
-      dict set targets $port [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $spare_clock_buffer_delay}]
+      dict set targets $port [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     }
     set target [dict get $targets $port]
     set x 0
@@ -550,33 +550,49 @@ proc hang_spare_clocks {detached} {
     set x [expr {$x / [llength $pins]}]
     set y [expr {$y / [llength $pins]}]
 
-    # A ps of lateness weighs as much as a micron of wire, and a net takes
-    # one group's buffer at most, so that no net of the tree grows long.
+    # The spare flops' arrival is estimated as the driver's arrival, the
+    # buffer's delay and the wire to the group; its distance from the
+    # registers' mean, plus the wire's length weighed by
+    # spare_clock_distance_weight (ps a micron), picks the net. Nets that
+    # feed register files or blocks, and the spare buffers' own nets, are
+    # left out, and a net takes spare_clock_buffers_per_net at most, so that
+    # no net of the tree grows long.
     set best {}
     foreach item [clock_network $port] {
       lassign $item net inverted gated
-      if {$inverted || $gated || [dict exists $used [$net getName]]} {
+      if {$inverted || $gated || [dict exists $used [$net getName]]
+          && [dict get $used [$net getName]] >= $spare_clock_buffers_per_net} {
         continue
       }
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} {
-          continue
+      set driver ""
+      set feeds_block 0
+      foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} {
+          set driver $it
+        } elseif {[[[$it getInst] getMaster] isBlock]} {
+          set feeds_block 1
         }
-        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-        if {![string is double -strict $arrival]} {
-          continue
-        }
-        lassign [$driver getAvgXY] ok dx dy
-        set cost [expr {abs($arrival - $target) + [microns [expr {abs($dx - $x) + abs($dy - $y)}]]}]
-        if {$best eq "" || $cost < [lindex $best 1]} {
-          set best [list $net $cost]
-        }
+      }
+      if {$driver eq "" || $feeds_block || [string match clock_buffer_spares_* [[$driver getInst] getName]]} {
+        continue
+      }
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok dx dy
+      set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+      set estimate [expr {$arrival + $spare_clock_buffer_delay + $spare_clock_wire_delay * $distance}]
+      set cost [expr {abs($estimate - $target) + $spare_clock_distance_weight * $distance}]
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $net $cost $estimate]
       }
     }
     if {$best eq ""} {
       error "clock $port has no ungated buffer for the spares of $group"
     }
-    dict set used [[lindex $best 0] getName] 1
+    dict incr used [[lindex $best 0] getName]
+    puts [format "spare clock buffer %s: from %s, about %.1f ps" clock_buffer_spares_${group}_$port [[lindex $best 0] getName] [lindex $best 2]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] clock_buffer_spares_${group}_$port]
     set branch [odb::dbNet_create $block clock_spares_${group}_$port]
     $branch setSigType CLOCK

@@ -39,11 +39,29 @@ set spare_groups {
 # against the slices' pins, and their scan outputs missed their functional
 # budget by 21 ps on global routes. Their clock pins therefore join the tree
 # once it is built, through a buffer at each group; hung straight on the
-# nearest leaf nets, the far ones had 125 ps of clock slew at TT.
+# nearest leaf nets, the far ones had 125 ps of clock slew at TT. A buffer
+# on a leaf net puts its flops about 40 ps after the leaf's registers, so the
+# buffers hang on nets about one level up: chosen by distance alone, the
+# latest spare flops came 40 ps after the latest register file and broke
+# the flat skew limit by 28 ps at SS.
 set spare_clock_after_tree 1
 set spare_clock_buffer BUFx4_ASAP7_75t_L
-set spare_clock_buffer_delay 18
+set spare_clock_buffer_delay 40
+set spare_clock_wire_delay 0.1
+set spare_clock_distance_weight 0.25
+set spare_clock_buffers_per_net 2
 
 # ROOM
 # The top has no utilization target, so its spares are set by reach alone
 # and no cell is downsized for them.
+
+# HOLD CELLS ON NEAR PATHS (flow/eco.tcl)
+# The hold repair ahead of the ECO put an HB4xp67 on the acknowledgment
+# queue's read enable with 22 ps of hold left at FF, and the ECO's own
+# repair a buffer ahead of it on ack_ready: in one build the path kept
+# 3.4 ps at SS on the top alone, and in another it missed by 9.6 ps in
+# flat timing. Hold cells on paths within 30 ps of missing setup step down
+# while 12 ps of hold stays.
+set eco_trim_setup 30
+set eco_trim_hold 12
+
