@@ -8,6 +8,11 @@ set input_spef [file rootname $::env(INPUT_DB)].spef
 foreach corner {SS FF} {
   read_spef -corner $corner $input_spef
 }
+# As in the route stage, the port budgets' register is chosen again on the
+# extracted wires where port_budgets_after_parasitics is set.
+if {[info exists port_budgets_after_parasitics]} {
+  read_constraints_with_tree
+}
 
 # PORT PATHS TO LVT
 # Sign-off's port model reads the input paths a few ps slower than the flow's
@@ -151,6 +156,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/$design_top.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $stage_dir/$design_top.spef
+}
+if {[info exists port_budgets_after_parasitics]} {
+  read_constraints_with_tree
 }
 set setup [worst_slack max]
 set hold [worst_slack min]

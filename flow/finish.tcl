@@ -31,6 +31,10 @@ write_verilog -remove_cells $fill_cells $stage_dir/$design_top.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/$design_top.spef
 read_spef $stage_dir/$design_top.spef
+# As in the route stage (release 2.1's top).
+if {[info exists port_budgets_after_parasitics]} {
+  read_constraints_with_tree
+}
 write_timing_reports 1
 if {$violations > 0} {
   error "$violations router violations are left: see $stage_dir/drc.rpt"

@@ -49,6 +49,14 @@ global_route -allow_congestion -congestion_iterations 100 -congestion_report_fil
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+# Where port_budgets_after_parasitics is set (release 2.1's top), the
+# constraints are read again once wires are estimated: the port budgets
+# count from the register whose arrival is nearest the mean, and chosen
+# without wires that register stood 21 ps early, so port paths read up to
+# 27 ps better than in sign-off and flat timing.
+if {[info exists port_budgets_after_parasitics]} {
+  read_constraints_with_tree
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -65,3 +65,12 @@ set spare_clock_buffers_per_net 2
 set eco_trim_setup 30
 set eco_trim_hold 12
 
+# PORT BUDGETS ON WIRES (flow/route.tcl, flow/eco.tcl, flow/finish.tcl)
+# The port budgets count from the register clock pin nearest the mean
+# arrival, which the stages chose before they had wires: at the top that
+# was a register behind a clock gate 21 ps early on the extracted wires,
+# and event inputs read +10.0 ps in the flow where flat timing read
+# -17.3 ps. The route, ECO and finishing stages read the constraints again
+# once wires are estimated or extracted.
+set port_budgets_after_parasitics 1
+
