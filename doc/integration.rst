@@ -9,8 +9,8 @@ of release 1.0 that changes the slice's choice of reclaim after a dropped
 one (interface, Reclaim). Its figures come from run 15
 (``runs/15_release_1_1.rst``) where they moved, and otherwise from run 13
 (``runs/13_outline_closure.rst``), whose layouts both levels signed off in
-full. The 1 GHz speed grade, release 2.0, has a section of its own at
-the end. The ports, fields, registers and outcomes are
+full. The 1 GHz speed grade, release 2.0, and release 2.1, the grade with
+spare cells, have sections of their own at the end. The ports, fields, registers and outcomes are
 specified in the PDS engine interface, and the floorplan, clocks and budgets
 in the PDS engine specification. These notes list what a chip team receives
 and what the block expects around it.
@@ -221,3 +221,28 @@ The grade takes 1,000 Mpps of headers without contention, so an 800 Gb/s
 port keeps line rate down to 80-byte packets (100 bytes a packet with
 preamble and gap). Send-side events and dispatch bubbles take header cycles
 as in release 1.1.
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 is the 1 GHz grade with spare cells in both levels' base
+(specification, Spare cells), so that a late logic fix to the block
+changes metal and via masks only. Its function, ports, timing budgets,
+outline, pins, pin order and supply interface are release 2.0's, so the
+chip places it where release 2.0 or 1.1 stands. ``make handoff-2.1`` builds
+its views in ``build/1ghz_spares/pds/handoff``, with the same contents, rule
+report and view check as release 2.0's.
+
+- Every view changes: the GDS carries 16 spare groups in each slice and 25
+  at the top (1,780 spare cells in all), the netlists and SPEF hold them,
+  and the Liberty views and the LEF are written afresh from the new
+  layouts. The LEF's outline, pins and routing-layer obstructions are
+  release 1.1's (``make checks-2.1`` compares them).
+- The spares are not function. Their inputs are tied low, their outputs are
+  open, and the spare flops are on no scan chain, so test patterns,
+  chains and their lengths are release 2.0's.
+- A later fix that uses them comes as new views of the same outline and
+  pins, with new metal and via masks and the same base masks.
+
+The README lists which of release 2.1's sign-offs have passed; until its
+top signs off, release 2.0 is the grade's part to take.

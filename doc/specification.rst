@@ -1217,3 +1217,121 @@ scaled by power: 0.3% in each slice and 2.2% at the top, 2.5% a rail in
 all. The slice measures 0.23% and the top 2.13% on VDD and 1.79% on VSS, worst
 at the close queue's register file as before, with the same bump
 sites and M9 straps as release 1.1.
+
+Spare cells
+-----------
+
+Release 2.1 is the 1 GHz grade with spare cells designed in at both levels,
+so that a late logic fix changes metal and via masks only, with every
+transistor where it stood. Its RTL, function, cycle behaviour, outlines,
+pins, pin order, constraints and limits are release 2.0's. Releases 1.0,
+1.1 and 2.0 have no spares, and their next logic fix needs a new base.
+
+The group
+~~~~~~~~~
+
+Every spare stands in a group of 20 RVT cells, the same at both levels, in
+two rows (2.3 um2 of cells):
+
+=========================== ===== ================================================
+Cells                       Count Use in a fix
+=========================== ===== ================================================
+``SDFHx1`` scan flop        2     a new register, which metal can stitch into a
+                                  chain
+``NAND2x1``, ``NOR2x1``     3, 3  any function, with the inverters
+``INVx2``                   2     polarity, a small drive
+``AOI22x1``, ``OAI22x1``    1, 1  a two-way select, or a set or clear term, in
+                                  one cell
+``XOR2x1``                  1     a compare or a parity bit
+``BUFx4f``                  1     the drive for a long new net
+``HB4xp67``, ``HB2xp67``    1, 1  hold on a new short path: a used spare flop, a
+                                  restitched chain or a register-file input
+``TIEHIx1``, ``TIELOx1``    2, 2  the group's own tie, and constants for a fix
+=========================== ===== ================================================
+
+The hold buffers are there because a fix by metal cannot add the cells
+that the base's hold repair uses. At FF a spare flop's clock to output is
+about 35 ps against hold needs of 20 to 25 ps at the flops and about 50 ps
+at the register files, with 8 ps of uncertainty, and the inverters and the
+buffer alone give about 30 ps.
+
+Every spare input, the flops' D, SI and SE included, is tied to the
+group's first ``TIELOx1``, and every output is left open. The combinational
+spares and the ties are dont_touch, so no repair, resizing or buffer
+removal takes them out; the flops are kept by name, since the tree builder
+stops at a dont_touch flop. A spare flop holds 0 from its first clock edge
+and is on no chain. Spares are named ``spare_<level>_<group>_<cell>_<n>``,
+with ``s`` for the slice and ``t`` for the top, and the group by its grid
+row and column, for example ``spare_s_r1c1_nand2_1``.
+
+Ties and clocking
+~~~~~~~~~~~~~~~~~
+
+Spare flops run on an ungated, uninverted branch of the clock of the logic
+around them, so that a fix that uses one leaves the tree's cells as they
+are. In the slice both flops of a group are sinks of the ``clk_core``
+tree. At the top the spine's registers stand near its middle, and spare
+flops built into the tree along its whole length shortened it by 50 ps at
+SS against the slices' pins. Their clock pins therefore join the tree once
+it is built: each group's flops of one clock get a ``BUFx4`` of their own at
+the group, fed from a net of the tree chosen so that their arrival comes
+near the registers' mean. In the groups within reach of the register
+port's registers, the second flop runs on ``clk_reg``.
+
+Count, spread and reach
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Groups stand on a regular grid over the standard-cell area, fixed, each at
+the nearest place free of macros and blockages. The reach of a level is
+the largest Manhattan distance from a standard cell's centre to the nearest
+group's centre.
+
+===== ================================================ ====== ====== ======= ====== ========
+Level Grid                                             Groups Cells  Area    Reach  Limit
+                                                                     (um2)   (um)   (um)
+===== ================================================ ====== ====== ======= ====== ========
+slice a row of eight under the macro pairs, two rows   16     320    36.9    26.4   30
+      in each of the four channels beside them
+top   two rows of eleven along the spine, one group in 25     500    57.6    38.8   40
+      each channel's far half, one between the
+      acknowledgment and close queues
+===== ================================================ ====== ====== ======= ====== ========
+
+At the top, two rows of ten and the two channel groups left the channel
+mouths and the gap between the queue macros about 40.4 um from a group, so
+each row has eleven groups and one more stands between the queues. Groups
+keep 10 um and more from the register files' pin edges, where the input
+logic of the register files stands.
+
+Beside the slice's 25,159 synthesized cells (30,723 standard cells routed)
+stand 320 spares, and beside the top's 15,437 (26,655 routed) 500. The
+design's cell counts are given without spares, and the spares beside them:
+1,780 spares in all, with the four slices.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The slice's outline is fixed, and its utilization stays at the 53% target
+within half a point with the spares counted as cells, since they take the
+rows. Sixteen groups add 0.31 points to release 2.0's 53.1%, which leaves
+less room below 53.5% than one build's spread. Before the spares go in, the
+placement stage therefore downsizes the function's cells that have 300 ps of
+setup slack or more, and gives back their size to those left on a path with
+less than 100 ps. The routed slice then stands at 53.3% with spares and
+53.00% without them, against 53.1% for release 2.0, and without spares
+at least 52.5% is required, so that no figure rests on them. The top has no
+utilization target.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix takes the nearest group's cells: it disconnects their inputs from the
+group's tie, connects them between standing nets, and routes again only the
+nets whose connections changed, with no repair, threshold-voltage swap,
+filler removal or new cell. The readiness trial (run 23) did this on a copy
+of the routed slice: group r1c1's NAND2 and inverter put into one register's
+data input as the data AND 1, five nets routed again on M2 to M4 and V1 to
+V3, and no cell added, moved or resized. The edited endpoint went from
++246.4 to +203.7 ps of setup at SS and from +36.6 to +55.5 ps of hold at
+FF, so no hold buffer was needed. ``flow/spare_trial_edit.tcl`` and
+``flow/spare_trial_route.tcl`` are the starting point of such a fix.

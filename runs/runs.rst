@@ -69,6 +69,13 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 21  Clean-clone 1 GHz (PASS)     top     85e806e   +11.6 0      +8.5     133   0                381.72 x 236.25
 21  Clean-clone ECO (PASS)       slice   85e806e   +22.2 0      +9.3     185   0                178.2 x 69.39
 21  Clean-clone ECO (PASS)       top     85e806e   +75.9 0      +11.6    139   0                381.72 x 236.25
+22  2.1 sign-off (PASS)          slice   b367c56   +24.7 0      +7.6     34    0                178.2 x 69.39
+22  2.1 partial (FAIL, skew)     top     b367c56   +22.7 n/a    +13.3    n/a   n/a              381.72 x 236.25
+22  2.1 partial (FAIL, slack)    top     b367c56*  -8.0  n/a    n/a      n/a   n/a              381.72 x 236.25
+22  2.1 routed (FAIL, flat)      top     38f320a   +8.8  0      +10.9    157   0                381.72 x 236.25
+22  2.1 routed, flat PASS        top     cc84ee0   +19.0 0      +10.9    175   0                381.72 x 236.25
+22  2.1 sign-off (PASS)          top     cc84ee0   +17.9 0      +11.7    175   0                381.72 x 236.25
+22  2.0 sign-off again (PASS)    top     b367c56   +11.6 0      +8.5     133   0                381.72 x 236.25
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 A commit marked * ran with a change on top of it that the record describes:
@@ -76,7 +83,8 @@ the acknowledgment queue in the north channel (``register_file_site``), the
 slice abstract with the pin band closed but for the pin columns, and the
 ECO's new cells legalized at the centre of their connections, and run
 19's builds A to C with the settings that its record lists in place of the
-commit's. The ECO slice's overflow is that of its incremental global route,
+commit's, and run 22's top with its spare clock buffers chosen by arrival,
+which commit ``38f320a`` then took in. The ECO slice's overflow is that of its incremental global route,
 counted as for the flow's stages. Run 18 timed release 1.1's databases, so
 its overflow is not its own.
 
@@ -127,3 +135,10 @@ Each run that decided something has a record beside this table:
 - 21, Release 2.0: ``make signoff`` from a clean clone, which builds and
   signs off releases 1.1 and 2.0, ``make signoff-1.0`` on the same build,
   and the release bars of the grade's configurations.
+- 22, Release 2.1's spare cells at both levels: the spare step, the slice's
+  room for it, the top's spare clocking, shift-enable tree, group places
+  and port-budget reference, release 2.0 rebuilt byte for byte, sign-off
+  of both levels, and the grade's records renewed.
+- 23, The readiness trial: one slice spare group put into a function by
+  metal alone on a scratch copy, and its full sign-off with the base
+  frozen.

@@ -18,19 +18,36 @@ pds_1ghz,bench_decision_latency_cycles,11
 pds_1ghz,bench_header_mpps,1000
 pds_1ghz,bench_reclaim_header_mpps,986
 pds_1ghz,bench_reclaim_lost_cycles,2
-pds_1ghz,cell_area_um2,3861.72
+pds_1ghz,cell_area_um2,3873.53
 pds_1ghz,core_area_um2,82444.2
 pds_1ghz,die_area_um2,90181.4
 pds_1ghz,excepted_endpoints,308
 pds_1ghz,exceptions,8
-pds_1ghz,hold_slack_ns,0.006566
+pds_1ghz,hold_slack_ns,0.008455
 pds_1ghz,max_delays_ns,1
 pds_1ghz,period_ns,1
-pds_1ghz,power_mw,221.133
-pds_1ghz,setup_slack_ns,0.017299
+pds_1ghz,power_mw,221.138
+pds_1ghz,setup_slack_ns,0.011632
 pds_1ghz,synth_cells,15437
 pds_1ghz,timed_endpoints,27500
-pds_1ghz,wire_length_um,800635
+pds_1ghz,wire_length_um,799878
+pds_1ghz_spares,bench_decision_latency_cycles,11
+pds_1ghz_spares,bench_header_mpps,1000
+pds_1ghz_spares,bench_reclaim_header_mpps,986
+pds_1ghz_spares,bench_reclaim_lost_cycles,2
+pds_1ghz_spares,cell_area_um2,3926.76
+pds_1ghz_spares,core_area_um2,82444.2
+pds_1ghz_spares,die_area_um2,90181.4
+pds_1ghz_spares,excepted_endpoints,308
+pds_1ghz_spares,exceptions,8
+pds_1ghz_spares,hold_slack_ns,0.011675
+pds_1ghz_spares,max_delays_ns,1
+pds_1ghz_spares,period_ns,1
+pds_1ghz_spares,power_mw,221.404
+pds_1ghz_spares,setup_slack_ns,0.01793
+pds_1ghz_spares,synth_cells,15437
+pds_1ghz_spares,timed_endpoints,27500
+pds_1ghz_spares,wire_length_um,803115
 pds_eco,bench_decision_latency_cycles,11
 pds_eco,bench_header_mpps,850.3
 pds_eco,bench_reclaim_header_mpps,837.6
@@ -78,6 +95,22 @@ pds_slice_1ghz,setup_slack_ns,0.015227
 pds_slice_1ghz,synth_cells,25159
 pds_slice_1ghz,timed_endpoints,25784
 pds_slice_1ghz,wire_length_um,239695
+pds_slice_1ghz_spares,bench_decision_latency_cycles,11
+pds_slice_1ghz_spares,bench_header_mpps,1000
+pds_slice_1ghz_spares,bench_reclaim_header_mpps,986
+pds_slice_1ghz_spares,bench_reclaim_lost_cycles,2
+pds_slice_1ghz_spares,cell_area_um2,4569.98
+pds_slice_1ghz_spares,core_area_um2,11835.2
+pds_slice_1ghz_spares,die_area_um2,12365.3
+pds_slice_1ghz_spares,excepted_endpoints,0
+pds_slice_1ghz_spares,exceptions,2
+pds_slice_1ghz_spares,hold_slack_ns,0.007618
+pds_slice_1ghz_spares,period_ns,1
+pds_slice_1ghz_spares,power_mw,46.5845
+pds_slice_1ghz_spares,setup_slack_ns,0.024707
+pds_slice_1ghz_spares,synth_cells,25159
+pds_slice_1ghz_spares,timed_endpoints,25784
+pds_slice_1ghz_spares,wire_length_um,240131
 pds_slice_eco,bench_decision_latency_cycles,11
 pds_slice_eco,bench_header_mpps,850.3
 pds_slice_eco,bench_reclaim_header_mpps,837.6
