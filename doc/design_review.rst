@@ -508,3 +508,88 @@ reading found, with the run or document that covers each.
      - the workload at ``+period_ns=1.0`` in the grade's sign-off (runs 20
        and 21)
      - 1,000.0 Mpps and 11 cycles in the grade's sign-off
+
+
+Release 2.1: spare cells
+------------------------
+
+The spare-cell plan was reviewed against the requirements, the architecture
+and grade plans and the released project before any layout, hunting faults
+between the plan and the design. These rows are what that review found,
+with the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 16 18
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - The top's cells fill the 379.6 x 85 um spine and the channel ends
+       lie about 75 um from it. A group reaches at most 3,200 um2 within
+       40 um (Manhattan), and ten groups on a grid reach only 59 to 62 um.
+     - serious
+     - Two rows along the spine and groups in the channels' far halves;
+       the build then needed 25 groups (two rows of eleven, two channel
+       groups, one below the spine and one between the queues), since 22
+       left 40.4 um on release 2.0's cells.
+     - the spare inventory's reach item at the top
+       (``scripts/check_spares.py``, run 22)
+     - worst 38.8 um of 40 on release 2.1's routed top; 0 of 26,655
+       cells beyond
+   * - S2
+     - The flow stitches every scan flop right after global placement, so
+       spares inserted there go on chains and lose their ties; inserted
+       later, the placed slice's chain check fails on 32 scan flops on no
+       chain. The placement stage also clears dont_touch on every instance
+       before repair.
+     - serious
+     - Spares go in during the placement stage, after stitching and after
+       the clear; the floorplan chain check and the scan check accept
+       spare flops by name and count them.
+     - CI's floorplan and scan check on the placed slice with spares
+       (``make ci``), the inventory's chain item, the scan check on the
+       routed levels (run 22)
+     - passes: 6,008 slice flops on chains and 32 spares by name, 5,665
+       and 50 at the top; every spare input tied
+   * - S3
+     - The slice core is 11,835 um2 (118 um2 a point). Sixteen groups add
+       about 0.31 points to release 2.0's 53.1%, which leaves about 6 um2
+       below 53.5%, less than one build's spread.
+     - serious
+     - The placement stage downsizes cells with 300 ps of setup slack
+       before the spares go in; utilization is recorded with and without
+       spares, and without them stays at least 52.5%.
+     - the utilization check with and without spares on the routed slice
+       (run 22)
+     - 53.3% with spares, 53.00% without (release 2.0: 53.1%)
+   * - S4
+     - A fix that uses a spare flop, restitches a chain or drives a
+       register-file input makes a short path at FF, which a metal-only
+       fix cannot repair with new hold cells, and the register port runs
+       on ``clk_reg`` while all spare flops were on ``clk_core``.
+     - serious
+     - Each group has an HB4xp67 and an HB2xp67; in the top's group near
+       the register port one flop runs on ``clk_reg``.
+     - the readiness trial's hold at FF (run 23); the inventory's cell
+       counts and clock item
+     - the trial's endpoint kept +55.5 ps of hold at FF without a hold
+       cell; 25 HB4xp67 and 25 HB2xp67 at the top, 16 of each in a slice;
+       one top spare flop on ``clk_reg``
+   * - S5
+     - A frozen check of the base layers compares cells and fill, not
+       wires, and the release 1.1 ECO's route stage swaps threshold
+       voltages, adds hold cells and removes fillers, each of which the
+       frozen check rejects.
+     - serious
+     - The trial routes only the changed nets, with no repair, swap, filler
+       removal or new cell, as a stage of its own, and the copy passes the
+       slice's full sign-off with the frozen table and the rule report.
+     - the trial's scratch sign-off (``make spares-trial-signoff``, run 23)
+     - ``SIGNOFF PASS pds_slice_1ghz_spares_trial: 29 passed``, frozen
+       base layers, ports, pins, pin order and outline with 0 changes,
+       rule report clean; 5 nets changed on M2 to M4

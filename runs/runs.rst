@@ -76,6 +76,7 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 22  2.1 routed, flat PASS        top     cc84ee0   +19.0 0      +10.9    175   0                381.72 x 236.25
 22  2.1 sign-off (PASS)          top     cc84ee0   +17.9 0      +11.7    175   0                381.72 x 236.25
 22  2.0 sign-off again (PASS)    top     b367c56   +11.6 0      +8.5     133   0                381.72 x 236.25
+23  Trial copy, sign-off (PASS)  slice   cc84ee0   +24.7 0      +7.6     n/a   0                178.2 x 69.39
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 A commit marked * ran with a change on top of it that the record describes:

@@ -111,6 +111,22 @@ pds_slice_1ghz_spares,setup_slack_ns,0.024707
 pds_slice_1ghz_spares,synth_cells,25159
 pds_slice_1ghz_spares,timed_endpoints,25784
 pds_slice_1ghz_spares,wire_length_um,240131
+pds_slice_1ghz_spares_trial,bench_decision_latency_cycles,11
+pds_slice_1ghz_spares_trial,bench_header_mpps,1000
+pds_slice_1ghz_spares_trial,bench_reclaim_header_mpps,986
+pds_slice_1ghz_spares_trial,bench_reclaim_lost_cycles,2
+pds_slice_1ghz_spares_trial,cell_area_um2,4569.98
+pds_slice_1ghz_spares_trial,core_area_um2,11835.2
+pds_slice_1ghz_spares_trial,die_area_um2,12365.3
+pds_slice_1ghz_spares_trial,excepted_endpoints,0
+pds_slice_1ghz_spares_trial,exceptions,2
+pds_slice_1ghz_spares_trial,hold_slack_ns,0.007618
+pds_slice_1ghz_spares_trial,period_ns,1
+pds_slice_1ghz_spares_trial,power_mw,46.5845
+pds_slice_1ghz_spares_trial,setup_slack_ns,0.024707
+pds_slice_1ghz_spares_trial,synth_cells,25159
+pds_slice_1ghz_spares_trial,timed_endpoints,25784
+pds_slice_1ghz_spares_trial,wire_length_um,240141
 pds_slice_eco,bench_decision_latency_cycles,11
 pds_slice_eco,bench_header_mpps,850.3
 pds_slice_eco,bench_reclaim_header_mpps,837.6
