@@ -77,6 +77,10 @@ Run Stage reached                Level   Commit    WNS   TNS    Hold     Over- D
 22  2.1 sign-off (PASS)          top     cc84ee0   +17.9 0      +11.7    175   0                381.72 x 236.25
 22  2.0 sign-off again (PASS)    top     b367c56   +11.6 0      +8.5     133   0                381.72 x 236.25
 23  Trial copy, sign-off (PASS)  slice   cc84ee0   +24.7 0      +7.6     n/a   0                178.2 x 69.39
+24  Clean-clone 2.1 (PASS)       slice   438afd1   +24.7 0      +7.6     34    0                178.2 x 69.39
+24  Clean-clone 2.1 (PASS)       top     438afd1   +17.9 0      +11.7    175   0                381.72 x 236.25
+24  Clean-clone ECO (PASS)       slice   438afd1   +22.2 0      +9.3     185   0                178.2 x 69.39
+24  Clean-clone ECO (PASS)       top     438afd1   +75.9 0      +11.6    139   0                381.72 x 236.25
 === ============================ ======= ========= ===== ====== ======== ===== ================ ====================
 
 A commit marked * ran with a change on top of it that the record describes:
@@ -143,3 +147,8 @@ Each run that decided something has a record beside this table:
 - 23, The readiness trial: one slice spare group put into a function by
   metal alone on a scratch copy, and its full sign-off with the base
   frozen.
+- 24, Release 2.1: ``make signoff`` from a clean clone, which builds and
+  signs off releases 1.1 and 2.1, with release 1.0's, 1.1's and 2.1's
+  layouts byte for byte; the release bars of release 2.1, ``make
+  signoff-2.0`` and ``make signoff-1.0`` have not run on that build.
+
