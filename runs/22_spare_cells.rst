@@ -98,7 +98,7 @@ What the top met, build by build:
   ``u_evt_in.stage_slice``, where the flow read +10.0 ps on the same wires.
   The flow's stages read the constraints before they had wires, and the
   port budgets count from the register clock pin nearest the mean arrival
-  (the sign-off command's helper): without wires that was a register behind
+  (the sign-off command's SDC procedure): without wires that was a register behind
   the header input's clock gate, whose late arrival on the extracted wires
   is 448.0 ps against the registers' mean of 440.5 ps early and late
   midway, while flat timing, which reads the wires first, counts from a

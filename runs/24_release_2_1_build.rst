@@ -6,8 +6,8 @@ The release candidate is commit ``438afd1``, whose code is that of
 was cloned afresh into a folder beside the locked limits, with ``build/`` a
 link to an empty cache folder, and built with the README's command, ``make
 signoff``, at its default of 4 threads (the grade's and release 2.1's
-layouts at their own 8), with nothing else running but the session's own
-edits. The script then meant to run ``signoff run --release`` on release
+layouts at their own 8), with the readiness trial's sign-off (run 23)
+running beside it for its first 16 minutes. The script then meant to run ``signoff run --release`` on release
 2.1's configurations, ``make signoff-2.0`` and ``make signoff-1.0`` on the
 same build.
 
@@ -75,8 +75,7 @@ Not run, or open
 ----------------
 
 ``signoff run --release`` on ``signoff/pds_slice_1ghz_spares.toml`` had
-started at 15:29 when the build was stopped, to land the work within its
-time; the release bars of both of release 2.1's levels, ``make
+started at 15:29 and was stopped at 15:31, unfinished; the release bars of both of release 2.1's levels, ``make
 signoff-2.0`` (with the comparison of release 2.0's layouts with run 21's
 at this commit) and ``make signoff-1.0`` on this build remain to run.
 Release 2.0 was last rebuilt byte for byte in run 22, on code without the
