@@ -12,11 +12,15 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 eco_env = $(call stage_env,$(1),$(2)) STAGE_DIR=$(ECO)/$(1)/$(2) ECO_HOOKS=$(ECO_HOOKS)
 
 # PATCHED COPY
-$(ECO_SRC)/inputs.sha256: FORCE
+# The copy is made afresh into an empty folder, so its stamp stands beside
+# the folder: inside it, the stamp was deleted with each copy, and every
+# later make call, nested ones included, copied the sources again under any
+# run reading them.
+$(ECO)/src.sha256: FORCE
 	@mkdir -p $(@D)
 	@$(HASH) $@ $(ECO_PATCH) $(ECO_SOURCES) flow/util/eco_copy.py
 
-$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha256
+$(ECO_SRC)/design.json: $(ECO)/src.sha256
 	$(PYTHON) flow/util/eco_copy.py --patch $(ECO_PATCH) --out $(ECO_SRC)
 	@touch $@
 
