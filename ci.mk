@@ -1,22 +1,27 @@
 # CONTINUOUS INTEGRATION
-# Run by .ci/run on every landing. Each sign-off run gets its own folder,
-# since a run empties its folder first.
+# Run by .ci/run on every landing, several steps at a time. Each sign-off
+# run gets its own folder, since a run empties its folder first, and each is
+# a step of its own, so that the long ones start first and run side by side.
 SIGNOFF  ?= signoff
 CI_OUT   := $(BUILD)/signoff_ci
 
-.PHONY: ci ci-function ci-tests ci-proofs ci-floorplan ci-early model model-mutant
+.PHONY: ci ci-lock ci-function ci-tests ci-proofs ci-floorplan ci-early model model-mutant
 
-ci: ci-function ci-tests ci-proofs ci-place ci-floorplan ci-early ci-grade ci-spares
+# Longest first: make starts the steps in this order.
+ci: ci-function ci-grade ci-spares ci-place ci-early ci-floorplan ci-tests ci-proofs
 	@echo "ci: all steps passed"
+
+ci-lock:
+	$(SIGNOFF) lock
 
 # Testbench, coverage and mutants at both levels, for release 1.0 and for the
 # patched copy of release 1.1; the slice is tested where it stands.
-ci-function: eco-source
-	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/pds_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pds_slice.function
-	$(SIGNOFF) run signoff/pds.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pds.function
-	$(SIGNOFF) run signoff/pds_slice_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pds_slice_eco.function
-	$(SIGNOFF) run signoff/pds_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pds_eco.function
+CI_FUNCTION := pds pds_eco pds_slice pds_slice_eco
+.PHONY: $(addprefix ci-function-,$(CI_FUNCTION))
+ci-function: $(addprefix ci-function-,$(CI_FUNCTION))
+
+$(addprefix ci-function-,$(CI_FUNCTION)): ci-function-%: ci-lock eco-source
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*.function
 
 ci-tests: eco-source
 	$(PYTHON) scripts/run_tests.py tests
@@ -38,8 +43,11 @@ ci-floorplan: $(BUILD)/pds_slice/place/pds_slice.odb
 	  --netlist $(BUILD)/pds_slice/synth/pds_slice.v
 
 # Constraints and taps before routing: the placed slice, and the top's netlist.
-ci-early: $(BUILD)/pds_slice/place/pds_slice.odb $(BUILD)/pds/synth/pds.v
+.PHONY: ci-early-slice ci-early-top
+ci-early: ci-early-slice ci-early-top
+ci-early-slice: $(BUILD)/pds_slice/place/pds_slice.odb
 	$(SIGNOFF) run signoff/pds_slice.toml --early $(BUILD)/pds_slice/place/pds_slice.def --out $(CI_OUT)/pds_slice.early
+ci-early-top: $(BUILD)/pds/synth/pds.v
 	$(SIGNOFF) run signoff/pds.toml --early $(BUILD)/pds/synth/pds.v --out $(CI_OUT)/pds.early
 
 # PROTOCOL AND PIPELINE MODELS
@@ -51,12 +59,19 @@ include model/murphi/model.mk
 # The grade's RTL is release 1.1's, so its bench runs at the grade's period
 # and its constraints are checked: the slice through global placement with
 # the equivalence check, and the early sign-off of both levels.
-.PHONY: ci-grade
-ci-grade: grade-source
+.PHONY: ci-grade ci-grade-bench-slice ci-grade-bench-top ci-grade-place ci-grade-early-slice ci-grade-early-top
+ci-grade: ci-grade-bench-slice ci-grade-bench-top ci-grade-early-slice ci-grade-early-top
+
+ci-grade-bench-slice: grade-source
 	$(SIGNOFF) run signoff/pds_slice_1ghz.toml --only lock,design,bench --out $(CI_OUT)/pds_slice_1ghz.function
+ci-grade-bench-top: grade-source
 	$(SIGNOFF) run signoff/pds_1ghz.toml --only lock,design,bench --out $(CI_OUT)/pds_1ghz.function
+
+ci-grade-place: grade-source
 	$(GRADE_MAKE) ci-place ci-floorplan $(GRADE)/pds/synth/pds.v
+ci-grade-early-slice: ci-grade-place
 	$(SIGNOFF) run signoff/pds_slice_1ghz.toml --early $(GRADE)/pds_slice/place/pds_slice.def --out $(CI_OUT)/pds_slice_1ghz.early
+ci-grade-early-top: ci-grade-place
 	$(SIGNOFF) run signoff/pds_1ghz.toml --early $(GRADE)/pds/synth/pds.v --out $(CI_OUT)/pds_1ghz.early
 
 # RELEASE 2.1
@@ -64,7 +79,7 @@ ci-grade: grade-source
 # whose synthesis it shares: the floorplan and chain check with the spare
 # flops counted by name, and the spare inventory of the placed slice.
 .PHONY: ci-spares
-ci-spares: ci-grade
+ci-spares: ci-grade-place
 	$(MAKE) --no-print-directory spares-ci-floorplan
 	$(PYTHON) scripts/check_spares.py pds_slice --def $(SPARES)/pds_slice/place/pds_slice.def \
 	  --groups $(SPARE_GROUPS_pds_slice) --reach $(SPARE_REACH_pds_slice)
