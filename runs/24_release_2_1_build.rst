@@ -85,3 +85,6 @@ which run only under release 2.1's settings.
 CI (``.ci/run`` with an empty ``HOME`` on a clean clone) passed on
 ``e3c3f12``, whose CI steps are those of this commit, in 36 min 14 s with
 two sign-offs and a layout running beside it; it was not timed alone here.
+
+Run 25 (``runs/25_release_2_1_bars.rst``) ran the release bars, ``make
+signoff-2.0`` and ``make signoff-1.0`` on this build, and timed CI alone.

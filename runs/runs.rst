@@ -151,4 +151,6 @@ Each run that decided something has a record beside this table:
   signs off releases 1.1 and 2.1, with release 1.0's, 1.1's and 2.1's
   layouts byte for byte; the release bars of release 2.1, ``make
   signoff-2.0`` and ``make signoff-1.0`` have not run on that build.
-
+- 25, Release 2.1's release bars at both levels, ``make signoff-2.0``
+  (release 2.0's layouts byte for byte run 21's) and ``make signoff-1.0``
+  on run 24's build; CI in separate steps, 14 min 9 s alone.
