@@ -18,6 +18,17 @@ proc even_clock_trees {max_skew} {
   repair_clock_tree -max_skew $max_skew
 }
 
+# HOLD REPAIR
+# By default the repair also pads ends that already meet the hold margin, for
+# coupling and variation, which no limit of the project asks for. Where
+# hold_margin_only is set, it repairs only the ends below the margin.
+proc hold_repair_options {} {
+  if {[info exists ::hold_margin_only] && $::hold_margin_only} {
+    return [list -hold_missed_only]
+  }
+  return {}
+}
+
 # ROUTING
 # Holds nets to a range of layers in the routers and the repairs.
 proc hold_net_layers {layers names} {
