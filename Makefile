@@ -186,7 +186,7 @@ ci-place: $(BUILD)/pds_slice/gplace/pds_slice.odb $(BUILD)/pds_slice/equiv/passe
 # TARGETS
 .PHONY: synth-slice floorplan-slice pdn-slice scan-slice gplace-slice place-slice cts-slice route-slice finish-slice abstract-slice views-slice \
         synth-top floorplan-top pdn-top scan-top gplace-top place-top cts-top route-top finish-top overflow-maps equiv-slice ci-place \
-        handoff-1.0 handoff-levels signoff signoff-1.0 clean FORCE
+        handoff-1.0 handoff-levels signoff signoff-1.1 signoff-1.0 clean FORCE
 
 synth-slice:     $(BUILD)/pds_slice/synth/pds_slice.v
 floorplan-slice: $(BUILD)/pds_slice/floorplan/pds_slice.odb
@@ -262,19 +262,21 @@ UNTIMED_pds       = $(UNTIMED_pds_slice) --untimed 'hdr_dst_pdc=not used by the 
                     --untimed 'reg_addr[1:0]=not used, since registers are word aligned'
 
 # SIGN-OFF
-# Release 1.0's databases are rebuilt, then the ECO of release 1.1 on them.
-# Both levels of the ECO are signed off from their final layouts, one whole
-# run at a time, and the project's own checks run on the ECO's databases.
-# Release 2.1, the 1 GHz grade with spare cells, follows (spares.mk). Every
-# part runs, and the target fails if any failed. signoff-1.0 signs off
-# release 1.0's configurations and checks on the same build, and signoff-2.0
-# builds and signs off release 2.0, the grade without spares (grade.mk).
-signoff: finish-slice views-slice finish-top overflow-maps eco handoff
+# The current release is 2.2 (repair.mk), built afresh in release 1.1's
+# outlines and pins, whose views the abstract check compares with. Release
+# 1.0's databases are therefore rebuilt, with release 1.1's ECO on them.
+# Every part runs, and the target fails if any failed. signoff-1.1 signs off
+# release 1.1, the ECO's slice and then its top with the project's checks on
+# the ECO's databases, signoff-1.0 release 1.0 on the same build, and
+# signoff-2.1 and signoff-2.0 build and sign off the 1 GHz grade with and
+# without spares (spares.mk, grade.mk).
+signoff: signoff-2.2
+
+signoff-1.1: finish-slice views-slice finish-top overflow-maps eco handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/pds_slice_eco.toml || status=1; \
 	$(SIGNOFF) run signoff/pds_eco.toml || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-2.1 || status=1; \
 	exit $$status
 
 signoff-1.0: finish-slice views-slice finish-top handoff-1.0 overflow-maps
@@ -287,7 +289,7 @@ signoff-1.0: finish-slice views-slice finish-top handoff-1.0 overflow-maps
 FORCE:
 
 clean:
-	rm -rf $(BUILD)/pds_slice $(BUILD)/pds $(BUILD)/eco $(BUILD)/1ghz
+	rm -rf $(BUILD)/pds_slice $(BUILD)/pds $(BUILD)/eco $(BUILD)/1ghz $(BUILD)/1ghz_spares $(BUILD)/repair
 
 include ci.mk
 include checks.mk
@@ -295,3 +297,4 @@ include eco.mk
 include grade.mk
 include spares.mk
 include trial.mk
+include repair.mk

@@ -8,19 +8,23 @@ CI_OUT   := $(BUILD)/signoff_ci
 .PHONY: ci ci-lock ci-function ci-tests ci-proofs ci-floorplan ci-early model model-mutant
 
 # Longest first: make starts the steps in this order.
-ci: ci-function ci-grade ci-spares ci-place ci-early ci-floorplan ci-tests ci-proofs
+ci: ci-function ci-repair ci-place ci-early ci-floorplan ci-tests ci-proofs
 	@echo "ci: all steps passed"
 
 ci-lock:
 	$(SIGNOFF) lock
 
-# Testbench, coverage and mutants at both levels, for release 1.0 and for the
-# patched copy of release 1.1; the slice is tested where it stands.
-CI_FUNCTION := pds pds_eco pds_slice pds_slice_eco
+# Testbench, coverage and mutants at both levels, for release 2.2 with its
+# repair bench, for release 1.0 and for the patched copy of release 1.1; the
+# slice is tested where it stands.
+CI_FUNCTION := pds_2_2 pds_slice_2_2 pds pds_eco pds_slice pds_slice_eco
 .PHONY: $(addprefix ci-function-,$(CI_FUNCTION))
 ci-function: $(addprefix ci-function-,$(CI_FUNCTION))
 
-$(addprefix ci-function-,$(CI_FUNCTION)): ci-function-%: ci-lock eco-source
+ci-function-pds_2_2 ci-function-pds_slice_2_2: ci-function-%: ci-lock repair-source
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*.function
+
+$(filter-out %_2_2,$(addprefix ci-function-,$(CI_FUNCTION))): ci-function-%: ci-lock eco-source
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*.function
 
 ci-tests: eco-source
@@ -55,31 +59,20 @@ ci-early-top: $(BUILD)/pds/synth/pds.v
 # patched copy's models run from eco.mk (eco-model, eco-model-mutant).
 include model/murphi/model.mk
 
-# 1 GHZ GRADE
-# The grade's RTL is release 1.1's, so its bench runs at the grade's period
-# and its constraints are checked: the slice through global placement with
-# the equivalence check, and the early sign-off of both levels.
-.PHONY: ci-grade ci-grade-bench-slice ci-grade-bench-top ci-grade-place ci-grade-early-slice ci-grade-early-top
-ci-grade: ci-grade-bench-slice ci-grade-bench-top ci-grade-early-slice ci-grade-early-top
+# RELEASE 2.2
+# Its slice with spares through placement, with the equivalence check, the
+# floorplan and chain check and the spare inventory, then the early sign-off
+# of both levels. Release 2.2's bench runs at the grade's period in the
+# function steps above. Releases 2.0 and 2.1, whose RTL release 2.2 repairs,
+# are built and tested at the commits that the README names.
+.PHONY: ci-repair ci-repair-place ci-repair-early-slice ci-repair-early-top
+ci-repair: ci-repair-early-slice ci-repair-early-top
 
-ci-grade-bench-slice: grade-source
-	$(SIGNOFF) run signoff/pds_slice_1ghz.toml --only lock,design,bench --out $(CI_OUT)/pds_slice_1ghz.function
-ci-grade-bench-top: grade-source
-	$(SIGNOFF) run signoff/pds_1ghz.toml --only lock,design,bench --out $(CI_OUT)/pds_1ghz.function
-
-ci-grade-place: grade-source
-	$(GRADE_MAKE) ci-place ci-floorplan $(GRADE)/pds/synth/pds.v
-ci-grade-early-slice: ci-grade-place
-	$(SIGNOFF) run signoff/pds_slice_1ghz.toml --early $(GRADE)/pds_slice/place/pds_slice.def --out $(CI_OUT)/pds_slice_1ghz.early
-ci-grade-early-top: ci-grade-place
-	$(SIGNOFF) run signoff/pds_1ghz.toml --early $(GRADE)/pds/synth/pds.v --out $(CI_OUT)/pds_1ghz.early
-
-# RELEASE 2.1
-# The grade's slice with spares through placement, after the grade's steps
-# whose synthesis it shares: the floorplan and chain check with the spare
-# flops counted by name, and the spare inventory of the placed slice.
-.PHONY: ci-spares
-ci-spares: ci-grade-place
-	$(MAKE) --no-print-directory spares-ci-floorplan
-	$(PYTHON) scripts/check_spares.py pds_slice --def $(SPARES)/pds_slice/place/pds_slice.def \
+ci-repair-place: repair-source
+	$(REPAIR_MAKE) ci-place ci-floorplan $(REPAIR)/pds/synth/pds.v
+	$(PYTHON) scripts/check_spares.py pds_slice --def $(REPAIR)/pds_slice/place/pds_slice.def \
 	  --groups $(SPARE_GROUPS_pds_slice) --reach $(SPARE_REACH_pds_slice)
+ci-repair-early-slice: ci-repair-place
+	$(SIGNOFF) run signoff/pds_slice_2_2.toml --early $(REPAIR)/pds_slice/place/pds_slice.def --out $(CI_OUT)/pds_slice_2_2.early
+ci-repair-early-top: ci-repair-place
+	$(SIGNOFF) run signoff/pds_2_2.toml --early $(REPAIR)/pds/synth/pds.v --out $(CI_OUT)/pds_2_2.early

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies the sources, applies an ECO patch to the copy and points its design descriptions at it."""
+"""Copies the sources, applies release patches to the copy in order and points its design descriptions at it."""
 import argparse
 import json
 import shutil
@@ -12,7 +12,7 @@ SOURCES = ("rtl", "tb", "model", "tests/model", "design.json", "designs")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append", help="a patch, applied in the order given")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -27,11 +27,12 @@ def main():
         else:
             shutil.copy2(source, out / name)
 
-    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-i",
-                             str(Path(args.patch).resolve())], cwd=out, capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0 or list(out.rglob("*.rej")):
-        sys.exit(f"error: {args.patch} does not apply to the sources\n{result.stderr}")
+    for patch in args.patch:
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-i",
+                                 str(Path(patch).resolve())], cwd=out, capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0 or list(out.rglob("*.rej")):
+            sys.exit(f"error: {patch} does not apply to the sources\n{result.stderr}")
 
     # Source paths count from the project's root.
     prefix = out.as_posix().rstrip("/") + "/"
