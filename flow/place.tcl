@@ -18,6 +18,17 @@ foreach net [$block getNets] {
 # Every port that switches gets a buffer of its own beside its pin, RVT so
 # that the many spine ports do not spend the SLVT share.
 buffer_ports -buffer_cell $port_buffer
+# Where hold_port_buffers is set (release 2.2), the nets from the ports to
+# their buffers are held, so that no repair takes a port buffer out or hangs
+# logic on a port beside it.
+if {[info exists hold_port_buffers] && $hold_port_buffers} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 apply_padding
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -61,15 +61,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 free_hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 
 # The last hold repair can leave a delay cell driving a long net into the
 # register files beyond the slew limit, so design and hold repair take one
 # more turn each.
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 apply_padding
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt

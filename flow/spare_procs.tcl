@@ -515,6 +515,7 @@ proc detach_spare_clocks {} {
 
 proc hang_spare_clocks {detached} {
   global spare_clock_buffer spare_clock_buffer_delay spare_clock_wire_delay spare_clock_distance_weight spare_clock_buffers_per_net
+  global spare_clock_buffer_at_driver
   set block [ord::get_db_block]
   set sets [dict create]
   foreach {iterm port} $detached {
@@ -585,7 +586,7 @@ proc hang_spare_clocks {detached} {
       set estimate [expr {$arrival + $spare_clock_buffer_delay + $spare_clock_wire_delay * $distance}]
       set cost [expr {abs($estimate - $target) + $spare_clock_distance_weight * $distance}]
       if {$best eq "" || $cost < [lindex $best 1]} {
-        set best [list $net $cost $estimate]
+        set best [list $net $cost $estimate $dx $dy]
       }
     }
     if {$best eq ""} {
@@ -601,7 +602,14 @@ proc hang_spare_clocks {detached} {
     foreach iterm $pins {
       $iterm connect $branch
     }
-    $buffer setLocation $x $y
+    # Where spare_clock_buffer_at_driver is set, the buffer stands by the
+    # tree net's driver and drives the wire to the group itself, so that the
+    # net's own registers see one more pin and no long wire.
+    if {[info exists spare_clock_buffer_at_driver] && $spare_clock_buffer_at_driver} {
+      $buffer setLocation [lindex $best 3] [lindex $best 4]
+    } else {
+      $buffer setLocation $x $y
+    }
     $buffer setPlacementStatus PLACED
     incr count
   }
