@@ -16,7 +16,7 @@ reset, and the data outputs are zero from the first ``clk_core`` edge of the
 reset.
 
 Numbers are unsigned unless stated. PSN arithmetic is modulo 2\ :sup:`32`,
-and "d" below is the difference of two PSNs taken as a signed 32-bit number.
+and d(a, b) below is a - b taken as a signed 32-bit number.
 
 Clocks and resets
 -----------------
@@ -39,6 +39,8 @@ Headers (west edge, ``clk_core``)
 
 A header is transferred at a rising edge of ``clk_core`` where ``hdr_valid``
 and ``hdr_ready`` are both high. That edge is the acceptance edge (edge 0).
+``hdr_valid`` and the header fields may fall or change in a cycle whose edge
+transfers nothing.
 
 =================== ===== ====== ==============================================
 Port                Dir   Width  Description
@@ -106,6 +108,10 @@ Port                Dir   Width  Description
 ``evt_op``          in    1      0 acknowledgment request, 1 close request
 =================== ===== ====== ==============================================
 
+An event is transferred at an edge where ``evt_valid`` and ``evt_ready`` are
+both high. ``evt_valid`` and the event fields may fall or change in a cycle
+whose edge transfers nothing.
+
 An event names its context by source key. An event whose key has no context
 has no effect beyond the slice's ``NO_CONTEXT`` counter. Events produce no
 decision.
@@ -114,7 +120,9 @@ Acknowledgments (north edge, ``clk_core``)
 ------------------------------------------
 
 An acknowledgment record is 128 bits. It is transferred at an edge where
-``ack_valid`` and ``ack_ready`` are both high.
+``ack_valid`` and ``ack_ready`` are both high. Once ``ack_valid`` is high, it
+and the record stay unchanged until the record is taken or a core reset
+falls.
 
 =================== ===== ====== ==============================================
 Port                Dir   Width  Description
@@ -141,8 +149,9 @@ Reason Name          When
 ====== ============= =========================================================
 0      ``COALESCE``  The context's count of delivered PSNs reaches or
                      passes ``CTRL.ACK_COALESCE``
-1      ``GAP``       A PSN delivered with d > 0 (it opens or extends a gap),
-                     or a ``DROP_ORDER`` or ``DROP_WINDOW`` decision
+1      ``GAP``       A PSN delivered with d > 0 (Header processing, rule 3),
+                     which opens or extends a gap, or a ``DROP_ORDER`` or
+                     ``DROP_WINDOW`` decision
 2      ``DUPLICATE`` A ``DROP_DUP`` or ``DELIVER_DUP`` on an open context
 3      ``FINAL``     Retirement, and every later header or event that finds
                      the closed context
@@ -174,6 +183,10 @@ Port                Dir   Width  Description
 ``cls_reason``      out   1      0 close PSN reached, 1 close request
 =================== ===== ====== ==============================================
 
+A close record is transferred at an edge where ``cls_valid`` and
+``cls_ready`` are both high. Once ``cls_valid`` is high, it and the record
+stay unchanged until the record is taken or a core reset falls.
+
 One close record is posted at each retirement, no earlier than the final
 acknowledgment of the same context enters the acknowledgment queue. The
 queue includes its merge skid, which ``STATUS`` counts with it, so with
@@ -201,8 +214,10 @@ The port is a four-phase handshake. The requester sets ``reg_write``,
 stable until ``reg_ack`` is high. It then lowers ``reg_req``, and the block
 lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. The
 request crosses into ``clk_core`` through two-flop synchronizers, the access
-takes place there, and the acknowledge crosses back the same way, so an access
-takes four to five ``clk_reg`` cycles. ``reg_rdata`` is zero for a write.
+takes place there, and the acknowledge crosses back the same way. At both
+core clocks the block raises ``reg_ack`` at the third ``clk_reg`` edge after
+the edge that registers the request, and lowers it at the first or second
+edge that samples ``reg_req`` low. ``reg_rdata`` is zero for a write.
 
 Payload bus (``clk_mac``)
 -------------------------
@@ -285,7 +300,7 @@ left, exactly as if the slice handled one event at a time. Then:
 2. A header to a closed context gives ``DROP_DUP`` and a ``FINAL``
    acknowledgment and changes nothing, unless it reopens the context. It
    reopens it when ``hdr_open`` is set and its start PSN S = ``hdr_psn`` -
-   ``hdr_psn_offset`` lies beyond the close PSN P, that is d(P, S) > 0. The
+   ``hdr_psn_offset`` lies beyond the close PSN P, that is d(S, P) > 0. The
    source has then started a new connection with the same PDC identifier. The
    context keeps its index, key and hash slot, and takes the header's mode,
    C = S - 1, an empty bitmap, no close PSN and a coalescing count of zero.
@@ -367,30 +382,43 @@ A slice reclaims for two reasons:
   hash slots and the stash are full, while an index is free, has the slice
   reclaim the context in its way-0 slot if that one is reclaimable, else the
   one in its way-1 slot, else the lowest-numbered reclaimable context in the
-  stash. If none is reclaimable, nothing is freed.
+  stash. If none is reclaimable when the refusal is judged, nothing is freed
+  for it.
 
 A refusal for want of an index is served by the reserve. A slot refusal goes
-ahead of the reserve, and one slot refusal waits at a time, so a later one
-is not remembered and its retransmission asks again. A slice has at most one
-reclaim in flight. A reclaim takes a cycle in which the slice receives no
-event, and the top gives it one within 8 cycles. A reclaim is checked again
-when it reaches its context, and is dropped and not counted if the context
-has been reopened since it was chosen or is no longer reclaimable. With
-``RETAIN_TIME`` above 0, any event that found the context since the choice
-makes it so. With ``RETAIN_TIME`` = 0 only an event among the four just
-ahead of the reclaim stops it.
+ahead of the reserve. A slice has at most one reclaim in flight. A reclaim
+takes a cycle in which the slice receives no event, and the top gives it one
+within 8 cycles. A reclaim is checked again when it reaches its context, and
+is dropped and not counted if the context has been reopened since it was
+chosen or is no longer reclaimable. With ``RETAIN_TIME`` above 0, any event
+that found the context since the choice makes it so. With ``RETAIN_TIME`` = 0
+only an event among the four just ahead of the reclaim stops it.
+
+A slot refusal is judged against the contexts reclaimable at edge 5 after the
+refused header's acceptance edge, one edge after its lookup register
+(specification, section Slice pipeline), and for the stash at edge 4. A slot
+holder that closes up to edge 5 can therefore be reclaimed for it. While
+another reclaim of the slice is in flight, other than a reserve reclaim still
+waiting for its cycle, the refusal waits. It is then judged against the
+contexts reclaimable three edges after that reclaim enters the slice's input
+register, at the refused header's edge 16 at the latest. One slot refusal
+waits at a time. A refusal that reaches its lookup while an earlier one is
+still waiting is not remembered, and its retransmission asks again. Two
+refusals in consecutive cycles to a slice with no reclaim in flight are both
+served, since the first is judged as the second arrives.
 
 After a reclaim is dropped, the next reserve reclaim takes the lowest
-reclaimable context numbered above the dropped one (release 1.1). The
-reserve goes back to the lowest reclaimable context once no context above
-the dropped one is reclaimable, or once a slot refusal has been served in
-between. With ``RETAIN_TIME`` = 0, one closed context that events keep
-finding therefore costs at most one dropped reclaim for each reclaim of
-another context above it: while the reserve is short and headers are
-offered every cycle, at most two header cycles are lost for each index
-freed. Release 1.0 chose the lowest reclaimable context again after every
-drop, so such a context held back every reserve reclaim for as long as
-events kept finding it, at a cost of one header cycle in ten.
+reclaimable context numbered above the dropped one. The reserve goes back to
+the lowest reclaimable context once no context above the dropped one is
+reclaimable, or once a slot refusal has been served in between. With
+``RETAIN_TIME`` = 0, one closed context that events keep finding therefore
+costs at most one dropped reclaim for each reclaim of another context above
+it. While the reserve is short and headers are offered every cycle, at most
+two header cycles are then lost for each index freed. If it is the only
+reclaimable context, every reclaim is dropped, and one header cycle in
+twelve is lost while the reserve stays short and events keep finding it
+(measured with a header to the slice every cycle, every third of them a late
+duplicate of that context).
 
 With no other open packet to that slice in between, a header with the same
 key accepted 32 or more cycles after a slot refusal finds its slot free, if a
@@ -446,29 +474,39 @@ Resets
 asynchronously with the reset, so no transfer takes place at an edge during
 reset. All contexts, queues, counters and configuration are cleared, and
 records not yet taken are lost. After the reset rises each slice initializes
-its tables in 128 cycles, and ``hdr_ready`` and ``evt_ready`` stay low until
-every slice has finished. The register port leaves a request unacknowledged
-while ``rst_core_n`` is low, and serves it after the reset ends. The payload
-bus is not affected.
+its tables in 128 cycles. ``hdr_ready`` and ``evt_ready`` rise together at
+the 133rd ``clk_core`` edge after ``rst_core_n`` rises, after every core
+reset, so the first header or event can be accepted at the 134th edge.
+The register port leaves a request unacknowledged
+while ``rst_core_n`` is low, and serves it after the reset ends. An access
+acknowledged before ``rst_core_n`` falls took place before the reset, and
+``reg_ack`` then stays high until ``reg_req`` falls. A request that is waiting
+when ``rst_core_n`` rises is acknowledged at the fifth ``clk_reg`` edge after
+the rise, and one raised later is served as a normal access. The payload bus
+is not affected.
 
 ``rst_reg_n`` alone. While it is low, ``reg_ack`` is low and ``reg_rdata`` is
 zero. A request in progress is dropped. The port takes ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` on the ``clk_reg`` edge that registers the
-request, and the core uses those words, never the pins. A write whose
-request was registered before the reset reached the port (two ``clk_reg``
-edges after ``rst_reg_n`` falls) may take effect, once, with exactly the
-address and data presented with it, and one that was not registered does not.
-The requester therefore writes again after the reset, and may drive the pins
-freely while the reset is low. Configuration, counters and traffic are not
-affected. A request raised in the first ``clk_reg`` cycle after the reset ends
-is served normally.
+request, and the core uses those words, never the pins. A request
+registered at the first or second ``clk_reg`` edge after ``rst_reg_n`` falls
+may take effect once, with exactly the words presented with it. None is
+registered from the third edge until the reset ends. The requester keeps
+``reg_req`` low at those two edges unless it is holding a request that it
+raised before the fall, and may drive the pins freely after them. A request
+that is high when the reset ends is served as a new one. Configuration,
+counters and traffic are not affected. The port registers no request before
+the fifth ``clk_reg`` edge after ``rst_reg_n`` rises, so a request raised with
+the rise or in the cycle after it is acknowledged at the eighth.
 
 Registers
 ---------
 
 All registers are 32 bits. Unmapped addresses read as zero and ignore writes.
-Writes to read-only registers are ignored. Counters count modulo 2\ :sup:`32`
-and a write sets them to the written value.
+Writes to read-only registers are ignored. Bits outside the fields in the
+table read as zero, and in ``CTRL`` (above bit 7) and ``RETAIN`` (above bit
+15) they ignore writes. Counters count modulo 2\ :sup:`32` and a write sets
+them to the written value.
 
 ========== =========== ==== ======== ===========================================
 Address    Name        Type Reset    Fields
@@ -485,8 +523,10 @@ Address    Name        Type Reset    Fields
 0x14       EVT_COUNT   RW   0        Send events accepted
 0x18       ACK_COUNT   RW   0        Acknowledgments taken at the port
 0x1C       CLS_COUNT   RW   0        Close records taken at the port
-0x20       STALL_COUNT RW   0        Cycles with ``hdr_ready`` low after
-                                     initialization
+0x20       STALL_COUNT RW   0        Cycles with ``hdr_ready`` low, counted
+                                     from the first cycle in which
+                                     ``hdr_ready`` is high after a core
+                                     reset
 0x24       RETAIN      RW   00000040 [15:0] RETAIN_TIME, retention of closed
                                      contexts in units of 1,024 ``clk_core``
                                      cycles (0: none)
@@ -497,9 +537,12 @@ Address    Name        Type Reset    Fields
 A change of ``ACK_COALESCE`` applies to events that reach the update stage
 after the write. No exact cycle is specified.
 
-A write to ``RETAIN`` starts a new retention period at once, so the bounds of
-section Reclaim hold from the write on. The default of 64 units is 77 us at
-850 MHz.
+A write to ``RETAIN`` starts a new retention period and restarts the age of
+every closed context. After the write, with T the new retention time, a
+closed context becomes reclaimable no sooner than T after the write or after
+its last event, whichever is later, and no later than 2T plus 8 cycles after
+that. The write counts from the ``clk_reg`` edge at which ``reg_ack`` rises.
+The default of 64 units is 77 us at 850 MHz.
 
 === ============ ==============================================================
 n   Name         Counts

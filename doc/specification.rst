@@ -90,10 +90,13 @@ inserted into way 0 if its slot there is empty, else into way 1, else into the
 lowest free stash entry.
 
 The refusal rate of new keys comes from the reference model's churn study of
-one slice, which keeps a number of contexts live, closes one at random for
-each new key, and reclaims as the slice does. Closed contexts keep their
-slots until an index is needed, so the table holds about 127 keys whatever
-the number of live contexts, and the rate hardly depends on that number.
+one slice, which keeps a number of contexts live and closes one at random for
+each new key. The study has no reserve, and its closed contexts keep their
+slots until no index is free, so its table holds about 127 keys whatever the
+number of live contexts, and the rate hardly depends on that number. The
+slice as built keeps 8 indices free while a closed context is reclaimable,
+so with 120 live contexts it holds about 121 keys. In a simulation of that
+churn with ``RETAIN_TIME`` = 0 the block refused none of 6,000 new keys.
 
 ============= ========= ============================ ============================
 Live contexts Keys held Refused per 10,000, stash 32 Refused per 10,000, no stash
@@ -104,11 +107,12 @@ Live contexts Keys held Refused per 10,000, stash 32 Refused per 10,000, no stas
 128           127.0     1.37 (1.18 to 1.56)          2,397 (2,385 to 2,410)
 ============= ========= ============================ ============================
 
-Keys held counts the keys in the ways and stash, open and closed, when the
-new key is tried. The ranges are 95% intervals over the trials. The figures
-were made by ``python3 model/hash_study.py`` (seed 1, 32 trials a cell, each
-counting 150,000 new keys with the stash or 15,000 without, after 2,000
-warm-up keys), in 31 s on four workers. With the stash about 1.4 in
+The table describes the study's slice without the reserve. Keys held counts
+the keys in the ways and stash, open and closed, when the new key is tried.
+The ranges are 95% intervals over the trials. The figures were made by
+``python3 model/hash_study.py`` (seed 1, 32 trials a cell, each counting
+150,000 new keys with the stash or 15,000 without, after 2,000 warm-up
+keys), in 31 s on four workers. With the stash about 1.4 in
 10,000 new keys are refused at 128 live contexts, against the aim of 1 in
 1,000. Without it almost a quarter are refused.
 
@@ -283,13 +287,17 @@ at its write edge, and later lookups compare against it in the lookup stage
 before any state could be read.
 
 Retention is counted in ticks. The top sends every slice a one-cycle
-``cfg_retain_tick`` every ``RETAIN_TIME`` x 1,024 cycles, restarted by a
-write to ``RETAIN``, and ``cfg_retain_off`` while ``RETAIN_TIME`` is 0. The
-slice registers both at its pins. A context's age is cleared when it
-retires and whenever an event finds it at the lookup edge, and counts ticks
-up to 2. A context is reclaimable while it is closed and its age is 2, or at
-once with retention off. Two ticks after the last event lie between T and 2T
-later, which gives the interface's bounds.
+``cfg_retain_tick`` every ``RETAIN_TIME`` x 1,024 cycles, and
+``cfg_retain_off`` while ``RETAIN_TIME`` is 0, with no tick then. A write to
+``RETAIN`` restarts the period and raises both pins for one cycle, a pair
+that means a restart to the slice. The slice registers both at its pins and
+holds the off level through a restart. A context's age is cleared when it
+retires, whenever an event finds it at the lookup edge and at a restart, and
+counts ticks up to 2. A context is reclaimable while it is closed and its age
+is 2, or at once with retention off. Two ticks after the last event or
+restart lie between T and 2T later, which gives the interface's bounds, and
+a restart reaches the ages three cycles after the write's access in the
+core, well before the write is acknowledged.
 
 A reopened context (rule 2 of Header processing in the interface) is decided
 in the update loop from the forwarded state, with the close PSN rebuilt from
@@ -314,9 +322,9 @@ the forwarding above. The next reclaim is chosen a cycle after the previous
 one settles, when the candidates are current again.
 
 For one slot refusal, the reclaim reaches the lookup register 9 cycles after
-the refusal in simulation when the top gives the slot at once, and the
+the refused header's acceptance edge in simulation when the top gives the slot at once, and the
 interface promises 32 cycles, which leaves room for the top's 8-cycle wait.
-A dropped reclaim sets a mark (``dropped_q``, release 1.1). While it is
+A dropped reclaim sets a mark (``dropped_q``). While it is
 set, the reserve candidate is the lowest reclaimable index above the dropped
 one, which ``target_q`` still holds, so the 128-bit reclaimable vector is
 masked by a comparison with ``target_q`` ahead of the reserve tree. The mark
@@ -327,12 +335,11 @@ which keeps the tree off the mark's own input, and the fallback to the
 lowest index then comes two cycles later. The stash candidate and the slot
 holders of a refusal are not masked, since a refusal is judged once.
 
-In release 1.0 the reserve chose the lowest reclaimable index after every
-drop. With retention off, a closed context that events found every few
-cycles then cancelled the reclaims chosen for it again and again, and no
-other context was reclaimed while it stayed the lowest. With the mark, such
-a context costs one dropped reclaim before each reclaim of a context above
-it.
+Without the mark, a closed context that events find every few cycles with
+retention off would cancel the reclaims chosen for it again and again, and
+no other context would be reclaimed while it stayed the lowest. With the
+mark, such a context costs one dropped reclaim before each reclaim of a
+context above it, and every reclaim while it is the only reclaimable one.
 
 Memories
 --------
@@ -526,20 +533,23 @@ The core clock follows from the packet rate above. ``clk_mac`` is the MAC's
 clock, 800 Gb/s over 1,024 data bits. The three clocks are mutually
 asynchronous.
 
-The only crossing is the register port. ``pds_reg_port`` (``clk_reg``)
-passes the request into ``clk_core`` through a two-flop synchronizer
-(``pds_sync``). The requester holds direction, address and write data stable
-from before the request rises, so they go from their ports straight to
-capture registers on ``clk_core``, which the synchronized request enables.
+The only crossing is the register port. ``pds_reg_port`` registers the
+request on ``clk_reg``, and direction, word address and write data at the
+same edge (see Resets). The registered request passes into ``clk_core``
+through a two-flop synchronizer (``pds_sync``), and capture registers on
+``clk_core``, which the synchronized request enables, take the held words.
 ``pds_regs`` performs the access, holds the read data, and raises an
-acknowledge that returns through another ``pds_sync``. The held words cross
-without synchronizers, since they are stable for at least two cycles of the
-receiving clock before the synchronized request or acknowledge uses them.
+acknowledge that returns through another ``pds_sync``. The port takes the
+read data with the acknowledge and lowers the request to the core at the
+same edge, and a new request waits until the acknowledge is low again, so
+the read data stand still from the access until the port has taken them.
+The held words cross without synchronizers, since they are stable for at
+least two cycles of the receiving clock before the synchronized request or
+acknowledge uses them.
 
-In the constraints every path between the two clocks is bounded by one core
-period (1,176 ps) without clock latency and has no hold check. The held words
-from the ports are bounded by their port budget plus one core period
-(6,176 ps), and the reset inputs by one core period.
+In the constraints every path between the two clocks, the held words
+included, is bounded by one core period (1,176 ps) without clock latency and
+has no hold check, and so are the paths from the reset inputs.
 
 In shift mode all three clocks run at 100 MHz and ``scan_en`` is held at 1 by
 case analysis, in functional mode at 0. Each mode has its own constraints at
@@ -561,7 +571,8 @@ output of the domain is gated by it, so no port accepts a transfer in the
 cycle in which a reset falls. The library has no scan flop with an
 asynchronous reset, so every register behind the synchronizers uses a
 synchronous reset, and a reset must last at least two edges of its clock
-while the clock runs. The payload stages have no reset.
+while the clock runs. The payload stages and the register port's read data
+in the core have no reset.
 
 - ``rst_core_n`` alone clears the slices, dispatch, merges, queue pointers,
   counters and configuration. The registers of the top and the slices take
@@ -575,6 +586,15 @@ while the clock runs. The payload stages have no reset.
   slice the reset wins over a counter write at the same edge. The top never
   drives the write strobe into a reset of one edge, so a bench of the slice
   alone (``tb/pds_slice_counter_tb.sv``) checks that rule.
+- The register port's ``clk_reg`` side sees ``rst_core_n`` through a third
+  ``pds_reset_sync``, on ``clk_reg``. While it is low the port takes no
+  acknowledge and holds the acknowledge's synchronizer cleared, so an
+  acknowledge that the reset cut short is never taken. The request to the
+  core stays high until an acknowledge is taken, so an access that was not
+  acknowledged when the reset fell is started again after it. One that was
+  acknowledged is not, since the port lowered the request at that edge, and
+  ``reg_ack`` stays high until ``reg_req`` falls. The read data have no
+  reset, so a core reset cannot change them while the port takes them.
 - ``rst_reg_n`` alone resets the ``clk_reg`` side of the register port. The
   synchronizer output only gates ``reg_ack`` and ``reg_rdata``. The port's
   registers take their synchronous reset from a copy that passes the
