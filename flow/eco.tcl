@@ -122,6 +122,58 @@ if {[info exists eco_trim_setup]} {
   }
   puts "eco: [llength $trimmed] hold cells stepped down on paths near setup"
 }
+
+# HOLD ON INPUT PATHS BY THRESHOLD VOLTAGE
+# Where eco_port_hold is set (release 2.2's top), a path from an input with
+# less than eco_port_hold ps of hold at FF takes slower threshold voltages
+# of the same footprint, SLVT to LVT and LVT to RVT, from its endpoint back,
+# as long as every path through a changed cell keeps eco_port_hold_setup ps
+# of setup at SS. No cell moves and no wire changes.
+set slowed {}
+if {[info exists eco_port_hold]} {
+  foreach end [find_timing_paths -path_delay min -from [all_inputs] -slack_max $eco_port_hold \
+                 -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_property $end endpoint]
+    set outputs {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+        set outputs [linsert $outputs 0 $pin]
+      }
+    }
+    foreach pin $outputs {
+      set hold [get_property $endpoint slack_min]
+      if {[string is double -strict $hold] && $hold >= $eco_port_hold} {
+        break
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      while {[regexp {^(.*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> base vt]
+             && ![regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP)} $base]} {
+        set slower [$db findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+        if {$slower eq "NULL"} {
+          break
+        }
+        set before [$inst getMaster]
+        $inst swapMaster $slower
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup] || $setup < $eco_port_hold_setup} {
+          $inst swapMaster $before
+          break
+        }
+        lappend slowed [$inst getName]
+        set hold [get_property $endpoint slack_min]
+        if {[string is double -strict $hold] && $hold >= $eco_port_hold} {
+          break
+        }
+      }
+    }
+  }
+  set slowed [lsort -unique $slowed]
+  puts "eco: [llength $slowed] cells on input paths moved to slower threshold voltages for hold"
+}
 apply_padding
 detailed_placement
 foreach inst $placed {
@@ -167,6 +219,9 @@ report_line $handle "cells moved to LVT" [llength $swapped]
 report_line $handle "hold cells added" [llength $added]
 if {[info exists eco_trim_setup]} {
   report_line $handle "hold cells stepped down" [llength $trimmed]
+}
+if {[info exists eco_port_hold]} {
+  report_line $handle "cells slowed for hold on input paths" [llength $slowed]
 }
 report_line $handle "router violations" $violations
 report_line $handle "worst setup slack (ps)" $setup

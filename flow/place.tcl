@@ -20,11 +20,12 @@ foreach net [$block getNets] {
 buffer_ports -buffer_cell $port_buffer
 # Where hold_port_buffers is set (release 2.2), the nets from the ports to
 # their buffers are held, so that no repair takes a port buffer out or hangs
-# logic on a port beside it.
+# logic on a port beside it. The clocks stay free for the spare flops, and
+# the shift enable for the repair of its own tree.
 if {[info exists hold_port_buffers] && $hold_port_buffers} {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact [concat $clock_ports scan_en] [$bterm getName]] < 0} {
       $net setDoNotTouch 1
     }
   }

@@ -10,3 +10,25 @@ source [file join [file dirname [info script]] .. 1ghz_spares pds.tcl]
 # the flat clk_core skew reached 111.4 ps. Each buffer therefore stands by
 # its net's driver and drives the wire to its group itself.
 set spare_clock_buffer_at_driver 1
+
+# HOLD ON INPUT PATHS (flow/eco.tcl)
+# Flat timing through the slices reads the input paths into the register
+# files about 6 ps worse in hold at FF than the top alone: on the third
+# layout of release 2.2 ack_ready into the acknowledgment queue's read
+# enable kept +5.0 ps at the top and -1.0 ps flat, with +28.4 ps of setup at
+# the top. Hold repair at a margin of 12 ps added 937 cells elsewhere and
+# left that path as it was, so input paths under 12 ps of hold take slower
+# threshold voltages instead, while 10 ps of setup stays.
+set eco_port_hold 12
+set eco_port_hold_setup 10
+
+# SLICE CLOCK PINS (flow/clock_procs.tcl)
+# The port budgets count from the register clock pin nearest the mean
+# arrival. The top alone takes that mean over its own registers, flat
+# timing over the slices' registers too, which are most of them, and the
+# allowance set the slices' registers 15 ps after the top's. On the fourth
+# layout of release 2.2 the top alone read +7.2 ps of setup on cls_ready into
+# the close queue's read enable and flat timing -11.6 ps, with the slices'
+# registers 18.9 ps after the top's on average. The slices' registers are
+# now balanced to the top's mean itself.
+set block_clock_allowance 0
