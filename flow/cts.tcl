@@ -117,6 +117,10 @@ if {[info exists block_master]} {
   balance_block_clocks $clock_port SS [lsearch -inline $::env(MACRO_LIBS_SS) *${block_master}_SS.lib] \
     $block_clock_buffer $block_clock_buffer_delay $block_clock_allowance
 }
+if {[info exists spare_clock_repeat_distance]} {
+  puts "spare clock repeaters: [repeat_far_spare_clocks $spare_clock_repeat_distance]"
+  estimate_parasitics -placement
+}
 hold_trunk_layers $clock_ports $clock_layers
 
 # TIMING REPAIR

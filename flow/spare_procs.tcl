@@ -616,6 +616,53 @@ proc hang_spare_clocks {detached} {
   return $count
 }
 
+# REPEATERS ON FAR SPARE CLOCKS
+# A spare buffer that stands by its tree net's driver drives the whole wire
+# to its group. Once the tree is evened out, a group farther than distance
+# (um) from its buffer gets a second buffer of the same kind halfway along
+# that wire, which leaves the tree's own nets as they are. Halfway, the
+# shorter wires make up for most of the second buffer's delay.
+proc repeat_far_spare_clocks {distance} {
+  global spare_clock_buffer
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clock_buffer_spares_* $name]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $output]
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok px py
+      incr x $px
+      incr y $py
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    lassign [$output getAvgXY] ok bx by
+    if {[microns [expr {abs($bx - $x) + abs($by - $y)}]] <= $distance} {
+      continue
+    }
+    set suffix [string range $name [string length clock_buffer_spares_] end]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] clock_repeater_spares_$suffix]
+    set branch [odb::dbNet_create $block clock_spares_far_$suffix]
+    $branch setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm connect $branch
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $branch
+    $repeater setLocation [expr {($bx + $x) / 2}] [expr {($by + $y) / 2}]
+    $repeater setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
 # SHIFT ENABLE AFTER THE GROUPS
 # Cells that made way for the groups stretch the shift enable's tree, whose
 # slews only a repair without the case analysis sees. Every other net is

@@ -8,8 +8,15 @@ source [file join [file dirname [info script]] .. 1ghz_spares pds.tcl]
 # buffer stood 75 um from the BUFx4 that drives its net, the 18 registers of
 # the leaf below that net came 30 ps after every other register at SS, and
 # the flat clk_core skew reached 111.4 ps. Each buffer therefore stands by
-# its net's driver and drives the wire to its group itself.
+# its net's driver and drives the wire to its group itself. That gave the
+# far groups' flops up to 113 ps of clock slew at TT (60 allowed), and a
+# BUFx12f in its place still 72 ps, since the wire's resistance sets it. A
+# group more than 30 um from its buffer therefore gets a second buffer
+# halfway along the wire once the tree is evened out. At the group's centre
+# instead, the second buffer put the far groups' flops 20 ps later and the
+# flat skew reached 104.5 ps at SS.
 set spare_clock_buffer_at_driver 1
+set spare_clock_repeat_distance 30
 
 # HOLD ON INPUT PATHS (flow/eco.tcl)
 # Flat timing through the slices reads the input paths into the register
