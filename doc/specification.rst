@@ -1355,3 +1355,46 @@ V3, and no cell added, moved or resized. The edited endpoint went from
 +246.4 to +203.7 ps of setup at SS and from +36.6 to +55.5 ps of hold at
 FF, so no hold buffer was needed. ``flow/spare_trial_edit.tcl`` and
 ``flow/spare_trial_route.tcl`` are the starting point of such a fix.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with two repairs of the RTL, laid out afresh with
+release 2.1's flow, spares, constraints and limits, in release 1.1's
+outlines, pins and pin order.
+
+- The register port judges the core reset on ``clk_reg`` and holds its
+  request to the core until it takes an acknowledge (Resets). An access is
+  therefore either acknowledged before a core reset and not started again,
+  or served after it, and ``reg_ack`` never rises while ``rst_core_n`` is
+  low.
+- A write to ``RETAIN`` restarts every context's age through the tick and
+  off pins (Free list, closed contexts and reclaim), so the bounds of the
+  interface's section Reclaim hold for the new retention time from the
+  write on. The slice's ports do not change.
+
+Restarting the ages changes the clear term of all 256 age flops of a slice,
+which is more than its 320 spare cells can carry, so the release is a new
+layout rather than a metal fix. Five settings of its own
+(``flow/settings/1ghz_repair``) keep it within the limits that release 2.1
+met:
+
+- Each spare clock buffer stands by the driver of the tree net it takes
+  and drives the wire to its group, so that the net's own registers see one
+  more pin and no long wire. A group more than 30 um from its buffer gets a
+  second buffer halfway along the wire once the tree is evened out, which
+  keeps its clock slew within 60 ps at TT.
+- The slice's hold repair on global routes mends only the ends under its
+  10 ps margin. The padding of ends that already met it took 0.6% of the
+  cell area, which with the repairs' own cells put the slice above 53.5%.
+- The slice's nets from its ports to their buffers are held after
+  buffering, so that no repair hangs logic on a port.
+- The top balances the slices' registers to the mean of its own, with no
+  allowance. Flat timing counts the port budgets from the mean over all
+  registers, most of them in the slices, so an allowance moves that
+  reference away from the top alone's and the input paths into the
+  register files read up to 19 ps worse flat than at the top alone.
+- The top's ECO gives an input path with less than 12 ps of hold a slower
+  threshold voltage, cell by cell from its endpoint, while 10 ps of setup
+  stays, for the hold that flat timing reads worse on those paths. One
+  cell of the layout of record took it.

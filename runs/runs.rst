@@ -154,3 +154,9 @@ Each run that decided something has a record beside this table:
 - 25, Release 2.1's release bars at both levels, ``make signoff-2.0``
   (release 2.0's layouts byte for byte run 21's) and ``make signoff-1.0``
   on run 24's build; CI in separate steps, 14 min 9 s alone.
+- 26, Release 2.2: the register port and retention repairs with their
+  failing tests, five layouts to the layout of record (utilization, flat
+  skew, port buffers, flat port paths, spare clock slew), sign-off of both
+  levels with their rows recorded, the project's checks, release 1.0's,
+  1.1's and 2.1's layouts byte for byte, CI on a clean clone and the
+  release bars.

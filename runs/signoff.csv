@@ -48,6 +48,23 @@ pds_1ghz_spares,setup_slack_ns,0.01793
 pds_1ghz_spares,synth_cells,15437
 pds_1ghz_spares,timed_endpoints,27500
 pds_1ghz_spares,wire_length_um,803115
+pds_2_2,bench_decision_latency_cycles,11
+pds_2_2,bench_header_mpps,1000
+pds_2_2,bench_reclaim_header_mpps,985.9
+pds_2_2,bench_reclaim_lost_cycles,2
+pds_2_2,cell_area_um2,3926.1
+pds_2_2,core_area_um2,82444.2
+pds_2_2,die_area_um2,90181.4
+pds_2_2,excepted_endpoints,316
+pds_2_2,exceptions,8
+pds_2_2,hold_slack_ns,0.011252
+pds_2_2,max_delays_ns,1
+pds_2_2,period_ns,1
+pds_2_2,power_mw,222.862
+pds_2_2,setup_slack_ns,0.024451
+pds_2_2,synth_cells,15413
+pds_2_2,timed_endpoints,27506
+pds_2_2,wire_length_um,804214
 pds_eco,bench_decision_latency_cycles,11
 pds_eco,bench_header_mpps,850.3
 pds_eco,bench_reclaim_header_mpps,837.6
@@ -127,6 +144,22 @@ pds_slice_1ghz_spares_trial,setup_slack_ns,0.024707
 pds_slice_1ghz_spares_trial,synth_cells,25159
 pds_slice_1ghz_spares_trial,timed_endpoints,25784
 pds_slice_1ghz_spares_trial,wire_length_um,240141
+pds_slice_2_2,bench_decision_latency_cycles,11
+pds_slice_2_2,bench_header_mpps,1000
+pds_slice_2_2,bench_reclaim_header_mpps,985.9
+pds_slice_2_2,bench_reclaim_lost_cycles,2
+pds_slice_2_2,cell_area_um2,4523.97
+pds_slice_2_2,core_area_um2,11835.2
+pds_slice_2_2,die_area_um2,12365.3
+pds_slice_2_2,excepted_endpoints,0
+pds_slice_2_2,exceptions,2
+pds_slice_2_2,hold_slack_ns,0.002361
+pds_slice_2_2,period_ns,1
+pds_slice_2_2,power_mw,46.9604
+pds_slice_2_2,setup_slack_ns,0.020083
+pds_slice_2_2,synth_cells,25038
+pds_slice_2_2,timed_endpoints,25788
+pds_slice_2_2,wire_length_um,239617
 pds_slice_eco,bench_decision_latency_cycles,11
 pds_slice_eco,bench_header_mpps,850.3
 pds_slice_eco,bench_reclaim_header_mpps,837.6
