@@ -174,8 +174,15 @@ folder in 15 min 16 s, beside the top's sign-off.
 Release bars
 ------------
 
-``signoff run --release`` of both levels on this build had not run when
-this record was written.
+``signoff run --release`` on the same build, one level at a time::
+
+    SIGNOFF PASS pds_slice_2_2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pds_2_2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's mutants were 30 of 30 and its control 19 of 20 by the design's
+own bench (the survivor is the known counter-reset mutant, which the slice's
+counter bench and the CI proof cover); the top's 30 of 30 and 20 of 20. The
+record check compared both runs with the rows written above.
 
 Older releases on the same scripts
 ----------------------------------
