@@ -9,8 +9,10 @@ of release 1.0 that changes the slice's choice of reclaim after a dropped
 one (interface, Reclaim). Its figures come from run 15
 (``runs/15_release_1_1.rst``) where they moved, and otherwise from run 13
 (``runs/13_outline_closure.rst``), whose layouts both levels signed off in
-full. The 1 GHz speed grade, release 2.0, and release 2.1, the grade with
-spare cells, have sections of their own at the end. The ports, fields, registers and outcomes are
+full. The 1 GHz speed grade, release 2.0, release 2.1, the grade with
+spare cells, and release 2.2, which repairs two faults of the register port
+and the retention count, have sections of their own at the end. Release 2.2
+is the part to take. The ports, fields, registers and outcomes are
 specified in the PDS engine interface, and the floorplan, clocks and budgets
 in the PDS engine specification. These notes list what a chip team receives
 and what the block expects around it.
@@ -244,5 +246,37 @@ report and view check as release 2.0's.
 - A later fix that uses them comes as new views of the same outline and
   pins, with new metal and via masks and the same base masks.
 
-The README lists which of release 2.1's sign-offs have passed; until its
-top signs off, release 2.0 is the grade's part to take.
+Release 2.2: register port and retention repairs
+------------------------------------------------
+
+Release 2.2 is release 2.1 with two repairs of the RTL (specification,
+Release 2.2), laid out afresh, and it is the part to take: releases 1.0 to
+2.1 keep the two faults that it repairs. Its outline, pins, pin order, port
+budgets, clocks, spare cells and supply interface are release 2.1's, so the
+chip places it where release 2.1 stands. ``make handoff-2.2`` builds its
+views in ``build/repair/pds/handoff``, with the same contents, rule report
+and view check as release 2.1's. Every view is written afresh from the new
+layouts, and the LEF's outline, pins and routing-layer obstructions are
+release 1.1's (``make checks-2.2`` compares them). Its netlists are new, so
+the chains' contents and the test patterns are new too. The block takes
+222.9 mW at SS on the workload (run 26). What changes at the ports:
+
+- Register port under a core reset (interface, Resets). The port leaves a
+  request unacknowledged while ``rst_core_n`` is low and serves it after
+  the reset, and an access acknowledged before the reset is not started
+  again. A request waiting when ``rst_core_n`` rises, or registered at the
+  first ``clk_reg`` edge after the rise, is acknowledged at the fifth
+  ``clk_reg`` edge after the rise. Earlier releases can raise ``reg_ack``
+  while ``rst_core_n`` is low, with zero or old read data, and lose a write
+  acknowledged that way.
+- ``reg_ack`` stays high until ``reg_req`` falls, and falls at the first or
+  second ``clk_reg`` edge that samples it low (interface, Register port).
+  In earlier releases a core reset during an access can lower ``reg_ack``
+  while ``reg_req`` is still high.
+- Retention (interface, Registers). A write to ``RETAIN`` restarts the age
+  of every closed context. With T the new retention time, a closed context
+  becomes reclaimable no sooner than T after the write or after its last
+  event, whichever is later, and no later than 2T plus 8 cycles after that,
+  the write counting from the ``clk_reg`` edge at which ``reg_ack`` rises.
+  In earlier releases a write that raises ``RETAIN_TIME`` leaves contexts
+  that aged under the old value reclaimable before the new time has passed.

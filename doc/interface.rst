@@ -421,8 +421,9 @@ twelve is lost while the reserve stays short and events keep finding it
 duplicate of that context).
 
 With no other open packet to that slice in between, a header with the same
-key accepted 32 or more cycles after a slot refusal finds its slot free, if a
-candidate was reclaimable at the refusal and no event has found it since.
+key accepted 32 or more cycles after a slot refusal finds its slot free, if
+the refusal was not made while an earlier refusal of the slice was waiting,
+a candidate was reclaimable at the refusal and no event has found it since.
 Likewise an index is freed within 32 cycles of the reserve falling short
 while a reclaimable context is present.
 
@@ -481,9 +482,10 @@ The register port leaves a request unacknowledged
 while ``rst_core_n`` is low, and serves it after the reset ends. An access
 acknowledged before ``rst_core_n`` falls took place before the reset, and
 ``reg_ack`` then stays high until ``reg_req`` falls. A request that is waiting
-when ``rst_core_n`` rises is acknowledged at the fifth ``clk_reg`` edge after
-the rise, and one raised later is served as a normal access. The payload bus
-is not affected.
+when ``rst_core_n`` rises, or is registered at the first ``clk_reg`` edge
+after the rise, is acknowledged at the fifth ``clk_reg`` edge after the rise,
+and one registered later is a normal access. The payload bus is not
+affected.
 
 ``rst_reg_n`` alone. While it is low, ``reg_ack`` is low and ``reg_rdata`` is
 zero. A request in progress is dropped. The port takes ``reg_write``,
