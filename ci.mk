@@ -16,7 +16,8 @@ ci-lock:
 
 # Testbench, coverage and mutants at both levels, for release 2.2 with its
 # repair bench, for release 1.0 and for the patched copy of release 1.1; the
-# slice is tested where it stands.
+# slice is tested where it stands. The top's configurations add the queue
+# status bench, an extra bench, which the coverage and mutants checks run.
 CI_FUNCTION := pds_2_2 pds_slice_2_2 pds pds_eco pds_slice pds_slice_eco
 .PHONY: $(addprefix ci-function-,$(CI_FUNCTION))
 ci-function: $(addprefix ci-function-,$(CI_FUNCTION))

@@ -34,6 +34,14 @@ lef = "$slice_views/pds_slice.lef"
 gds = "build/pds_slice/final/pds_slice.gds"
 lib = { slow = "$slice_views/pds_slice_SS.lib", typical = "$slice_views/pds_slice_TT.lib", fast = "$slice_views/pds_slice_FF.lib" }
 
+# QUEUE STATUS BENCH
+# STATUS close entries read after each close record held back and after
+# each one taken, against the records seen at the port.
+[[extra_bench]]
+top = "pds_queue_status_tb"
+files = ["tb/pds_tb_pkg.sv", "tb/pds_queue_status_tb.sv"]
+plusargs = ["+test=close_entries"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

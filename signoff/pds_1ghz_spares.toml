@@ -38,6 +38,14 @@ gds = "build/1ghz_spares/pds_slice/final/pds_slice.gds"
 report = "build/signoff/pds_slice_1ghz_spares/report.json"
 lib = { slow = "$slice_views/pds_slice_SS.lib", typical = "$slice_views/pds_slice_TT.lib", fast = "$slice_views/pds_slice_FF.lib" }
 
+# QUEUE STATUS BENCH
+# STATUS close entries read after each close record held back and after
+# each one taken, against the records seen at the port.
+[[extra_bench]]
+top = "pds_queue_status_tb"
+files = ["build/eco/src/tb/pds_tb_pkg.sv", "build/eco/src/tb/pds_queue_status_tb.sv"]
+plusargs = ["+test=close_entries"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

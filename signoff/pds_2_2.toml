@@ -46,6 +46,14 @@ top = "pds_repair_tb"
 files = ["build/repair/src/tb/pds_tb_pkg.sv", "build/repair/src/tb/pds_repair_tb.sv"]
 plusargs = ["+test=reg_core_reset", "+test=retain_restart"]
 
+# QUEUE STATUS BENCH
+# STATUS close entries read after each close record held back and after
+# each one taken, against the records seen at the port.
+[[extra_bench]]
+top = "pds_queue_status_tb"
+files = ["build/repair/src/tb/pds_tb_pkg.sv", "build/repair/src/tb/pds_queue_status_tb.sv"]
+plusargs = ["+test=close_entries"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
