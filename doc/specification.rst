@@ -432,6 +432,12 @@ Both kinds take the same path, built from ``pds_merge_skid``.
   port's ready is high. A read is issued only when the record it returns has
   a register to go to, so the macro's read data need not be held.
 
+``STATUS`` counts a queue's records in its skid, in its macro and in its
+output stage (a read issued, the prefetch register and the output register,
+two records at most), which are the records not yet taken at the port, and
+saturates at the macro's entries, 128 for acknowledgments and 64 for
+closes.
+
 Records leave in the order in which their events passed the update stage,
 lower slice first within a cycle, as the interface states. The final
 acknowledgment and the close record of one retirement leave the slice

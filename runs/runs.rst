@@ -160,3 +160,6 @@ Each run that decided something has a record beside this table:
   levels with their rows recorded, the project's checks, release 1.0's,
   1.1's and 2.1's layouts byte for byte, CI on a clean clone and the
   release bars.
+- 27, The queue status bench: ``STATUS`` close entries read after each
+  close record held back and each taken, on the RTL of every release, and
+  the fault of a close queue that subtracts its output stage's records.
