@@ -67,6 +67,10 @@ CI's function step of release 1.0, passed in 3 min 18 s beside other jobs::
     PASS  coverage     3 of 3 items passed, 54 s
     PASS  mutants      2 of 2 items passed, 196 s
 
+CI (``.ci/run``) passed on a clean clone of ``7ea33b6`` with an empty home
+folder in 9 min 45 s; the coverage and mutants checks of its function steps
+ran the bench on releases 1.0, 1.1 and 2.2 and passed.
+
 With the fault
 --------------
 
