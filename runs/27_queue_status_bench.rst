@@ -6,11 +6,10 @@ saturating at 64 (interface, Registers). The close queue forms the count
 from its skid and macro entries and the records of its output stage. The
 design's bench reads the field at rest, with the close queue full, and with
 ``ack_ready`` low while close records flow, so no reading falls where the
-output stage holds a record and the queue is below saturation. A close
-queue that subtracted the output stage's records from the count, in place
-of adding them, passed every check of CI. Run 27 adds the test that reads
-the field there. It changes no RTL, and no layout or sign-off of record was
-run again.
+output stage holds a record and the queue is below saturation, and a close
+queue that subtracts the output stage's records from the count, in place of
+adding them, passes it. Run 27 adds the test that reads the field there. It
+changes no RTL, and no layout or sign-off of record was run again.
 
 The bench
 ---------
